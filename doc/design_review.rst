@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the
+plan. Each finding below shows a failing case, and the plan was changed as stated. A second reading of the plan
+against the requirements gave the cases S1 to S3. The last column names the test or run that covers each finding and
+whether it has been run. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A source at one beat every 8 cycles gains a row on the lanes every 512 cycles and, after about 21 rows, overwrites rows that a running site row still reads. Valid residues hide it.
+     - serious
+     - The scheduler holds the write slot while the word would replace a row that the oldest unfinished site row reads (``W >= A + 40``).
+     - ``test=pace``: twice the map rate, a whole-frame burst and 15% frame blanking, against the model.
+   * - R2
+     - With pad offsets up to +24 naming a patch's top row, a site row reads rows ``s-24`` to ``s+27``, so starting it at ``s+24`` reads unwritten rows.
+     - serious
+     - Site row ``s`` starts once row ``s+27`` is written, leaving 12 rows of run-ahead.
+     - ``test=pace``: pads at +24 rows with the map at its slowest legal pace, against the model.
+   * - R3
+     - The last site rows of a frame wait for rows past 127, so the final map of a descent is never scored.
+     - serious
+     - Site row ``s`` starts once row ``min(s+27, 127)`` is written. Those sites are edge sites.
+     - ``test=pace``: one frame with nothing after it gives all 512 results and ``m_res_tlast``.
+   * - R4
+     - Edge sites of the first frame after reset read words never written and give random check errors.
+     - moderate
+     - Edge sites issue no reads and report a fixed word.
+     - ``test=edges`` on the RTL. Gate simulation from random starts is open until the first full pass.
+   * - R5
+     - AXI4-Lite accepts a table write while only the core domain is in reset, so read-back and the lanes disagree.
+     - serious
+     - The readies stay low while either reset is asserted. Either reset clears ``run``. The tables reach the lanes at every evaluated frame.
+     - ``test=resets``: each reset alone in mid-traffic, then a write and a read in the first cycle after it.
+   * - R6
+     - BIST entered while lanes run switches ``A_BIST_EN`` next to an active ``A_MEN`` and leaves valid all-zero words in the band.
+     - serious
+     - ``mbist_en`` holds the receiver, scheduler and result buffer in reset and the enables low two cycles around each ``A_BIST_EN`` edge. Sites restart at the next frame.
+     - ``test=bist_midframe``: BIST mid-frame, ``trst_n`` alone mid-BIST, then a frame against the model.
+   * - R7
+     - Scan shift through the reset synchronizer or a registered ``scan_en`` resets the design or turns a lane to capture mid-shift.
+     - serious
+     - In ``test_mode`` each synchronizer passes the raw reset. Synchronizers and reset and test pin registers stay out of the chains.
+     - The scan shift simulation through every chain. Open: chains are stitched in the first full pass.
+   * - R8
+     - A reserved read bit is a constant, so synthesis removes the hooks that the ECO needs.
+     - moderate
+     - The base keeps ``res_overflow``, the status write strobe and data bit, the read select and the reserved bit's ``reg_clk`` register on a kept tie net. The sticky flop is a ``clk`` spare.
+     - ``make check-eco-hooks`` on the synthesized top netlist, in CI. The final netlist and the ECO run are open.
+   * - R9
+     - A 490 by 1,000 um keep-out leaves an 800 um window 61% empty, beyond what fill can make up.
+     - serious
+     - The keep-out is a strip at most 280 um wide along the east edge.
+     - The kit's density deck on the first filled top GDS. Open.
+   * - R10
+     - Channels with only routing and repeaters are far from spares and hold no decap.
+     - serious
+     - Channel rows carry decap and a spare group at least every 250 um.
+     - The project's spare and decap scripts at the top. Open.
+   * - R11
+     - The result banks' vertical Metal4 supply pins cross no layer of the top's grid.
+     - serious
+     - Metal5 straps over both result banks, joined to TopMetal1.
+     - ``signoff`` grid and macros checks at the top. Open.
+   * - R12
+     - A frame-averaged throughput figure reads 512 whatever the lanes take.
+     - moderate
+     - The top keeps the largest per-site cycle count in ``SITE_CYCLES``, read after a workload that outruns the lanes.
+     - ``test=workload`` prints ``FIGURE site_cycles`` and checks it against the frame period. Mutants in CI.
+   * - R13
+     - The lane outline reads 55 to 56% at sign-off once tree, repair and hold cells are in.
+     - serious
+     - Utilization is counted on the routed lane and the outline is derived again at RTL freeze.
+     - The project's utilization script on the routed lane. Open.
+   * - R14
+     - SRAM inputs need about 1 ns of hold at the slow corner, some 870 delay cells a lane.
+     - moderate
+     - ``A_BM`` tied high, one shared ``A_DIN`` bus a lane, BIST data from few nets.
+     - Placed hold at both corners, recorded in runs/.
+   * - R15
+     - Register-to-core and top-to-lane paths miss hold by 1 to 2.3 ns when the clock trees are unequal.
+     - moderate
+     - One ``clk`` insertion target for all sinks, and ``reg_clk`` built to the same target.
+     - Flat timing across the hierarchy. Open.
+   * - S1
+     - An asynchronously asserted reset of one domain reaches the other domain's flops untimed and can leave the scheduler in an illegal state.
+     - serious
+     - Each internal reset is asserted and released by a flop on its own clock, so the crossing is a timed synchronous path. The minimum lengths include the added cycles.
+     - ``test=resets`` and ``test=reset_lengths``: each reset alone, at its minimum length, in every phase of a ``clk`` to ``reg_clk`` transfer.
+   * - S2
+     - After BIST the scheduler restarts at any slot phase, so map writes meet lane reads in one bank.
+     - serious
+     - Site start goes only in slot 1, each lane loads its slot counter from it, and ``mbist_en`` holds the lane sequencers in reset.
+     - ``test=bist_midframe``: BIST left at a random phase, then a frame against the model.
+   * - S3
+     - A small disc starts its passes before their planes are fitted.
+     - serious
+     - The fit has a fixed length per heading and a pass waits for all its planes.
+     - ``test=small_disc`` against the model.

@@ -1,0 +1,310 @@
+KLAIPEDA-HDE hazard evaluator
+=============================
+
+KLAIPEDA-HDE scores candidate landing sites on the elevation map that the descent lidar builds. The top level,
+``hde_top``, receives the map on a 64-bit AXI4-Stream, adds a residue check to every sample and broadcasts each
+stored word to four identical lane partitions, ``u_lane0`` to ``u_lane3`` (module ``hde_lane``). Each lane keeps a
+rolling 64-row band of the map in four SRAMs and evaluates one site at a time. The top collects the results in two
+ping-pong SRAMs and streams them out. Memory BIST and an IEEE 1149.1 TAP sit at the top.
+
+The kit is IHP SG13G2. The core clock ``clk`` runs at 115 MHz (8.696 ns) at the slow corner, 1.08 V and 125 C.
+
+This page is the specification. Ports and registers are in the interface description, and the floorplan, clocking and
+sizes are derived at the end of this page.
+
+Map frame and residue check
+---------------------------
+
+A frame is 128 rows by 128 columns of 12-bit unsigned elevations. One beat carries four adjacent samples of one row,
+sample ``i`` in bits ``16*i+11`` to ``16*i``, the leftmost sample in field 0. A row is 32 beats and a frame is 4,096
+beats. ``s_map_tuser`` marks the first beat of a frame and ``s_map_tlast`` the last beat of each row.
+
+The map receiver replaces bits ``16*i+15`` to ``16*i+12`` of every field with the residue check of its sample::
+
+    check = (1*b0 + 2*b1 + 3*b2 + ... + 12*b11) mod 13
+
+Each data bit has its own nonzero weight below the modulus, so a single flipped data bit changes the weighted sum by a
+weight that 13 does not divide, and a single flipped check bit gives a check value that differs from the recomputed
+one. Every single-bit upset of a stored 16-bit field is therefore caught. This is the weighted sum code with weights
+from the natural series, and its modulus exceeds the number of data bits, as the condition for detecting every single
+error requires (Efanov and Pashukov, *Weighted sum codes in a residue ring by an arbitrary modulus for the synthesis of
+digital computing devices*, section on codes with weight coefficients from the natural series, Statement 2).
+
+A stored word is exactly 64 bits: four samples with their checks.
+
+Framing
+~~~~~~~
+
+The receiver counts beats from the last ``s_map_tuser`` beat. Beat ``n`` of a frame is row ``n div 32``, word column
+``n mod 32``. The following are framing errors. Each sets the sticky ``STATUS.framing_error`` bit.
+
+* A beat arrives before the first ``s_map_tuser`` beat after reset or BIST. It is accepted and discarded.
+* A beat with ``s_map_tuser`` low arrives after the 4,096th beat of a frame. It is accepted and discarded.
+* ``s_map_tuser`` arrives before beat 4,096 of the current frame (a short frame). The beat starts a new frame. The rows
+  that the short frame never received count as written, and sites whose window includes one of them are evaluated on
+  whatever the band holds. Their results are not specified.
+* ``s_map_tlast`` is high on a beat that is not the last of a row, or low on one that is. The beat is stored by its
+  count as usual.
+
+Sites
+-----
+
+Sites lie on every fourth row and every eighth column: site ``(q, p)`` is sample row ``s = 4q`` and column
+``c = 8p`` for ``q`` from 0 to 31 and ``p`` from 0 to 15, and its index is ``16q + p``. A frame has 512 sites. Lane
+``k`` evaluates the sites with ``p mod 4 = k``, that is columns ``p = k + 4j`` for ``j`` from 0 to 3.
+
+Coordinates inside a site are offsets from the site sample: ``y`` is the row offset and ``x`` the column offset.
+
+Every sample that the tables can name lies in the site window, rows ``s-24`` to ``s+27`` and columns ``c-24`` to
+``c+27``. A site whose window leaves the frame is an edge site: it is interior only when ``24 <= s <= 100`` and
+``24 <= c <= 100``. An edge site issues no SRAM reads, because its band rows may never have been written since reset,
+and reports a fixed result: edge 1, safe 0, check error 0, heading, tilt and clearance 0. A frame has 200 interior
+sites, site rows 6 to 25 and site columns 3 to 12.
+
+Tables
+------
+
+Software writes the tables through the register block, and they reach the lanes only as described under scheduling.
+
+Geometry table
+  32 entries, entry ``4h + l`` for heading ``h`` (0 to 7) and leg ``l`` (0 to 3). Each holds a signed row offset ``dr``
+  and a signed column offset ``dc`` of the leg pad's 4x4 patch, whose top-left sample is ``(s+dr, c+dc)``. Both lie
+  in -24 to +24. The eight headings are the pad footprint turned through 90 degrees in steps of 11.25 degrees, but the
+  hardware takes the table as given.
+
+Disc table
+  48 entries, entry ``i`` for row offset ``y = i - 24``. Each holds a half-width ``w(y)`` from 0 to 24. Sample
+  ``(y, x)`` is in the body disc when ``-w(y) <= x < w(y)``.
+
+Limits
+  The tilt limit and the clearance limit, 8 bits each, in the units of the tilt and clearance codes below.
+
+Site evaluation
+---------------
+
+Pad heights
+~~~~~~~~~~~
+
+For each heading ``h`` and leg ``l`` the pad height ``z`` is the largest of the 16 samples of the pad's patch. The
+pad's reference point is ``y = dr + 2``, ``x = dc + 2``.
+
+Plane and tilt
+~~~~~~~~~~~~~~
+
+For each heading, the leg with the lowest pad height is dropped. When several legs share the lowest height, the one
+with the lowest leg number among them is dropped. The other three, in leg order, are ``P1``, ``P2`` and ``P3``, each a
+point ``(x, y, z)``. With ``u = P2 - P1`` and ``v = P3 - P1``::
+
+    det  = ux*vy - uy*vx
+    numx = uz*vy - uy*vz
+    numy = ux*vz - uz*vx
+
+A heading with ``det = 0`` is degenerate: its tilt and clearance codes are both 255 and it is never safe. Otherwise the
+plane's gradients are fixed-point numbers with 8 fraction bits::
+
+    q  = floor(|num| * 256 / |det|), limited to 32767
+    G  = q if num and det have the same sign, else -q          (Gx from numx, Gy from numy)
+    B  = 256*z1 - Gx*x1 - Gy*y1
+
+so that the plane's height at ``(x, y)``, times 256, is ``B + Gx*x + Gy*y``. The tilt code is::
+
+    g    = max(|Gx|, |Gy|) + (min(|Gx|, |Gy|) >> 1)
+    tilt = min(255, g >> 4)
+
+that is, the slope in map units per sample with 4 fraction bits, by the usual max-plus-half-min estimate of the
+gradient's magnitude.
+
+Body disc and clearance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The disc is read as 4x4 tiles aligned to the site. Tile row ``t`` (0 to 11) covers ``y = 4t - 24`` to ``4t - 21``.
+With ``W`` the largest ``w(y)`` over its four rows, it holds ``2m`` tiles, ``m = ceil(W / 4)``, at ``x = -4m + 4u``
+for ``u`` from 0 to ``2m-1``. The walker visits tile rows in ascending order and tiles from left to right. The disc
+holds ``T`` tiles in all, the sum of ``2m`` over the tile rows.
+
+For every disc sample the height above the heading's plane, times 256, is::
+
+    e = 256*z - (B + Gx*x + Gy*y)
+
+and the heading's clearance code is 0 when the disc is empty or the largest ``e`` is 0 or less, and otherwise
+``min(255, floor(e_max / 256))``. All of these values fit in 24-bit signed arithmetic, so the hardware computes them
+exactly.
+
+Score
+~~~~~
+
+A heading is safe when it is not degenerate, its tilt code is at most the tilt limit and its clearance code is at
+most the clearance limit. The site is safe when some heading is safe. The best heading is the safe heading with the
+smallest clearance code, then the smallest tilt code, then the lowest heading number. When no heading is safe it is
+chosen in the same order among all eight.
+
+A site has a check error when any sample of any word read for it fails its residue check. Every sample of a word read
+counts, whether or not the site uses it. A site with a check error reports safe 0, check error 1, and heading, tilt and
+clearance 0.
+
+Result word
+~~~~~~~~~~~
+
+=====  ===============  ========================================
+Bits   Field            Value
+=====  ===============  ========================================
+8:0    ``site``         site index ``16q + p``
+9      ``safe``         1 when some heading is safe
+10     ``check_error``  1 when a sample read for the site failed
+11     ``edge``         1 for an edge site
+14:12  ``heading``      best heading
+22:15  ``tilt``         tilt code of the best heading
+30:23  ``clearance``    clearance code of the best heading
+31     reserved         0
+=====  ===============  ========================================
+
+Reads
+-----
+
+Each lane stores frame row ``r`` in bank ``r mod 4`` at word address ``32*((r div 4) mod 16) + w``, where ``w`` is the
+word column (0 to 31). Rows ``r`` and ``r + 64`` share a place, so the band holds 64 rows. Any four consecutive rows
+lie in four different banks, so one read slot returns a 4x4 block of samples whose columns are one word.
+
+The words read for an interior site are these, and no others.
+
+* For each of the 32 pads, rows ``s+dr`` to ``s+dr+3``, word column ``(c+dc) div 4``, and also word column
+  ``(c+dc) div 4 + 1`` when ``(c+dc) mod 4`` is not 0. A pad always takes two read slots, and the second reads nothing
+  when the patch is word aligned.
+* For each disc pass, every tile of the disc, rows ``s+4t-24`` to ``s+4t-21`` and word column ``(c + x) div 4``.
+
+Scheduling
+----------
+
+Slot frame
+~~~~~~~~~~
+
+The scheduler runs a fixed frame of eight core cycles, counted at the broadcast register that drives the lanes.
+Slot 0 carries the map write, slot 1 the site start and slots 2 to 7 table writes. A lane sees every operation one
+cycle later at its pin register. It loads its own slot counter from each site start, so a lane that has been in reset
+or in BIST takes the scheduler's phase again at the next site, before it issues any read. A lane issues reads in its
+slots 1 to 7 and never lets a read reach a bank in the cycle in which a map write does.
+
+Writes and the band
+~~~~~~~~~~~~~~~~~~~
+
+Map rows are counted without end across frames: row ``r`` of frame ``f`` is absolute row ``128f + r``. A short frame
+jumps the count to the next multiple of 128. Let ``W`` be the absolute row of the next word to be written, and
+``A`` the absolute row of the oldest site row of an evaluated frame that has not finished. The scheduler leaves the
+write slot empty while ``W >= A + 40``, since the word would replace a row that site row still reads. The input FIFO
+then fills and ``s_map_tready`` falls. With no evaluated site row unfinished, writes are never held. The map can
+therefore run at most 12 rows ahead of what the oldest site row needs.
+
+Frames and site starts
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is evaluated when ``CTRL.run`` is 1 at the moment its first word is written into the band. A frame that starts
+while ``CTRL.run`` is 0 is stored but not evaluated. Clearing ``CTRL.run`` lets the frame in progress finish.
+
+Before the first site of an evaluated frame, and after the last site of the previous frame has finished, the scheduler
+sends every table entry to the lanes: the 32 geometry entries, the 48 disc entries and the limits. Software can write
+the tables only while ``CTRL.run`` is 0, so every site of a frame sees one set of tables.
+
+Site row ``q`` of frame ``f`` starts once absolute row ``128f + min(4q+27, 127)`` has been written. Its four site groups
+``j = 0`` to 3 start in order. One site start goes to all four lanes, and lane ``k`` takes site ``p = k + 4j``. The next
+group starts once all four results of the current group have reached the top. The last site rows of a frame never wait
+for the next frame.
+
+Results
+~~~~~~~
+
+The result buffer has two 512-word banks. At the first site of an evaluated frame it takes a free bank for the frame
+and writes each result at its site index. When all 512 results are in, the bank waits to be drained. Banks drain in the
+order in which they were filled, at addresses 0 to 511, and ``m_res_tlast`` marks address 511. A bank is free again
+once its last word has been accepted on ``m_res_*``.
+
+When an evaluated frame starts and no bank is free, the whole frame's results are dropped, and the net
+``res_overflow`` pulses for one cycle for each dropped result.
+
+Throughput
+~~~~~~~~~~
+
+``site_cycles`` is the number of core cycles from the cycle in which the site start is held in the top's broadcast
+register to the cycle in which the top's result register holds the last beat of that lane's result, counted for
+interior sites only. The top keeps the largest value since ``rst_n`` in the read-only register ``SITE_CYCLES``.
+
+Per site, a lane has 448 read slots in 512 cycles. At two headings per pass it needs 64 for the pads and ``4T`` for the
+disc passes, and about 32 cycles of pipeline fill and drain, so the largest disc for which a site takes at most 512
+cycles is 88 tiles, a radius of about 19 samples. At the map rate of 28.75 Msample/s a frame takes 65,536 core cycles.
+The 200 interior sites take 50 each per lane at 512 cycles, 25,600 cycles, and the edge sites and table forwarding
+add a few thousand, so the lanes keep pace with the map.
+
+Within a site the plane fit takes a fixed number of cycles for each heading, whatever the data. A disc pass starts
+only when the planes of all its headings are complete, so a small disc never meets an old or partial plane. All
+lanes therefore take the same number of cycles for every interior site.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``reg_clk`` come from one source and are edge aligned, ``reg_clk`` at half the rate, so paths between them
+are timed as synchronous. The register block runs on ``reg_clk`` and everything else, the lanes included, on ``clk``.
+``tck`` is asynchronous to both, and every crossing from or to it uses a two-flop synchronizer or a qualified transfer.
+
+Resets
+~~~~~~
+
+Each reset port is active low. Inside the design each reset is asserted and released by a flop on its own clock,
+after a two-flop synchronizer, so that its effect on the other synchronous domain is a timed path. ``trst_n`` resets
+the TAP directly, because ``tck`` may be stopped, and reaches the core only through the ``mbist_en`` synchronizer.
+In ``test_mode`` each synchronizer passes its raw port reset.
+
+=============  =======  ====================================================================  ================
+Reset          Clock    Effect of this reset alone                                            Minimum length
+=============  =======  ====================================================================  ================
+``rst_n``      clk      Map receiver, FIFO, scheduler, lanes, result buffer, MBIST and        8 clk cycles
+                        ``SITE_CYCLES`` cleared. ``CTRL.run`` cleared. ``s_map_tready``,
+                        ``m_res_tvalid`` and the AXI4-Lite readies low. Tables in the
+                        register block are kept.
+``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits, tables and the AXI4-    4 reg_clk cycles
+                        Lite state. AXI4-Lite readies low. The lanes keep their tables until
+                        the next evaluated frame, which sends the cleared ones.
+``trst_n``     tck      TAP to Test-Logic-Reset, instruction IDCODE, ``mbist_en`` low.        2 tck cycles
+=============  =======  ====================================================================  ================
+
+The minimum lengths cover the two synchronizer stages, the reset flop and, for ``rst_n``, the two ``reg_clk`` edges
+that the register block needs to see the core reset. A frame that is in progress when ``rst_n`` is asserted is lost.
+No port accepts a transfer while the logic behind it is in reset, and the AXI4-Lite readies stay low while either
+``rst_n`` or ``reg_rst_n`` is asserted, because the register block's status lives partly in the core domain.
+
+Modes
+~~~~~
+
+=====  ==========================================  ==================================
+Mode   Clocks                                      Case analysis
+=====  ==========================================  ==================================
+func   clk 8.696 ns, reg_clk 17.392 ns, tck 50 ns  test_mode 0, scan_en 0, mbist_en 0
+shift  clk 40 ns, reg_clk 40 ns, tck 50 ns         test_mode 1, scan_en 1
+mbist  clk 8.696 ns, reg_clk 17.392 ns, tck 50 ns  test_mode 0, scan_en 0, mbist_en 1
+=====  ==========================================  ==================================
+
+Memory BIST
+~~~~~~~~~~~
+
+Setting ``mbist_en`` through the TAP holds the map receiver, scheduler and result buffer in reset, drops
+``s_map_tready``, and holds the lanes' slot and site sequencers in reset. Each SRAM's functional enable stays low for
+two cycles on either side of each edge of its ``A_BIST_EN``, as the macro's datasheet requires.
+
+The controller then runs March C- over all 18 SRAMs at once through their BIST ports, with solid data backgrounds::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+that is 5,120 operations at one a cycle. The lanes compare their own read data and keep a sticky fail flag for each
+bank. ``MBIST_STATUS`` in the TAP shows done and the 18 fail flags. After BIST the band holds test patterns and the
+result banks hold no frame, so sites start again only from the next frame that begins with ``CTRL.run`` at 1.
+
+Scan
+~~~~
+
+Scan uses mux-D flops in two chains per lane and two at the top, ten in all, stitched by location. Synchronizer flops
+and the registers on reset and test inputs stay out of the chains, and ``rst_n``, ``test_mode`` and ``scan_en`` enter
+each lane without a pin register, so that shifting cannot reset the design or switch a lane to capture.
+
+Parameters
+----------
+
+``HEADINGS_PER_PASS`` in ``hde_pkg`` sets the number of plane evaluators in each lane, 2 or 3. With ``P`` evaluators
+the disc is walked ``ceil(8 / P)`` times, and pass ``n`` covers headings ``nP`` to ``min(nP + P, 8) - 1``.
