@@ -104,12 +104,13 @@ domain.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-==========================================================  =========================================================
+==========================================================  ===============================================================
 Case                                                        Outcome
-==========================================================  =========================================================
+==========================================================  ===============================================================
 A table or limits write while ``CTRL.run`` is 1             SLVERR, nothing written. Clear ``run`` to change tables.
-A table write while a frame finishes after ``run`` was      Accepted. The lanes get it with the next evaluated frame.
-cleared
+A table write while ``run`` is 0 and ``busy`` is 1          Accepted. The lanes get the tables as they stand when a frame's
+                                                            forward begins, between its sites and those of the frame
+                                                            before. Wait for ``busy`` to fall to know which frame is first.
 A ``framing_error`` set in the cycle of a write of 1 to it  The bit stays set: a set wins over the clear.
 A ``STATUS`` read while results are dropped                 Returns the current bits. Bit 2 reads 0.
 ``SITE_CYCLES`` read while a site finishes                  Returns the value before or after that site. Either is
@@ -120,7 +121,7 @@ A map write and a lane read to one bank in one cycle        Never happens: reads
 ``m_res_tready`` low for longer than a frame                The next frame is dropped when no bank is free.
 ``CTRL.run`` set during a frame                             Evaluation starts with the next frame.
 ``CTRL.run`` cleared during a frame                         That frame finishes. The next is not evaluated.
-==========================================================  =========================================================
+==========================================================  ===============================================================
 
 TAP
 ---

@@ -265,6 +265,11 @@ Reset          Clock    Effect of this reset alone                              
 ``trst_n``     tck      TAP to Test-Logic-Reset, instruction IDCODE, ``mbist_en`` low.        2 tck cycles
 =============  =======  ====================================================================  ================
 
+A reset takes effect at the third rising edge of its own clock after the port falls, and ends at the third edge
+after the port rises. The map and result streams stop at that edge. The AXI4-Lite readies are ``reg_clk`` registers,
+so they fall at most five ``clk`` cycles after ``rst_n`` falls and three ``reg_clk`` cycles after ``reg_rst_n``
+falls. A transfer accepted before then completes normally.
+
 The minimum lengths cover the two synchronizer stages, the reset flop and, for ``rst_n``, the two ``reg_clk`` edges
 that the register block needs to see the core reset. A frame that is in progress when ``rst_n`` is asserted is lost.
 No port accepts a transfer while the logic behind it is in reset, and the AXI4-Lite readies stay low while either
