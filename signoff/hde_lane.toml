@@ -1,0 +1,36 @@
+include = "signoff/hde_lane.limits.toml"
+design = "designs/hde_lane.json"
+
+[files]
+synth = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/1_2_yosys.v"
+odb = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/6_final.odb"
+gds = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hde_lane/func.sdc", "constraints/hde_lane/clocks.sdc", "constraints/hde_lane/ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hde_lane/shift.sdc", "constraints/hde_lane/clocks.sdc", "constraints/hde_lane/ports.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hde_lane/mbist.sdc", "constraints/hde_lane/clocks.sdc", "constraints/hde_lane/ports.sdc"]
+
+# map band SRAMs, simulated by the bench's own model with its upset hook
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/hde_upset_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/hde_upset_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"

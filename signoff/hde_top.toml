@@ -1,0 +1,47 @@
+include = "signoff/hde_top.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk and reg_clk come from one source, edge aligned
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/hde_top/results/ihp-sg13g2/hde_top/base/1_2_yosys.v"
+odb = "build/hde_top/results/ihp-sg13g2/hde_top/base/6_final.odb"
+gds = "build/hde_top/results/ihp-sg13g2/hde_top/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hde_top/func.sdc", "constraints/hde_top/clocks.sdc", "constraints/hde_top/ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hde_top/shift.sdc", "constraints/hde_top/clocks.sdc", "constraints/hde_top/ports.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hde_top/mbist.sdc", "constraints/hde_top/clocks.sdc", "constraints/hde_top/ports.sdc"]
+
+# SRAMs, simulated by the bench's own model with its upset hook
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/hde_upset_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/hde_upset_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+# lane partition, hardened
+[[macro]]
+name = "hde_lane"
+lef = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane.lef"
+gds = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/6_final.gds"
+lib = { slow = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane_slow.lib", typical = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane_typ.lib", fast = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"

@@ -1,0 +1,1615 @@
+// Hazard evaluator top-level testbench
+
+module hde_tb;
+
+  import hde_model_pkg::*;
+  import hde_tb_pkg::*;
+
+  // clocks and resets
+  real clk_period_ns = 8.696;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  longint clk_cycle = 0;
+
+  // map and result streams
+  logic [63:0] s_map_tdata;
+  logic        s_map_tvalid;
+  logic        s_map_tready;
+  logic        s_map_tlast;
+  logic        s_map_tuser;
+  logic [31:0] m_res_tdata;
+  logic        m_res_tvalid;
+  logic        m_res_tready;
+  logic        m_res_tlast;
+
+  // register interface
+  logic [11:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+
+  // TAP and test pins
+  logic       tms;
+  logic       tdi;
+  logic       tdo;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [9:0] scan_in = 10'd0;
+  logic [9:0] scan_out;
+
+  string test_name = "";
+  int seed = 1;
+  int next_frame_id = 0;
+  real watchdog_us = 4000.0;
+  hde_tables register_tables;
+  upset_t frame_upsets [$];
+
+  hde_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .s_map_tdata(s_map_tdata),
+    .s_map_tvalid(s_map_tvalid),
+    .s_map_tready(s_map_tready),
+    .s_map_tlast(s_map_tlast),
+    .s_map_tuser(s_map_tuser),
+    .m_res_tdata(m_res_tdata),
+    .m_res_tvalid(m_res_tvalid),
+    .m_res_tready(m_res_tready),
+    .m_res_tlast(m_res_tlast),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  hde_tb_map_source u_source (
+    .clk(clk),
+    .s_map_tdata(s_map_tdata),
+    .s_map_tvalid(s_map_tvalid),
+    .s_map_tready(s_map_tready),
+    .s_map_tlast(s_map_tlast),
+    .s_map_tuser(s_map_tuser)
+  );
+
+  hde_tb_result_sink u_sink (
+    .clk(clk),
+    .m_res_tdata(m_res_tdata),
+    .m_res_tvalid(m_res_tvalid),
+    .m_res_tready(m_res_tready),
+    .m_res_tlast(m_res_tlast)
+  );
+
+  hde_tb_axil_master u_axil (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready)
+  );
+
+  hde_tb_jtag_driver u_jtag (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  hde_tb_reset_monitor u_monitor (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .s_map_tvalid(s_map_tvalid),
+    .s_map_tready(s_map_tready),
+    .m_res_tvalid(m_res_tvalid),
+    .m_res_tready(m_res_tready),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready)
+  );
+
+  // core clock, and the register clock at half its rate on the same edges
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      clk_period_ns = text.atoreal();
+    end
+    forever begin
+      #(clk_period_ns * 0.5 * 1ns);
+      clk = ~clk;
+      if (clk) begin
+        reg_clk = ~reg_clk;
+        clk_cycle++;
+      end
+    end
+  end
+
+  // TAP clock, 50 ns, unrelated to the others
+  initial begin
+    #(7.3ns);
+    forever begin
+      #(25ns);
+      tck = ~tck;
+    end
+  end
+
+  // watchdog and error limit
+  initial begin
+    forever begin
+      #(20us);
+      if ($realtime / 1.0us > watchdog_us) begin
+        $display("BENCH FAIL: watchdog expired at %0.1f us in test %s", $realtime / 1.0us, test_name);
+        $finish;
+      end
+      if (error_count > 200) begin
+        $display("BENCH FAIL: more than 200 errors, first: %s", first_error);
+        $finish;
+      end
+    end
+  end
+
+  // test selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed * 7919 + test_name.len() * 104729 + int'(test_name.getc(0)));
+    register_tables = new();
+    hde_upset_pkg::clear_all();
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "upset": test_upset();
+      "backpressure": test_backpressure();
+      "pace": test_pace();
+      "edges": test_edges();
+      "small_disc": test_small_disc();
+      "mbist": test_mbist();
+      "registers": test_registers();
+      "resets": test_resets();
+      "reset_lengths": test_reset_lengths();
+      "bist_midframe": test_bist_midframe();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_test();
+  end
+
+  // common steps
+
+  task automatic wait_cycles(input longint cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // align to a falling clk edge while reg_clk is high (phase 0) or low (phase 1)
+  task automatic align_phase(input int phase);
+    if (phase == 0) begin
+      @(posedge reg_clk);
+    end else begin
+      @(negedge reg_clk);
+    end
+    #(clk_period_ns * 0.5 * 1ns);
+  endtask
+
+  // all resets together, from power-up
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    wait_cycles(24);
+    align_phase(0);
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    start_checks();
+    wait_cycles(16);
+    note("reset released");
+  endtask
+
+  task automatic start_checks();
+    u_monitor.check_on = 1'b1;
+    u_jtag.check_on = 1'b1;
+    hde_upset_pkg::enable_check_on = 1'b1;
+  endtask
+
+  task automatic write_register(input int address, input logic [31:0] value, input int expected = RESP_OKAY,
+                                input int order = 0);
+    int response;
+    u_axil.write(12'(address), value, response, order);
+    if (response != expected) begin
+      fail($sformatf("write of %h to %h: response %0d, expected %0d", value, address, response, expected));
+    end
+  endtask
+
+  task automatic read_register(input int address, output logic [31:0] value, input int expected = RESP_OKAY);
+    int response;
+    u_axil.read(12'(address), value, response);
+    if (response != expected) begin
+      fail($sformatf("read of %h: response %0d, expected %0d", address, response, expected));
+    end
+  endtask
+
+  task automatic check_register(input int address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic check_register_bits(input int address, input logic [31:0] mask, input logic [31:0] expected,
+                                     input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    end
+  endtask
+
+  // write every table entry and the limits, then read them back
+  task automatic load_tables(input hde_tables tables);
+    for (int e = 0; e < GEOMETRY_ENTRIES; e++) begin
+      write_register(ADDR_GEOMETRY + 4 * e, tables.geometry_register[e]);
+    end
+    for (int i = 0; i < DISC_ENTRIES; i++) begin
+      write_register(ADDR_DISC + 4 * i, tables.disc_register[i]);
+    end
+    write_register(ADDR_LIMITS, tables.limits_register());
+    register_tables = tables.clone();
+    verify_tables(tables, "table read-back");
+  endtask
+
+  task automatic verify_tables(input hde_tables tables, input string what);
+    for (int e = 0; e < GEOMETRY_ENTRIES; e++) begin
+      check_register(ADDR_GEOMETRY + 4 * e, tables.geometry_readback(e), what);
+    end
+    for (int i = 0; i < DISC_ENTRIES; i++) begin
+      check_register(ADDR_DISC + 4 * i, 32'(tables.half_width[i]), what);
+    end
+    check_register(ADDR_LIMITS, tables.limits_register(), what);
+  endtask
+
+  task automatic set_run(input bit value);
+    write_register(ADDR_CTRL, {31'd0, value});
+  endtask
+
+  // queue a frame on the source and, when its results are kept, on the scoreboard
+  task automatic send_frame(input hde_frame frame, input hde_tables tables, input bit kept, input real cycles_per_beat,
+                            input longint gap = 0, input int bad_last_every = 0, input int beats = 4096);
+    int id;
+    id = next_frame_id;
+    next_frame_id++;
+    if (kept) begin
+      hde_model model;
+      model = predict(frame, tables, frame_upsets);
+      u_sink.expect_frame(model, id);
+      note($sformatf("frame %0d (%s): %0d tiles, %0d safe, %0d check errors, %0.1f cycles a beat",
+                     id, frame.label, model.tiles, count_flag(model, 9), count_flag(model, 10), cycles_per_beat));
+    end else begin
+      note($sformatf("frame %0d (%s): results not expected, %0d beats", id, frame.label, beats));
+    end
+    u_source.queue_frame(frame, id, cycles_per_beat, gap, beats, bad_last_every);
+  endtask
+
+  function automatic hde_frame new_terrain(input string label, input bit flat_patch = 1'b1, input int noise = 3);
+    hde_frame frame;
+    frame = new(label);
+    frame.terrain(flat_patch, noise);
+    return frame;
+  endfunction
+
+  task automatic wait_source(input longint timeout_cycles, input string what);
+    longint start;
+    start = clk_cycle;
+    while (!u_source.idle()) begin
+      if (clk_cycle - start > timeout_cycles) begin
+        fail($sformatf("%s: map source still has beats after %0d cycles", what, timeout_cycles));
+        return;
+      end
+      wait_cycles(32);
+    end
+  endtask
+
+  task automatic wait_results(input longint timeout_cycles, input string what);
+    longint start;
+    start = clk_cycle;
+    while (!u_sink.done()) begin
+      if (clk_cycle - start > timeout_cycles) begin
+        fail($sformatf("%s: %0d result words still missing after %0d cycles", what, u_sink.expected.size(),
+                       timeout_cycles));
+        return;
+      end
+      wait_cycles(64);
+    end
+  endtask
+
+  // poll STATUS until busy is 0
+  task automatic wait_not_busy(input longint timeout_cycles, input string what);
+    longint start;
+    logic [31:0] status;
+    start = clk_cycle;
+    forever begin
+      read_register(ADDR_STATUS, status);
+      if (status[2] !== 1'b0) begin
+        fail($sformatf("%s: STATUS bit 2 reads 1", what));
+      end
+      if (status[0] === 1'b0) begin
+        return;
+      end
+      if (clk_cycle - start > timeout_cycles) begin
+        fail($sformatf("%s: STATUS.busy still 1 after %0d cycles", what, timeout_cycles));
+        return;
+      end
+      wait_cycles(256);
+    end
+  endtask
+
+  // change tables between frames: wait until idle, stop, load, start
+  task automatic change_tables(input hde_tables tables, input string what);
+    wait_source(400000, what);
+    wait_results(200000, what);
+    wait_not_busy(200000, what);
+    set_run(1'b0);
+    load_tables(tables);
+    set_run(1'b1);
+  endtask
+
+  // TAP steps
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    u_jtag.shift_ir(instruction, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_check_idcode(input string what);
+    logic [63:0] value;
+    tap_instruction(IR_IDCODE);
+    u_jtag.shift_dr(32, 64'd0, value);
+    if (value[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE reads %h", what, value[31:0]));
+    end
+  endtask
+
+  task automatic tap_set_mbist(input bit value);
+    logic [63:0] captured;
+    tap_instruction(IR_MBIST_CTRL);
+    u_jtag.shift_dr(1, 64'(value), captured);
+  endtask
+
+  task automatic tap_read_status(output logic [19:0] status);
+    logic [63:0] value;
+    u_jtag.shift_dr(20, 64'd0, value);
+    status = value[19:0];
+  endtask
+
+  // run March C- and return the status once done
+  task automatic run_mbist(output logic [19:0] status, input string what);
+    realtime start;
+    realtime finish;
+    bit running_seen;
+    hde_tables unused;
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      hde_upset_pkg::bist_reads[i] = 0;
+      hde_upset_pkg::bist_writes[i] = 0;
+    end
+    tap_set_mbist(1'b1);
+    start = u_jtag.update_dr_time;
+    wait_cycles(12);
+    u_monitor.quiet = 1'b1;
+    check_register(ADDR_STATUS, 32'h8, {what, ": STATUS while BIST runs"});
+    tap_instruction(IR_MBIST_STATUS);
+    running_seen = 1'b0;
+    status = 20'd0;
+    for (int poll = 0; poll < 200; poll++) begin
+      tap_read_status(status);
+      if (status[1]) begin
+        running_seen = 1'b1;
+      end
+      if (status[0]) begin
+        break;
+      end
+    end
+    finish = $realtime;
+    if (!status[0]) begin
+      fail($sformatf("%s: MBIST_STATUS.done never rose", what));
+    end
+    if (!running_seen) begin
+      fail($sformatf("%s: MBIST_STATUS.running never seen", what));
+    end
+    if (status[1]) begin
+      fail($sformatf("%s: MBIST_STATUS.running still 1 with done", what));
+    end
+    if ((finish - start) / 1.0ns < 5120.0 * clk_period_ns) begin
+      fail($sformatf("%s: done after %0.1f ns, less than 5,120 core cycles", what, (finish - start) / 1.0ns));
+    end
+    note($sformatf("%s: done after %0.1f us, status %b", what, (finish - start) / 1.0us, status));
+
+    // every SRAM saw the whole March C- through its BIST port
+    if (hde_upset_pkg::instance_count != 18) begin
+      fail($sformatf("%0d SRAM instances, expected 18", hde_upset_pkg::instance_count));
+    end
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      if (hde_upset_pkg::bist_writes[i] != 2560 || hde_upset_pkg::bist_reads[i] != 2560) begin
+        fail($sformatf("%s: %s had %0d BIST writes and %0d reads, expected 2,560 each", what,
+                       hde_upset_pkg::instance_name[i], hde_upset_pkg::bist_writes[i], hde_upset_pkg::bist_reads[i]));
+      end
+    end
+  endtask
+
+  task automatic leave_mbist(input string what);
+    logic [19:0] status;
+    u_monitor.quiet = 1'b0;
+    tap_set_mbist(1'b0);
+    wait_cycles(16);
+    check_register(ADDR_STATUS, 32'h0, {what, ": STATUS after BIST"});
+    tap_instruction(IR_MBIST_STATUS);
+    tap_read_status(status);
+    if (status[1:0] !== 2'b00) begin
+      fail($sformatf("%s: MBIST_STATUS %b after mbist_en was cleared", what, status));
+    end
+  endtask
+
+  // end of run
+
+  task automatic finish_test();
+    if (!u_sink.done()) begin
+      fail($sformatf("%0d expected result words never arrived", u_sink.expected.size()));
+    end
+    if (hde_upset_pkg::model_errors > 0) begin
+      fail($sformatf("SRAM model: %s", hde_upset_pkg::first_model_error));
+    end
+    note($sformatf("%0d frames of results checked, %0d words, %0d map beats, %0d cycles",
+                   u_sink.frames_received, u_sink.words_received, u_source.accepted, clk_cycle));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  // sustained workload
+
+  // Every interior site takes the same number of cycles, and site groups run one after another, so a frame
+  // of 80 interior groups lasts at least 80 times SITE_CYCLES. While the last interior site row of a frame
+  // runs, the band guard lets the next frame write only its rows 0 to 11, and its first interior site row
+  // needs row 51, so 40 rows of one write slot per 8 cycles (10,240 cycles) separate the interior rows of
+  // two frames. The upper bound adds 32 cycles a group for the result return and slot wait, and 2,048 for
+  // edge rows and table forwarding.
+  localparam int INTERIOR_GROUPS = 80;
+  localparam int BOUNDARY_WRITE_CYCLES = 40 * 32 * 8;
+  localparam int FRAME_OVERHEAD_LIMIT = BOUNDARY_WRITE_CYCLES + INTERIOR_GROUPS * 32 + 2048;
+
+  task automatic test_workload();
+    hde_tables tables;
+    logic [31:0] value;
+    int site_cycles;
+    longint period;
+    longint stalled_before;
+    watchdog_us = 2500.0;
+
+    tables = new();
+    tables.footprint(144, 1'b1);
+    tables.disc_with_tiles(88);
+    tables.tilt_limit = 48;
+    tables.clearance_limit = 24;
+    if (tables.tiles() != 88) begin
+      fail($sformatf("workload disc has %0d tiles, not 88", tables.tiles()));
+    end
+    for (int e = 0; e < GEOMETRY_ENTRIES; e++) begin
+      if ((tables.dc[e] % 4) == 0) begin
+        fail($sformatf("workload pad %0d is word aligned", e));
+      end
+    end
+
+    power_on_reset();
+    check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after reset");
+    load_tables(tables);
+    set_run(1'b1);
+
+    // a whole-frame burst, then a frame at twice the map rate, both faster than the lanes consume them
+    send_frame(new_terrain("burst"), tables, 1'b1, 0.0);
+    send_frame(new_terrain("twice the map rate"), tables, 1'b1, 8.0);
+    wait_accepted(next_frame_id - 1, 1);
+    stalled_before = u_source.stalled;
+    wait_source(300000, "workload");
+    if (u_source.stalled == stalled_before) begin
+      fail("the map at twice the map rate was never held back");
+    end
+    wait_results(150000, "workload");
+
+    // throughput figure
+    read_register(ADDR_SITE_CYCLES, value);
+    site_cycles = int'(value[9:0]);
+    $display("FIGURE site_cycles %0d", site_cycles);
+    if (value[31:10] != 0) begin
+      fail($sformatf("SITE_CYCLES reads %h, bits above 9 set", value));
+    end
+    if (site_cycles == 0) begin
+      fail("SITE_CYCLES is 0 after two frames");
+    end
+    if (u_source.stalled == 0) begin
+      fail("the map was never held back, so the workload did not offer it faster than the lanes consume it");
+    end
+
+    // cross-check against the frame period at m_res_tlast
+    if (u_sink.tlast_cycle.size() != 2) begin
+      fail($sformatf("%0d frames ended with m_res_tlast, expected 2", u_sink.tlast_cycle.size()));
+    end else begin
+      for (int f = 1; f < 2; f++) begin
+        period = u_sink.tlast_cycle[f] - u_sink.tlast_cycle[f - 1];
+        note($sformatf("frame period %0d cycles, %0d interior groups of %0d cycles leave %0d", period,
+                       INTERIOR_GROUPS, site_cycles, period - INTERIOR_GROUPS * site_cycles));
+        if (period < longint'(INTERIOR_GROUPS * site_cycles + BOUNDARY_WRITE_CYCLES)) begin
+          fail($sformatf("frame period %0d is shorter than %0d interior groups of SITE_CYCLES %0d and %0d write cycles",
+                         period, INTERIOR_GROUPS, site_cycles, BOUNDARY_WRITE_CYCLES));
+        end
+        if (period > longint'(INTERIOR_GROUPS * site_cycles + FRAME_OVERHEAD_LIMIT)) begin
+          fail($sformatf("frame period %0d exceeds %0d interior groups of SITE_CYCLES %0d by more than %0d", period,
+                         INTERIOR_GROUPS, site_cycles, FRAME_OVERHEAD_LIMIT));
+        end
+      end
+    end
+    note($sformatf("map held back for %0d cycles", u_source.stalled));
+  endtask
+
+  // random frames and tables
+
+  function automatic hde_tables random_tables();
+    hde_tables tables;
+    tables = new();
+    tables.footprint(random_range(48, 176), random_chance(50));
+
+    // out-of-range offsets and half-widths, stored clamped
+    repeat (random_range(2, 6)) begin
+      tables.set_geometry_raw(random_range(0, GEOMETRY_ENTRIES - 1), random32());
+    end
+
+    // a line of pads for one heading, so that its plane is degenerate
+    if (random_chance(60)) begin
+      int h;
+      h = random_range(0, 7);
+      for (int l = 0; l < 4; l++) begin
+        tables.set_geometry(4 * h + l, -9 + 5 * l, 3 * l - 6);
+      end
+    end
+    tables.disc(random_range(0, 160));
+    if (random_chance(30)) begin
+      tables.set_half_width_raw(random_range(0, DISC_ENTRIES - 1), random32());
+    end
+    tables.tilt_limit = random_range(0, 100);
+    tables.clearance_limit = random_range(0, 100);
+    return tables;
+  endfunction
+
+  task automatic test_random();
+    hde_tables tables;
+    real paces [4] = '{0.0, 8.0, 16.0, 3.5};
+    watchdog_us = 3000.0;
+    u_axil.response_delay = 3;
+    u_sink.ready_percent = random_range(60, 100);
+    power_on_reset();
+    tables = random_tables();
+    load_tables(tables);
+    set_run(1'b1);
+    send_frame(new_terrain("random 0", random_chance(50), random_range(0, 6)), tables, 1'b1,
+               paces[random_range(0, 3)], longint'(random_range(0, 3000)));
+
+    // second set of tables
+    tables = random_tables();
+    change_tables(tables, "random tables");
+    u_sink.ready_percent = random_range(40, 100);
+    send_frame(new_terrain("random 1", 1'b1, random_range(0, 6)), tables, 1'b1, paces[random_range(0, 3)]);
+    wait_source(200000, "random");
+    wait_results(150000, "random");
+  endtask
+
+  // single-bit upsets
+
+  // no other word written to the same band address holds the same value
+  function automatic bit word_is_unique(input hde_frame frames [$], input int row, input int word);
+    logic [63:0] value;
+    value = frames[frames.size() - 1].stored_word(row, word);
+    foreach (frames[f]) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (band_address(r, word) == band_address(row, word)) begin
+          if (!(f == frames.size() - 1 && r == row) && frames[f].stored_word(r, word) == value) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // one word that an interior site of a lane reads, by the specification's read list
+  function automatic void pick_read_word(input hde_tables tables, input int lane, output int row, output int word);
+    int q;
+    int p;
+    int s;
+    int c;
+    q = random_range(6, 25);
+    p = 4 * random_range(0, 3) + lane;
+    if (p < 3 || p > 12) begin
+      p = (lane == 3) ? 3 : 4 + lane;
+    end
+    s = 4 * q;
+    c = 8 * p;
+    if (random_chance(50) || tables.tiles() == 0) begin
+      int e;
+      int column;
+      e = random_range(0, GEOMETRY_ENTRIES - 1);
+      column = c + tables.dc[e];
+      row = s + tables.dr[e] + random_range(0, 3);
+      word = column / 4 + (((column % 4) != 0 && random_chance(50)) ? 1 : 0);
+    end else begin
+      int t;
+      int m;
+      do begin
+        t = random_range(0, 11);
+        m = 0;
+        for (int i = 0; i < 4; i++) begin
+          m = (tables.half_width[4 * t + i] + 3) / 4 > m ? (tables.half_width[4 * t + i] + 3) / 4 : m;
+        end
+      end while (m == 0);
+      row = s + 4 * t - 24 + random_range(0, 3);
+      word = (c - 4 * m) / 4 + random_range(0, 2 * m - 1);
+    end
+  endfunction
+
+  task automatic arm_frame_upsets(input hde_frame frames [$], input hde_tables tables, input int count);
+    frame_upsets.delete();
+    while (frame_upsets.size() < count) begin
+      upset_t upset;
+      bit duplicate;
+      upset.lane = random_range(0, 3);
+      if (frame_upsets.size() < count - 3) begin
+        pick_read_word(tables, upset.lane, upset.row, upset.word);
+      end else begin
+        upset.row = random_range(0, ROWS - 1);
+        upset.word = random_range(0, WORDS - 1);
+      end
+
+      // every other upset in a check bit
+      if ((frame_upsets.size() % 2) == 0) begin
+        upset.bit_index = 16 * random_range(0, 3) + 12 + random_range(0, 3);
+      end else begin
+        upset.bit_index = 16 * random_range(0, 3) + random_range(0, 11);
+      end
+      duplicate = 1'b0;
+      foreach (frame_upsets[i]) begin
+        if (frame_upsets[i].lane == upset.lane && frame_upsets[i].row == upset.row
+            && frame_upsets[i].word == upset.word) begin
+          duplicate = 1'b1;
+        end
+      end
+      if (!duplicate && word_is_unique(frames, upset.row, upset.word)) begin
+        frame_upsets.push_back(upset);
+        void'(hde_upset_pkg::arm_upset(upset.lane, band_address(upset.row, upset.word),
+                                       frames[frames.size() - 1].stored_word(upset.row, upset.word),
+                                       upset.bit_index));
+      end
+    end
+  endtask
+
+  task automatic test_upset();
+    hde_tables tables;
+    hde_frame frames [$];
+    watchdog_us = 2000.0;
+    tables = new();
+    tables.footprint(120, 1'b0);
+    tables.disc_with_tiles(40);
+    tables.tilt_limit = 60;
+    tables.clearance_limit = 40;
+
+    // mix aligned and unaligned pads, so that unread neighbours of aligned pads are tried too
+    for (int e = 0; e < GEOMETRY_ENTRIES; e += 3) begin
+      tables.set_geometry(e, tables.dr[e], clip(tables.dc[e] + 1, -24, 24));
+    end
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+
+    for (int f = 0; f < 1; f++) begin
+      frames.push_back(new_terrain($sformatf("upset %0d", f), 1'b0, 6));
+      arm_frame_upsets(frames, tables, 24);
+      send_frame(frames[f], tables, 1'b1, 0.0);
+      foreach (frame_upsets[i]) begin
+        note($sformatf("  upset lane %0d row %0d word %0d bit %0d", frame_upsets[i].lane, frame_upsets[i].row,
+                       frame_upsets[i].word, frame_upsets[i].bit_index));
+      end
+      frame_upsets.delete();
+      wait_source(200000, "upset");
+      wait_results(150000, "upset");
+      if (hde_upset_pkg::upsets_pending != 0) begin
+        fail($sformatf("%0d upsets never met their word: band address or stored word differs from the specification",
+                       hde_upset_pkg::upsets_pending));
+      end
+    end
+    if (hde_upset_pkg::upsets_fired != 24) begin
+      fail($sformatf("%0d upsets fired, expected 24", hde_upset_pkg::upsets_fired));
+    end
+  endtask
+
+  // result overflow
+
+  task automatic test_backpressure();
+    hde_tables tables;
+    logic [31:0] status;
+    watchdog_us = 3000.0;
+    tables = new();
+    tables.footprint(128, 1'b1);
+    tables.disc_with_tiles(16);
+    tables.tilt_limit = 40;
+    tables.clearance_limit = 30;
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+
+    // hold the result stream: frames 0 and 1 fill both banks, frame 2 is dropped
+    u_sink.hold = 1'b1;
+    send_frame(new_terrain("kept 0"), tables, 1'b1, 0.0);
+    send_frame(new_terrain("kept 1"), tables, 1'b1, 0.0);
+    send_frame(new_terrain("dropped 2"), tables, 1'b0, 0.0);
+    wait_source(200000, "backpressure");
+    wait_not_busy(100000, "backpressure");
+    if (u_sink.words_received != 0 || u_sink.held_cycles == 0) begin
+      fail($sformatf("with m_res_tready low, %0d words were taken and m_res_tvalid waited %0d cycles",
+                     u_sink.words_received, u_sink.held_cycles));
+    end
+    note($sformatf("m_res_tvalid waited %0d cycles", u_sink.held_cycles));
+    read_register(ADDR_STATUS, status);
+    if (status[2] !== 1'b0) begin
+      fail("STATUS bit 2 reads 1");
+    end
+
+    // drain with random ready, then a kept frame after the dropped one
+    u_sink.ready_percent = 40;
+    u_sink.hold = 1'b0;
+    wait_results(20000, "backpressure drain");
+    send_frame(new_terrain("kept 3"), tables, 1'b1, 0.0);
+    wait_source(200000, "backpressure");
+    wait_results(100000, "backpressure");
+    if (u_sink.frames_received != 3) begin
+      fail($sformatf("%0d frames received, expected 3", u_sink.frames_received));
+    end
+  endtask
+
+  // band pace
+
+  task automatic test_pace();
+    hde_tables tables;
+    watchdog_us = 4000.0;
+
+    // a disc large enough that the lanes fall behind every pace below, so the band guard holds writes
+    tables = new();
+    tables.footprint(136, 1'b1);
+    tables.disc_with_tiles(120);
+    tables.tilt_limit = 60;
+    tables.clearance_limit = 40;
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+
+    // 15% blanking: active beats at 85% of the frame time and a gap after
+    send_frame(new_terrain("blanking"), tables, 1'b1, 16.0 * 0.85, 0);
+    wait_source(400000, "pace");
+    wait_cycles(longint'(0.15 * 65536.0));
+
+    // pads at the window's far rows, a small disc so that sites wait for rows, and the slowest legal pace
+    tables.disc_with_tiles(8);
+    tables.set_geometry(0, 24, -3);
+    tables.set_geometry(1, 24, 21);
+    tables.set_geometry(2, -22, 9);
+    tables.set_geometry(3, 5, -24);
+    tables.set_geometry(4, 24, 24);
+    tables.set_geometry(5, 24, -24);
+    tables.set_geometry(6, -24, 0);
+    tables.set_geometry(7, -24, 23);
+    change_tables(tables, "pace");
+
+    // a single frame with nothing after it
+    send_frame(new_terrain("map rate, last"), tables, 1'b1, 16.0);
+    wait_source(400000, "pace");
+    wait_results(60000, "pace");
+    if (u_sink.frames_received != 2) begin
+      fail($sformatf("%0d frames received, expected 2", u_sink.frames_received));
+    end
+  endtask
+
+  // edge sites after reset
+
+  task automatic test_edges();
+    hde_tables tables;
+    int corner_rows [4] = '{-24, 24, -24, 24};
+    int corner_columns [4] = '{-24, -24, 24, 24};
+    watchdog_us = 2500.0;
+
+    // pads at the window corners and a disc over the whole window
+    tables = new();
+    tables.footprint(160, 1'b0);
+    for (int l = 0; l < 4; l++) begin
+      tables.set_geometry(l, corner_rows[l], corner_columns[l]);
+      tables.set_geometry(4 + l, corner_rows[(l + 1) % 4], corner_columns[l]);
+    end
+    for (int i = 0; i < DISC_ENTRIES; i++) begin
+      tables.set_half_width(i, 24);
+    end
+    tables.tilt_limit = 80;
+    tables.clearance_limit = 60;
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+    send_frame(new_terrain("first after reset"), tables, 1'b1, 0.0);
+    wait_source(200000, "edges");
+    wait_results(150000, "edges");
+  endtask
+
+  // smallest disc
+
+  task automatic test_small_disc();
+    hde_tables tables;
+    watchdog_us = 2500.0;
+    tables = new();
+    tables.footprint(128, 1'b1);
+    tables.set_half_width(24, 1);
+    tables.tilt_limit = 50;
+    tables.clearance_limit = 20;
+    if (tables.tiles() != 2) begin
+      fail($sformatf("small disc has %0d tiles, not 2", tables.tiles()));
+    end
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+    send_frame(new_terrain("two tiles", 1'b1, 0), tables, 1'b1, 0.0);
+    wait_source(200000, "small disc");
+    wait_results(100000, "small disc");
+  endtask
+
+  // memory BIST
+
+  // stuck bit in one lane bank and one result bank, and the fail flags that must show it
+  task automatic faulty_mbist(input int lane, input int bank, input int result_index, output int result_flag,
+                              input string what);
+    logic [19:0] status;
+    logic [19:0] lane_flags;
+    int instance_index;
+    int result_instance;
+    int seen;
+    instance_index = hde_upset_pkg::find_lane_bank(lane, bank);
+    result_instance = -1;
+    seen = 0;
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      if (hde_upset_pkg::instance_width[i] == 32) begin
+        if (seen == result_index) begin
+          result_instance = i;
+        end
+        seen++;
+      end
+    end
+    if (instance_index < 0 || result_instance < 0) begin
+      fail($sformatf("%s: no SRAM instance for lane %0d bank %0d or result bank %0d", what, lane, bank, result_index));
+      result_flag = -1;
+      return;
+    end
+    hde_upset_pkg::arm_fault(0, instance_index, random_range(0, 511), random_range(0, 63), random_chance(50));
+    hde_upset_pkg::arm_fault(1, result_instance, random_range(0, 511), random_range(0, 31), random_chance(50));
+    note($sformatf("%s: stuck bits in %s and %s", what, hde_upset_pkg::instance_name[instance_index],
+                   hde_upset_pkg::instance_name[result_instance]));
+    run_mbist(status, what);
+    hde_upset_pkg::clear_all();
+
+    // lane flags exactly the faulty bank, and exactly one result flag
+    lane_flags = 20'd0;
+    lane_flags[2 + 4 * lane + bank] = 1'b1;
+    if (status[17:2] !== lane_flags[17:2]) begin
+      fail($sformatf("%s: lane fail flags %b, expected %b", what, status[17:2], lane_flags[17:2]));
+    end
+    result_flag = -1;
+    case (status[19:18])
+      2'b01: result_flag = 0;
+      2'b10: result_flag = 1;
+      default: fail($sformatf("%s: result bank fail flags %b, expected exactly one", what, status[19:18]));
+    endcase
+  endtask
+
+  task automatic test_mbist();
+    hde_tables tables;
+    hde_frame frame;
+    logic [3:0] captured;
+    logic [63:0] value;
+    logic [19:0] status;
+    int first_flag;
+    int second_flag;
+    watchdog_us = 2500.0;
+    tables = new();
+    // an empty disc: every clearance code is 0
+    tables.footprint(100, 1'b1);
+    tables.tilt_limit = 40;
+    tables.clearance_limit = 0;
+    power_on_reset();
+
+    // IDCODE after reset, instruction capture, BYPASS and the codes that select it
+    u_jtag.idle(1);
+    u_jtag.shift_dr(32, 64'd0, value);
+    if (value[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after trst_n reads %h", value[31:0]));
+    end
+    u_jtag.reset_by_tms();
+    tap_check_idcode("IDCODE instruction");
+    for (int i = 0; i < 5; i++) begin
+      logic [3:0] codes [5] = '{4'b1111, 4'b0000, 4'b0010, 4'b0111, 4'b1110};
+      logic [63:0] pattern;
+      pattern = {32'd0, random32()};
+      tap_instruction(codes[i]);
+      u_jtag.shift_dr(33, pattern, value);
+      if (value[32:0] !== {pattern[31:0], 1'b0}) begin
+        fail($sformatf("instruction %b: BYPASS shifted %h, expected %h", codes[i], value[32:0], {pattern[31:0], 1'b0}));
+      end
+    end
+    tap_instruction(IR_MBIST_STATUS);
+    tap_read_status(status);
+    if (status !== 20'd0) begin
+      fail($sformatf("MBIST_STATUS %b before any BIST", status));
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    u_jtag.shift_dr(1, 64'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail("MBIST_CTRL captures 1 after reset");
+    end
+
+    // the first rows of a frame that is not evaluated name each lane SRAM's bank
+    frame = new_terrain("before BIST", 1'b0, 6);
+    for (int b = 0; b < 4; b++) begin
+      hde_upset_pkg::signature[b] = frame.stored_word(b, 0);
+    end
+    hde_upset_pkg::signature_valid = 1'b1;
+    load_tables(tables);
+    send_frame(frame, tables, 1'b0, 0.0, 0, 0, 128);
+    wait_source(20000, "mbist");
+    wait_cycles(64);
+    for (int l = 0; l < 4; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (hde_upset_pkg::find_lane_bank(l, b) < 0) begin
+          fail($sformatf("no SRAM of lane %0d took rows of bank %0d at address 0", l, b));
+        end
+      end
+    end
+
+    // clean run
+    run_mbist(status, "clean BIST");
+    if (status[19:2] !== 18'd0) begin
+      fail($sformatf("clean BIST: fail flags %b", status[19:2]));
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    u_jtag.shift_dr(1, 64'd1, value);
+    if (value[0] !== 1'b1) begin
+      fail("MBIST_CTRL does not capture the mbist_en it holds");
+    end
+    leave_mbist("clean BIST");
+
+    // stuck bits, then a core reset, then stuck bits in the other result bank
+    faulty_mbist(1, 2, 0, first_flag, "faulty BIST 1");
+    leave_mbist("faulty BIST 1");
+    align_phase(0);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    faulty_mbist(3, 0, 1, second_flag, "faulty BIST 2");
+    leave_mbist("faulty BIST 2");
+    if (first_flag >= 0 && first_flag == second_flag) begin
+      fail("both result SRAMs show the same fail flag");
+    end
+
+    // function again after BIST
+    set_run(1'b1);
+    send_frame(new_terrain("after BIST"), tables, 1'b1, 0.0);
+    wait_source(200000, "mbist");
+    wait_results(100000, "mbist");
+  endtask
+
+  // registers
+
+  task automatic test_registers();
+    hde_tables tables;
+    hde_tables changed;
+    logic [31:0] value;
+    logic [31:0] previous;
+    int response;
+    int unmapped [9] = '{'h014, 'h018, 'h0FC, 'h104 + 4 * 31, 'h200 + 4 * 48, 'h300, 'hFFC, 'h002, 'h101};
+    watchdog_us = 2500.0;
+    u_axil.response_delay = 2;
+    power_on_reset();
+
+    // reset values
+    check_register(ADDR_CTRL, 32'd0, "reset value");
+    check_register(ADDR_STATUS, 32'd0, "reset value");
+    check_register(ADDR_SITE_CYCLES, 32'd0, "reset value");
+    check_register(ADDR_LIMITS, 32'd0, "reset value");
+    check_register(ADDR_ID, ID_VALUE, "ID");
+    verify_tables(register_tables, "reset value");
+
+    // unmapped addresses: SLVERR, zero data, nothing written
+    write_register(ADDR_LIMITS, 32'h0000_1234);
+    register_tables.tilt_limit = 'h34;
+    register_tables.clearance_limit = 'h12;
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], value, RESP_SLVERR);
+      if (value !== 32'd0) begin
+        fail($sformatf("read of unmapped %h returned %h", unmapped[i], value));
+      end
+      write_register(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    check_register(ADDR_LIMITS, 32'h0000_1234, "after unmapped writes");
+    check_register(ADDR_CTRL, 32'd0, "after unmapped writes");
+    verify_tables(register_tables, "after unmapped writes");
+
+    // address and data in either order
+    for (int order = 0; order < 3; order++) begin
+      write_register(ADDR_LIMITS, 32'h0000_0101 * (order + 3), RESP_OKAY, order);
+      check_register(ADDR_LIMITS, 32'h0000_0101 * (order + 3), $sformatf("write order %0d", order));
+    end
+
+    // clamping and unused bits
+    tables = new();
+    tables.set_geometry_raw(0, 32'h0000_2020);
+    tables.set_geometry_raw(1, 32'h0000_1F1F);
+    tables.set_geometry_raw(2, 32'h0000_1919);
+    tables.set_geometry_raw(3, 32'h0000_2727);
+    tables.set_geometry_raw(4, 32'hFFFF_FFFF);
+    tables.set_geometry_raw(5, 32'h0000_1818);
+    tables.set_geometry_raw(6, 32'h0000_2828);
+    tables.set_geometry_raw(7, 32'hA5A5_5A5A);
+    tables.set_half_width_raw(0, 32'h0000_001F);
+    tables.set_half_width_raw(1, 32'h0000_0019);
+    tables.set_half_width_raw(2, 32'h0000_0018);
+    tables.set_half_width_raw(3, 32'hFFFF_FFE3);
+    tables.tilt_limit = 255;
+    tables.clearance_limit = 255;
+    load_tables(tables);
+    write_register(ADDR_LIMITS, 32'hFFFF_FFFF);
+    check_register(ADDR_LIMITS, 32'h0000_FFFF, "LIMITS unused bits");
+    for (int e = 0; e < 8; e++) begin
+      note($sformatf("  GEOMETRY[%0d] written %h reads dr %0d dc %0d", e, tables.geometry_register[e], tables.dr[e],
+                     tables.dc[e]));
+    end
+
+    // read-only registers
+    write_register(ADDR_ID, 32'h0);
+    check_register(ADDR_ID, ID_VALUE, "ID after a write");
+    write_register(ADDR_SITE_CYCLES, 32'hFFFF_FFFF);
+    check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after a write");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_register(ADDR_STATUS, 32'd0, "STATUS after a write");
+
+    // tables and limits refused while run is 1
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+    check_register(ADDR_CTRL, 32'd1, "CTRL unused bits");
+    write_register(ADDR_GEOMETRY + 4 * 9, 32'h0000_0505, RESP_SLVERR);
+    write_register(ADDR_DISC + 4 * 9, 32'h0000_0005, RESP_SLVERR);
+    write_register(ADDR_LIMITS, 32'h0000_0000, RESP_SLVERR);
+    verify_tables(tables, "tables written while run is 1");
+    set_run(1'b0);
+
+    // a write and a read that meet, with responses taken at once
+    u_axil.response_delay = 0;
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] written;
+      previous = 32'h0000_0101 * (i + 1);
+      written = 32'h0000_0101 * (i + 9);
+      write_register(ADDR_LIMITS, previous);
+      fork
+        write_register(ADDR_LIMITS, written);
+        read_register(ADDR_LIMITS, value);
+      join
+      if (u_axil.write_response_time < u_axil.read_response_time) begin
+        if (value !== written && value !== previous) begin
+          fail($sformatf("read meeting a write returned %h, neither %h nor %h", value, previous, written));
+        end
+      end else if (value !== previous) begin
+        fail($sformatf("read answered no later than the write returned %h, expected the old %h", value, previous));
+      end
+    end
+    u_axil.response_delay = 2;
+
+    // framing errors and frames around CTRL.run
+    tables = new();
+    tables.footprint(112, 1'b1);
+    tables.disc_with_tiles(20);
+    tables.tilt_limit = 40;
+    tables.clearance_limit = 30;
+    load_tables(tables);
+
+    // beats before the first tuser: discarded, framing error
+    u_source.queue_junk(5);
+    wait_source(2000, "junk");
+    wait_cycles(32);
+    check_register(ADDR_STATUS, 32'h2, "framing error of beats before the first frame");
+    write_register(ADDR_STATUS, 32'h0);
+    check_register(ADDR_STATUS, 32'h2, "framing error after writing 0");
+    write_register(ADDR_STATUS, 32'h2);
+    check_register(ADDR_STATUS, 32'h0, "framing error after writing 1");
+
+    // frame A is not evaluated: run rises during it
+    send_frame(new_terrain("run set during"), tables, 1'b0, 0.0, 0, 0, 1600);
+    wait_accepted(next_frame_id - 1, 1000);
+    set_run(1'b1);
+    wait_source(100000, "frame A");
+    check_register(ADDR_STATUS, 32'h0, "STATUS after a frame that is not evaluated");
+
+    // frame B is evaluated: wrong tlast on some beats, run cleared during it, tables written meanwhile
+    send_frame(new_terrain("run cleared during"), tables, 1'b1, 0.0, 0, 97);
+    wait_accepted(next_frame_id - 1, 1000);
+    set_run(1'b0);
+    check_register(ADDR_STATUS, 32'h3, "STATUS during an evaluated frame with wrong tlast");
+    changed = tables.clone();
+    changed.set_geometry(5, -7, 11);
+    changed.tilt_limit = 70;
+    write_register(ADDR_GEOMETRY + 4 * 5, changed.geometry_register[5]);
+    write_register(ADDR_LIMITS, changed.limits_register());
+    wait_source(100000, "frame B");
+    write_register(ADDR_STATUS, 32'h2);
+    read_register(ADDR_STATUS, value);
+    if (value[1] !== 1'b0) begin
+      fail("framing error still set after writing 1 to it");
+    end
+
+    // beats after the 4096th without tuser: discarded, framing error
+    u_source.queue_junk(3);
+    wait_source(2000, "extra beats");
+    wait_cycles(32);
+    read_register(ADDR_STATUS, value);
+    if (value[1] !== 1'b1) begin
+      fail("no framing error for beats after the end of a frame");
+    end
+
+    // SITE_CYCLES only grows while sites finish
+    previous = 32'd0;
+    while (u_sink.frames_received < 1) begin
+      read_register(ADDR_SITE_CYCLES, value);
+      if (value < previous) begin
+        fail($sformatf("SITE_CYCLES fell from %0d to %0d", previous, value));
+      end
+      previous = value;
+      wait_cycles(300);
+    end
+    wait_results(100000, "frame B");
+    wait_not_busy(20000, "frame B");
+    write_register(ADDR_STATUS, 32'h2);
+    check_register(ADDR_STATUS, 32'h0, "STATUS after clearing");
+    read_register(ADDR_SITE_CYCLES, value);
+    if (value == 0 || value < previous) begin
+      fail($sformatf("SITE_CYCLES %0d after an evaluated frame", value));
+    end
+
+    // frame C is short and not evaluated; run rises during it, so frame D is evaluated with the changed tables
+    send_frame(new_terrain("short"), tables, 1'b0, 0.0, 0, 0, 600);
+    wait_accepted(next_frame_id - 1, 300);
+    set_run(1'b1);
+    wait_source(100000, "frame C");
+    check_register(ADDR_STATUS, 32'h0, "STATUS before the short frame ends");
+    send_frame(new_terrain("after the short frame"), changed, 1'b1, 0.0);
+    wait_accepted(next_frame_id - 1, 64);
+    check_register(ADDR_STATUS, 32'h3, "STATUS after a short frame");
+    wait_source(100000, "frame D");
+    wait_results(100000, "frame D");
+    if (u_sink.frames_received != 2) begin
+      fail($sformatf("%0d frames received, expected 2", u_sink.frames_received));
+    end
+  endtask
+
+  task automatic wait_accepted(input int frame_id, input int beats);
+    longint start;
+    start = clk_cycle;
+    while (u_source.beats_accepted(frame_id) < beats) begin
+      if (clk_cycle - start > 200000) begin
+        fail($sformatf("frame %0d: fewer than %0d beats accepted", frame_id, beats));
+        return;
+      end
+      wait_cycles(8);
+    end
+  endtask
+
+  // each reset alone in mid-traffic
+
+  task automatic test_resets();
+    hde_tables tables;
+    hde_tables cleared;
+    logic [31:0] value;
+    logic [63:0] captured;
+    int dropped;
+    watchdog_us = 5000.0;
+    tables = new();
+    tables.footprint(120, 1'b1);
+    tables.disc_with_tiles(36);
+    tables.tilt_limit = 50;
+    tables.clearance_limit = 30;
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+
+    // rst_n alone while results drain, the next frame streams and a read waits
+    u_sink.ready_percent = 4;
+    send_frame(new_terrain("draining at rst_n"), tables, 1'b1, 0.0);
+    send_frame(new_terrain("streaming at rst_n"), tables, 1'b1, 0.0);
+    while (u_sink.words_received < 64) begin
+      wait_cycles(64);
+      if (clk_cycle > 400000) begin
+        fail("no results before rst_n");
+        break;
+      end
+    end
+    fork
+      check_register(ADDR_ID, ID_VALUE, "read across rst_n");
+      begin
+        u_sink.in_reset = 1'b1;
+        align_phase(0);
+        rst_n = 1'b0;
+        note("rst_n asserted");
+        wait_cycles(12);
+
+        // a map beat and a register write wait for the first cycle after the reset
+        u_source.flush();
+        send_frame(new_terrain("offered in reset"), tables, 1'b0, 0.0, 0, 0, 64);
+        fork
+          write_register(ADDR_LIMITS, tables.limits_register());
+          begin
+            wait_cycles(4);
+            align_phase(1);
+            rst_n = 1'b1;
+            dropped = u_sink.discard_expected();
+            u_sink.in_reset = 1'b0;
+            note($sformatf("rst_n released, %0d expected words cleared with the buffer", dropped));
+          end
+        join
+      end
+    join
+    check_register(ADDR_CTRL, 32'd0, "CTRL after rst_n");
+    check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after rst_n");
+    verify_tables(tables, "tables kept through rst_n");
+    if (u_source.beats_accepted(next_frame_id - 1) == 0) begin
+      fail("the beat offered during rst_n was not taken after it");
+    end
+    u_sink.ready_percent = 100;
+    wait_source(20000, "after rst_n");
+    set_run(1'b1);
+
+    // reg_rst_n alone in mid-frame, with a write under way; the frame finishes with the lanes' tables
+    send_frame(new_terrain("after rst_n, reg_rst_n during"), tables, 1'b1, 0.0);
+    wait_accepted(next_frame_id - 1, 1500);
+    fork
+      begin
+        int response;
+        u_axil.write(12'(ADDR_CTRL), 32'd1, response);
+      end
+      begin
+        wait_cycles(1);
+        align_phase(1);
+        reg_rst_n = 1'b0;
+        note("reg_rst_n asserted");
+        wait_cycles(20);
+        align_phase(0);
+        reg_rst_n = 1'b1;
+      end
+    join
+    cleared = new();
+    cleared.tilt_limit = 90;
+    cleared.clearance_limit = 70;
+    write_register(ADDR_LIMITS, cleared.limits_register());
+    check_register(ADDR_CTRL, 32'd0, "CTRL after reg_rst_n");
+    verify_tables(cleared, "tables after reg_rst_n");
+    register_tables = cleared.clone();
+    wait_source(200000, "after reg_rst_n");
+    wait_results(100000, "after reg_rst_n");
+    wait_not_busy(20000, "after reg_rst_n");
+
+    // the next evaluated frame gets the cleared tables; trst_n alone in mid-frame and mid-shift
+    set_run(1'b1);
+    send_frame(new_terrain("cleared tables, trst_n during"), cleared, 1'b1, 0.0);
+    wait_accepted(next_frame_id - 1, 1000);
+    tap_instruction(IR_BYPASS);
+    fork
+      u_jtag.shift_dr(32, 64'd0, captured);
+      begin
+        #(420ns);
+        trst_n = 1'b0;
+        note("trst_n asserted");
+        #(130ns);
+        trst_n = 1'b1;
+      end
+    join
+    if (!u_jtag.aborted) begin
+      fail("trst_n did not cut the shift short");
+    end
+
+    // IDCODE selected by the reset, from the first tck cycle after it
+    u_jtag.idle(1);
+    u_jtag.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after trst_n reads %h", captured[31:0]));
+    end
+    check_register_bits(ADDR_STATUS, 32'hD, 32'h1, "STATUS after trst_n");
+    wait_source(200000, "trst_n");
+    wait_results(100000, "trst_n");
+  endtask
+
+  // minimum reset lengths
+
+  // assert the chosen resets now and release each after its length
+  realtime reset_release_time = 0;
+
+  task automatic pulse_resets(input bit core, input bit registers, input bit tap, input int clk_cycles);
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (registers) begin
+      reg_rst_n = 1'b0;
+    end
+    if (tap) begin
+      trst_n = 1'b0;
+    end
+    fork
+      begin
+        #(real'(clk_cycles) * clk_period_ns * 1ns);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        reset_release_time = $realtime;
+      end
+      begin
+        #(100ns);
+        trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_reset_lengths();
+    hde_tables tables;
+    logic [31:0] value;
+    logic [63:0] captured;
+    string names [4] = '{"rst_n", "reg_rst_n", "trst_n", "all three"};
+    watchdog_us = 2500.0;
+
+    // all three at their minimum lengths from the power-up state
+    @(posedge clk);
+    for (int i = 0; i < 7; i++) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.25 * 1ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait (trst_n === 1'b0);
+    #(100ns - $realtime);
+    trst_n = 1'b1;
+    start_checks();
+    note("minimum resets from power-up released");
+    check_register(ADDR_ID, ID_VALUE, "ID after minimum resets");
+    check_register(ADDR_CTRL, 32'd0, "CTRL after minimum resets");
+    u_jtag.idle(1);
+    u_jtag.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after minimum trst_n reads %h", captured[31:0]));
+    end
+
+    tables = new();
+    tables.footprint(104, 1'b1);
+    tables.disc_with_tiles(28);
+    tables.tilt_limit = 45;
+    tables.clearance_limit = 35;
+    load_tables(tables);
+
+    // each reset alone and all together, asserted in each cycle of a CTRL.run write and its crossing
+    for (int combination = 0; combination < 4; combination++) begin
+      bit core;
+      bit registers;
+      bit tap;
+      core = (combination == 0) || (combination == 3);
+      registers = (combination == 1) || (combination == 3);
+      tap = (combination == 2) || (combination == 3);
+      for (int offset = 0; offset < 8; offset++) begin
+        int write_response;
+        int length;
+        bit run_expected;
+        length = 8 + (offset % 2);
+        write_response = -2;
+
+        // random traffic: part of a frame that is not evaluated, a TAP shift, then the write
+        send_frame(new_terrain("partial"), tables, 1'b0, real'(random_range(0, 3)), 0, 0, random_range(40, 400));
+        wait_cycles(random_range(16, 40));
+        fork
+          if (tap) begin
+            u_jtag.shift_dr(32, 64'd0, captured);
+          end
+          u_axil.write(12'(ADDR_CTRL), 32'd1, write_response);
+          begin
+            @(posedge reg_clk);
+            wait_cycles(offset);
+            #(clk_period_ns * 0.5 * 1ns);
+
+            // the core reset ends the partial frame, so drop its remaining beats
+            fork
+              pulse_resets(core, registers, tap, length);
+              if (core) begin
+                u_source.flush();
+              end
+            join
+          end
+        join
+        u_source.flush();
+
+        // the register state that each reset leaves
+        // a write held off by rst_n alone lands after it
+        run_expected = !registers && (!core || u_axil.write_accept_time > reset_release_time);
+        check_register(ADDR_CTRL, 32'(run_expected),
+                       $sformatf("CTRL after %s in cycle %0d", names[combination], offset));
+        if (core) begin
+          check_register(ADDR_SITE_CYCLES, 32'd0, $sformatf("SITE_CYCLES after %s", names[combination]));
+          check_register(ADDR_STATUS, 32'd0, $sformatf("STATUS after %s", names[combination]));
+        end
+        if (!registers) begin
+          check_register(ADDR_LIMITS, tables.limits_register(), $sformatf("LIMITS after %s", names[combination]));
+          check_register(ADDR_GEOMETRY + 4 * offset, tables.geometry_readback(offset),
+                         $sformatf("GEOMETRY after %s", names[combination]));
+        end else begin
+          check_register(ADDR_LIMITS, 32'd0, $sformatf("LIMITS after %s", names[combination]));
+          check_register(ADDR_GEOMETRY + 4 * offset, 32'd0, $sformatf("GEOMETRY after %s", names[combination]));
+        end
+        if (!registers && write_response != RESP_OKAY) begin
+          fail($sformatf("CTRL write across %s in cycle %0d: response %0d", names[combination], offset,
+                         write_response));
+        end
+        if (tap) begin
+          u_jtag.idle(1);
+          u_jtag.shift_dr(32, 64'd0, captured);
+          if (captured[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE after %s in cycle %0d reads %h", names[combination], offset, captured[31:0]));
+          end
+        end
+
+        // back to a known state
+        set_run(1'b0);
+        if (registers) begin
+          load_tables(tables);
+        end
+      end
+      note($sformatf("%s at minimum length in eight cycles of a transfer: done", names[combination]));
+    end
+
+    // a frame after all of them
+    set_run(1'b1);
+    send_frame(new_terrain("after the resets"), tables, 1'b1, 0.0);
+    wait_source(200000, "reset lengths");
+    wait_results(100000, "reset lengths");
+  endtask
+
+  // BIST in mid-frame
+
+  task automatic test_bist_midframe();
+    hde_tables tables;
+    logic [31:0] value;
+    logic [19:0] status;
+    logic [63:0] captured;
+    int dropped;
+    watchdog_us = 2500.0;
+    tables = new();
+    tables.footprint(116, 1'b1);
+    tables.disc_with_tiles(36);
+    tables.tilt_limit = 50;
+    tables.clearance_limit = 30;
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+
+    // BIST entered while a frame streams and its sites run
+    send_frame(new_terrain("cut by BIST"), tables, 1'b1, 0.0);
+    wait_accepted(next_frame_id - 1, 2500);
+    u_sink.in_reset = 1'b1;
+    tap_set_mbist(1'b1);
+    wait_cycles(12);
+    u_monitor.quiet = 1'b1;
+    u_source.flush();
+    check_register_bits(ADDR_STATUS, 32'hC, 32'h8, "STATUS in BIST");
+    tap_instruction(IR_MBIST_STATUS);
+    status = 20'd0;
+    for (int poll = 0; poll < 40 && !status[1]; poll++) begin
+      tap_read_status(status);
+    end
+    if (!status[1]) begin
+      fail("MBIST_STATUS.running not seen after BIST was entered");
+    end
+
+    // trst_n alone in mid-BIST
+    u_monitor.quiet = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b0;
+    note("trst_n asserted in BIST");
+    #(110ns);
+    trst_n = 1'b1;
+    u_jtag.idle(1);
+    wait_cycles(16);
+    check_register(ADDR_STATUS, 32'h0, "STATUS after trst_n in BIST");
+    dropped = u_sink.discard_expected();
+    u_sink.in_reset = 1'b0;
+    note($sformatf("BIST left, %0d expected words cleared", dropped));
+    u_jtag.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after trst_n reads %h", captured[31:0]));
+    end
+
+    // beats before the next tuser are dropped; the next frame is evaluated
+    u_source.queue_junk(7);
+    send_frame(new_terrain("after BIST"), tables, 1'b1, 0.0);
+    wait_source(200000, "after BIST");
+    wait_results(100000, "after BIST");
+    check_register(ADDR_STATUS, 32'h2, "framing error of beats after BIST");
+  endtask
+
+endmodule

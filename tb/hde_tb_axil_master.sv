@@ -1,0 +1,226 @@
+// Register interface master
+
+module hde_tb_axil_master (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  output logic [11:0] s_axil_awaddr,
+  output logic        s_axil_awvalid,
+  input  logic        s_axil_awready,
+  output logic [31:0] s_axil_wdata,
+  output logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_wvalid,
+  input  logic        s_axil_wready,
+  input  logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_bvalid,
+  output logic        s_axil_bready,
+  output logic [11:0] s_axil_araddr,
+  output logic        s_axil_arvalid,
+  input  logic        s_axil_arready,
+  input  logic [31:0] s_axil_rdata,
+  input  logic [1:0]  s_axil_rresp,
+  input  logic        s_axil_rvalid,
+  output logic        s_axil_rready
+);
+
+  import hde_tb_pkg::*;
+
+  // longest wait for any handshake, in reg_clk cycles
+  int timeout_cycles = 400;
+
+  // largest random delay of bready and rready
+  int response_delay = 0;
+
+  // time of the last write's data handshake, and of the last write and read responses
+  realtime write_accept_time = 0;
+  realtime write_response_time = 0;
+  realtime read_response_time = 0;
+
+  clocking cb @(posedge reg_clk);
+    default input #1step output #0;
+    input reg_rst_n;
+    input s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid;
+    input s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid;
+    output s_axil_awaddr, s_axil_awvalid, s_axil_wdata, s_axil_wstrb, s_axil_wvalid, s_axil_bready;
+    output s_axil_araddr, s_axil_arvalid, s_axil_rready;
+  endclocking
+
+  initial begin
+    s_axil_awaddr = 12'd0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = 32'd0;
+    s_axil_wstrb = 4'd0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = 12'd0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  end
+
+  // write: order 0 presents address and data together, 1 address first, 2 data first
+  task automatic write(input logic [11:0] address, input logic [31:0] data, output int response,
+                       input int order = 0);
+    bit address_done;
+    bit data_done;
+    bit address_shown;
+    bit data_shown;
+    int waited;
+    int delay;
+
+    address_done = 1'b0;
+    data_done = 1'b0;
+    address_shown = 1'b0;
+    data_shown = 1'b0;
+    waited = 0;
+    response = RESP_ABORTED;
+    @(cb);
+    while (!cb.reg_rst_n) begin
+      @(cb);
+    end
+
+    // address and data channels
+    while (!(address_done && data_done)) begin
+      address_shown = !address_done && (order != 2 || data_done || waited >= 2);
+      data_shown = !data_done && (order != 1 || address_done || waited >= 2);
+      cb.s_axil_awvalid <= address_shown;
+      cb.s_axil_awaddr <= address_shown ? address : 12'(random32());
+      cb.s_axil_wvalid <= data_shown;
+      cb.s_axil_wdata <= data_shown ? data : random32();
+      cb.s_axil_wstrb <= 4'hF;
+      @(cb);
+      if (!cb.reg_rst_n) begin
+        abandon_write();
+        return;
+      end
+      if (address_shown && cb.s_axil_awready) begin
+        address_done = 1'b1;
+      end
+      if (data_shown && cb.s_axil_wready) begin
+        data_done = 1'b1;
+      end
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("write to %h: no address or data handshake", address));
+        abandon_write();
+        return;
+      end
+    end
+    write_accept_time = $realtime;
+    cb.s_axil_awvalid <= 1'b0;
+    cb.s_axil_wvalid <= 1'b0;
+
+    // response channel
+    delay = (response_delay > 0) ? random_range(0, response_delay) : 0;
+    waited = 0;
+    forever begin
+      cb.s_axil_bready <= (delay == 0);
+      @(cb);
+      if (!cb.reg_rst_n) begin
+        abandon_write();
+        return;
+      end
+      if (cb.s_axil_bvalid && delay == 0) begin
+        response = int'(cb.s_axil_bresp);
+        write_response_time = $realtime;
+        cb.s_axil_bready <= 1'b0;
+        return;
+      end
+      if (delay > 0) begin
+        delay--;
+      end
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("write to %h: no response", address));
+        abandon_write();
+        return;
+      end
+    end
+  endtask
+
+  task automatic abandon_write();
+    cb.s_axil_awvalid <= 1'b0;
+    cb.s_axil_wvalid <= 1'b0;
+    cb.s_axil_bready <= 1'b0;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output int response);
+    int waited;
+    int delay;
+    logic [31:0] held_data;
+    bit seen;
+
+    data = 32'd0;
+    response = RESP_ABORTED;
+    waited = 0;
+    @(cb);
+    while (!cb.reg_rst_n) begin
+      @(cb);
+    end
+
+    // address channel
+    forever begin
+      cb.s_axil_arvalid <= 1'b1;
+      cb.s_axil_araddr <= address;
+      @(cb);
+      if (!cb.reg_rst_n) begin
+        abandon_read();
+        return;
+      end
+      if (cb.s_axil_arready) begin
+        break;
+      end
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("read of %h: no address handshake", address));
+        abandon_read();
+        return;
+      end
+    end
+    cb.s_axil_arvalid <= 1'b0;
+    cb.s_axil_araddr <= 12'(random32());
+
+    // data channel, with the data held while rready is low
+    delay = (response_delay > 0) ? random_range(0, response_delay) : 0;
+    waited = 0;
+    seen = 1'b0;
+    held_data = 32'd0;
+    forever begin
+      cb.s_axil_rready <= (delay == 0);
+      @(cb);
+      if (!cb.reg_rst_n) begin
+        abandon_read();
+        return;
+      end
+      if (cb.s_axil_rvalid) begin
+        if (seen && cb.s_axil_rdata !== held_data) begin
+          fail($sformatf("read of %h: s_axil_rdata changed while waiting", address));
+        end
+        seen = 1'b1;
+        held_data = cb.s_axil_rdata;
+        if (delay == 0) begin
+          data = cb.s_axil_rdata;
+          response = int'(cb.s_axil_rresp);
+          read_response_time = $realtime;
+          cb.s_axil_rready <= 1'b0;
+          return;
+        end
+      end else if (seen) begin
+        fail($sformatf("read of %h: s_axil_rvalid fell before the transfer", address));
+      end
+      if (delay > 0) begin
+        delay--;
+      end
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("read of %h: no response", address));
+        abandon_read();
+        return;
+      end
+    end
+  endtask
+
+  task automatic abandon_read();
+    cb.s_axil_arvalid <= 1'b0;
+    cb.s_axil_rready <= 1'b0;
+  endtask
+
+endmodule

@@ -1,0 +1,133 @@
+// Result stream sink and scoreboard
+
+module hde_tb_result_sink (
+  input  logic        clk,
+  input  logic [31:0] m_res_tdata,
+  input  logic        m_res_tvalid,
+  output logic        m_res_tready,
+  input  logic        m_res_tlast
+);
+
+  import hde_model_pkg::*;
+  import hde_tb_pkg::*;
+
+  typedef struct {
+    logic [31:0] word;
+    bit last;
+    int frame;
+  } expect_t;
+
+  expect_t expected [$];
+  hde_model frame_model [int];
+  int frames_expected = 0;
+  int frames_received = 0;
+  int words_received = 0;
+  int mismatches = 0;
+  longint cycle = 0;
+  longint tlast_cycle [$];
+
+  // ready control: percent of cycles ready, or held low
+  int ready_percent = 100;
+  bit hold = 1'b0;
+
+  // results may stop short while a reset or BIST clears the buffer
+  bit truncating = 1'b0;
+
+  // valid may drop while the buffer is in reset
+  bit in_reset = 1'b0;
+
+  bit ready_driven = 1'b0;
+  bit waiting = 1'b0;
+  logic [31:0] waiting_data = 32'd0;
+  logic waiting_last = 1'b0;
+  longint held_cycles = 0;
+
+  clocking cb @(posedge clk);
+    default input #1step output #0;
+    input m_res_tdata, m_res_tvalid, m_res_tlast;
+    output m_res_tready;
+  endclocking
+
+  initial begin
+    m_res_tready = 1'b0;
+    forever begin
+      @(cb);
+      cycle++;
+
+      // stable while waiting
+      if (waiting && !in_reset) begin
+        if (!cb.m_res_tvalid) begin
+          fail("m_res_tvalid fell before its word was accepted");
+        end else if (cb.m_res_tdata != waiting_data || cb.m_res_tlast != waiting_last) begin
+          fail($sformatf("m_res_tdata or m_res_tlast changed while waiting: %h to %h", waiting_data, cb.m_res_tdata));
+        end
+      end
+      if (cb.m_res_tvalid && !ready_driven) begin
+        held_cycles++;
+      end
+
+      // transfer at this edge
+      if (cb.m_res_tvalid && ready_driven) begin
+        check_word(cb.m_res_tdata, cb.m_res_tlast);
+      end
+      waiting = cb.m_res_tvalid && !ready_driven;
+      waiting_data = cb.m_res_tdata;
+      waiting_last = cb.m_res_tlast;
+
+      // ready for the next edge
+      ready_driven = !hold && (ready_percent >= 100 || random_chance(ready_percent));
+      cb.m_res_tready <= ready_driven;
+    end
+  end
+
+  function automatic void check_word(input logic [31:0] word, input logic last);
+    expect_t item;
+    words_received++;
+    if (expected.size() == 0) begin
+      fail($sformatf("unexpected result word %h last %0d: %s", word, last, hde_model::describe(word)));
+      return;
+    end
+    item = expected.pop_front();
+    if (word !== item.word || last !== item.last) begin
+      mismatches++;
+      if (mismatches <= 12) begin
+        fail($sformatf("frame %0d site %0d: got %h last %0d, expected %h last %0d\n  got      %s\n  expected %s\n  model    %s",
+                       item.frame, item.word[8:0], word, last, item.word, item.last, hde_model::describe(word),
+                       hde_model::describe(item.word), frame_model[item.frame].explain(int'(item.word[8:0]))));
+      end else begin
+        fail($sformatf("frame %0d site %0d mismatch", item.frame, item.word[8:0]));
+      end
+    end
+    if (item.last) begin
+      frames_received++;
+      tlast_cycle.push_back(cycle);
+      note($sformatf("results of frame %0d received, m_res_tlast at cycle %0d", item.frame, cycle));
+    end
+  endfunction
+
+  // queue the 512 results of a kept frame
+  function automatic void expect_frame(input hde_model model, input int frame_id);
+    frame_model[frame_id] = model;
+    for (int i = 0; i < SITES; i++) begin
+      expect_t item;
+      item.word = model.result[i];
+      item.last = (i == SITES - 1);
+      item.frame = frame_id;
+      expected.push_back(item);
+    end
+    frames_expected++;
+  endfunction
+
+  // drop what a reset or BIST cleared
+  function automatic int discard_expected();
+    int count;
+    count = expected.size();
+    expected.delete();
+    return count;
+  endfunction
+
+  function automatic bit done();
+    return expected.size() == 0;
+  endfunction
+
+endmodule

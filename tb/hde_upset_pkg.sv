@@ -1,0 +1,185 @@
+// SRAM upsets and faults for the testbench
+
+package hde_upset_pkg;
+
+  localparam int INSTANCES = 18;
+  localparam int UPSET_SLOTS = 64;
+  localparam int FAULT_SLOTS = 4;
+
+  // instance registry, filled by the SRAM models at time 0
+  int instance_count = 0;
+  string instance_name [INSTANCES];
+  int instance_width [INSTANCES];
+  int instance_lane [INSTANCES];
+  int instance_bank [INSTANCES];
+
+  // access counts per instance
+  int functional_writes [INSTANCES];
+  int functional_reads [INSTANCES];
+  int bist_writes [INSTANCES];
+  int bist_reads [INSTANCES];
+
+  // pending upsets: flip one bit of the next functional write of this data to this address in this lane
+  bit upset_armed [UPSET_SLOTS];
+  int upset_lane [UPSET_SLOTS];
+  int upset_address [UPSET_SLOTS];
+  logic [63:0] upset_data [UPSET_SLOTS];
+  int upset_bit [UPSET_SLOTS];
+  int upset_instance [UPSET_SLOTS];
+  int upsets_pending = 0;
+  int upsets_fired = 0;
+
+  // stuck-at faults, by instance
+  bit fault_armed [FAULT_SLOTS];
+  int fault_instance [FAULT_SLOTS];
+  int fault_address [FAULT_SLOTS];
+  int fault_bit [FAULT_SLOTS];
+  bit fault_value [FAULT_SLOTS];
+
+  // stored words that name the bank of a lane SRAM when written to address 0
+  bit signature_valid = 1'b0;
+  logic [63:0] signature [4];
+
+  // enable checks around A_BIST_EN edges, once reset has acted
+  bit enable_check_on = 1'b0;
+  int enable_violations = 0;
+
+  // faults of the models themselves, which the testbench reports
+  int model_errors = 0;
+  string first_model_error = "";
+
+  function automatic void model_error(input string text);
+    if (model_errors == 0) begin
+      first_model_error = text;
+    end
+    model_errors++;
+    if (model_errors <= 20) begin
+      $display("ERROR at %0.3f ns: %s", $realtime / 1.0ns, text);
+    end
+  endfunction
+
+  // lane number from an instance path, -1 outside the lanes
+  function automatic int lane_of(input string path);
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_lane") begin
+        if (path.getc(i + 6) >= "0" && path.getc(i + 6) <= "3") begin
+          return int'(path.getc(i + 6) - "0");
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int register_instance(input string path, input int width);
+    int index;
+    index = instance_count;
+    if (index >= INSTANCES) begin
+      model_error($sformatf("more SRAM instances than %0d: %s", INSTANCES, path));
+      return INSTANCES - 1;
+    end
+    instance_count++;
+    instance_name[index] = path;
+    instance_width[index] = width;
+    instance_lane[index] = (width == 64) ? lane_of(path) : -1;
+    instance_bank[index] = -1;
+    functional_writes[index] = 0;
+    functional_reads[index] = 0;
+    bist_writes[index] = 0;
+    bist_reads[index] = 0;
+    return index;
+  endfunction
+
+  // clear every upset and fault
+  function automatic void clear_all();
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      upset_armed[i] = 1'b0;
+      upset_instance[i] = -1;
+    end
+    for (int i = 0; i < FAULT_SLOTS; i++) begin
+      fault_armed[i] = 1'b0;
+    end
+    upsets_pending = 0;
+    upsets_fired = 0;
+  endfunction
+
+  function automatic int arm_upset(input int lane, input int address, input logic [63:0] data, input int bit_index);
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      if (!upset_armed[i]) begin
+        upset_armed[i] = 1'b1;
+        upset_lane[i] = lane;
+        upset_address[i] = address;
+        upset_data[i] = data;
+        upset_bit[i] = bit_index;
+        upset_instance[i] = -1;
+        upsets_pending++;
+        return i;
+      end
+    end
+    model_error("no free upset slot");
+    return -1;
+  endfunction
+
+  function automatic void arm_fault(input int slot, input int index, input int address, input int bit_index,
+                                    input bit value);
+    fault_armed[slot] = 1'b1;
+    fault_instance[slot] = index;
+    fault_address[slot] = address;
+    fault_bit[slot] = bit_index;
+    fault_value[slot] = value;
+  endfunction
+
+  // instance of a lane bank, -1 when its bank is not known
+  function automatic int find_lane_bank(input int lane, input int bank);
+    for (int i = 0; i < instance_count; i++) begin
+      if (instance_width[i] == 64 && instance_lane[i] == lane && instance_bank[i] == bank) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // word as stored by a functional write, upsets applied
+  function automatic logic [63:0] on_functional_write(input int index, input int address, input logic [63:0] data);
+    logic [63:0] stored;
+    stored = data;
+    functional_writes[index]++;
+    if (signature_valid && address == 0 && instance_width[index] == 64) begin
+      for (int b = 0; b < 4; b++) begin
+        if (data == signature[b]) begin
+          instance_bank[index] = b;
+        end
+      end
+    end
+    if (upsets_pending > 0 && instance_lane[index] >= 0) begin
+      for (int i = 0; i < UPSET_SLOTS; i++) begin
+        if (upset_armed[i] && upset_lane[i] == instance_lane[index] && upset_address[i] == address
+            && upset_data[i] == data) begin
+          stored[upset_bit[i]] = ~stored[upset_bit[i]];
+          upset_armed[i] = 1'b0;
+          upset_instance[i] = index;
+          upsets_pending--;
+          upsets_fired++;
+        end
+      end
+    end
+    return apply_faults(index, address, stored);
+  endfunction
+
+  // stuck bits of a word at one address
+  function automatic logic [63:0] apply_faults(input int index, input int address, input logic [63:0] data);
+    logic [63:0] value;
+    value = data;
+    for (int i = 0; i < FAULT_SLOTS; i++) begin
+      if (fault_armed[i] && fault_instance[i] == index && fault_address[i] == address) begin
+        value[fault_bit[i]] = fault_value[i];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic void note_enable_violation(input int index, input string text);
+    enable_violations++;
+    model_error($sformatf("SRAM %s: %s", instance_name[index], text));
+  endfunction
+
+endpackage
