@@ -229,9 +229,11 @@ interior sites only. The top keeps the largest value since ``rst_n`` in the read
 
 Per site, a lane has 448 read slots in 512 cycles. At two headings per pass it needs 64 for the pads and ``4T`` for the
 disc passes, and about 32 cycles of pipeline fill and drain, so the largest disc for which a site takes at most 512
-cycles is 88 tiles, a radius of about 19 samples. At the map rate of 28.75 Msample/s a frame takes 65,536 core cycles.
-The 200 interior sites take 50 each per lane at 512 cycles, 25,600 cycles, and the edge sites and table forwarding
-add a few thousand, so the lanes keep pace with the map.
+cycles is 88 tiles, a radius of about 19 samples. At the map rate of 28.75 Msample/s a frame takes 65,536 core
+cycles. The 200 interior sites take 50 sites a lane, at most 25,600 cycles at 512 a site. Between the last interior
+site row of one frame and the first of the next, 40 map rows must be written, at least 10,240 cycles at the full
+write rate, and the edge site rows and the table forward add a little more. A frame offered faster than the map rate
+therefore takes about 51,000 cycles, so the lanes keep pace with the map.
 
 Within a site the plane fit takes a fixed number of cycles for each heading, whatever the data. A disc pass starts
 only when the planes of all its headings are complete, so a small disc never meets an old or partial plane. All
@@ -268,7 +270,8 @@ Reset          Clock    Effect of this reset alone                              
 A reset takes effect at the third rising edge of its own clock after the port falls, and ends at the third edge
 after the port rises. The map and result streams stop at that edge. The AXI4-Lite readies are ``reg_clk`` registers,
 so they fall at most five ``clk`` cycles after ``rst_n`` falls and three ``reg_clk`` cycles after ``reg_rst_n``
-falls. A transfer accepted before then completes normally.
+falls. A transfer accepted before then completes normally. After a reset ends, the readies take up to three more
+cycles of their own clock to rise.
 
 The minimum lengths cover the two synchronizer stages, the reset flop and, for ``rst_n``, the two ``reg_clk`` edges
 that the register block needs to see the core reset. A frame that is in progress when ``rst_n`` is asserted is lost.

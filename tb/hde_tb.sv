@@ -114,6 +114,7 @@ module hde_tb;
 
   hde_tb_result_sink u_sink (
     .clk(clk),
+    .rst_n(rst_n),
     .m_res_tdata(m_res_tdata),
     .m_res_tvalid(m_res_tvalid),
     .m_res_tready(m_res_tready),
@@ -1283,6 +1284,7 @@ module hde_tb;
 
   task automatic test_resets();
     hde_tables tables;
+    hde_tables changed;
     hde_tables cleared;
     logic [31:0] value;
     logic [63:0] captured;
@@ -1308,10 +1310,18 @@ module hde_tb;
         break;
       end
     end
+    // A limits write and a read presented at the reg_clk edge before rst_n falls are taken at the next edge,
+    // before the readies fall, and complete normally. The write lands and the tables keep it. Clear run first,
+    // because a limits write while it is 1 is refused.
+    set_run(1'b0);
+    changed = tables.clone();
+    changed.tilt_limit = 53;
+    changed.clearance_limit = 27;
+    changed.set_geometry(7, -5, 13);
     fork
       check_register(ADDR_ID, ID_VALUE, "read across rst_n");
+      write_register(ADDR_LIMITS, changed.limits_register());
       begin
-        u_sink.in_reset = 1'b1;
         align_phase(0);
         rst_n = 1'b0;
         note("rst_n asserted");
@@ -1319,28 +1329,57 @@ module hde_tb;
 
         // a map beat and a register write wait for the first cycle after the reset
         u_source.flush();
-        send_frame(new_terrain("offered in reset"), tables, 1'b0, 0.0, 0, 0, 64);
+        send_frame(new_terrain("offered in reset"), changed, 1'b0, 0.0, 0, 0, 64);
         fork
-          write_register(ADDR_LIMITS, tables.limits_register());
+          write_register(ADDR_GEOMETRY + 4 * 7, changed.geometry_register[7]);
           begin
             wait_cycles(4);
             align_phase(1);
             rst_n = 1'b1;
+
+            // results not taken by the third clk edge of the reset are cleared with the buffer
             dropped = u_sink.discard_expected();
-            u_sink.in_reset = 1'b0;
             note($sformatf("rst_n released, %0d expected words cleared with the buffer", dropped));
           end
         join
       end
     join
+    tables = changed;
+    register_tables = changed.clone();
     check_register(ADDR_CTRL, 32'd0, "CTRL after rst_n");
     check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after rst_n");
-    verify_tables(tables, "tables kept through rst_n");
+    check_register(ADDR_STATUS, 32'd0, "STATUS after rst_n");
+    verify_tables(tables, "tables kept through rst_n, with the writes taken before and after it");
     if (u_source.beats_accepted(next_frame_id - 1) == 0) begin
       fail("the beat offered during rst_n was not taken after it");
     end
     u_sink.ready_percent = 100;
     wait_source(20000, "after rst_n");
+
+    // With reg_clk edges at the odd clk edges of the reset, a limits write presented at edge 3 meets the
+    // readies at edge 5, the last at which the specification lets them be high, and completes normally.
+    changed = tables.clone();
+    changed.tilt_limit = 57;
+    changed.clearance_limit = 31;
+    fork
+      begin
+        align_phase(1);
+        rst_n = 1'b0;
+        note("rst_n asserted with reg_clk edges at odd clk edges");
+        wait_cycles(10);
+        #(clk_period_ns * 0.5 * 1ns);
+        rst_n = 1'b1;
+      end
+      begin
+        align_phase(1);
+        wait_cycles(2);
+        #(1ns);
+        write_register(ADDR_LIMITS, changed.limits_register());
+      end
+    join
+    tables = changed;
+    register_tables = changed.clone();
+    check_register(ADDR_LIMITS, tables.limits_register(), "limits written at the last edge before the readies fall");
     set_run(1'b1);
 
     // reg_rst_n alone in mid-frame, with a write under way; the frame finishes with the lanes' tables
@@ -1494,10 +1533,13 @@ module hde_tb;
             wait_cycles(offset);
             #(clk_period_ns * 0.5 * 1ns);
 
-            // the core reset ends the partial frame, so drop its remaining beats
+            // The core reset stops the map at its third clk edge and ends the partial frame, so offer beats
+            // up to that edge and then drop the rest.
             fork
               pulse_resets(core, registers, tap, length);
               if (core) begin
+                wait_cycles(2);
+                #(1ns);
                 u_source.flush();
               end
             join

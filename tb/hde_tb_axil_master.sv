@@ -56,6 +56,9 @@ module hde_tb_axil_master (
     s_axil_rready = 1'b0;
   end
 
+  // The register reset clears the interface state at the third reg_clk edge after reg_rst_n falls, so a transfer
+  // goes on until that edge and is abandoned there unless it has finished.
+
   // write: order 0 presents address and data together, 1 address first, 2 data first
   task automatic write(input logic [11:0] address, input logic [31:0] data, output int response,
                        input int order = 0);
@@ -65,7 +68,9 @@ module hde_tb_axil_master (
     bit data_shown;
     int waited;
     int delay;
+    int reset_edges;
 
+    reset_edges = 0;
     address_done = 1'b0;
     data_done = 1'b0;
     address_shown = 1'b0;
@@ -87,15 +92,16 @@ module hde_tb_axil_master (
       cb.s_axil_wdata <= data_shown ? data : random32();
       cb.s_axil_wstrb <= 4'hF;
       @(cb);
-      if (!cb.reg_rst_n) begin
-        abandon_write();
-        return;
-      end
+      reset_edges = cb.reg_rst_n ? 0 : reset_edges + 1;
       if (address_shown && cb.s_axil_awready) begin
         address_done = 1'b1;
       end
       if (data_shown && cb.s_axil_wready) begin
         data_done = 1'b1;
+      end
+      if (reset_edges >= 3) begin
+        abandon_write();
+        return;
       end
       waited++;
       if (waited > timeout_cycles) begin
@@ -114,14 +120,15 @@ module hde_tb_axil_master (
     forever begin
       cb.s_axil_bready <= (delay == 0);
       @(cb);
-      if (!cb.reg_rst_n) begin
-        abandon_write();
-        return;
-      end
+      reset_edges = cb.reg_rst_n ? 0 : reset_edges + 1;
       if (cb.s_axil_bvalid && delay == 0) begin
         response = int'(cb.s_axil_bresp);
         write_response_time = $realtime;
         cb.s_axil_bready <= 1'b0;
+        return;
+      end
+      if (reset_edges >= 3) begin
+        abandon_write();
         return;
       end
       if (delay > 0) begin
@@ -147,7 +154,9 @@ module hde_tb_axil_master (
     int delay;
     logic [31:0] held_data;
     bit seen;
+    int reset_edges;
 
+    reset_edges = 0;
     data = 32'd0;
     response = RESP_ABORTED;
     waited = 0;
@@ -161,12 +170,13 @@ module hde_tb_axil_master (
       cb.s_axil_arvalid <= 1'b1;
       cb.s_axil_araddr <= address;
       @(cb);
-      if (!cb.reg_rst_n) begin
-        abandon_read();
-        return;
-      end
+      reset_edges = cb.reg_rst_n ? 0 : reset_edges + 1;
       if (cb.s_axil_arready) begin
         break;
+      end
+      if (reset_edges >= 3) begin
+        abandon_read();
+        return;
       end
       waited++;
       if (waited > timeout_cycles) begin
@@ -186,7 +196,8 @@ module hde_tb_axil_master (
     forever begin
       cb.s_axil_rready <= (delay == 0);
       @(cb);
-      if (!cb.reg_rst_n) begin
+      reset_edges = cb.reg_rst_n ? 0 : reset_edges + 1;
+      if (reset_edges >= 3 && !(cb.s_axil_rvalid && delay == 0)) begin
         abandon_read();
         return;
       end

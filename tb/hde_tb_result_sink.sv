@@ -2,6 +2,7 @@
 
 module hde_tb_result_sink (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic [31:0] m_res_tdata,
   input  logic        m_res_tvalid,
   output logic        m_res_tready,
@@ -33,8 +34,11 @@ module hde_tb_result_sink (
   // results may stop short while a reset or BIST clears the buffer
   bit truncating = 1'b0;
 
-  // valid may drop while the buffer is in reset
+  // valid may drop while BIST holds the buffer in reset
   bit in_reset = 1'b0;
+
+  // rst_n samples at the last edges, bit i from i edges before the current one
+  logic [3:0] reset_low_history = 4'd0;
 
   bit ready_driven = 1'b0;
   bit waiting = 1'b0;
@@ -44,7 +48,7 @@ module hde_tb_result_sink (
 
   clocking cb @(posedge clk);
     default input #1step output #0;
-    input m_res_tdata, m_res_tvalid, m_res_tlast;
+    input rst_n, m_res_tdata, m_res_tvalid, m_res_tlast;
     output m_res_tready;
   endclocking
 
@@ -53,9 +57,10 @@ module hde_tb_result_sink (
     forever begin
       @(cb);
       cycle++;
+      reset_low_history = {reset_low_history[2:0], !cb.rst_n};
 
-      // stable while waiting
-      if (waiting && !in_reset) begin
+      // stable while waiting, until the core reset acts at the third edge after rst_n falls
+      if (waiting && !in_reset && !reset_low_history[3]) begin
         if (!cb.m_res_tvalid) begin
           fail("m_res_tvalid fell before its word was accepted");
         end else if (cb.m_res_tdata != waiting_data || cb.m_res_tlast != waiting_last) begin
