@@ -35,9 +35,9 @@ model = ["tb/hde_upset_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 # lane partition, hardened
 [[macro]]
 name = "hde_lane"
-lef = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane.lef"
+lef = "build/hde_lane/abstract/hde_lane.lef"
 gds = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/6_final.gds"
-lib = { slow = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane_slow.lib", typical = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane_typ.lib", fast = "build/hde_lane/results/ihp-sg13g2/hde_lane/base/hde_lane_fast.lib" }
+lib = { slow = "build/hde_lane/abstract/hde_lane_slow.lib", typical = "build/hde_lane/abstract/hde_lane_typ.lib", fast = "build/hde_lane/abstract/hde_lane_fast.lib" }
 
 # scan
 [[inserted]]

@@ -1,0 +1,63 @@
+# KLAIPEDA-HDE build
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_ROOT := $(CURDIR)
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+LANE = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hde_lane/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hde_top/config.mk
+
+# Lane partition
+.PHONY: synth-lane place-lane abstract-lane
+synth-lane:
+	$(LANE) synth
+	$(LANE) check-constraints CHECK_STAGE=1_synth
+
+place-lane: synth-lane
+	$(LANE) place
+	$(LANE) check-constraints CHECK_STAGE=3_place
+	$(LANE) report-timing CHECK_STAGE=3_place
+	$(LANE) image
+
+abstract-lane: place-lane
+	$(LANE) abstract
+
+# Top level, placed against the placed lane's views
+.PHONY: synth-top place-top
+synth-top: abstract-lane
+	$(TOP) synth
+	$(TOP) check-constraints CHECK_STAGE=1_synth
+
+place-top: synth-top
+	$(TOP) place
+	$(TOP) check-constraints CHECK_STAGE=3_place
+	$(TOP) report-timing CHECK_STAGE=3_place
+	$(TOP) image
+
+# Landing checks, the test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Floorplan and scan targets on both placed levels, and once on a bad lane floorplan, which must fail
+.PHONY: check-floorplan
+check-floorplan:
+	$(LANE) check-floorplan
+	$(TOP) check-floorplan
+	@echo "Checking that a bad lane floorplan fails"
+	@if $(LANE) check-floorplan CHECK_CASE=$(PROJECT_ROOT)/tests/cases/floorplan_bad.tcl \
+	    > build/check_floorplan_bad.log 2>&1; then \
+	  echo "FAIL: the bad floorplan passed"; exit 1; fi
+	@grep "FAIL:" build/check_floorplan_bad.log
+	@test `grep -c "FAIL:" build/check_floorplan_bad.log` -ge 3 || { echo "FAIL: fewer failures than planted"; exit 1; }
+	@echo "The bad floorplan failed as planted"
+
+.PHONY: clean-lane clean-top
+clean-lane:
+	rm -rf build/hde_lane build/hde_lane_placed.png
+
+clean-top:
+	rm -rf build/hde_top build/hde_top_placed.png

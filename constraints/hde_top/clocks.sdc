@@ -1,0 +1,28 @@
+# Top clocks
+
+# Core and register clocks come from one source, edge aligned, so paths between them are timed
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+create_clock -name tck -period 50.0 [get_ports tck]
+
+# Uncertainty
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# tck is asynchronous to clk: the BIST enable crosses by a two-flop synchronizer, so bound it to one core period
+set_max_delay -ignore_clock_latency 8.696 -from [get_clocks tck] -to [get_clocks clk]
+
+# No hold relation exists between tck and clk, and the synchronizer takes any arrival
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# BIST status reaches tck by synchronizers, and the fail flags are read only while the synchronized done is high
+set_max_delay -ignore_clock_latency 8.696 -from [get_clocks clk] -to [get_clocks tck]
+
+# No hold relation exists between clk and tck, and the fail flags are stable whenever they are read
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,53 @@
+# Top level setup
+
+export DESIGN_NAME = hde_top
+include $(PROJECT_ROOT)/flow/lib/common.mk
+
+# Sources, with the lanes as hardened blocks
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/hde_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hde_top/flow.sdc
+
+# Constraints by mode, as sign-off reads them
+export MODES = flow func shift mbist
+export SDC_flow = $(SDC_FILE)
+export SDC_func = constraints/hde_top/func.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc
+export SDC_shift = constraints/hde_top/shift.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc
+export SDC_mbist = constraints/hde_top/mbist.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc
+
+# Lane views from the placed lane, and the result bank SRAMs
+LANE_VIEWS = $(PROJECT_ROOT)/build/hde_lane/abstract
+RESULT_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(RESULT_SRAM).lef $(LANE_VIEWS)/hde_lane.lef
+export ADDITIONAL_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/hde_lane_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/hde_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/hde_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_typ_1p20V_25C.lib $(LANE_VIEWS)/hde_lane_typ.lib
+export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(RESULT_SRAM).gds
+
+# Synchronizer flops stay plain, out of the scan chains
+export SCAN_EXCLUDE = u_core_reset.* u_register_reset.* *u_enable_sync.* *u_done_sync.* *u_running_sync.*
+
+# Routing up to TopMetal1; TopMetal2 carries power only
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Outline, 1.6:1
+# Two lanes of 1,854.72 by 1,236.06 um side by side with a 38.40 um channel, and a 515 um east column for the
+# keep-out and the top's own logic, make the core 4,262.88 um wide. Two lanes high with a 37.80 um channel, on a
+# 139.86 um south strip, make it 2,649.78 um high.
+export DIE_AREA = 0 0 4283.04 2672.46
+export CORE_AREA = 10.08 11.34 4272.96 2661.12
+
+# Floorplan, pins and grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/hde_top/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/hde_top/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/hde_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/hde_top/taps.tcl
+
+# Placement
+# The global placer leaves a few broadcast registers in the empty keep-out, about 230 um from the nearest row, so the
+# legalizer may move a cell up to 600 um.
+export PLACE_DENSITY = 0.55
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 300}

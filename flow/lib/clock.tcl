@@ -1,0 +1,14 @@
+# Timing repair after the clock tree
+
+# Read the constraints again, so that the port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold on estimated wires, then legalize
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,89 @@
+# Flow settings for both levels
+
+export PLATFORM = ihp-sg13g2
+export SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Build folder
+export WORK_HOME = $(PROJECT_ROOT)/build/$(DESIGN_NAME)
+
+# Synthesis, mapped for delay against the slow corner
+# ABC_AREA selects the script that maps for delay on this kit; the other one gave slower logic.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8696
+export LIB_FILES = $(SLOW_LIB_FILES)
+export REMOVE_ABC_BUFFERS = 1
+
+# Corners for repair and reports
+export CORNERS = slow fast
+
+# Routing grid on the cells' pitch
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/lib/fastroute.tcl
+
+# Scan flops replace plain ones before the grid is built
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_replace.tcl
+
+# Stage guards
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/check_macros.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/lib/check_grid.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/check_place.tcl
+
+# Clock tree: the kit's fanout limit of 8 binds the leaves, and repair follows the tree in its own hook
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lib/clock.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.03
+
+# Placement, with setup repair before legalization
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/repair_setup.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# Constraint guard, one session for each mode
+.PHONY: check-constraints
+check-constraints:
+	for mode in $(MODES); do \
+	  CHECK_MODE=$$mode $(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/check_constraints.tcl \
+	    > $(LOG_DIR)/check_constraints_$(CHECK_STAGE)_$$mode.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/check_constraints_$(CHECK_STAGE)_$$mode.log; exit 1; }; \
+	  tail -1 $(LOG_DIR)/check_constraints_$(CHECK_STAGE)_$$mode.log; \
+	done
+
+# Placed timing report, one session for each mode
+.PHONY: report-timing
+report-timing:
+	for mode in $(MODES); do \
+	  CHECK_MODE=$$mode $(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/report_timing.tcl \
+	    > $(LOG_DIR)/report_timing_$(CHECK_STAGE)_$$mode.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/report_timing_$(CHECK_STAGE)_$$mode.log; exit 1; }; \
+	  grep -h "^Timing of mode" $(LOG_DIR)/report_timing_$(CHECK_STAGE)_$$mode.log; \
+	done
+
+# Block views, one session for each corner
+export ABSTRACT_DIR = $(WORK_HOME)/abstract
+.PHONY: abstract
+abstract:
+	mkdir -p $(ABSTRACT_DIR)
+	for corner in slow fast typ; do \
+	  ABSTRACT_CORNER=$$corner $(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/abstract.tcl \
+	    > $(LOG_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/abstract_$$corner.log; exit 1; }; \
+	  tail -1 $(LOG_DIR)/abstract_$$corner.log; \
+	done
+
+# Floorplan and scan targets on the placed database, with an optional test case
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_DB=$(RESULTS_DIR)/3_place.odb CHECK_CASE=$(CHECK_CASE) \
+	  $(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/check_floorplan.tcl
+
+# Picture of the placed level
+.PHONY: image
+image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS_DIR)/3_place.odb IMAGE_FILE=$(PROJECT_ROOT)/build/$(DESIGN_NAME)_placed.png \
+	  $(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/save_image.tcl > $(LOG_DIR)/image.log 2>&1 || \
+	  { tail -5 $(LOG_DIR)/image.log; exit 1; }
+	tail -1 $(LOG_DIR)/image.log

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+CORES=${CI_CORES:-15}
+OUT=build/ci
+rm -rf "$OUT"
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# record one step's verdict
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" >"$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    tail -n 30 "$OUT/$name.log"
+  fi
+}
+
+# expect a command to fail and print a phrase
+must_fail() {
+  local phrase=$1
+  shift
+  if "$@" >/tmp/hde_must_fail.log 2>&1; then
+    echo "the check passed on a bad input"
+    return 1
+  fi
+  grep -q "$phrase" /tmp/hde_must_fail.log || { echo "the check failed without saying '$phrase'"; cat /tmp/hde_must_fail.log; return 1; }
+  echo "the check failed as it should: $(grep -m1 "$phrase" /tmp/hde_must_fail.log)"
+}
+
+# signoff's verdict must be PARTIAL or PASS
+signoff_partial() {
+  signoff run "$@"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+}
+
+# check the tools
+step tools bash scripts/check_tools.sh
+
+# start both levels' flow through global placement in the background
+echo "=== flow: lane and top synthesis to global placement in the background"
+( make place-top NUM_CORES=8 >"$OUT/flow_lane.log" 2>&1; echo $? >"$OUT/flow_lane.rc" ) &
+flow_pid=$!
+
+# judge the locked limits, the design files, the bench and the mutants
+step lock signoff lock
+step top_function signoff_partial signoff/hde_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top
+step lane_function signoff_partial signoff/hde_lane.toml --only lock,design,bench -j 2 --out build/signoff/ci_lane
+
+# synthesize the top and hold its constraints to the limits
+# wait for the lane's placement
+wait $flow_pid
+rc=$(cat "$OUT/flow_lane.rc" 2>/dev/null || echo 1)
+if [ "$rc" = 0 ]; then
+  passed=$((passed + 1))
+  echo "=== flow_lane: pass"
+else
+  failed=$((failed + 1))
+  failures+=(flow_lane)
+  echo "=== flow_lane: FAIL, last lines of $OUT/flow_lane.log:"
+  tail -n 40 "$OUT/flow_lane.log"
+fi
+
+# judge the placed lane and the synthesized top
+LANE_RESULTS=build/hde_lane/results/ihp-sg13g2/hde_lane/base
+TOP_RESULTS=build/hde_top/results/ihp-sg13g2/hde_top/base
+step lane_early signoff_partial signoff/hde_lane.toml --early $LANE_RESULTS/3_place.odb -j 6 --out build/signoff/ci_lane_early
+step top_early signoff_partial signoff/hde_top.toml --early $TOP_RESULTS/1_2_yosys.v -j 6 --out build/signoff/ci_top_early
+
+# hold both placed levels to the floorplan and scan targets
+step floorplan make check-floorplan
+
+# find the ECO hooks in the synthesized top
+step eco_hooks python3 scripts/check_eco_hooks.py $TOP_RESULTS/1_2_yosys.v
+step eco_hooks_bad must_fail "ECO hooks missing" python3 scripts/check_eco_hooks.py tests/cases/eco_hooks_missing.v
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
