@@ -34,3 +34,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Port budgets of the partition, as shares of the clock period. Every broadcast input and every result output has a
+# register at its pin, so the top's side of each path gets 60%. The reset and the test controls enter unregistered
+# and get 40% outside. The scan chains split the period.
+[[timing.port]]
+name = "bc_*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "lane_id*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "mbist_en"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "res_*"
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "mbist_fail*"
+output_pct = [0.0, 60.0]

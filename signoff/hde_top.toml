@@ -45,3 +45,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Scan ports, the project's own budget: half the core period in every mode
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 50.0]
+
+# In scan shift the functional interfaces keep the budgets of the specification
+[[timing.port]]
+name = "s_map_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "m_res_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
