@@ -16,13 +16,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # tck is asynchronous to clk: the BIST enable crosses by a two-flop synchronizer, so bound it to one core period
-set_max_delay -ignore_clock_latency 8.696 -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
 
 # No hold relation exists between tck and clk, and the synchronizer takes any arrival
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # BIST status reaches tck by synchronizers, and the fail flags are read only while the synchronized done is high
-set_max_delay -ignore_clock_latency 8.696 -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
 
 # No hold relation exists between clk and tck, and the fail flags are stable whenever they are read
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -56,19 +56,19 @@ set_input_delay {*}$core 0.0 [get_ports {rst_n reg_rst_n}]
 set_input_delay {*}$tap 0.0 [get_ports trst_n]
 
 # rst_n is asynchronous and enters through its synchronizer, so bound it to one core period
-set_max_delay -ignore_clock_latency 8.696 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 
 # The reset synchronizer takes rst_n at any time, so it has no hold relation
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asynchronous and enters through its synchronizer, so bound it to one core period
-set_max_delay -ignore_clock_latency 8.696 -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports reg_rst_n]
 
 # The reset synchronizer takes reg_rst_n at any time, so it has no hold relation
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # trst_n resets the TAP asynchronously, because tck may be stopped; bound it to one core period
-set_max_delay -ignore_clock_latency 8.696 -from [get_ports trst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports trst_n]
 
 # trst_n is released while tck is stopped, so it has no hold relation
 set_false_path -hold -from [get_ports trst_n]

@@ -31,7 +31,7 @@ foreach name $banks {
   incr index
 }
 
-# Keep cells 1 um clear of the SRAM sides
+# Keep cells 1 um clear of the SRAMs' east sides
 foreach name $banks {
   set box [[$block findInst $name] getBBox]
   set halo [expr {round(1.0 * $dbu)}]

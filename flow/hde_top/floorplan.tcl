@@ -67,7 +67,7 @@ set keepout_y1 [expr {round(([$die yMax] / double($dbu) - $keepout_height) * $db
 puts [format "Keep-out: %.2f by %.2f um from the north-east corner" $keepout_width $keepout_height]
 
 # Keep cells out of it, and end the rows at its west side, so that no Metal1 rail enters it
-set keepout [odb::dbBlockage_create $block $keepout_x1 $keepout_y1 [$core xMax] [$core yMax]]
+odb::dbBlockage_create $block $keepout_x1 $keepout_y1 [$core xMax] [$core yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1} {
@@ -88,7 +88,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $keepout_x1 $keepout_y1 [$die xMax] [$die yMax]
 }
 
-# Keep functional logic out of the channels; repeaters may still be legalized into them
+# Keep functional logic out of the channels with soft blockages, which later repair may still fill with repeaters
 set lane0 [[$block findInst u_lane0] getBBox]
 set lane1 [[$block findInst u_lane1] getBBox]
 set lane2 [[$block findInst u_lane2] getBBox]

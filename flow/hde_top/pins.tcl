@@ -9,6 +9,7 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set map_pins {}
 set result_pins {}
 set south_pins {}
+set lane_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -18,6 +19,8 @@ foreach bterm [$block getBTerms] {
     lappend map_pins $name
   } elseif {[string match m_res_* $name]} {
     lappend result_pins $name
+  } elseif {$name in {clk rst_n test_mode scan_en}} {
+    lappend lane_pins $name
   } else {
     lappend south_pins $name
   }
@@ -29,6 +32,11 @@ set_io_pin_constraint -pin_names $map_pins -region left:20-420
 # Result stream on the east edge below the keep-out, beside the output registers
 set_io_pin_constraint -pin_names $result_pins -region right:20-600
 
-# Register interface, TAP, test, clocks and resets on the south edge, from the vertical channel eastwards
-# The core clock and reset enter below the vertical channel, where the lanes' trees meet.
-set_io_pin_constraint -pin_names $south_pins -region bottom:1700-[expr {int($die_width) - 600}]
+# Core clock, reset and test controls, which every lane takes, on the south edge below the vertical channel
+# The lanes are not placed yet, so the channel is found from the core's west edge and a lane's width.
+set lane_width [[[ord::get_db] findMaster hde_lane] getWidth]
+set channel_x [expr {([[$block getCoreArea] xMin] + $lane_width) / double($dbu)}]
+set_io_pin_constraint -pin_names $lane_pins -region bottom:[expr {$channel_x - 40}]-[expr {$channel_x + 80}]
+
+# Register interface, TAP, scan chains and the other clocks and resets on the south edge, east of those
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$channel_x + 100}]-[expr {int($die_width) - 600}]
