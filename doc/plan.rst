@@ -316,3 +316,70 @@ Parameters
 
 ``HEADINGS_PER_PASS`` in ``hde_pkg`` sets the number of plane evaluators in each lane, 2 or 3. With ``P`` evaluators
 the disc is walked ``ceil(8 / P)`` times, and pass ``n`` covers headings ``nP`` to ``min(nP + P, 8) - 1``.
+
+Sizes
+-----
+
+The cell counts below come from the first synthesis of the full design (Yosys, flat, mapped to the kit's typical
+library, without the buffers that ABC adds), as the size rule asks. Two headings per pass came nearer the planned
+17,000 cells a lane, so ``HEADINGS_PER_PASS`` is 2.
+
+=========================  =======  ===============  ===========================
+Level                      Planned  First synthesis  Flow synthesis (no buffers)
+=========================  =======  ===============  ===========================
+Lane, 2 headings per pass  17,000   21,024           25,610
+Lane, 3 headings per pass           25,703
+Top's own logic            12,000   7,870            9,079
+=========================  =======  ===============  ===========================
+
+The flow maps for delay against the slow corner, so it gives more cells than the first count. The lane is about a
+quarter above plan, mostly in the two plane evaluators (about 4,200 cells each) and the plane fit (about 4,000). The
+top is about a third below plan, because the lanes compare their own BIST read data and the register block is small.
+Nothing was added to reach a size.
+
+Floorplan
+---------
+
+The lane
+~~~~~~~~
+
+The lane is a 1.5:1 landscape rectangle. Its core follows from the area after placement::
+
+    core area = (SRAM area + 1.175 x placed cells) / 0.52
+              = (600,400 + 1.175 x 466,200) / 0.52 um2
+
+where 1.175 allows for the clock tree, repair and hold cells, which add 15 to 20%. That gives a core of about 1,818 by
+1,213 um and a die of 1,854.72 by 1,236.06 um, larger than the first estimate of 1,725 by 1,150 um because the lane is
+larger than planned. Utilization is counted on the routed lane and must lie within one point of 52%. The outline is
+derived again at RTL freeze from the first routed lane.
+
+The four SRAMs stand in one column on the west edge, each R0 with its pins facing down into its own pin channel of
+about 80 um, where the capture and address registers sit. The datapath fills the east part, and the pins lie on the
+east edge within 400 um of the south-east corner. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
+Metal5 straps across the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the lane's supply pins.
+
+The top
+~~~~~~~
+
+The top is a 1.6:1 rectangle of 4,283 by 2,672 um. The lanes form a 2x2 array in the west part, with a vertical
+channel of 38.4 um and a horizontal one of 37.8 um. The north lanes are R0 and the south lanes MX, so that all four
+pin corners face the horizontal channel. A south strip of about 140 um runs under the lanes and holds the map
+receiver, whose first registers sit next to the map pins at its west end.
+
+The east column, about 515 um wide, holds the keep-out and the top's own logic. The keep-out is a strip 280 um wide
+along the east edge from the north-east corner, a twentieth of the die, with a hard placement blockage and routing
+blockages on Metal1 to Metal5. The strip shape keeps every 800 um density window at most 35% keep-out, because the
+kit's density rules need 25% of each of Metal1 to Metal5 in every window. The result banks lie below the strip in the
+south-east corner, next to the result pins.
+
+Signals route up to TopMetal1. The grid has TopMetal2 and TopMetal1 straps, drops onto the lanes' TopMetal1 pins and
+onto Metal1 rails in the top's own regions, and Metal5 straps over the result banks. Five TopMetal2 taps feed each
+rail, two on the north edge, two on the south and one on the west.
+
+Margins
+~~~~~~~
+
+The static drop limit of 2% at 1.25 times the workload power is 1.6% at the workload power itself, because static
+drop is linear in current. It is shared as 0.6% inside a lane and 1.0% at the top. Each lane port has a register at
+its pin, so 60% of the core period is left outside the lane for the top's wiring, and 40% for the unregistered reset
+and test controls.
