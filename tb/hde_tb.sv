@@ -61,6 +61,11 @@ module hde_tb;
   hde_tables register_tables;
   upset_t frame_upsets [$];
 
+  // lane SRAM reads expected since the count began
+  int read_base [hde_upset_pkg::INSTANCES];
+  longint expected_pad_reads [4];
+  longint expected_tiles [4];
+
   hde_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -420,6 +425,92 @@ module hde_tb;
     set_run(1'b1);
   endtask
 
+  // lane SRAM read count
+
+  function automatic int interior_sites(input int lane);
+    int total;
+    total = 0;
+    for (int q = 0; q < 32; q++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (4 * q >= 24 && 4 * q <= 100 && 8 * (lane + 4 * j) >= 24 && 8 * (lane + 4 * j) <= 100) begin
+          total++;
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic start_read_count();
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      read_base[i] = hde_upset_pkg::functional_reads[i];
+    end
+    for (int l = 0; l < 4; l++) begin
+      expected_pad_reads[l] = 0;
+      expected_tiles[l] = 0;
+    end
+  endtask
+
+  // An interior site reads every bank once for each pad, once more for each unaligned pad and once for each disc
+  // tile in each pass. Edge sites read nothing.
+  function automatic void expect_reads(input hde_tables tables);
+    int unaligned;
+    unaligned = 0;
+    for (int e = 0; e < GEOMETRY_ENTRIES; e++) begin
+      if ((tables.dc[e] % 4) != 0) begin
+        unaligned++;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      expected_pad_reads[l] += longint'(interior_sites(l)) * (32 + unaligned);
+      expected_tiles[l] += longint'(interior_sites(l)) * tables.tiles();
+    end
+  endfunction
+
+  // The disc is walked four times at two headings a pass and three times at three, the same in every lane.
+  task automatic check_read_count(input string what);
+    int passes;
+    int checked;
+    int errors_before;
+    passes = 0;
+    checked = 0;
+    errors_before = error_count;
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      int lane;
+      longint disc_reads;
+      if (hde_upset_pkg::instance_width[i] != 64) begin
+        continue;
+      end
+      lane = hde_upset_pkg::instance_lane[i];
+      if (lane < 0) begin
+        fail($sformatf("%s: lane of SRAM %s unknown", what, hde_upset_pkg::instance_name[i]));
+        continue;
+      end
+      checked++;
+      disc_reads = longint'(hde_upset_pkg::functional_reads[i] - read_base[i]) - expected_pad_reads[lane];
+      if (expected_tiles[lane] == 0) begin
+        if (disc_reads != 0) begin
+          fail($sformatf("%s: %s read %0d times, expected %0d for the pads and none for an empty disc", what,
+                         hde_upset_pkg::instance_name[i], hde_upset_pkg::functional_reads[i] - read_base[i],
+                         expected_pad_reads[lane]));
+        end
+      end else if ((disc_reads % expected_tiles[lane]) != 0
+                   || (passes == 0 && disc_reads != 3 * expected_tiles[lane] && disc_reads != 4 * expected_tiles[lane])
+                   || (passes != 0 && disc_reads != passes * expected_tiles[lane])) begin
+        fail($sformatf("%s: %s read %0d times, expected %0d for the pads and %0d disc tiles in each pass", what,
+                       hde_upset_pkg::instance_name[i], hde_upset_pkg::functional_reads[i] - read_base[i],
+                       expected_pad_reads[lane], expected_tiles[lane]));
+      end else begin
+        passes = int'(disc_reads / expected_tiles[lane]);
+      end
+    end
+    if (checked != 16) begin
+      fail($sformatf("%s: %0d lane SRAMs counted, expected 16", what, checked));
+    end
+    if (error_count == errors_before) begin
+      note($sformatf("%s: lane SRAM reads match the read list, %0d disc passes", what, passes));
+    end
+  endtask
+
   // TAP steps
 
   task automatic tap_instruction(input logic [3:0] instruction);
@@ -572,9 +663,12 @@ module hde_tb;
     end
 
     power_on_reset();
+    start_read_count();
     check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after reset");
     load_tables(tables);
     set_run(1'b1);
+    expect_reads(tables);
+    expect_reads(tables);
 
     // a whole-frame burst, then a frame at twice the map rate, both faster than the lanes consume them
     send_frame(new_terrain("burst"), tables, 1'b1, 0.0);
@@ -586,6 +680,7 @@ module hde_tb;
       fail("the map at twice the map rate was never held back");
     end
     wait_results(150000, "workload");
+    check_read_count("workload");
 
     // throughput figure
     read_register(ADDR_SITE_CYCLES, value);
@@ -776,10 +871,12 @@ module hde_tb;
       tables.set_geometry(e, tables.dr[e], clip(tables.dc[e] + 1, -24, 24));
     end
     power_on_reset();
+    start_read_count();
     load_tables(tables);
     set_run(1'b1);
 
     for (int f = 0; f < 1; f++) begin
+      expect_reads(tables);
       frames.push_back(new_terrain($sformatf("upset %0d", f), 1'b0, 6));
       arm_frame_upsets(frames, tables, 24);
       send_frame(frames[f], tables, 1'b1, 0.0);
@@ -795,6 +892,7 @@ module hde_tb;
                        hde_upset_pkg::upsets_pending));
       end
     end
+    check_read_count("upset");
     if (hde_upset_pkg::upsets_fired != 24) begin
       fail($sformatf("%0d upsets fired, expected 24", hde_upset_pkg::upsets_fired));
     end
@@ -857,8 +955,10 @@ module hde_tb;
     tables.tilt_limit = 60;
     tables.clearance_limit = 40;
     power_on_reset();
+    start_read_count();
     load_tables(tables);
     set_run(1'b1);
+    expect_reads(tables);
 
     // 15% blanking: active beats at 85% of the frame time and a gap after
     send_frame(new_terrain("blanking"), tables, 1'b1, 16.0 * 0.85, 0);
@@ -876,11 +976,13 @@ module hde_tb;
     tables.set_geometry(6, -24, 0);
     tables.set_geometry(7, -24, 23);
     change_tables(tables, "pace");
+    expect_reads(tables);
 
     // a single frame with nothing after it
     send_frame(new_terrain("map rate, last"), tables, 1'b1, 16.0);
     wait_source(400000, "pace");
     wait_results(60000, "pace");
+    check_read_count("pace");
     if (u_sink.frames_received != 2) begin
       fail($sformatf("%0d frames received, expected 2", u_sink.frames_received));
     end
@@ -907,11 +1009,14 @@ module hde_tb;
     tables.tilt_limit = 80;
     tables.clearance_limit = 60;
     power_on_reset();
+    start_read_count();
     load_tables(tables);
     set_run(1'b1);
+    expect_reads(tables);
     send_frame(new_terrain("first after reset"), tables, 1'b1, 0.0);
     wait_source(200000, "edges");
     wait_results(150000, "edges");
+    check_read_count("edges");
   endtask
 
   // smallest disc
@@ -928,11 +1033,34 @@ module hde_tb;
       fail($sformatf("small disc has %0d tiles, not 2", tables.tiles()));
     end
     power_on_reset();
+    start_read_count();
     load_tables(tables);
     set_run(1'b1);
+    expect_reads(tables);
     send_frame(new_terrain("two tiles", 1'b1, 0), tables, 1'b1, 0.0);
+
+    // a disc in the last two tile rows alone, the first of them one tile a side, 8 tiles
+    tables = new();
+    tables.footprint(112, 1'b0);
+    tables.set_half_width(40, 3);
+    tables.set_half_width(41, 4);
+    tables.set_half_width(42, 2);
+    tables.set_half_width(43, 3);
+    tables.set_half_width(44, 9);
+    tables.set_half_width(45, 9);
+    tables.set_half_width(46, 8);
+    tables.set_half_width(47, 7);
+    tables.tilt_limit = 50;
+    tables.clearance_limit = 20;
+    if (tables.tiles() != 8) begin
+      fail($sformatf("disc in the last tile rows has %0d tiles, not 8", tables.tiles()));
+    end
+    change_tables(tables, "small disc");
+    expect_reads(tables);
+    send_frame(new_terrain("last tile rows", 1'b1, 3), tables, 1'b1, 0.0);
     wait_source(200000, "small disc");
     wait_results(100000, "small disc");
+    check_read_count("small disc");
   endtask
 
   // memory BIST

@@ -44,6 +44,10 @@ package hde_upset_pkg;
   bit enable_check_on = 1'b0;
   int enable_violations = 0;
 
+  // March C- position of each BIST port, from the last rise of its A_BIST_EN
+  bit march_on [INSTANCES];
+  int march_step [INSTANCES];
+
   // faults of the models themselves, which the testbench reports
   int model_errors = 0;
   string first_model_error = "";
@@ -180,6 +184,57 @@ package hde_upset_pkg;
   function automatic void note_enable_violation(input int index, input string text);
     enable_violations++;
     model_error($sformatf("SRAM %s: %s", instance_name[index], text));
+  endfunction
+
+  function automatic void march_begin(input int index);
+    march_on[index] = enable_check_on;
+    march_step[index] = 0;
+  endfunction
+
+  // Check one BIST access against up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
+  function automatic void march_access(input int index, input int address, input bit write, input logic [63:0] data);
+    int step;
+    int element;
+    int expected_address;
+    bit expected_write;
+    bit background;
+    logic [63:0] solid;
+    if (!march_on[index]) begin
+      return;
+    end
+    step = march_step[index];
+    march_step[index]++;
+    if (step < 512) begin
+      element = 0;
+      expected_address = step;
+      expected_write = 1'b1;
+      background = 1'b0;
+    end else if (step < 4608) begin
+      element = 1 + (step - 512) / 1024;
+      expected_address = ((step - 512) % 1024) / 2;
+      if (element >= 3) begin
+        expected_address = 511 - expected_address;
+      end
+      expected_write = ((step % 2) == 1);
+      background = ((element % 2) == 0) ^ expected_write;
+    end else if (step < 5120) begin
+      element = 5;
+      expected_address = step - 4608;
+      expected_write = 1'b0;
+      background = 1'b0;
+    end else begin
+      model_error($sformatf("SRAM %s: BIST operation %0d, past the 5,120 of March C-", instance_name[index], step));
+      march_on[index] = 1'b0;
+      return;
+    end
+    solid = {64{background}} >> (64 - instance_width[index]);
+    if (address != expected_address || write != expected_write || (write && data != solid)) begin
+      model_error($sformatf("SRAM %s: BIST operation %0d of March C- element %0d is a %s of %h at address %0d, expected a %s%s at address %0d",
+                            instance_name[index], step, element, write ? "write" : "read", data, address,
+                            expected_write ? "write of all " : "read", expected_write ? (background ? "ones" : "zeros") : "",
+                            expected_address));
+      march_on[index] = 1'b0;
+    end
   endfunction
 
 endpackage

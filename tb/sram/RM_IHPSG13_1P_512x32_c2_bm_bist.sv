@@ -59,6 +59,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
       if (A_BIST_EN) begin
         merged = hde_upset_pkg::apply_faults(index, int'(port_addr), merged);
         hde_upset_pkg::bist_writes[index]++;
+        hde_upset_pkg::march_access(index, int'(port_addr), 1'b1, 64'(port_din));
       end else begin
         merged = hde_upset_pkg::on_functional_write(index, int'(port_addr), merged);
       end
@@ -70,6 +71,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
       read_data <= hde_upset_pkg::apply_faults(index, int'(port_addr), memory[port_addr]);
       if (A_BIST_EN) begin
         hde_upset_pkg::bist_reads[index]++;
+        hde_upset_pkg::march_access(index, int'(port_addr), 1'b0, 64'(port_din));
       end else begin
         hde_upset_pkg::functional_reads[index]++;
       end
@@ -77,6 +79,11 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   end
 
   assign A_DOUT = read_data;
+
+  // March C- order restarts with each BIST entry
+  always @(posedge A_BIST_EN) begin
+    hde_upset_pkg::march_begin(index);
+  end
 
   // no access two cycles either side of an A_BIST_EN edge
   logic bist_en_last;

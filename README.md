@@ -37,7 +37,7 @@ Figures come from commit `e9e75da` (trial placement, `runs/trial_placement.rst`)
 | Spare cells within 150 um | 2% of cell area | not run | open |
 | Metal-only overflow ECO | XOR-clean base layers | not run | open |
 | MBIST and TAP on the final netlist | pass | pass on RTL only | bench `test=mbist` |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, control passed | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` at `HEAD` |
 | Coverage | 90% lines and branches | passed | `signoff --only coverage` |
 
 ## Using it
@@ -73,12 +73,13 @@ to `build/`.
 ## Status
 
 Closed: the specification and reference model; the full RTL at both levels with `HEADINGS_PER_PASS` at 2; the
-twelve-run bench, passing on the RTL; constraints by mode, passing the early checks at both levels; both levels
+twelve-run bench, passing on the RTL, with mutants and coverage passing; constraints by mode, passing the early checks at both levels; both levels
 synthesized and placed on their designed floorplans within the trial timing target.
 
 Open:
 
-- Mutants: 25 of 30 caught in the all draw, one short of the bar (`signoff/pending`).
+- Mutant survivors: three lost resets in the all draw (a pad height, the fill bank and an output tag) that no port can
+  show, and three in the control draw that have not been answered yet.
 - Scan chains are swapped in but not stitched, so there is no scan shift simulation yet.
 - Clock trees, routing, fill, GDS, the full `signoff` run, IR drop, decap and spare cells, the ECO, the flat timing
   and the four-state simulation are not done.
