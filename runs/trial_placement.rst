@@ -6,6 +6,11 @@ checkout of commit ``e9e75da``, with ``make place-top NUM_CORES=8``. It decided 
 trial target of -0.43 ns of setup slack at the slow corner, so that the RTL needs no pipeline change before the first
 full pass.
 
+The first synthesis of the full RTL (Yosys, flat, typical library, without ABC's buffers) gave 21,024 cells a lane at
+two headings per pass and 25,703 at three, against the planned 17,000, so ``HEADINGS_PER_PASS`` stays at 2. The top's
+own logic gave 7,870 cells against 12,000. The flow's synthesis, which maps for delay at the slow corner, gave 25,610
+and 9,079 without buffers.
+
 The timing is taken in one OpenROAD session for each mode, with ideal clocks, the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) libraries, 5% derates and 0.25 ns of setup uncertainty. The tool's summary lines::
 
