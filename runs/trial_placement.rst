@@ -40,6 +40,16 @@ top    +0.043  -0.525  12,234        84.7%, mostly macros       pass
 .. image:: trial_placement_hde_top.png
    :width: 600
 
+The outlines were then derived again from this area (lane die 1,854.72 by 1,236.06 um, top 4,283 by 2,672 um), the
+asynchronous bounds were made to follow each mode's core period, and CI placed both levels again from a clean
+checkout of ``5cb2797``. The lane did not change. The top read -0.009 ns of setup slack (TNS -0.014 ns) and -0.303 ns
+of hold, inside the trial target, with its worst path from the map receiver's pin registers into its FIFO::
+
+    Timing of mode func on 3_place: setup slow -0.009, hold slow -0.303, setup fast 2.488, hold fast -0.138, tns slow -0.014
+
+.. image:: trial_placement_hde_top_5cb2797.png
+   :width: 600
+
 Not checked in this run: routing, the clock trees of the top, parasitics, IR drop, DRC and LVS. The top was timed
 against a lane view written before the lane's clock tree, so its slack is an estimate. Global placement leaves about
 40 cells of the top inside the keep-out, which the legalizer moves out only because its largest move is 600 um.

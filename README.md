@@ -16,15 +16,15 @@ result banks in the south-east corner.
 
 ## Targets
 
-Figures come from commit `e9e75da` (trial placement, `runs/trial_placement.rst`) and from the bench and mutant runs of
-`signoff run --only` at that commit, unless the row says otherwise.
+Figures come from the CI run of a clean checkout of commit `5cb2797` (placement, bench, mutants) and from the trial
+placement record `runs/trial_placement.rst`, unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Site cycles, interior site, 88-tile disc | at most 512 | 493 | bench `test=workload` |
-| Setup slack, slow corner, placed, lane | 0 at sign-off (trial: -0.43) | +0.188 ns | trial placement |
-| Setup slack, slow corner, placed, top | 0 at sign-off (trial: -0.43) | +0.043 ns | trial placement |
-| Hold, placed, before the clock tree | 0 at sign-off | -0.502 ns lane, -0.525 ns top | trial placement |
+| Site cycles, interior site, 88-tile disc | at most 512 | 493 | bench `test=workload`, CI at `5cb2797` |
+| Setup slack, slow corner, placed, lane | 0 at sign-off (trial: -0.43) | +0.188 ns | CI at `5cb2797` |
+| Setup slack, slow corner, placed, top | 0 at sign-off (trial: -0.43) | -0.009 ns | CI at `5cb2797` |
+| Hold, placed, before the clock tree | 0 at sign-off | -0.502 ns lane, -0.303 ns top | CI at `5cb2797` |
 | Lane cells (first synthesis) | about 17,000, at most 34,000 | 21,024 | Yosys count, `doc/plan.rst` |
 | Top's own cells (first synthesis) | about 12,000, at most 24,000 | 7,870 | Yosys count, `doc/plan.rst` |
 | SRAM macros | 18 | 18 | floorplan check |
@@ -37,8 +37,8 @@ Figures come from commit `e9e75da` (trial placement, `runs/trial_placement.rst`)
 | Spare cells within 150 um | 2% of cell area | not run | open |
 | Metal-only overflow ECO | XOR-clean base layers | not run | open |
 | MBIST and TAP on the final netlist | pass | pass on RTL only | bench `test=mbist` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` at `HEAD` |
-| Coverage | 90% lines and branches | passed | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI at `5cb2797` |
+| Coverage | 90% lines and branches | passed | `signoff --only coverage` at `1be9084` |
 
 ## Using it
 
