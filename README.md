@@ -51,7 +51,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff` on the design files, the bench and the mutants, both levels through global placement, the early
-constraint checks, the floorplan check and the ECO hook check. It takes about 15 minutes on 15 cores.
+constraint checks, the floorplan check and the ECO hook check. It took 10 minutes on 15 cores at commit `5cb2797`.
 
 Other targets: `make place-lane`, `make abstract-lane`, `make place-top`, `make check-floorplan`. Build results go
 to `build/`.
