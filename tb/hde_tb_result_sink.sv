@@ -40,6 +40,9 @@ module hde_tb_result_sink (
   // rst_n samples at the last edges, bit i from i edges before the current one
   logic [3:0] reset_low_history = 4'd0;
 
+  // on once the first reset has acted
+  bit reset_acted = 1'b0;
+
   bit ready_driven = 1'b0;
   bit waiting = 1'b0;
   logic [31:0] waiting_data = 32'd0;
@@ -58,9 +61,15 @@ module hde_tb_result_sink (
       @(cb);
       cycle++;
       reset_low_history = {reset_low_history[2:0], !cb.rst_n};
+      reset_acted = reset_acted || reset_low_history[3];
+
+      // check that the last drive of m_res_tready reached the port, since transfers are counted from it
+      if (m_res_tready !== ready_driven) begin
+        fail($sformatf("m_res_tready is %b at the port, but %b was driven", m_res_tready, ready_driven));
+      end
 
       // stable while waiting, until the core reset acts at the third edge after rst_n falls
-      if (waiting && !in_reset && !reset_low_history[3]) begin
+      if (reset_acted && waiting && !in_reset && !reset_low_history[3]) begin
         if (!cb.m_res_tvalid) begin
           fail("m_res_tvalid fell before its word was accepted");
         end else if (cb.m_res_tdata != waiting_data || cb.m_res_tlast != waiting_last) begin
@@ -79,8 +88,10 @@ module hde_tb_result_sink (
       waiting_data = cb.m_res_tdata;
       waiting_last = cb.m_res_tlast;
 
-      // ready for the next edge
-      ready_driven = !hold && (ready_percent >= 100 || random_chance(ready_percent));
+      // Hold ready low until the first reset has acted, since the outputs mean nothing before. The first drives then
+      // equal the initial 0 on the port, which Verilator needs: it passes a clocking drive to the port only when the
+      // value differs from the clocking block's own copy, and that copy starts at the port's random initial value.
+      ready_driven = reset_acted && !hold && (ready_percent >= 100 || random_chance(ready_percent));
       cb.m_res_tready <= ready_driven;
     end
   end
