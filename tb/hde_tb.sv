@@ -511,6 +511,99 @@ module hde_tb;
     end
   endtask
 
+  // The walker issues one disc tile in every read slot, and at the workload's disc the planes of the next pass are
+  // complete before a pass ends. From the first disc read of a site to its last, only the write slot is empty.
+  task automatic check_disc_slots(input hde_tables tables, input string what);
+    int pad_reads;
+    int errors_before;
+    pad_reads = 32;
+    for (int e = 0; e < GEOMETRY_ENTRIES; e++) begin
+      if ((tables.dc[e] % 4) != 0) begin
+        pad_reads++;
+      end
+    end
+    errors_before = error_count;
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      int lane;
+      int sites;
+      int site_reads;
+      int write_phase;
+      int late_sites;
+      int first_empty_slots;
+      longint first_late_cycle;
+      logic [7:0] phases;
+      longint cycles [$];
+      if (hde_upset_pkg::instance_width[i] != 64) begin
+        continue;
+      end
+      lane = hde_upset_pkg::instance_lane[i];
+      if (lane < 0) begin
+        fail($sformatf("%s: lane of SRAM %s unknown", what, hde_upset_pkg::instance_name[i]));
+        continue;
+      end
+      cycles.delete();
+      foreach (hde_upset_pkg::read_log[k]) begin
+        if (hde_upset_pkg::read_log[k].sram == i) begin
+          cycles.push_back(hde_upset_pkg::read_log[k].cycle);
+        end
+      end
+      sites = int'(expected_pad_reads[lane] / pad_reads);
+      if (sites == 0 || (cycles.size() % sites) != 0) begin
+        fail($sformatf("%s: %s logged %0d reads, not a whole number for %0d interior sites", what,
+                       hde_upset_pkg::instance_name[i], cycles.size(), sites));
+        continue;
+      end
+      site_reads = cycles.size() / sites;
+
+      // the write slot is the one phase of the slot frame without reads
+      phases = 8'd0;
+      foreach (cycles[r]) begin
+        phases[cycles[r] % 8] = 1'b1;
+      end
+      if ($countones(phases) != 7) begin
+        fail($sformatf("%s: %s read in %0d phases of the slot frame, expected 7", what,
+                       hde_upset_pkg::instance_name[i], $countones(phases)));
+        continue;
+      end
+      write_phase = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (!phases[p]) begin
+          write_phase = p;
+        end
+      end
+
+      // read slots left empty between the disc reads of each site
+      late_sites = 0;
+      first_empty_slots = 0;
+      first_late_cycle = 0;
+      for (int s = 0; s < sites; s++) begin
+        int empty_slots;
+        empty_slots = 0;
+        for (int r = s * site_reads + pad_reads + 1; r < (s + 1) * site_reads; r++) begin
+          for (longint c = cycles[r - 1] + 1; c < cycles[r]; c++) begin
+            if ((c % 8) != write_phase) begin
+              empty_slots++;
+            end
+          end
+        end
+        if (empty_slots != 0) begin
+          if (late_sites == 0) begin
+            first_empty_slots = empty_slots;
+            first_late_cycle = cycles[s * site_reads + pad_reads];
+          end
+          late_sites++;
+        end
+      end
+      if (late_sites != 0) begin
+        fail($sformatf("%s: %s left read slots empty in %0d of %0d interior sites, %0d in the disc reads from cycle %0d",
+                       what, hde_upset_pkg::instance_name[i], late_sites, sites, first_empty_slots, first_late_cycle));
+      end
+    end
+    if (error_count == errors_before) begin
+      note($sformatf("%s: disc reads fill every read slot from the first disc read of a site to its last", what));
+    end
+  endtask
+
   // TAP steps
 
   task automatic tap_instruction(input logic [3:0] instruction);
@@ -664,6 +757,7 @@ module hde_tb;
 
     power_on_reset();
     start_read_count();
+    hde_upset_pkg::start_read_log();
     check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after reset");
     load_tables(tables);
     set_run(1'b1);
@@ -681,6 +775,7 @@ module hde_tb;
     end
     wait_results(150000, "workload");
     check_read_count("workload");
+    check_disc_slots(tables, "workload");
 
     // throughput figure
     read_register(ADDR_SITE_CYCLES, value);

@@ -22,6 +22,15 @@ package hde_upset_pkg;
   int bist_writes [INSTANCES] = '{default: 0};
   int bist_reads [INSTANCES] = '{default: 0};
 
+  // functional reads by instance and clock cycle, logged while read_log_on is set
+  typedef struct {
+    int sram;
+    longint cycle;
+  } read_event_t;
+
+  bit read_log_on = 1'b0;
+  read_event_t read_log [$];
+
   // pending upsets: flip one bit of the next functional write of this data to this address in this lane
   bit upset_armed [UPSET_SLOTS] = '{default: 1'b0};
   int upset_lane [UPSET_SLOTS] = '{default: -1};
@@ -182,6 +191,19 @@ package hde_upset_pkg;
       end
     end
     return value;
+  endfunction
+
+  // One flat log, because Verilator 5.046 keeps only the last push_back into one queue of an array of 18 queues.
+  function automatic void start_read_log();
+    read_log.delete();
+    read_log_on = 1'b1;
+  endfunction
+
+  function automatic void on_functional_read(input int index, input longint cycle);
+    functional_reads[index]++;
+    if (read_log_on) begin
+      read_log.push_back('{index, cycle});
+    end
   endfunction
 
   function automatic void note_enable_violation(input int index, input string text);

@@ -26,6 +26,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   logic [WIDTH-1:0] memory [DEPTH];
   logic [WIDTH-1:0] read_data;
   int index;
+  longint clock_count;
   string path = $sformatf("%m");
 
   // port selected by A_BIST_EN, as in the macro
@@ -49,6 +50,12 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       memory[i] = state[WIDTH-1:0];
     end
     read_data = ~state[WIDTH-1:0];
+    clock_count = 0;
+  end
+
+  // A_CLK cycles, for the read log
+  always @(posedge A_CLK) begin
+    clock_count <= clock_count + 1;
   end
 
   // write, read and write-through
@@ -73,7 +80,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         hde_upset_pkg::bist_reads[index]++;
         hde_upset_pkg::march_access(index, int'(port_addr), 1'b0, 64'(port_din));
       end else begin
-        hde_upset_pkg::functional_reads[index]++;
+        hde_upset_pkg::on_functional_read(index, clock_count);
       end
     end
   end
