@@ -75,6 +75,10 @@ module hde_bank_read (
       end
     end
 
+    // Each bank keeps its own drive registers, at its own pin edge. Synthesis would otherwise merge the banks'
+    // equal address and write registers into one, whose net then spans all four banks and breaks the SRAM pins'
+    // slew limit.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enable_q <= 1'b0;
