@@ -239,6 +239,10 @@ Within a site the plane fit takes a fixed number of cycles for each heading, wha
 only when the planes of all its headings are complete, so a small disc never meets an old or partial plane. All
 lanes therefore take the same number of cycles for every interior site.
 
+The disc walker issues one tile in every read slot. With the 88-tile disc the planes of the next pass are complete
+before the current pass ends, so the next pass starts in the first read slot after it, and the disc reads of an
+interior site leave no read slot empty from the first to the last.
+
 Clocks, resets and modes
 ------------------------
 
@@ -325,10 +329,15 @@ RTL freeze
 
 The RTL is frozen at commit ``c806e56``; the files under ``rtl/`` are unchanged since ``7428c59``. From here an RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit. The first full pass
-names two open items. The map receiver's path to the scheduler crosses the top's die and misses setup by about 2 ns,
-which a register stage would cure. The lane SRAMs' output pins drive up to 160 fF of wire to the bank read
-multiplexer at the channel mouth, against a limit of 64 fF, which buffers under the pins may cure without an RTL
-change.
+named two open items, and both were answered without a functional change:
+
+* The map receiver's path to the scheduler crossed the top's die and missed setup by about 2 ns. The map pins moved
+  beside the scheduler instead (see the floorplan changes below).
+* The lane SRAMs' pins broke their slew and load limits (sign-off's electrical check on the first routed lane):
+  synthesis had merged the four banks' equal address and write registers into one, whose net spans all four banks,
+  and the capture registers stood east of the SRAM column, since the channel fences counted their scan inputs. The
+  bank drive registers now carry a ``keep`` attribute in ``hde_bank_read``, the first RTL change after the freeze,
+  which changes no function, and the fences ignore scan inputs.
 
 Parameters
 ----------
@@ -380,22 +389,51 @@ without the fences, 119 such nets overflowed global routing.
 
 The four SRAMs stand in one column on the west edge, each R0 with its pins facing down into its own pin channel of
 about 80 um, where the capture and address registers sit. The datapath fills the east part, and the pins lie on the
-east edge within 400 um of the south-east corner. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
+south edge within 420 um of the south-east corner. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
 Metal5 straps across the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the lane's supply pins.
 
 The top
 ~~~~~~~
 
 The top is a 1.6:1 rectangle of 4,283 by 2,672 um. The lanes form a 2x2 array in the west part, with a vertical
-channel of 38.4 um and a horizontal one of 37.8 um. The north lanes are R0 and the south lanes MX, so that all four
-pin corners face the horizontal channel. A south strip of about 140 um runs under the lanes and holds the map
-receiver, whose first registers sit next to the map pins at its west end.
+channel of 38.4 um and a horizontal one of 37.8 um. The north lanes are R0 and the south lanes MX, so that the pin
+edge of every lane faces the horizontal channel, and each broadcast pin of a north lane stands straight across the
+channel from the same pin of the lane below it. A south strip of about 140 um runs under the lanes.
 
 The east column, about 515 um wide, holds the keep-out and the top's own logic. The keep-out is a strip 280 um wide
 along the east edge from the north-east corner, a twentieth of the die, with a hard placement blockage and routing
 blockages on Metal1 to Metal5. The strip shape keeps every 800 um density window at most 35% keep-out, because the
 kit's density rules need 25% of each of Metal1 to Metal5 in every window. The result banks lie below the strip in the
-south-east corner, next to the result pins.
+south-east corner, next to the result pins. The map pins lie on the south edge west of the result banks, so that
+the map receiver stands in the east column beside the scheduler that it feeds.
+
+Floorplan changes after the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass (runs/first_pass.rst) placed the lane's pins on its east edge near the south-east corner and
+the map pins on the top's west edge, as the first floorplan planned. Two results moved them:
+
+* The pins of both west lanes met in the 38.4 um vertical channel, and the top's global routing overflowed there by
+  2,828 (Metal2 1,650, Metal4 719, Metal3 427). The lane's pins now lie on its south edge, so that every lane's
+  pins face the horizontal channel and leave it upright on Metal2.
+* The map receiver sat at the west end of the south strip and its FIFO read reached the scheduler's broadcast
+  registers across the die. Setup missed by 2.07 ns after the clock tree, on a path that also held 3 ns of hold
+  buffers, since the receiver's and the scheduler's registers were clocked 1.44 ns apart at the fast corner. The
+  map pins now lie on the south edge below the east column, and no register stage was added.
+* The broadcast bus alone fills most of the horizontal channel: a trial global routing of the placed top found 110
+  nets across the channel's middle and 133 at its east end, on about 111 tracks after the kit-wide reserve. The
+  top keeps a smaller reserve on Metal3 and Metal5 (``flow/hde_top/fastroute.tcl``), and the west lanes' results
+  and BIST flags return through the vertical channel's south half and the south strip, as the first floorplan
+  planned: each gets a buffer fixed in the south strip below the vertical channel before global placement
+  (``flow/hde_top/lane_returns.tcl``).
+* One clock tree for the lanes' clock pins, the top's registers and the spare flops, which stand every 180 um over
+  the whole die, put the top's registers 3.9 to 5.9 ns after the port and needed 1,594 hold buffers. The lanes'
+  clock pins, the registers with the result banks, and the spare flops now have roots of their own at the clock
+  port (``flow/hde_top/clock_roots.tcl``), and the clock port stands on the south edge next to the map pins. After
+  the tree, ``flow/hde_top/balance_clocks.tcl`` evens the lanes' pins among themselves, the result banks' clock
+  pins against the registers and the first branches of the registers' tree, and then brings the registers and
+  ``reg_clk`` to the mean arrival at the lanes' registers with delay chains at their roots. The spare flops lie on
+  no timing path and are not balanced.
 
 Signals route up to TopMetal1. The grid has TopMetal2 and TopMetal1 straps, drops onto the lanes' TopMetal1 pins and
 onto Metal1 rails in the top's own regions, and Metal5 straps over the result banks. Five TopMetal2 taps feed each

@@ -3,6 +3,8 @@
 # The flow times functional clocks with scan_en left free, so that shift paths get hold repair too.
 set clk_period 8.696
 set reg_clk_period 17.392
+# Whether this mode shifts the scan chains (clocks.sdc)
+set scan_shift 0
 source constraints/hde_top/clocks.sdc
 
 # test_mode is static in every mode. Left free at the core period, its path through the reset bypass into every

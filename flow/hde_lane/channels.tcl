@@ -3,7 +3,9 @@
 # Signals cannot cross an SRAM upright: its obstructions cover Metal1 to Metal4, and Metal5 runs across. A cell in
 # one channel that connects to a cell in another must therefore detour round the column's east end, and the first
 # global routing overflowed on 119 such nets. So each channel holds only its own bank's cells: those on a net that
-# reaches bank k's signal pins and no other bank's. Global placement ran with the channels blocked
+# reaches bank k's signal pins and no other bank's. A scan data input does not count, since the chains are stitched by
+# location only at the end of this step, and may not tie a register to another bank. Nor does an SRAM's clock pin: the clock net reaches every bank and every register, and counted,
+# it kept every register out of the channels. Global placement ran with the channels blocked
 # (channel_blockages.tcl); here the blockages go, each bank's cells move into their channel below the mean position
 # of the pins they connect to, and the fences, exclusive regions, hold this through legalization. The shared write
 # data and BIST registers, whose nets reach every bank, stay outside.
@@ -24,18 +26,43 @@ if {[llength $banks] != 4} {
   error "expected four map band SRAMs, found [llength $banks]"
 }
 
+# Take out the buffers that timing-driven global placement kept between an SRAM's data outputs and their capture
+# registers: with them, a capture register reaches no SRAM pin, stays out of the channel, and its buffer drives up
+# to 120 fF of wire from the pin, against the macro's limit of 64 fF. Once the register stands below its pin, the
+# net needs no buffer.
+set output_buffers {}
+foreach macro $banks {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$other isInputSignal]} {
+        lappend output_buffers [$inst getName]
+      }
+    }
+  }
+}
+# remove_buffers with no argument would take out every buffer, so it runs only with names
+if {[llength $output_buffers] > 0} {
+  remove_buffers {*}$output_buffers
+}
+puts "Channels: [llength $output_buffers] buffers taken out at the SRAMs' data outputs"
+
 # Each bank's own cells
 set bank_of {}
 set index 0
 foreach macro $banks {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match *CLK [[$iterm getMTerm] getName]]} {
       continue
     }
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {![[$inst getMaster] isBlock]} {
+      if {![[$inst getMaster] isBlock] && [[$other getMTerm] getName] ne "SCD"} {
         dict lappend bank_of [$inst getName] $index
       }
     }
@@ -82,7 +109,7 @@ set pin_x {}
 foreach macro $banks {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match *CLK [[$iterm getMTerm] getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -91,7 +118,7 @@ foreach macro $banks {
     }
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {![[$inst getMaster] isBlock]} {
+      if {![[$inst getMaster] isBlock] && [[$other getMTerm] getName] ne "SCD"} {
         dict lappend pin_x [$inst getName] $x
       }
     }
@@ -153,3 +180,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Channels: $fenced bank cells fenced and moved below their pins, $moved_out others moved east of the column"
+
+# Stitch the scan chains only now, with every bank's cells in its own channel, so that no chain link joins two
+# channels: a channel is 80 um high and the stitch's stripes 60 um, and a stripe never reaches two channels, which
+# stand 190 um apart.
+source [file join [file dirname [file normalize [info script]]] .. lib scan_stitch.tcl]

@@ -44,11 +44,22 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Repair with a fifth of margin on slew and capacitance: the routed lane's wires at the SRAM pins came out longer
+# than the global routing estimate, and broke the macros' pin limits by up to 0.45 ns
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Decap in every row: with decap in every other row, four half-row squares at the SRAMs' edges held none
+export DECAP_CELL = sg13g2_decap_4
+export DECAP_EVERY_ROW = 1
+
 # Views for the top, from the placed lane
 export ABSTRACT_STAGE = 3_place
 export ABSTRACT_SDC = $(PROJECT_ROOT)/constraints/hde_lane/clocks.sdc
 
-# Each SRAM's own cells fenced into its pin channel after global placement
+# Each SRAM's own cells fenced into its pin channel after global placement, and the scan chains stitched after that
+# (channels.tcl sources the stitch), so that the chains follow the fenced cells
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hde_lane/channels.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hde_lane/channels_adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hde_lane/channels_release.tcl

@@ -55,6 +55,11 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/hde_top/taps.tcl
 export PLACE_DENSITY = 0.55
 export DETAIL_PLACEMENT_ARGS = -max_displacement {600 300}
 
+# Repair with a fifth of margin on slew and capacitance, as in the lane, where routed wires at the SRAM pins came out
+# longer than the global routing estimate
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Antenna diodes at the lanes' edges before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hde_top/antennas.tcl
 
@@ -65,12 +70,15 @@ export DECAP_EVERY_ROW = 1
 # The lanes' layout, for the GDS merge
 export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/hde_lane/results/ihp-sg13g2/hde_lane/base/6_final.gds
 
-# First full pass: global routing may end with the few overflows over the north result bank, for detailed routing to
-# clear, and the repair after global routing is left out, since the pass is to find every class of violation, and
-# repair there is slow with setup 2 ns short. With congestion allowed, 30 overflow iterations repeated for over 25
-# minutes without ending, so 10 are allowed.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing by flow/hde_top/global_route.tcl ('make grt-top'), with congestion allowed: the horizontal channel's
+# east end keeps about 20 overflowing gcells after 30 iterations, which detailed routing clears
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
-# reg_clk brought to clk's insertion after the tree
+# Clock trees: the lanes' clock pins, the top's registers and the spare flops get roots of their own before the
+# tree (clock_roots.tcl, which also names the nets to build); after it the lanes are balanced among themselves, and
+# the registers' root and reg_clk are brought to the lanes' registers by delay chains (balance_clocks.tcl)
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hde_top/clock_roots.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/hde_top/balance_clocks.tcl
+
+# Global routing resources, with less reserve in the horizontal channel
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/hde_top/fastroute.tcl

@@ -57,4 +57,7 @@ foreach net_name {VDD VSS} {
   puts "Taps of $net_name: [llength $taps] on TopMetal2"
 }
 
+# The west lanes' return buffers, on free sites after the grid, spares and decap
+source $::env(PROJECT_ROOT)/flow/hde_top/lane_returns.tcl
+
 source $::env(PROJECT_ROOT)/flow/lib/check_grid.tcl

@@ -219,7 +219,7 @@ if {$design eq "hde_lane"} {
     set floor [$box yMax]
   }
 
-  # Signal pins on the east edge near the south-east corner, supply pins on TopMetal1
+  # Signal pins on the south edge near the south-east corner, supply pins on TopMetal1
   set signal_pins 0
   set misplaced 0
   foreach bterm [$block getBTerms] {
@@ -231,13 +231,13 @@ if {$design eq "hde_lane"} {
         continue
       }
       incr signal_pins
-      if {[side $box] ne "east" || [um [expr {[$box yMax] - [$die yMin]}]] > 400.0} {
-        puts "  pin [$bterm getName] on the [side $box] edge at y [um [$box yMin]]"
+      if {[side $box] ne "south" || [um [expr {[$die xMax] - [$box xMin]}]] > 450.0} {
+        puts "  pin [$bterm getName] on the [side $box] edge at x [um [$box xMin]]"
         incr misplaced
       }
     }
   }
-  expect {$signal_pins > 0 && $misplaced == 0} "$misplaced of $signal_pins signal pins away from the east edge's south 400 um"
+  expect {$signal_pins > 0 && $misplaced == 0} "$misplaced of $signal_pins signal pins away from the south edge's east 450 um"
 }
 
 if {$design eq "hde_top"} {
@@ -328,7 +328,7 @@ if {$design eq "hde_top"} {
       "[$inst getName] in the south-east corner below the keep-out"
   }
 
-  # Signal pins: map west at the south end, results east below the keep-out, the rest south
+  # Signal pins: results east below the keep-out, the rest, map stream included, south
   set signal_pins 0
   set misplaced 0
   set taps {}
@@ -341,8 +341,8 @@ if {$design eq "hde_top"} {
         continue
       }
       if {[string match s_map_* $name]} {
-        set good [expr {[side $box] eq "west" && [$box yMax] < [$die yMin] + [$die dy] / 3}]
-        set planned "west, south third"
+        set good [expr {[side $box] eq "south" && [$box xMin] > [$die xMin] + [$die dx] * 2 / 3}]
+        set planned "south, east third"
       } elseif {[string match m_res_* $name]} {
         set good [expr {[side $box] eq "east" && ($keepout eq "" || [$box yMax] <= [$keepout yMin])}]
         set planned "east, below the keep-out"

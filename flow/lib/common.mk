@@ -107,3 +107,10 @@ image:
 .PHONY: run-tcl
 run-tcl:
 	$(OPENROAD_CMD) -no_splash $(RUN_TCL)
+
+# Repair on the routed database (flow/lib/eco.tcl), between route and finish
+.PHONY: eco
+eco:
+	$(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 || \
+	  { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
+	grep -A2 "^ECO, after repair" $(LOG_DIR)/5_4_eco.log
