@@ -43,7 +43,7 @@ place-top: synth-top
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
-	$(LANE) eco
+	$(LANE) eco ECO_PASSES=2
 	$(LANE) finish
 	$(LANE) check-floorplan
 	$(LANE) abstract ABSTRACT_STAGE=6_final
@@ -55,20 +55,18 @@ top: lane
 	$(TOP) cts
 	$(MAKE) grt-top
 	$(TOP) route
-	$(TOP) eco
+	$(TOP) eco ECO_PASSES=2
 	$(TOP) finish
 	$(TOP) check-floorplan
 	$(MAKE) fill-top
 
-# The top's global routing with congestion allowed and repair on its parasitics (flow/hde_top/global_route.tcl)
+# The top's global routing with congestion allowed (flow/hde_top/global_route.tcl)
 .PHONY: grt-top
 grt-top:
-	for stage in repair route; do \
-	  GRT_STAGE=$$stage $(TOP) run-tcl RUN_TCL=$(PROJECT_ROOT)/flow/hde_top/global_route.tcl > build/hde_top/grt_$$stage.log 2>&1 || \
-	    { tail -20 build/hde_top/grt_$$stage.log; exit 1; }; \
-	  grep -A9 "Final congestion report" build/hde_top/grt_$$stage.log | tail -2; \
-	  grep -A2 "^Global routing (" build/hde_top/grt_$$stage.log; \
-	done
+	$(TOP) run-tcl RUN_TCL=$(PROJECT_ROOT)/flow/hde_top/global_route.tcl > build/hde_top/grt.log 2>&1 || \
+	  { tail -20 build/hde_top/grt.log; exit 1; }
+	grep -A9 "Final congestion report" build/hde_top/grt.log | tail -2
+	grep -A2 "^Global routing:" build/hde_top/grt.log
 
 # Front-end and metal fill on the flow's GDS: the lane leaves TopMetal2 to the top's grid, the top keeps Metal1 to
 # Metal5 out of the keep-out and takes the filled lane

@@ -2,10 +2,11 @@
 #
 # Repair before routing works on estimated wires. The routed lane came out 0.11 ns short of setup on the residue
 # check behind the capture registers, and with 18 pins over the SRAMs' slew limit where hold delay cells drive
-# them, since hold repair comes after the last repair of slew. This stage extracts the routed wires, repairs slew,
-# capacitance, setup and hold on them, legalizes the new and resized cells with the other cells held, and routes
-# the level again. It reads 5_route.odb and writes it again, and keeps the database it read
-# as 5_route_pre_eco.odb; the flow's final stage then runs on the repaired database.
+# them, since hold repair comes after the last repair of slew. This stage extracts the routed wires, repairs setup
+# and hold on them, strengthens the drivers of the nets over a slew or capacitance limit, legalizes the new and
+# resized cells with the other cells held, and routes the level again. It reads 5_route.odb and writes it again,
+# and keeps the database it read as 5_route_pre_eco.odb; the flow's final stage then runs on the repaired
+# database.
 # ECO_PASSES (default 1) sets the number of rounds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -43,6 +44,92 @@ proc ::hde_net_signatures {block} {
   return $signatures
 }
 
+# Drivers of the nets that break a slew or capacitance limit on the routed wires: a buffer becomes sg13g2_buf_8,
+# and any other driver but an SRAM, hold buffers included, gets an sg13g2_buf_8 after it, beside it. This runs before repair_design, whose
+# own new buffers are sized against unannotated wires (sg13g2_buf_1 on 600 um nets, which after routing broke the
+# SRAMs' slew limit by up to 2.6 ns) and are made sg13g2_buf_8 after it.
+proc ::hde_strengthen_drivers {block} {
+  set db [ord::get_db]
+  set strong [$db findMaster sg13g2_buf_8]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    # The report names pins without the database's escapes: find the cell, then its pin
+    set cut [string last / $name]
+    if {$cut < 0} {
+      # a port
+      continue
+    }
+    set cell [string range $name 0 [expr {$cut - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $cell]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell $cell of $name in the slew report"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "no pin $name in the slew report"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  set swapped 0
+  set added 0
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      # An SRAM output feeds its capture register directly, on the read path; it is left as it is
+      continue
+    }
+    # A hold buffer keeps its delay and gets a strong buffer after it instead
+    if {[string match sg13g2_buf_* $master_name] && ![string match hold* [$inst getName]]} {
+      if {$master_name ni {sg13g2_buf_8 sg13g2_buf_16}} {
+        $inst swapMaster $strong
+        incr swapped
+      }
+      continue
+    }
+    # A buffer after any other driver, on the loads' side
+    set name "eco_drive_[incr ::hde_eco_buffers]"
+    set buffer [odb::dbInst_create $block $strong $name]
+    set load_net [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  puts "ECO: [llength $nets] nets over a slew or capacitance limit, $swapped buffers made sg13g2_buf_8, $added sg13g2_buf_8 added"
+}
+set ::hde_eco_buffers 0
+
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
   ::hde_extract
@@ -60,9 +147,28 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
 
   remove_fillers
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  # repair_timing alone stopped on signal 11 in this session; after repair_design it runs
+  ::hde_strengthen_drivers $block
   repair_design_helper
+  # repair_design's new buffers were sized against unannotated wires: each becomes at least sg13g2_buf_8. This comes
+  # before hold repair, whose buffers must keep their delay: made sg13g2_buf_8 too, they left hold at -0.114 ns.
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $existing [$inst getName]] && [string match sg13g2_buf_* $master_name] \
+        && $master_name ni {sg13g2_buf_8 sg13g2_buf_16}} {
+      $inst swapMaster $strong
+      incr upsized
+    }
+  }
   repair_timing_helper -setup
   repair_timing_helper -hold
+  puts "ECO: $upsized new buffers made sg13g2_buf_8"
 
   # Only the new and resized cells move in legalization: the others are locked around it
   set locked {}
