@@ -1,12 +1,13 @@
 # GDS fill for the kit's density rules
 #
 # klayout -b -r scripts/fill_gds.py -rd input=IN.gds -rd output=OUT.gds -rd topcell=NAME [-rd blocks=FILLED.gds,...]
-#   [-rd keepout=X1,Y1,X2,Y2] [-rd keepout_layers=metal|all] [-rd tile=200] [-rd report=FILL.json]
-#   [-rd metals=Metal1,...,TopMetal1]
+#   [-rd keepout=X1,Y1,X2,Y2] [-rd keepout_layers=metal|all] [-rd metals=Metal1,...,TopMetal1] [-rd tile=50]
+#   [-rd threads=4] [-rd report=FILL.json]
 #
-# The flow's fill leaves Activ and GatPoly empty and can leave a metal window short. Fill is added to the top cell as
-# plain shapes on the kit's filler datatype, so that the cells and wiring still match the database. A hardened block
-# takes no device fill from the level above, so each block named in blocks= is first replaced by its own filled GDS.
+# Fill goes into the top cell as plain shapes on the kit's filler datatype, so that the cells and wiring still match
+# the database. Sign-off rejects Activ or GatPoly over any placed cell, filler cells included, so device fill only
+# reaches the area that no cell covers. A hardened block takes no fill from the level above, so each block named in
+# blocks= is first replaced by its own filled GDS.
 import json
 import sys
 import time
@@ -15,7 +16,8 @@ import klayout.db as db
 
 # read the arguments from -rd or from the command line
 arguments = dict(argument.split("=", 1) for argument in sys.argv[1:] if "=" in argument)
-for name in ("input", "output", "topcell", "blocks", "keepout", "keepout_layers", "tile", "report", "metals"):
+for name in ("input", "output", "topcell", "blocks", "keepout", "keepout_layers", "metals", "tile", "threads",
+             "report"):
     if name in globals() and name not in arguments:
         arguments[name] = globals()[name]
 for name in ("input", "output", "topcell"):
@@ -24,36 +26,66 @@ for name in ("input", "output", "topcell"):
 started = time.time()
 
 # layers as (layer, datatype)
-DRAWN, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
-ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK = 1, 5, 6, (7, 21), 14, 26, 28
-NWELL, NBULAY, PWELL_BLOCK, NO_METAL_FILLER = 31, 32, (46, 21), 160
+DRAWN, PIN, MASK, FILLER, NOFILL, SLIT = 0, 2, 20, 22, 23, 24
+ACTIV, GATPOLY, CONT, PSD, TRANS, SALBLOCK, NWELL, NBULAY = 1, 5, 6, 14, 26, 28, 31, 32
+NSD_BLOCK, PWELL_BLOCK, NO_METAL_FILLER = (7, 21), (46, 21), (160, 0)
 PR_BOUNDARY, DIE_AREA = (189, 0), (189, 4)
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 KEEPOUT_METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
-# the metals that this level fills; a lane leaves TopMetal2 to the top, whose grid straps cross it there
-if "metals" in arguments:
-    chosen = arguments["metals"].split(",")
-    unknown = [name for name in chosen if name not in METALS]
-    if unknown:
-        sys.exit(f"FAIL: unknown metals {unknown}")
-    METALS = {name: number for name, number in METALS.items() if name in chosen}
-
-# kit rules, in um: spacing of fill to other shapes, rounded up for margin
-ACTIV_SPACE = {(ACTIV, DRAWN): 0.5, (GATPOLY, DRAWN): 1.2, (CONT, DRAWN): 1.2, (NWELL, DRAWN): 1.2,
-               (NBULAY, DRAWN): 1.2, (TRANS, DRAWN): 1.2, PWELL_BLOCK: 1.6, (ACTIV, FILLER): 0.5, (ACTIV, NOFILL): 0.0}
-GATPOLY_SPACE = {(ACTIV, DRAWN): 1.2, (GATPOLY, DRAWN): 1.2, (CONT, DRAWN): 1.2, (PSD, DRAWN): 1.2, NSD_BLOCK: 1.2,
-                 (SALBLOCK, DRAWN): 1.2, (NWELL, DRAWN): 1.2, (NBULAY, DRAWN): 1.2, (TRANS, DRAWN): 1.2,
-                 (GATPOLY, FILLER): 0.9, (GATPOLY, NOFILL): 0.0}
-LOWER_METAL_SPACE = 0.6
-TOP_METAL_SPACE = 3.05
-TRANS_SPACE = {"lower": 1.0, "top": 4.9}
+# margins on the kit's figures, in um and in density
+SPACE_MARGIN = 0.05
+DENSITY_MARGIN = 0.03
 EDGE_MARGIN = 1.0
 
-# density targets, the kit's minimum plus a margin
-GLOBAL_TARGET = {"lower": 0.39, "top": 0.29}
-WINDOW_TARGET = 0.29
-WINDOW, STEP = 800.0, 400.0
+# fill layers in the order they are filled
+# Each fill shape is the free area inside one square of a grid, so its size is at most the square's and the grid's
+# gap separates shapes of neighbouring squares. The squares stay under the largest fill width (AFil.a, GFil.a and
+# MFil.a2 5 um, TM1Fil.a1 and TM2Fil.a1 10 um), and width is the least (AFil.a1, GFil.b, MFil.a1, TM1Fil.a,
+# TM2Fil.a). Spacings are the kit's rules, named beside each value.
+FILL_LAYERS = {
+    "Activ": {
+        "layer": ACTIV, "square": 4.4, "gap": 0.6, "width": 1.0, "space": 0.42,
+        "minimum": (0.35, 0.25), "maximum": (0.55, 0.65), "measured": [(ACTIV, DRAWN), (ACTIV, MASK)],
+        "avoid": {(ACTIV, DRAWN): 0.42,                   # AFil.c1
+                  (ACTIV, FILLER): 0.42,                  # AFil.b
+                  (CONT, DRAWN): 1.1,                     # AFil.c
+                  (GATPOLY, DRAWN): 1.1,                  # AFil.c
+                  (GATPOLY, FILLER): 1.1,                 # apart from GatPoly fill
+                  (NWELL, DRAWN): 1.0,                    # AFil.d
+                  (NBULAY, DRAWN): 1.0,                   # AFil.d
+                  (TRANS, DRAWN): 1.0,                    # AFil.e
+                  PWELL_BLOCK: 1.5,                       # AFil.i
+                  (ACTIV, NOFILL): 0.0}},
+    "GatPoly": {
+        "layer": GATPOLY, "square": 4.0, "gap": 1.0, "width": 0.7, "space": 0.8,
+        "minimum": (0.15, None), "maximum": (None, None), "measured": [(GATPOLY, DRAWN)],
+        "avoid": {(ACTIV, DRAWN): 1.1,                    # GFil.d
+                  (GATPOLY, DRAWN): 1.1,                  # GFil.d
+                  (CONT, DRAWN): 1.1,                     # GFil.d
+                  (PSD, DRAWN): 1.1,                      # GFil.d
+                  NSD_BLOCK: 1.1,                         # GFil.d
+                  (SALBLOCK, DRAWN): 1.1,                 # GFil.d
+                  (NWELL, DRAWN): 1.1,                    # GFil.e
+                  (NBULAY, DRAWN): 1.1,                   # GFil.e
+                  (TRANS, DRAWN): 1.1,                    # GFil.f
+                  (ACTIV, FILLER): 1.1,                   # apart from Activ fill
+                  (GATPOLY, FILLER): 0.8,                 # GFil.c
+                  (GATPOLY, NOFILL): 0.0}},
+}
+for name, number in METALS.items():
+    top_metal = name.startswith("Top")
+    space = 3.0 if top_metal else 0.42                    # TM1Fil.c, TM2Fil.c, TM1Fil.b, TM2Fil.b; MFil.c, MFil.b
+    FILL_LAYERS[name] = {
+        "layer": number, "square": 9.0 if top_metal else 4.4, "gap": 3.5 if top_metal else 0.6,
+        "width": 5.0 if top_metal else 1.0, "space": space,
+        "minimum": (0.25, None) if top_metal else (0.35, 0.25), "maximum": (0.70, None) if top_metal else (0.60, 0.75),
+        "measured": [(number, DRAWN)],
+        "avoid": {(number, DRAWN): space, (number, PIN): space, (number, FILLER): space, (number, SLIT): space,
+                  (TRANS, DRAWN): 4.9 if top_metal else 1.0,   # TM1Fil.d, TM2Fil.d; MFil.d
+                  (number, NOFILL): 0.0, NO_METAL_FILLER: 0.0}}
+# every fill pitch (5 and 12.5 um) divides this
+PITCH_GRID = 25.0
 
 
 def box_list(text):
@@ -65,50 +97,26 @@ def box_list(text):
     return boxes
 
 
-def flat(layer_index, box):
-    """Every shape of a layer that touches the box, flattened and clipped to it."""
-    if layer_index is None:
-        return db.Region()
-    shapes = db.RecursiveShapeIterator(layout, top, layer_index, box, False)
-    return db.Region(shapes) & db.Region(box)
-
-
 def find(spec):
     """The layer index of (layer, datatype), or None when the layout has no such layer."""
     return layout.find_layer(*spec)
-
-
-def excluded(spacings, box, zone):
-    """The area that fill must avoid in a zone of a box, from a table of (layer, datatype) to spacing.
-
-    Shapes are clipped to the zone grown by their spacing before they are sized, because only those near the zone
-    can reach it, and the clipped shapes, grown, still cover all that the whole shapes would cover inside the zone.
-    """
-    result = db.Region()
-    margin = max(spacings.values())
-    window = box.enlarged(to_dbu(margin + 1.0), to_dbu(margin + 1.0))
-    for spec, space in spacings.items():
-        shapes = flat(find(spec), window)
-        if shapes.is_empty():
-            continue
-        shapes &= zone.sized(to_dbu(space + 0.1))
-        result += shapes.sized(to_dbu(space)) if space > 0 else shapes
-    return result
 
 
 def to_dbu(value):
     return int(round(value / layout.dbu))
 
 
-def make_cell(name, shapes):
-    """A fill cell made of (layer, datatype, box) entries, boxes in um."""
-    cell = layout.create_cell(name)
-    for layer, datatype, box in shapes:
-        cell.shapes(layout.layer(layer, datatype)).insert(box)
-    return cell
+class TileValues(db.TileOutputReceiver):
+    """The value that each tile gives, by tile index."""
+
+    def __init__(self):
+        self.values = {}
+
+    def put(self, column, row, tile, value, dbu, clip):
+        self.values[(column, row)] = value
 
 
-# read the layout and find the top cell and the die
+# read the layout and find the top cell
 layout = db.Layout()
 layout.read(arguments["input"])
 top = layout.cell(arguments["topcell"])
@@ -126,15 +134,16 @@ for path in filter(None, arguments.get("blocks", "").split(",")):
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     layout.read(path, options)
     print(f"replaced {names[0]} by {path}")
-die = None
-for spec in (DIE_AREA, PR_BOUNDARY):
-    index = find(spec)
-    if index is not None and not top.shapes(index).is_empty():
-        die = top.bbox_per_layer(index)
-        break
-if die is None:
-    die = top.bbox()
-print(f"read {arguments['input']}: top cell {top.name}, die {die.to_dtype(layout.dbu)}")
+
+# find the area that the density deck measures and the die that fill stays in
+# The deck divides by the prBoundary where the top cell has one, and otherwise by the layout's extent.
+index = find(PR_BOUNDARY)
+chip = top.bbox_per_layer(index) if index is not None and not top.shapes(index).is_empty() else top.bbox()
+index = find(DIE_AREA)
+die = top.bbox_per_layer(index) & chip if index is not None and not top.shapes(index).is_empty() else chip
+usable = db.Region(die.enlarged(-to_dbu(EDGE_MARGIN), -to_dbu(EDGE_MARGIN)))
+print(f"read {arguments['input']}: top cell {top.name}, die {die.to_dtype(layout.dbu)}, "
+      f"density measured over {chip.to_dtype(layout.dbu)}")
 
 # find the keep-out and the layers that it bars
 keepout = db.Region()
@@ -147,7 +156,8 @@ if keepout_layers == "all":
     barred |= {"Activ", "GatPoly", "TopMetal1", "TopMetal2"}
 elif keepout_layers != "metal":
     sys.exit("FAIL: keepout_layers must be metal or all")
-print(f"keep-out: {keepout.bbox().to_dtype(layout.dbu) if not keepout.is_empty() else 'none'}, barred to {sorted(barred)}")
+where = keepout.bbox().to_dtype(layout.dbu) if not keepout.is_empty() else "none"
+print(f"keep-out: {where}, barred to {sorted(barred)}")
 
 # remove the flow's metal fill from the keep-out, in the top cell or in the cell that the DEF reader made for it
 removed = 0
@@ -183,8 +193,8 @@ for instance in top.each_inst():
         cell_outlines.insert(instance.bbox())
         if instance.bbox().area() * layout.dbu ** 2 > 10000:
             large_cells.setdefault(instance.cell_index, []).append(instance.bbox())
-cell_outlines.merge()
-print(f"{cell_outlines.count()} merged cell outlines from {len(outlined)} cells with devices, "
+# The outlines stay unmerged: a tile then reads only the few boxes that touch it.
+print(f"{cell_outlines.count()} placed cells from {len(outlined)} cells with devices, "
       f"{sum(len(boxes) for boxes in large_cells.values())} macros or blocks")
 
 # find the macros that use each metal layer, whose inside stays free of added metal
@@ -201,132 +211,248 @@ for name, number in METALS.items():
                     macro_areas[name].insert(box)
     macro_areas[name].merge()
 
-# lay out the tiles on the fill pitch from the die's lower-left corner
-pitch = 5.0
-tile_size = round(float(arguments.get("tile", 200)) / pitch) * pitch
-columns = int(-(-die.width() * layout.dbu // tile_size))
-rows = int(-(-die.height() * layout.dbu // tile_size))
-tiles = {}
-for column in range(columns):
-    for row in range(rows):
-        box = db.Box(die.left + to_dbu(column * tile_size), die.bottom + to_dbu(row * tile_size),
-                     die.left + to_dbu((column + 1) * tile_size), die.bottom + to_dbu((row + 1) * tile_size))
-        tiles[(column, row)] = box & die
-usable = db.Region(die.enlarged(-to_dbu(EDGE_MARGIN), -to_dbu(EDGE_MARGIN)))
-print(f"{columns} x {rows} tiles of {tile_size:g} um")
-
-# measure each metal layer in each tile, drawn and fill shapes less slits
-metal_area = {name: {} for name in METALS}
-for key, box in tiles.items():
-    for name, number in METALS.items():
-        shapes = flat(find((number, DRAWN)), box) + flat(find((number, FILLER)), box)
-        shapes = shapes.merged() - flat(find((number, SLIT)), box)
-        metal_area[name][key] = shapes.area()
+# lay out the tiles from the measured area's lower-left corner
+# A tile is a whole number of every fill grid's pitch wide, so that no grid square crosses a tile's edge.
+threads = int(arguments.get("threads", 4))
+tile_size = max(PITCH_GRID, round(float(arguments.get("tile", 50)) / PITCH_GRID) * PITCH_GRID)
+columns = int(-(-chip.width() * layout.dbu // tile_size))
+rows = int(-(-chip.height() * layout.dbu // tile_size))
+print(f"{columns} x {rows} tiles of {tile_size:g} um, {threads} threads")
 
 
-def window_keys():
-    """The tiles of each 800 um window on the deck's grid, with windows flush to the top and right edges."""
-    span = int(round(WINDOW / tile_size))
-    step = max(1, int(round(STEP / tile_size)))
-    starts_x = sorted(set(list(range(0, max(columns - span, 0) + 1, step)) + [max(columns - span, 0)]))
-    starts_y = sorted(set(list(range(0, max(rows - span, 0) + 1, step)) + [max(rows - span, 0)]))
-    for x in starts_x:
-        for y in starts_y:
-            yield [(column, row) for column in range(x, min(x + span, columns)) for row in range(y, min(y + span, rows))]
+def tile_box(column, row):
+    return db.Box(chip.left + to_dbu(column * tile_size), chip.bottom + to_dbu(row * tile_size),
+                  chip.left + to_dbu((column + 1) * tile_size), chip.bottom + to_dbu((row + 1) * tile_size)) & chip
 
 
-# choose the tiles that each metal layer needs topped up in
-die_area = die.area()
-top_up = {}
-for name in METALS:
-    kind = "top" if name.startswith("Top") else "lower"
-    density = sum(metal_area[name].values()) / die_area
-    short_windows = []
-    if kind == "lower":
-        for keys in window_keys():
-            window_density = sum(metal_area[name][key] for key in keys) / sum(tiles[key].area() for key in keys)
-            if window_density < WINDOW_TARGET:
-                short_windows.append(keys)
-    if density < GLOBAL_TARGET[kind]:
-        top_up[name] = set(tiles)
-    elif short_windows:
-        top_up[name] = {key for keys in short_windows for key in keys}
-    print(f"{name}: {100 * density:.1f}% before fill, {len(short_windows)} windows under {100 * WINDOW_TARGET:.0f}%, "
-          f"topped up in {len(top_up.get(name, ()))} of {len(tiles)} tiles")
+def window_starts(low, high):
+    """The deck's 800 um windows along one axis: a step of 400 from the low edge, and one flush with the high edge."""
+    size, step = 800.0 / layout.dbu, 400.0 / layout.dbu
+    count = max(1 + int((high - low - size) // step), 1)
+    starts = [low + number * step for number in range(count)]
+    if high - low > size + (count - 1) * step:
+        starts.append(high - size)
+    return [(start, min(start + size, high)) for start in starts]
 
-# build the fill cells
-# The GatPoly stripe crosses the Activ square and extends 0.3 um past it on both sides, beyond the end cap that the
-# kit asks of GatPoly fill over Activ fill. The pitch leaves 1.0 um between stripes and 1.6 um between squares.
-device_fill = make_cell("hde_fill_device", [(ACTIV, FILLER, db.DBox(0.3, 0.0, 3.7, 3.4)),
-                                            (GATPOLY, FILLER, db.DBox(0.0, 1.0, 4.0, 2.4))])
-device_box = db.DBox(0.0, 0.0, 4.0, 3.4)
-metal_patterns = {}
-for name, number in METALS.items():
-    if name.startswith("Top"):
-        metal_patterns[name] = [(make_cell(f"hde_fill_{name.lower()}", [(number, FILLER, db.DBox(0, 0, 6.0, 6.0))]),
-                                 db.DBox(0, 0, 6.0, 6.0), 9.0)]
+
+# group the tiles into the deck's windows, each tile by its centre
+windows = []
+for x1, x2 in window_starts(chip.left, chip.right):
+    for y1, y2 in window_starts(chip.bottom, chip.top):
+        keys = [(column, row) for column in range(columns) for row in range(rows)
+                if x1 <= tile_box(column, row).center().x <= x2 and y1 <= tile_box(column, row).center().y <= y2]
+        windows.append(((x1 * layout.dbu, y1 * layout.dbu, x2 * layout.dbu, y2 * layout.dbu), keys))
+tile_area = {(column, row): tile_box(column, row).area() for column in range(columns) for row in range(rows)}
+print(f"{len(windows)} density windows of 800 um")
+
+# order a 4 x 4 block of squares so that any fraction of it is spread evenly
+DITHER = [[0, 8, 2, 10], [12, 4, 14, 6], [3, 11, 1, 9], [15, 7, 13, 5]]
+
+
+def tiling(border):
+    """A tiling processor on the tiles above."""
+    processor = db.TilingProcessor()
+    processor.frame = chip.to_dtype(layout.dbu)
+    processor.dbu = layout.dbu
+    processor.threads = threads
+    processor.tile_size(tile_size, tile_size)
+    processor.tile_origin(chip.left * layout.dbu, chip.bottom * layout.dbu)
+    processor.tiles(columns, rows)
+    processor.tile_border(border, border)
+    return processor
+
+
+def present_areas(rules):
+    """Each tile's area of the layer as the density deck adds it up: drawn and filler shapes, less slits."""
+    processor = tiling(0.0)
+    number = rules["layer"]
+    measured = []
+    for spec in rules["measured"] + [(number, FILLER)]:
+        index = find(spec)
+        if index is not None:
+            processor.input(f"measured{len(measured)}", layout, top.cell_index(), index)
+            measured.append(f"measured{len(measured)}")
+    processor.input("nothing", db.Region())
+    present = "(" + " + ".join(measured) + ")" if measured else "nothing"
+    slit = find((number, SLIT))
+    if slit is not None:
+        processor.input("slit", layout, top.cell_index(), slit)
+        present = f"({present} - slit)"
+    areas = TileValues()
+    processor.output("areas", areas)
+    processor.queue(f"_output(areas, (_tile & {present}).area)")
+    processor.execute(f"density of {number}")
+    return areas.values
+
+
+def candidates(name, rules):
+    """The fill shapes that fit on one layer, and each tile's area of them and count of shapes dropped."""
+    processor = tiling(max(rules["avoid"].values()) + SPACE_MARGIN + 1.0)
+
+    # blocked area: macros, cells and the keep-out, and every neighbour near the rest grown by its spacing
+    blocked = []
+    for at, (spec, space) in enumerate(rules["avoid"].items()):
+        index = find(spec)
+        if index is None:
+            continue
+        processor.input(f"avoid{at}", layout, top.cell_index(), index)
+        grow = to_dbu(space + SPACE_MARGIN) if space > 0 else 0
+        blocked.append(f"avoid{at}.interacting(near).sized({grow})" if grow else f"avoid{at}")
+    fixed = db.Region()
+    if name in ("Activ", "GatPoly"):
+        fixed += cell_outlines
     else:
-        metal_patterns[name] = [(make_cell(f"hde_fill_{name.lower()}_large", [(number, FILLER, db.DBox(0, 0, 3.5, 3.5))]),
-                                 db.DBox(0, 0, 3.5, 3.5), 5.0),
-                                (make_cell(f"hde_fill_{name.lower()}_small", [(number, FILLER, db.DBox(0, 0, 1.0, 1.0))]),
-                                 db.DBox(0, 0, 1.0, 1.0), 1.6)]
-scratch = layout.create_cell("hde_fill_scratch")
+        fixed += macro_areas[name]
+    if name in barred:
+        fixed += keepout
+    processor.input("fixed", fixed)
+    processor.input("nothing", db.Region())
+    blocked = blocked or ["nothing"]
+
+    # one grid square for each fill shape, on the pitch from the tiles' corner
+    pitch = rules["square"] + rules["gap"]
+    half_gap = to_dbu(rules["gap"] / 2)
+    squares = db.Region()
+    for column in range(int(chip.width() * layout.dbu // pitch) + 1):
+        for row in range(int(chip.height() * layout.dbu // pitch) + 1):
+            x, y = chip.left + to_dbu(column * pitch), chip.bottom + to_dbu(row * pitch)
+            square = db.Box(x, y, x + to_dbu(pitch), y + to_dbu(pitch))
+            squares.insert(square.enlarged(-half_gap, -half_gap))
+    processor.input("squares", squares)
+    processor.input("usable", usable)
+
+    # The free part of each square is opened to the least width, snapped to the kit's 5 nm grid and checked. A shape
+    # that a narrow neck or a diagonal corner would still leave too thin or too close is dropped.
+    processor.var("reach", to_dbu(max(rules["avoid"].values()) + SPACE_MARGIN))
+    processor.var("opening", to_dbu(rules["width"] / 2))
+    processor.var("width", to_dbu(rules["width"]) + 10)
+    processor.var("space", to_dbu(rules["space"] + SPACE_MARGIN))
+    processor.var("grid", to_dbu(0.005))
+    fill_shapes, areas = db.Region(), TileValues()
+    processor.output("fill_shapes", fill_shapes)
+    processor.output("areas", areas)
+    processor.queue(f"""
+        var free = (_tile & usable) - fixed;
+        var near = free.sized(reach);
+        free = free - ({" + ".join(blocked)});
+        var shapes = (free & squares).sized(-opening).sized(opening).snapped(grid, grid);
+        var faults = shapes.width_check(width).polygons(1) + shapes.space_check(space).polygons(1);
+        shapes = shapes.not_interacting(faults);
+        _output(fill_shapes, shapes);
+        _output(areas, [shapes.area, faults.count]);
+    """)
+    processor.execute(f"fill candidates on {name}")
+    return areas.values, fill_shapes
 
 
-def fill(region, cell, box, step, origin_offset):
-    """Place fill cells on the pitch grid wherever the whole fill box fits in the region."""
-    if region.is_empty():
-        return
-    origin = db.Point(die.left + to_dbu(origin_offset), die.bottom + to_dbu(origin_offset))
-    scratch.fill_region(region, cell.cell_index(), box.to_itype(layout.dbu), db.Vector(to_dbu(step), 0),
-                        db.Vector(0, to_dbu(step)), origin)
+def densities(present, added):
+    """[global density, lowest window density, highest window density], and each window's (density, box)."""
+    total = sum(present.values()) + sum(added.values())
+    results = [total / chip.area()]
+    ratios = [(sum(present[key] + added[key] for key in keys) / sum(tile_area[key] for key in keys), box)
+              for box, keys in windows if keys]
+    results += [min(ratios)[0], max(ratios)[0]] if ratios else [None, None]
+    return results, ratios
 
 
-# fill each tile
-# Fill boxes start half a gap in from the tile's grid lines, so that no box crosses a tile edge.
-for number, (key, box) in enumerate(sorted(tiles.items())):
-    tile = db.Region(box) & usable
-    device_area = tile - cell_outlines
-    if "Activ" in barred:
-        device_area -= keepout
-    if not device_area.is_empty():
-        device_area -= excluded(ACTIV_SPACE, box, device_area)
-        device_area -= excluded(GATPOLY_SPACE, box, device_area)
-        fill(device_area, device_fill, device_box, pitch, 0.5)
-    for name, number_gds in METALS.items():
-        if key not in top_up.get(name, ()):
-            continue
-        kind = "top" if name.startswith("Top") else "lower"
-        space = TOP_METAL_SPACE if kind == "top" else LOWER_METAL_SPACE
-        metal = tile - macro_areas[name]
-        if name in barred:
-            metal -= keepout
-        if metal.is_empty():
-            continue
-        metal -= excluded({(number_gds, DRAWN): space, (number_gds, PIN): space, (number_gds, FILLER): space,
-                           (TRANS, DRAWN): TRANS_SPACE[kind], (number_gds, NOFILL): 0.0, (number_gds, SLIT): space,
-                           (NO_METAL_FILLER, DRAWN): 0.0}, box, metal)
-        for cell, cell_box, step in metal_patterns[name]:
-            gap = step - cell_box.width()
-            fill(metal, cell, cell_box, step, gap / 2)
-            # keep the next, smaller pattern out of what this one has just filled
-            placed = db.Region(db.RecursiveShapeIterator(layout, scratch, layout.layer(number_gds, FILLER), box, False))
-            metal -= placed.sized(to_dbu(space))
-    if number % 10 == 0:
-        print(f"filled tile {number + 1} of {len(tiles)} after {time.time() - started:.0f} s")
+def targets(rules):
+    """The global and window densities that fill aims at: the kit's minimum and a margin."""
+    return [value + DENSITY_MARGIN if value is not None else None for value in rules["minimum"]]
 
-# move the fill into the top cell as plain shapes, and remove the fill cells, which flattening has left unused
-scratch.flatten(True)
-added = {}
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if info.datatype == FILLER and not scratch.shapes(index).is_empty():
-        region = db.Region(scratch.shapes(index))
-        added[f"{info.layer}/{info.datatype}"] = {"shapes": region.count(), "area_um2": region.area() * layout.dbu ** 2}
-        top.shapes(index).insert(scratch.shapes(index))
-layout.delete_cell(scratch.cell_index())
-for name in [cell.name for cell in layout.each_cell() if cell.name.startswith("hde_fill_")]:
-    layout.delete_cell(layout.cell(name).cell_index())
+
+def below_target(rules, present):
+    """Whether the layer is under its target over the die or in any window."""
+    low_global, low_window = targets(rules)
+    density, ratios = densities(present, {key: 0 for key in present})
+    return density[0] < low_global or (low_window is not None and any(ratio < low_window for ratio, _ in ratios))
+
+
+def fractions(rules, present, possible):
+    """The share of the possible fill that each tile takes: evenly to the global target, more in short windows."""
+    low_global, low_window = targets(rules)
+    need = low_global * chip.area() - sum(present.values())
+    available = sum(possible.values())
+    share = {key: min(1.0, max(0.0, need / available)) if available else 0.0 for key in present}
+    if low_window is not None:
+        for box, keys in windows:
+            window_area = sum(tile_area[key] for key in keys)
+            have = sum(present[key] + share[key] * possible[key] for key in keys)
+            if keys and have < low_window * window_area:
+                short = low_window * window_area - sum(present[key] for key in keys)
+                window_possible = sum(possible[key] for key in keys)
+                raised = min(1.0, short / window_possible) if window_possible else 1.0
+                for key in keys:
+                    share[key] = max(share[key], raised)
+    return share
+
+
+# fill each layer in turn
+summary_layers = {}
+missed_layers = []
+for name, rules in FILL_LAYERS.items():
+    if name in METALS and "metals" in arguments and name not in arguments["metals"].split(","):
+        continue
+    layer_started = time.time()
+    present = present_areas(rules)
+    before, _ = densities(present, {key: 0 for key in present})
+    possible_shapes, possible, dropped = db.Region(), {key: 0 for key in present}, 0
+    share = {key: 0.0 for key in present}
+    if below_target(rules, present):
+        tile_values, possible_shapes = candidates(name, rules)
+        possible = {key: value[0] for key, value in tile_values.items()}
+        dropped = sum(value[1] for value in tile_values.values())
+        share = fractions(rules, present, possible)
+
+    # keep the squares of each tile in the dither's order until the tile has its share
+    # The order only ranks the squares that are free, so a pattern that a block's own fill has left is still used.
+    pitch = to_dbu(rules["square"] + rules["gap"])
+    by_tile = {}
+    for polygon in possible_shapes.each():
+        centre = polygon.bbox().center()
+        offset = centre - chip.p1
+        column, row = offset.x // pitch, offset.y // pitch
+        key = (int(offset.x * layout.dbu // tile_size), int(offset.y * layout.dbu // tile_size))
+        corner = polygon.bbox().p1
+        by_tile.setdefault(key, []).append((DITHER[column % 4][row % 4], column, row, corner.x, corner.y, polygon))
+    kept = db.Region()
+    added = {key: 0 for key in present}
+    for key, shapes in sorted(by_tile.items()):
+        wanted = share.get(key, 0.0) * possible.get(key, 0)
+        for *order, polygon in sorted(shapes, key=lambda entry: entry[:5]):
+            if added[key] >= wanted:
+                break
+            kept.insert(polygon)
+            added[key] += polygon.area()
+    top.shapes(layout.layer(rules["layer"], FILLER)).insert(kept)
+    after, ratios = densities(present, added)
+
+    # report the layer against the kit's limits
+    low_global, low_window = rules["minimum"]
+    high_global, high_window = rules["maximum"]
+    problems = []
+    if after[0] < low_global:
+        problems.append(f"global {100 * after[0]:.2f}% under {100 * low_global:.0f}%")
+    if high_global is not None and after[0] > high_global:
+        problems.append(f"global {100 * after[0]:.2f}% over {100 * high_global:.0f}%")
+    if low_window is not None:
+        problems += [f"window at {box[0]:.0f},{box[1]:.0f} {100 * ratio:.2f}% under {100 * low_window:.0f}%"
+                     for ratio, box in ratios if ratio < low_window]
+    if high_window is not None:
+        problems += [f"window at {box[0]:.0f},{box[1]:.0f} {100 * ratio:.2f}% over {100 * high_window:.0f}%"
+                     for ratio, box in ratios if ratio > high_window]
+    window_text = f", windows {100 * after[1]:.2f}% to {100 * after[2]:.2f}%" if after[1] is not None else ""
+    print(f"{name}: {100 * before[0]:.2f}% before fill, {100 * after[0]:.2f}% after{window_text}; "
+          f"added {kept.count()} of {possible_shapes.count()} possible shapes ({dropped} dropped by the width and "
+          f"space checks) in {time.time() - layer_started:.0f} s")
+    for problem in problems:
+        print(f"{name} misses the kit's limit: {problem}")
+    if problems:
+        missed_layers.append(name)
+    summary_layers[name] = {
+        "before_pct": round(100 * before[0], 3), "after_pct": round(100 * after[0], 3),
+        "lowest_window_pct": round(100 * after[1], 3) if after[1] is not None else None,
+        "highest_window_pct": round(100 * after[2], 3) if after[2] is not None else None,
+        "shapes": kept.count(), "area_um2": round(kept.area() * layout.dbu ** 2, 1), "problems": problems}
 
 # check that no added shape lies in the keep-out on a barred layer
 for name in barred:
@@ -338,13 +464,10 @@ for name in barred:
             sys.exit(f"FAIL: {inside.count()} fill shapes of {name} lie in the keep-out")
 
 # write the layout and the summary
-for layer, figures in sorted(added.items()):
-    print(f"added on {layer}: {figures['shapes']} shapes, {figures['area_um2']:.0f} um2, "
-          f"{100 * figures['area_um2'] / (die_area * layout.dbu ** 2):.2f}% of the die")
 layout.write(arguments["output"])
 summary = {"generator": "scripts/fill_gds.py", "input": arguments["input"], "output": arguments["output"],
-           "top": top.name, "removed_from_keepout": removed, "added": added,
-           "topped_up": {name: len(keys) for name, keys in top_up.items()}, "seconds": round(time.time() - started, 1)}
+           "top": top.name, "removed_from_keepout": removed, "layers": summary_layers, "missed": missed_layers,
+           "seconds": round(time.time() - started, 1)}
 if "report" in arguments:
     with open(arguments["report"], "w") as report:
         json.dump(summary, report, indent=2)
