@@ -39,7 +39,11 @@ place-top: synth-top
 	$(TOP) image
 
 # Full flow to GDS at both levels, outside CI: the lane to GDS, with a repair stage on the routed database, and its
-# views from the final database, one corner a session, then the top on those views
+# views from the final database, one corner a session, then the top on those views. The top has no repair stage
+# yet: its global routing there stopped with GRT-0232 after the hold repair crowded the horizontal channel, so the
+# routed top goes to the final stage as detailed routing left it, after its filler cells are placed again with the
+# current list (flow/lib/refill.tcl). The top's final stages run as do- targets, since the flow would otherwise
+# synthesize the top again whenever the lane's views are newer than its netlist.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -55,8 +59,9 @@ top: lane
 	$(TOP) cts
 	$(MAKE) grt-top
 	$(TOP) route
-	$(TOP) eco ECO_PASSES=2
-	$(TOP) finish
+	$(TOP) run-tcl RUN_TCL=$(PROJECT_ROOT)/flow/lib/refill.tcl
+	$(TOP) do-finish
+	$(TOP) do-gds
 	$(TOP) check-floorplan
 	$(MAKE) fill-top
 

@@ -387,16 +387,17 @@ foreach bterm [$block getBTerms] {
     incr signal_pins
     lassign $box x1 y1 x2 y2
     if {$design eq "hde_lane"} {
-      # East edge, within 400 um of the south-east corner
-      set good [expr {[side $box] eq "east" && $y2 - [$die yMin] <= [to_dbu 400.0]}]
-      set planned "east, within 400 um of the south-east corner"
-      if {[side $box] eq "east"} {
-        set lowest [expr {$lowest eq "" ? $y1 : min($lowest, $y1)}]
-        set highest [expr {$highest eq "" ? $y2 : max($highest, $y2)}]
+      # South edge, within 450 um of the south-east corner, facing the top's horizontal channel
+      set good [expr {[side $box] eq "south" && [$die xMax] - $x1 <= [to_dbu 450.0]}]
+      set planned "south, within 450 um of the south-east corner"
+      if {[side $box] eq "south"} {
+        set lowest [expr {$lowest eq "" ? $x1 : min($lowest, $x1)}]
+        set highest [expr {$highest eq "" ? $x2 : max($highest, $x2)}]
       }
     } elseif {[string match s_map_* $name]} {
-      set good [expr {[side $box] eq "west" && $y2 < [$die yMin] + [$die dy] / 3}]
-      set planned "west, south third"
+      # South edge, east third, beside the scheduler in the east column
+      set good [expr {[side $box] eq "south" && $x1 > [$die xMin] + [$die dx] * 2 / 3}]
+      set planned "south, east third"
     } elseif {[string match m_res_* $name]} {
       set good [expr {[side $box] eq "east" && $y2 <= $keepout_y1}]
       set planned "east, below the keep-out"
@@ -411,8 +412,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$design eq "hde_lane" && $lowest ne ""} {
-  puts [format "  east pins span y %.2f to %.2f um from the south-east corner" [um [expr {$lowest - [$die yMin]}]] \
-    [um [expr {$highest - [$die yMin]}]]]
+  puts [format "  south pins span %.2f to %.2f um west of the south-east corner" [um [expr {[$die xMax] - $highest}]] \
+    [um [expr {[$die xMax] - $lowest}]]]
 }
 expect {$signal_pins > 0 && [llength $misplaced] == 0} \
   "[llength $misplaced] of $signal_pins signal pins off their planned side[some $misplaced]"

@@ -49,7 +49,9 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # Routing: antenna repair after global routing, fill cells without decap, metal fill
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The wider filler cells carry more Activ (37% against 29.5%): with only the two narrow ones the lane's Activ density
+# read 32.8% against the kit's 35%, since filler cells cover about 41% of the lane and leave no room for Activ fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export USE_FILL = 1
 
 # Placement, with setup repair before legalization

@@ -146,7 +146,15 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
 
-  remove_fillers
+  # Take out the filler cells only: remove_fillers also took out every decap cell
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr fillers
+    }
+  }
+  puts "ECO: $fillers filler cells taken out"
   set existing [dict create]
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
@@ -206,7 +214,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   source $::env(FASTROUTE_TCL)
   pin_access
-  global_route -congestion_iterations 30
+  # The level's own global routing arguments: the top allows the few overflows that detailed routing clears
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   # Antennas are repaired on the global routes, as in the flow's own step: repaired after detailed routing, the
   # second detailed routing stopped in pin access without a message
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
