@@ -542,9 +542,9 @@ module hde_tb;
         continue;
       end
       cycles.delete();
-      foreach (hde_upset_pkg::read_log[k]) begin
-        if (hde_upset_pkg::read_log[k].sram == i) begin
-          cycles.push_back(hde_upset_pkg::read_log[k].cycle);
+      foreach (hde_upset_pkg::read_log_sram[k]) begin
+        if (hde_upset_pkg::read_log_sram[k] == i) begin
+          cycles.push_back(hde_upset_pkg::read_log_cycle[k]);
         end
       end
       sites = int'(expected_pad_reads[lane] / pad_reads);

@@ -7,62 +7,131 @@ package hde_upset_pkg;
   localparam int FAULT_SLOTS = 4;
 
   // Every table starts empty, whatever the simulator gives an unset variable: the gate-level runs start from random
-  // values, and a randomly armed fault slot once stuck bits of the result banks.
+  // values, and a randomly armed fault slot once stuck bits of the result banks. The tables are cleared by
+  // clear_tables on the package's first use, which the SRAM models make at time 0, rather than by initializers,
+  // which Icarus does not take for arrays (the gate-level scan and reset runs compile these models with Icarus).
 
   // instance registry, filled by the SRAM models at time 0
   int instance_count = 0;
   string instance_name [INSTANCES];
-  int instance_width [INSTANCES] = '{default: 0};
-  int instance_lane [INSTANCES] = '{default: -1};
-  int instance_bank [INSTANCES] = '{default: -1};
+  int instance_width [INSTANCES];
+  int instance_lane [INSTANCES];
+  int instance_bank [INSTANCES];
 
   // access counts per instance
-  int functional_writes [INSTANCES] = '{default: 0};
-  int functional_reads [INSTANCES] = '{default: 0};
-  int bist_writes [INSTANCES] = '{default: 0};
-  int bist_reads [INSTANCES] = '{default: 0};
+  int functional_writes [INSTANCES];
+  int functional_reads [INSTANCES];
+  int bist_writes [INSTANCES];
+  int bist_reads [INSTANCES];
 
-  // functional reads by instance and clock cycle, logged while read_log_on is set
-  typedef struct {
-    int sram;
-    longint cycle;
-  } read_event_t;
-
+  // functional reads by instance and clock cycle, logged while read_log_on is set, in two queues of one length
+  // (Icarus, which compiles these models for the gate-level scan and reset runs, has no unpacked structs)
   bit read_log_on = 1'b0;
-  read_event_t read_log [$];
+  int read_log_sram [$];
+  longint read_log_cycle [$];
 
   // pending upsets: flip one bit of the next functional write of this data to this address in this lane
-  bit upset_armed [UPSET_SLOTS] = '{default: 1'b0};
-  int upset_lane [UPSET_SLOTS] = '{default: -1};
-  int upset_address [UPSET_SLOTS] = '{default: 0};
-  logic [63:0] upset_data [UPSET_SLOTS] = '{default: 64'd0};
-  int upset_bit [UPSET_SLOTS] = '{default: 0};
-  int upset_instance [UPSET_SLOTS] = '{default: -1};
+  bit upset_armed [UPSET_SLOTS];
+  int upset_lane [UPSET_SLOTS];
+  int upset_address [UPSET_SLOTS];
+  logic [63:0] upset_data [UPSET_SLOTS];
+  int upset_bit [UPSET_SLOTS];
+  int upset_instance [UPSET_SLOTS];
   int upsets_pending = 0;
   int upsets_fired = 0;
 
   // stuck-at faults, by instance
-  bit fault_armed [FAULT_SLOTS] = '{default: 1'b0};
-  int fault_instance [FAULT_SLOTS] = '{default: -1};
-  int fault_address [FAULT_SLOTS] = '{default: 0};
-  int fault_bit [FAULT_SLOTS] = '{default: 0};
-  bit fault_value [FAULT_SLOTS] = '{default: 1'b0};
+  bit fault_armed [FAULT_SLOTS];
+  int fault_instance [FAULT_SLOTS];
+  int fault_address [FAULT_SLOTS];
+  int fault_bit [FAULT_SLOTS];
+  bit fault_value [FAULT_SLOTS];
 
   // stored words that name the bank of a lane SRAM when written to address 0
   bit signature_valid = 1'b0;
-  logic [63:0] signature [4] = '{default: 64'd0};
+  logic [63:0] signature [4];
 
   // enable checks around A_BIST_EN edges, once reset has acted
   bit enable_check_on = 1'b0;
   int enable_violations = 0;
 
   // March C- position of each BIST port, from the last rise of its A_BIST_EN
-  bit march_on [INSTANCES] = '{default: 1'b0};
-  int march_step [INSTANCES] = '{default: 0};
+  bit march_on [INSTANCES];
+  int march_step [INSTANCES];
 
   // faults of the models themselves, which the testbench reports
   int model_errors = 0;
   string first_model_error = "";
+
+  bit tables_ready = 1'b0;
+
+  // the tables' empty values
+  function automatic void clear_tables();
+    for (int i = 0; i < INSTANCES; i++) begin
+      instance_width[i] = 0;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      instance_lane[i] = -1;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      instance_bank[i] = -1;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      functional_writes[i] = 0;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      functional_reads[i] = 0;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      bist_writes[i] = 0;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      bist_reads[i] = 0;
+    end
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      upset_armed[i] = 1'b0;
+    end
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      upset_lane[i] = -1;
+    end
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      upset_address[i] = 0;
+    end
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      upset_data[i] = 64'd0;
+    end
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      upset_bit[i] = 0;
+    end
+    for (int i = 0; i < UPSET_SLOTS; i++) begin
+      upset_instance[i] = -1;
+    end
+    for (int i = 0; i < FAULT_SLOTS; i++) begin
+      fault_armed[i] = 1'b0;
+    end
+    for (int i = 0; i < FAULT_SLOTS; i++) begin
+      fault_instance[i] = -1;
+    end
+    for (int i = 0; i < FAULT_SLOTS; i++) begin
+      fault_address[i] = 0;
+    end
+    for (int i = 0; i < FAULT_SLOTS; i++) begin
+      fault_bit[i] = 0;
+    end
+    for (int i = 0; i < FAULT_SLOTS; i++) begin
+      fault_value[i] = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      signature[i] = 64'd0;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      march_on[i] = 1'b0;
+    end
+    for (int i = 0; i < INSTANCES; i++) begin
+      march_step[i] = 0;
+    end
+    tables_ready = 1'b1;
+  endfunction
 
   function automatic void model_error(input string text);
     if (model_errors == 0) begin
@@ -88,6 +157,7 @@ package hde_upset_pkg;
 
   function automatic int register_instance(input string path, input int width);
     int index;
+    if (!tables_ready) clear_tables();
     index = instance_count;
     if (index >= INSTANCES) begin
       model_error($sformatf("more SRAM instances than %0d: %s", INSTANCES, path));
@@ -107,6 +177,7 @@ package hde_upset_pkg;
 
   // clear every upset and fault
   function automatic void clear_all();
+    if (!tables_ready) clear_tables();
     for (int i = 0; i < UPSET_SLOTS; i++) begin
       upset_armed[i] = 1'b0;
       upset_instance[i] = -1;
@@ -119,6 +190,7 @@ package hde_upset_pkg;
   endfunction
 
   function automatic int arm_upset(input int lane, input int address, input logic [63:0] data, input int bit_index);
+    if (!tables_ready) clear_tables();
     for (int i = 0; i < UPSET_SLOTS; i++) begin
       if (!upset_armed[i]) begin
         upset_armed[i] = 1'b1;
@@ -137,6 +209,7 @@ package hde_upset_pkg;
 
   function automatic void arm_fault(input int slot, input int index, input int address, input int bit_index,
                                     input bit value);
+    if (!tables_ready) clear_tables();
     fault_armed[slot] = 1'b1;
     fault_instance[slot] = index;
     fault_address[slot] = address;
@@ -146,6 +219,7 @@ package hde_upset_pkg;
 
   // instance of a lane bank, -1 when its bank is not known
   function automatic int find_lane_bank(input int lane, input int bank);
+    if (!tables_ready) clear_tables();
     for (int i = 0; i < instance_count; i++) begin
       if (instance_width[i] == 64 && instance_lane[i] == lane && instance_bank[i] == bank) begin
         return i;
@@ -157,6 +231,7 @@ package hde_upset_pkg;
   // word as stored by a functional write, upsets applied
   function automatic logic [63:0] on_functional_write(input int index, input int address, input logic [63:0] data);
     logic [63:0] stored;
+    if (!tables_ready) clear_tables();
     stored = data;
     functional_writes[index]++;
     if (signature_valid && address == 0 && instance_width[index] == 64) begin
@@ -184,6 +259,7 @@ package hde_upset_pkg;
   // stuck bits of a word at one address
   function automatic logic [63:0] apply_faults(input int index, input int address, input logic [63:0] data);
     logic [63:0] value;
+    if (!tables_ready) clear_tables();
     value = data;
     for (int i = 0; i < FAULT_SLOTS; i++) begin
       if (fault_armed[i] && fault_instance[i] == index && fault_address[i] == address) begin
@@ -195,23 +271,29 @@ package hde_upset_pkg;
 
   // One flat log, because Verilator 5.046 keeps only the last push_back into one queue of an array of 18 queues.
   function automatic void start_read_log();
-    read_log.delete();
+    if (!tables_ready) clear_tables();
+    read_log_sram.delete();
+    read_log_cycle.delete();
     read_log_on = 1'b1;
   endfunction
 
   function automatic void on_functional_read(input int index, input longint cycle);
+    if (!tables_ready) clear_tables();
     functional_reads[index]++;
     if (read_log_on) begin
-      read_log.push_back('{index, cycle});
+      read_log_sram.push_back(index);
+      read_log_cycle.push_back(cycle);
     end
   endfunction
 
   function automatic void note_enable_violation(input int index, input string text);
+    if (!tables_ready) clear_tables();
     enable_violations++;
     model_error($sformatf("SRAM %s: %s", instance_name[index], text));
   endfunction
 
   function automatic void march_begin(input int index);
+    if (!tables_ready) clear_tables();
     march_on[index] = enable_check_on;
     march_step[index] = 0;
   endfunction
@@ -224,6 +306,7 @@ package hde_upset_pkg;
     bit expected_write;
     bit background;
     logic [63:0] solid;
+    if (!tables_ready) clear_tables();
     if (!march_on[index]) begin
       return;
     end
