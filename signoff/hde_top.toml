@@ -47,6 +47,62 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "the core reset is asserted and released by a two-flop synchronizer on clk (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.stage1"]
+reason = "the register reset is asserted and released by a two-flop synchronizer on reg_clk's domain (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.running", "u_tap.mbist_enable"]
+reason = "BIST enable from the TAP (tck) into clk, and BIST done and running from clk into tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bank_fail_q", "u_mbist.lane_fail_q"]
+to = ["u_tap.data_shift_q"]
+reason = "the fail flags hold still once BIST is done, and the TAP captures them only while the synchronized done is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.data_shift_q[8]"]
+to = ["scan_out"]
+reason = "a scan chain path into scan_out, which carries data only while shifting; out of the shift mode scan_en holds the chains still"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST is an asynchronous reset of the TAP, applied and released with TCK held, as the standard has it"
+
+# Outputs that the interface specification holds constant: bit 0 of BRESP and RRESP, since the only responses are
+# OKAY (0) and SLVERR (2), and the read data bits above each register's width, which read 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[19]",
+  "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]",
+  "s_axil_rdata[26]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "the interface specification: responses are OKAY or SLVERR only, and register bits above a register's width read 0"
+
+# Inputs that the specification leaves unread: WSTRB (every write is a whole word), the write data above the widest
+# writable register, and the four bits of each map field that the receiver replaces with the sample's residue check
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[*]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+  "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
+  "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+  "s_axil_wdata[30]", "s_axil_wdata[31]", "s_map_tdata[12]", "s_map_tdata[13]", "s_map_tdata[14]", "s_map_tdata[15]",
+  "s_map_tdata[28]", "s_map_tdata[29]", "s_map_tdata[30]", "s_map_tdata[31]", "s_map_tdata[44]", "s_map_tdata[45]",
+  "s_map_tdata[46]", "s_map_tdata[47]", "s_map_tdata[60]", "s_map_tdata[61]", "s_map_tdata[62]", "s_map_tdata[63]"]
+reason = "the interface specification: WSTRB is ignored, writable registers are at most 16 bits wide, and the map receiver replaces bits 16*i+15 to 16*i+12 of each field with its residue check"
+
 # Lockup latches where the top's second chain passes from one clock domain to the next
 [[allow]]
 what = "latch"
