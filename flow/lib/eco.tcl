@@ -231,10 +231,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   check_placement -verbose
 }
 
+# Written before the last extraction, which drops the router's patches (the Metal4 minimum-area ones among them)
+orfs_write_db $results/5_route.odb
 ::hde_extract
 puts "ECO, after repair:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 file delete $results/eco.spef
-orfs_write_db $results/5_route.odb
