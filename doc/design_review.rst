@@ -48,7 +48,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Scan shift through the reset synchronizer or a registered ``scan_en`` resets the design or turns a lane to capture mid-shift.
      - serious
      - In ``test_mode`` each synchronizer passes the raw reset. Synchronizers and reset and test pin registers stay out of the chains.
-     - ``scripts/scan_shift.py``: random data through every chain with every reset pin watched. The lane's final netlist passes (chains of 1,950 and 1,949 flops, 4,023 reset pins held, first full pass). The top's final netlist is open, since the top is not routed.
+     - ``scripts/scan_shift.py``: random data through every chain with every reset pin watched. Second pass: the lane's final netlist passes (2 chains, 3,920 flops, 4,044 reset pins watched) and so does the top's with the lanes' netlists in it (10 chains, 17,893 flops, 18,601 reset pins watched). Closed.
    * - R8
      - A reserved read bit is a constant, so synthesis removes the hooks that the ECO needs.
      - moderate
@@ -58,17 +58,17 @@ whether it has been run. Bench runs are named by their plusargs.
      - A 490 by 1,000 um keep-out leaves an 800 um window 61% empty, beyond what fill can make up.
      - serious
      - The keep-out is a strip at most 280 um wide along the east edge.
-     - The kit's density deck on the first filled top GDS. Open: the top has no GDS yet. The keep-out on the top at ``4_cts`` is 280 um wide and 5.00% of the die (``scripts/check_layout.tcl``).
+     - The kit's density deck on the first filled top GDS. The keep-out on the routed top is 280 um wide and 5.00% of the die, and the fill script reads its lowest 800 um window at 26.0 to 28.3% for Metal1 to Metal5 against the kit's 25% (``scripts/fill_gds.py``, second pass). Open: sign-off's DRC on the top did not finish in the second pass.
    * - R10
      - Channels with only routing and repeaters are far from spares and hold no decap.
      - serious
      - Channel rows carry decap and a spare group at least every 250 um.
-     - ``scripts/check_layout.tcl`` on the top at ``4_cts``: spares pass (100 groups, 7.02% of the cells, no logic cell farther than 115 um, the channels included). Decap fails in 54 of 712 squares, among them squares in the vertical channel. Open.
+     - ``scripts/check_layout.tcl`` on the routed top (second pass): spares pass (100 groups, 7.65% of the cells). Decap fails in 54 of 712 squares, among them squares at the bottom of the vertical channel and at the east column's west edge. Open. The lane passes both (0 of 745 squares miss).
    * - R11
      - The result banks' vertical Metal4 supply pins cross no layer of the top's grid.
      - serious
      - Metal5 straps over both result banks, joined to TopMetal1.
-     - ``signoff`` grid and macros checks at the top. Open: the top is not routed. The lane's SRAMs, on the same Metal5 straps, pass both checks.
+     - ``signoff`` grid and macros checks at the top. Second pass: grid passes; macros passes for the result banks and fails only on the lane's abstract, which is older than the final lane. Closed for the result banks.
    * - R12
      - A frame-averaged throughput figure reads 512 whatever the lanes take.
      - moderate
@@ -78,7 +78,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - The lane outline reads 55 to 56% at sign-off once tree, repair and hold cells are in.
      - serious
      - Utilization is counted on the routed lane and the outline is derived again at RTL freeze.
-     - ``scripts/check_layout.tcl`` on the routed lane: 52.46%, within one point (first full pass). Closed.
+     - ``scripts/check_layout.tcl`` on the routed lane: 52.46% (first full pass) and 52.55% (second pass), within one point. Closed.
    * - R14
      - SRAM inputs need about 1 ns of hold at the slow corner, some 870 delay cells a lane.
      - moderate
@@ -88,7 +88,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Register-to-core and top-to-lane paths miss hold by 1 to 2.3 ns when the clock trees are unequal.
      - moderate
      - One ``clk`` insertion target for all sinks, and ``reg_clk`` built to the same target.
-     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). Open: it needs the top's final netlist. After the top's tree, ``reg_clk`` reached its registers 3.25 ns before ``clk``; a delay chain at its root now brings it within 0.12 ns, and hold after repair reads +0.030 ns on estimated wires (``runs/first_pass.rst``).
+     - Flat timing across the hierarchy (``scripts/flat_timing.sh``), second pass: hold -0.574 ns at the slow corner and -0.520 ns at the fast one, on the broadcast registers into the lanes. The top's registers and its lanes' roots were both behind the registers' delay chain, since the tree builder had put a buffer on the port's net ahead of both roots, so the chain did not bring the registers to the lanes. ``balance_clocks.tcl`` now puts the chain right in front of the registers' root; the top is not yet rebuilt with it. Open.
    * - S1
      - An asynchronously asserted reset of one domain reaches the other domain's flops untimed and can leave the scheduler in an illegal state.
      - serious

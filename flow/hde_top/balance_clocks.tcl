@@ -290,13 +290,28 @@ set target [::hde_lane_target]
 set registers [::hde_mean_latency clk]
 puts [format "Clock balance: lanes' registers at %.3f ns, clk registers at %.3f ns (lane insertion %.3f ns)" \
   [expr {$target * 1e9}] [expr {$registers * 1e9}] [expr {[::hde_lane_insertion] * 1e9}]]
+# The chain goes right in front of the root's input: the tree builder may have put a buffer on the port's net that
+# drives both roots, and a chain in front of that delayed the lanes as much as the registers (flat timing then read
+# hold -0.57 ns from the broadcast registers into the lanes)
+proc ::hde_root_input {root} {
+  set net [[$root findITerm A] getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $root} {
+      lappend others [[$iterm getInst] getName]
+    }
+  }
+  return [list $net $others]
+}
 if {$registers < $target} {
-  lassign [::hde_chain $block clk_registers_balance $port_net {clk_lanes_root} {::hde_mean_latency clk} $target] \
+  lassign [::hde_root_input $registers_root] root_net others
+  lassign [::hde_chain $block clk_registers_balance $root_net $others {::hde_mean_latency clk} $target] \
     cells registers
   puts [format "Clock balance: %d delay cells at the clk registers' root, clk registers now at %.3f ns" $cells \
     [expr {$registers * 1e9}]]
 } else {
-  lassign [::hde_chain $block clk_lanes_balance $port_net {clk_registers_root} {::hde_lane_target} $registers] \
+  lassign [::hde_root_input $lanes_root] root_net others
+  lassign [::hde_chain $block clk_lanes_balance $root_net $others {::hde_lane_target} $registers] \
     cells target
   puts [format "Clock balance: %d delay cells at the lanes' root, lanes' registers now at %.3f ns" $cells \
     [expr {$target * 1e9}]]
