@@ -30,8 +30,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # reg_clk reaches tck only through the lockup latch that joins scan chain 9's reg_clk flops to the TAP's flops. Out of
 # the shift mode scan_en is 0, so the latch's data is never captured, while reg_clk's tree stands about 4 ns behind
 # tck's, since it is balanced to the lanes' registers. There the path keeps a bound of one reg_clk period without the
-# trees' latency, and no hold check; the shift mode times it as it stands.
-if {!$scan_shift} {
-  set_max_delay -ignore_clock_latency $reg_clk_period -from [get_clocks reg_clk] -to [get_clocks tck]
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks tck]
+# trees' latency, and no hold check; the shift mode times it as it stands. The latch exists only once the chains are
+# stitched, so a synthesized netlist has no such path and no such exception.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {!$scan_shift && [llength $lockup_latches] > 0} {
+  set_max_delay -ignore_clock_latency $reg_clk_period -from $lockup_latches -to [get_clocks tck]
+  set_false_path -hold -from $lockup_latches -to [get_clocks tck]
 }
