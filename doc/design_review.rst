@@ -63,7 +63,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Channels with only routing and repeaters are far from spares and hold no decap.
      - serious
      - Channel rows carry decap and a spare group at least every 250 um.
-     - ``scripts/check_layout.tcl`` on the routed top (second pass): spares pass (100 groups, 7.65% of the cells). Decap fails in 54 of 712 squares, among them squares at the bottom of the vertical channel and at the east column's west edge. Open. The lane passes both (0 of 745 squares miss).
+     - ``scripts/check_layout.tcl`` on the rebuilt top (second pass): spares pass (100 groups, 7.71% of the cells, worst 115.0 um). Decap fails in 53 of 712 squares, among them squares at the bottom of the vertical channel and at the east column's west edge. Open. The lane passes both (0 of 745 squares miss).
    * - R11
      - The result banks' vertical Metal4 supply pins cross no layer of the top's grid.
      - serious
@@ -88,7 +88,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Register-to-core and top-to-lane paths miss hold by 1 to 2.3 ns when the clock trees are unequal.
      - moderate
      - One ``clk`` insertion target for all sinks, and ``reg_clk`` built to the same target.
-     - Flat timing across the hierarchy (``scripts/flat_timing.sh``), second pass: hold -0.574 ns at the slow corner and -0.520 ns at the fast one, on the broadcast registers into the lanes. The top's registers and its lanes' roots were both behind the registers' delay chain, since the tree builder had put a buffer on the port's net ahead of both roots, so the chain did not bring the registers to the lanes. ``balance_clocks.tcl`` now puts the chain right in front of the registers' root; the top is not yet rebuilt with it. Open.
+     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). On the first routed top hold read -0.574 ns (slow) on the broadcast registers into the lanes, since the registers' delay chain stood ahead of a buffer that drives both the registers' and the lanes' roots. With the chain on the registers' root (``f6b5829``) the rebuilt top reads +0.501 ns (slow) and -0.032 ns (fast) across the lane boundary, and -0.361 ns on an input port into the result buffer's scan inputs (second pass). Open.
    * - S1
      - An asynchronously asserted reset of one domain reaches the other domain's flops untimed and can leave the scheduler in an illegal state.
      - serious

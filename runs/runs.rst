@@ -20,6 +20,13 @@ route 3, hde_lane          ``c806e56``   filled GDS        +0.258   0.000     +0
 clock tree 1, hde_top      ``8900646``-  clock tree        -2.288   n/a       -2.204  n/a       n/a  see record
 clock tree 2, hde_top      ``8900646``-  clock tree        stopped  n/a       n/a     n/a       n/a  see record
 clock tree 3, hde_top      ``c806e56``   global routing    -3.522   -103.283  +0.030  2,828     n/a  see record
+pass 2 route 1, hde_lane   ``903dddc``   filled GDS        -0.111   -0.111    +0.007  0         0    see record
+pass 2 route 2, hde_lane   ``a8232a8``-  filled GDS        +0.212   0.000     +0.011  0         0    559,020
+pass 2 sign-off, hde_lane  ``f08b6c8``   sign-off          -0.057   -0.057    +0.016  n/a       n/a  559,020
+pass 2 route, hde_top      ``cdffd25``   filled GDS        -0.813   -2.244    -0.155  34        0    284,783
+pass 2 sign-off, hde_top   ``f08b6c8``   sign-off          -1.588   n/a       -0.167  n/a       n/a  284,783
+pass 2 rebuild, hde_top    ``f6b5829``   filled GDS        -0.589   -1.771    -0.100  18        0    282,364
+pass 2 sign-off 2, hde_top ``1e5747e``   sign-off          -1.231   n/a       -0.106  n/a       n/a  282,364
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -28,3 +35,5 @@ Records
 * Trial placement (``trial_placement.rst``)
 * First full pass (``first_pass.rst``): the lane to a filled GDS and its sign-off, the top's clock tree and global
   routing
+* Second pass (``second_pass.rst``): the lane again with its capture registers under the SRAM pins and a repair stage
+  on the routed wires, the top routed to a filled GDS, and the sign-off of both
