@@ -308,9 +308,10 @@ if {$design eq "hde_top" && [dict size $channels] == 2} {
     $horizontal_west $horizontal_east $planned_horizontal]
 
   # Sort the cells whose centre lies in a channel
-  # A buffer or inverter is a repeater when its name is one that repair or the clock tree builder gives.
+  # A buffer or inverter is a repeater when its name is one that repair or the clock tree builder gives, or one
+  # that the top's clock roots and balance chains give (flow/hde_top/clock_roots.tcl, balance_clocks.tcl).
   set repeater_names {rebuffer* split* wire* load* fanout* drvr* left* right* max_cap* max_length* buffer* hold*
-    input* output* place* clkbuf_* clkload* delaybuf* cts_*}
+    input* output* place* clkbuf_* clkload* delaybuf* cts_* clk_*_root clone_*_root *_balance_* eco_drive_*}
   set logic_in_channels {}
   set contents {}
   foreach cell $cells {
@@ -645,7 +646,8 @@ proc clock_source {net} {
     }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master_name]} {
+    # Buffers and the delay cells that balance the clock trees pass the clock on
+    if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_dlygate* $master_name]} {
       return "[$inst getName] ($master_name)"
     }
     set input ""
