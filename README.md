@@ -22,7 +22,7 @@ at `c806e56`; one change since, with its reason, is named in `doc/plan.rst` (RTL
 Figures come from the second pass (`runs/second_pass.rst`): the lane built with the scripts of `cdffd25` (its repair
 stage still wrote the database after its last extraction, fixed in `a8232a8`) and signed off from `f08b6c8`; the
 top rebuilt with the scripts of `f6b5829` and signed off from `1e5747e` (all but DRC, which had not finished); the
-own checks on those databases. CI passed on a clean clone of `@CI_COMMIT@`.
+own checks on those databases. CI passed on a clean clone of `1e5747e` (10 of 10 steps); the commits after it change the records, the README, the pending list and `scripts/check_layout.tcl`, which CI does not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,8 +64,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff` on the design files, the bench, coverage and the mutants, both levels through placement, the early
-constraint checks, the floorplan and scan chain check and the ECO hook check. It took 16 minutes on 15 cores at
-commit `bdec050`, with other runs on the machine.
+constraint checks, the floorplan and scan chain check and the ECO hook check. It took 26 minutes on 15 cores at commit
+`1e5747e`, run at low priority beside two sign-off runs.
 
 `make signoff` builds both levels to filled GDS (`make lane`, `make top`) and then runs `scripts/signoff.sh`: the
 sign-off command on both levels in full, and the project's own checks of what the command does not measure, each
