@@ -38,7 +38,10 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. Each rail enters at five TopMetal2 taps: two on the north edge, two on
-the south edge and one on the west edge. Connect all ten. The static drop inside the block, lanes included, is
+the south edge and one on the west edge. Connect all ten. The north and south taps of VDD are 135 um wide at the
+west corners and just east of the middle of the die; those of VSS are 135 um wide just west of the middle and at the
+east corners. VDD's west tap is 30 um wide a little north of the middle of the west edge, and VSS's is 10 um high at
+the middle. The static drop inside the block, lanes included, is
 budgeted at 1.6% of the supply at the sustained workload, so the chip's grid must keep its own drop at the taps within
 what is left of your chip-level budget.
 

@@ -437,7 +437,11 @@ the map pins on the top's west edge, as the first floorplan planned. Two results
 
 Signals route up to TopMetal1. The grid has TopMetal2 and TopMetal1 straps, drops onto the lanes' TopMetal1 pins and
 onto Metal1 rails in the top's own regions, and Metal5 straps over the result banks. Five TopMetal2 taps feed each
-rail, two on the north edge, two on the south and one on the west.
+rail, two on the north edge, two on the south and one on the west. The TopMetal2 straps run east to west, so each
+rail also has two full-height TopMetal2 spines, each four 30 um bars 5 um apart, that join all of its straps: VDD at
+the west edge and just east of the middle, VSS just west of the middle and at the east edge. The other rail's straps are cut
+5 um clear of each spine. The north and south taps are the spines' ends; VDD's west tap lies on its west spine, and
+VSS's west tap reaches its middle strap through a gap in that spine (``flow/hde_top/taps.tcl``).
 
 Margins
 ~~~~~~~

@@ -11,6 +11,11 @@ odb = "build/hde_top/results/ihp-sg13g2/hde_top/base/6_final.odb"
 # the flow's GDS with the front-end and metal fill that scripts/fill_gds.py adds
 gds = "build/hde_top/fill/hde_top_filled.gds"
 
+# The kit's extra DRC rules are left out, as a release leaves them out above 10,000 cells: on the whole top they ran
+# for over an hour beside the main deck
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"

@@ -82,3 +82,6 @@ export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/hde_top/balance_clocks.tcl
 
 # Global routing resources, with less reserve in the horizontal channel
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/hde_top/fastroute.tcl
+
+# Metal fill taken out of the keep-out after the flow fills (keepout_fill.tcl)
+export POST_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/hde_top/keepout_fill.tcl

@@ -112,7 +112,15 @@ run-tcl:
 
 # Repair on the routed database (flow/lib/eco.tcl), between route and finish
 .PHONY: eco
+# The stage keeps the routed database that it reads as 5_route_pre_eco.odb, and the checksum of the database that it
+# writes in 5_route.eco: a 5_route.odb with another checksum comes from a new detailed routing and is kept instead.
+# It runs a copy of its script, since OpenROAD reads a script as it goes and an edit during a run breaks it.
 eco:
-	$(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 || \
+	if [ ! -f $(RESULTS_DIR)/5_route_pre_eco.odb ] || [ ! -f $(RESULTS_DIR)/5_route.eco ] || \
+	   [ "`md5sum < $(RESULTS_DIR)/5_route.odb`" != "`cat $(RESULTS_DIR)/5_route.eco`" ]; then \
+	  cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route_pre_eco.odb; fi
+	cp $(PROJECT_ROOT)/flow/lib/eco.tcl $(OBJECTS_DIR)/eco.tcl
+	$(OPENROAD_CMD) -no_splash $(OBJECTS_DIR)/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1 || \
 	  { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
+	md5sum < $(RESULTS_DIR)/5_route.odb > $(RESULTS_DIR)/5_route.eco
 	grep -A2 "^ECO, after repair" $(LOG_DIR)/5_4_eco.log

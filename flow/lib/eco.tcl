@@ -4,16 +4,26 @@
 # check behind the capture registers, and with 18 pins over the SRAMs' slew limit where hold delay cells drive
 # them, since hold repair comes after the last repair of slew. This stage extracts the routed wires, repairs setup
 # and hold on them, strengthens the drivers of the nets over a slew or capacitance limit, legalizes the new and
-# resized cells with the other cells held, and routes the level again. It reads 5_route.odb and writes it again,
-# and keeps the database it read as 5_route_pre_eco.odb; the flow's final stage then runs on the repaired
+# resized cells with the other cells held, and routes the level again. It reads 5_route_pre_eco.odb, the routed
+# database that the 'eco' target keeps, and writes 5_route.odb; the flow's final stage then runs on the repaired
 # database.
 # ECO_PASSES (default 1) sets the number of rounds.
+#
+# Besides the repair commands, each round:
+# - puts a buffer in front of every output port that a register or other logic drives directly (the scan outputs,
+#   whose chains are stitched after the flow buffers its ports);
+# - gives every register whose clock pin's slew is over ECO_CLOCK_SLEW (ns, slowest corner loaded) a clock buffer
+#   of its own beside it: the routed lane had two capture registers on a mid-tree clock net 230 um from its driver,
+#   at 204 ps against sign-off's 150 ps at the typical corner (226 ps at the slow one);
+# - strengthens the drivers of nets whose SRAM input pins are over ECO_MACRO_SLEW (ns): sign-off's extraction read
+#   the shared write data 7% slower than the flow's, past the SRAMs' 0.5952 ns;
+# - adds decap where a 50 um square holds less than ECO_DECAP_PCT percent (default 3.5) of its cells' area in decap;
+# - after detailed routing, puts an antenna diode beside every gate pin that the antenna check still finds and routes
+#   the level once more (ECO_ANTENNA_ROUNDS, default 1), since a repair of the detailed routes stopped the next
+#   detailed routing in pin access.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
-if {![file exists $results/5_route_pre_eco.odb]} {
-  file copy $results/5_route.odb $results/5_route_pre_eco.odb
-}
 load_design 5_route_pre_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -48,7 +58,7 @@ proc ::hde_net_signatures {block} {
 # and any other driver but an SRAM, hold buffers included, gets an sg13g2_buf_8 after it, beside it. This runs before repair_design, whose
 # own new buffers are sized against unannotated wires (sg13g2_buf_1 on 600 um nets, which after routing broke the
 # SRAMs' slew limit by up to 2.6 ns) and are made sg13g2_buf_8 after it.
-proc ::hde_strengthen_drivers {block} {
+proc ::hde_strengthen_drivers {block {macro_nets {}}} {
   set db [ord::get_db]
   set strong [$db findMaster sg13g2_buf_8]
   sta::redirect_string_begin
@@ -82,8 +92,14 @@ proc ::hde_strengthen_drivers {block} {
       lappend nets $net
     }
   }
+  foreach net $macro_nets {
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
   set swapped 0
   set added 0
+  set near 0
   foreach net $nets {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -105,7 +121,35 @@ proc ::hde_strengthen_drivers {block} {
       if {$master_name ni {sg13g2_buf_8 sg13g2_buf_16}} {
         $inst swapMaster $strong
         incr swapped
+        continue
       }
+      if {[lsearch -exact $macro_nets $net] < 0} {
+        continue
+      }
+      # A strong buffer still too slow at an SRAM pin: the wire is the cause, so a second one goes beside the
+      # SRAM's pins and takes them over
+      set macro_pins {}
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend macro_pins $iterm
+        }
+      }
+      if {$macro_pins eq ""} {
+        continue
+      }
+      set name "eco_drive_[incr ::hde_eco_buffers]"
+      set buffer [odb::dbInst_create $block $strong $name]
+      set load_net [odb::dbNet_create $block "${name}_net"]
+      foreach iterm $macro_pins {
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $load_net
+      set box [[lindex $macro_pins 0] getBBox]
+      $buffer setLocation [$box xMin] [expr {[$box yMin] - 8000}]
+      $buffer setPlacementStatus PLACED
+      incr near
       continue
     }
     # A buffer after any other driver, on the loads' side
@@ -126,9 +170,349 @@ proc ::hde_strengthen_drivers {block} {
     incr added
   }
   global_connect
-  puts "ECO: [llength $nets] nets over a slew or capacitance limit, $swapped buffers made sg13g2_buf_8, $added sg13g2_buf_8 added"
+  puts "ECO: [llength $nets] nets over a slew or capacitance limit, $swapped buffers made sg13g2_buf_8, $added sg13g2_buf_8 added after other drivers, $near beside SRAM pins"
+}
+
+# A buffer in front of each output port driven by anything but a buffer, beside the port
+proc ::hde_buffer_ports {block} {
+  set db [ord::get_db]
+  set master [$db findMaster sg13g2_buf_4]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set name "eco_port_[incr ::hde_eco_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    # The port keeps its net, which the buffer now drives; the old driver and its other loads move to a new net
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - 20000))}]
+    set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - 20000))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  puts "ECO: $added output ports given a buffer"
+}
+
+# A clock buffer of its own for each register whose clock pin is over the slew bound, beside the register
+proc ::hde_clock_pins {block bound} {
+  set db [ord::get_db]
+  set master [$db findMaster sg13g2_buf_8]
+  set added 0
+  foreach inst [$block getInsts] {
+    set m [$inst getMaster]
+    if {[$m isBlock] || [string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    # Registers and clock gates: the cells with a CLK pin (a clock gate's GATE pin is its enable)
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set clock_pin $iterm
+        break
+      }
+    }
+    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$clock_pin getMTerm] getName]]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$clock_pin getMTerm] getName]]
+    }
+    if {$pin eq ""} {
+      error "no timing pin for [$inst getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $bound} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set name "clkbuf_eco_[incr ::hde_eco_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "ECO: [$inst getName] clock pin at [format %.3f $slew] ns on [$net getName] gets $name"
+    incr added
+  }
+  global_connect
+  puts "ECO: $added registers given a clock buffer of their own (bound $bound ns)"
+}
+
+# Clock nets whose driver has more loads than the kit's fanout limit of 8 (the tree builder left 16 on the TAP
+# clock's root at the top): the loads are split in groups of at most 8, by place, each behind its own clock buffer
+proc ::hde_split_clock_fanout {block limit} {
+  set db [ord::get_db]
+  set master [$db findMaster sg13g2_buf_8]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    # Sort the loads by place and cut them into groups
+    set placed {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend placed [list $iterm [expr {[$box xMin] / 10000}] [$box yMin]]
+    }
+    set placed [lsort -integer -index 2 [lsort -integer -index 1 $placed]]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set members [lrange $placed [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {$members eq ""} {
+        continue
+      }
+      set name "clkbuf_eco_[incr ::hde_eco_buffers]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block "${name}_net"]
+      $leaf setSigType CLOCK
+      set sx 0
+      set sy 0
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf
+        set box [[$iterm getInst] getBBox]
+        incr sx [$box xMin]
+        incr sy [$box yMin]
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "ECO: [$net getName] drove [llength $loads] clock loads; now $groups clock buffers"
+    incr split
+  }
+  global_connect
+  puts "ECO: $split clock nets split to at most $limit loads"
+}
+
+# Decap added where a 50 um square of rows, anchored at the core's lower-left corner, holds less than ECO_DECAP_PCT
+# percent of its standard cells' area in decap (the target is 3%): the top's fixed decap, one cell in every row at a
+# set pitch, left 54 squares short where repair and the return buffers packed the rows. The new cells start spread
+# over the square and the legalizer, with every other cell held, puts them on free sites nearby.
+proc ::hde_top_up_decap {block percent} {
+  set db [ord::get_db]
+  set master [$db findMaster sg13g2_decap_8]
+  set core [$block getCoreArea]
+  set square [expr {50 * [$block getDefUnits]}]
+  array set cells {}
+  array set decap {}
+  array set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set i [expr {([$box xMin] - [$core xMin]) / $square}]
+    set j [expr {([$box yMin] - [$core yMin]) / $square}]
+    set rows($i,$j) 1
+  }
+  foreach inst [$block getInsts] {
+    set m [$inst getMaster]
+    set name [$m getName]
+    if {[$m isBlock] || [string match sg13g2_fill_* $name]} {
+      continue
+    }
+    # Each square takes the part of the cell that lies in it
+    set box [$inst getBBox]
+    for {set i [expr {([$box xMin] - [$core xMin]) / $square}]} {[$core xMin] + $i * $square < [$box xMax]} {incr i} {
+      set dx [expr {min([$box xMax], [$core xMin] + ($i + 1) * $square) - max([$box xMin], [$core xMin] + $i * $square)}]
+      for {set j [expr {([$box yMin] - [$core yMin]) / $square}]} {[$core yMin] + $j * $square < [$box yMax]} {incr j} {
+        set dy [expr {min([$box yMax], [$core yMin] + ($j + 1) * $square) - max([$box yMin], [$core yMin] + $j * $square)}]
+        if {$dx <= 0 || $dy <= 0} {
+          continue
+        }
+        set area [expr {double($dx) * $dy}]
+        if {[string match sg13g2_decap_* $name]} {
+          set decap($i,$j) [expr {[info exists decap($i,$j)] ? $decap($i,$j) + $area : $area}]
+        } else {
+          set cells($i,$j) [expr {[info exists cells($i,$j)] ? $cells($i,$j) + $area : $area}]
+        }
+      }
+    }
+  }
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set added 0
+  set short 0
+  foreach key [array names cells] {
+    set have [expr {[info exists decap($key)] ? $decap($key) : 0.0}]
+    set need [expr {$percent / 100.0 * $cells($key) - $have}]
+    if {$need <= 0} {
+      continue
+    }
+    incr short
+    lassign [split $key ,] i j
+    set count [expr {int(ceil($need / $cell_area))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block $master "eco_decap_[incr ::hde_eco_buffers]"]
+      set x [expr {[$core xMin] + $i * $square + ($k + 1) * $square / ($count + 1)}]
+      set y [expr {[$core yMin] + $j * $square + (($k * 7) % 10 + 1) * $square / 12}]
+      $inst setLocation [expr {min($x, [$core xMax] - [$master getWidth])}] [expr {min($y, [$core yMax] - [$master getHeight])}]
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+  }
+  global_connect
+  puts "ECO: $short squares under $percent% decap, $added sg13g2_decap_8 added"
+}
+
+# Nets whose SRAM input pins are over the bound, for hde_strengthen_drivers
+proc ::hde_macro_slew_nets {block bound} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      }
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $bound && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "ECO: [llength $nets] nets over $bound ns at an SRAM input"
+  return $nets
+}
+
+# Gate pins that the antenna check still finds after detailed routing, from its report
+proc ::hde_antenna_pins {report} {
+  set pins {}
+  set pin ""
+  set fh [open $report]
+  foreach line [split [read $fh] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [string match *VIOLATED* $line] && [lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  close $fh
+  return $pins
+}
+
+# An antenna diode beside each of those pins, joined to the pin's net
+proc ::hde_add_diodes {block pins} {
+  set db [ord::get_db]
+  set master [$db findMaster sg13g2_antennanp]
+  set added 0
+  foreach name $pins {
+    set cut [string last / $name]
+    set cell [string range $name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $cell]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell $cell of antenna pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no pin $name in the antenna report"
+    }
+    set diode [odb::dbInst_create $block $master "eco_diode_[incr ::hde_eco_buffers]"]
+    [$diode findITerm A] connect [$iterm getNet]
+    set box [$inst getBBox]
+    $diode setLocation [$box xMax] [$box yMin]
+    $diode setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  puts "ECO: $added antenna diodes added"
+  return $added
+}
+
+# Every signal wire destroyed, and the level routed again: global routing, antenna repair on the global routes (as
+# in the flow's own step; repaired after detailed routing, the next detailed routing stopped in pin access without
+# a message), detailed routing. Routing only the changed nets, with incremental global routing, stopped the detailed
+# router on a non-orthogonal wire (DRT-1010).
+proc ::hde_route_all {block} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  pin_access
+  # The level's own global routing arguments: the top allows the few overflows that detailed routing clears
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  # At the top, whose global routing keeps a few overflows, the antenna repair's own rerouting of the changed nets
+  # stopped with GRT-0232 (congestion), so there ECO_GRT_ANTENNAS is 0 and only the diode round after detailed
+  # routing repairs antennas
+  if {![info exists ::env(ECO_GRT_ANTENNAS)] || $::env(ECO_GRT_ANTENNAS)} {
+    # ECO_ANTENNA_MARGIN (percent) tightens the ratios on the global routes: detailed routing then left 10 to 15
+    # nets over them in the lane, each round on other nets
+    set margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 0}]
+    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $margin
+  }
+  check_placement -verbose
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
 }
 set ::hde_eco_buffers 0
+set ::hde_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.15}]
+set ::hde_macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.476}]
+set ::hde_decap_pct [expr {[info exists ::env(ECO_DECAP_PCT)] ? $::env(ECO_DECAP_PCT) : 3.5}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -159,8 +543,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
   }
+  ::hde_buffer_ports $block
+  ::hde_split_clock_fanout $block 8
+  ::hde_clock_pins $block $::hde_clock_slew
   # repair_timing alone stopped on signal 11 in this session; after repair_design it runs
-  ::hde_strengthen_drivers $block
+  ::hde_strengthen_drivers $block [::hde_macro_slew_nets $block $::hde_macro_slew]
   repair_design_helper
   # repair_design's new buffers were sized against unannotated wires: each becomes at least sg13g2_buf_8. This comes
   # before hold repair, whose buffers must keep their delay: made sg13g2_buf_8 too, they left hold at -0.114 ns.
@@ -178,6 +565,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   repair_timing_helper -hold
   puts "ECO: $upsized new buffers made sg13g2_buf_8"
 
+  ::hde_top_up_decap $block $::hde_decap_pct
+
   # Only the new and resized cells move in legalization: the others are locked around it
   set locked {}
   dict for {name master} $masters {
@@ -193,8 +582,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   check_placement -verbose
 
-  # Route the whole level again on the repaired netlist. Routing only the changed nets, with incremental global
-  # routing, stopped the detailed router on a non-orthogonal wire (DRT-1010).
+  # Route the whole level again on the repaired netlist
   set after [::hde_net_signatures $block]
   set changed 0
   dict for {name pins} $after {
@@ -203,29 +591,35 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
   puts "ECO pass $pass: $changed nets changed; every net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  ::hde_route_all $block
+  set report $::env(REPORTS_DIR)/eco_antennas.log
+  check_antennas -report_file $report
+  # On the last round, gate pins still over an antenna ratio get a diode, and the level is routed once more
+  if {$pass == $passes} {
+    for {set round 1} {$round <= $antenna_rounds} {incr round} {
+      set pins [::hde_antenna_pins $report]
+      puts "ECO antenna round $round: [llength $pins] gate pins over an antenna ratio after detailed routing"
+      if {$pins eq ""} {
+        break
+      }
+      file copy -force $report $::env(REPORTS_DIR)/eco_antennas_$round.log
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      ::hde_add_diodes $block $pins
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
+      ::hde_route_all $block
+      check_antennas -report_file $report
     }
   }
-  source $::env(FASTROUTE_TCL)
-  pin_access
-  # The level's own global routing arguments: the top allows the few overflows that detailed routing clears
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  # Antennas are repaired on the global routes, as in the flow's own step: repaired after detailed routing, the
-  # second detailed routing stopped in pin access without a message
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
