@@ -151,13 +151,19 @@ foreach group $groups {
 }
 puts "Spines: [llength $groups] groups of $bars bars, $cut_total straps of the other rail cut, $dropped_total vias dropped"
 
-# Taps: feet and heads across each group's bars at the die edges, and the west taps
+# Taps: feet and heads across each group's bars at the die edges, and the west taps. A corner group's feet reach the
+# west or east edge too, so their pins stop a bar gap short of it and lie on the north or south edge alone.
 set taps [dict create VDD {} VSS {}]
+set feet [dict create VDD {} VSS {}]
 foreach group $groups {
   lassign $group net x0 spans
   set x1 [expr {$x0 + $group_width}]
-  dict lappend taps [$net getName] [list $x0 $die_y0 $x1 [expr {$die_y0 + $foot}]]
-  dict lappend taps [$net getName] [list $x0 [expr {$die_y1 - $foot}] $x1 $die_y1]
+  dict lappend feet [$net getName] [list $x0 $die_y0 $x1 [expr {$die_y0 + $foot}]]
+  dict lappend feet [$net getName] [list $x0 [expr {$die_y1 - $foot}] $x1 $die_y1]
+  set px0 [expr {$x0 <= $die_x0 ? $x0 + $bar_gap : $x0}]
+  set px1 [expr {$x1 >= $die_x1 ? $x1 - $bar_gap : $x1}]
+  dict lappend taps [$net getName] [list $px0 $die_y0 $px1 [expr {$die_y0 + $foot}]]
+  dict lappend taps [$net getName] [list $px0 [expr {$die_y1 - $foot}] $px1 $die_y1]
 }
 # VDD's west tap on the first bar of its west spine, north of the gap
 dict lappend taps VDD [list $die_x0 [expr {$gap_y1 + 4 * $foot}] [expr {$die_x0 + $bar}] [expr {$gap_y1 + 5 * $foot}]]
@@ -168,7 +174,7 @@ foreach net [list $vdd $vss] {
   set net_name [$net getName]
   set net_taps [dict get $taps $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach tap $net_taps {
+  foreach tap [concat [dict get $feet $net_name] [lrange $net_taps 4 end]] {
     odb::dbSBox_create $swire $tm2 {*}$tap STRIPE
   }
   set bterm [odb::dbBTerm_create $net $net_name]
