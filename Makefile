@@ -59,7 +59,7 @@ top: lane
 	$(TOP) cts
 	$(MAKE) grt-top
 	$(TOP) route
-	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.08 ECO_GRT_ANTENNAS=0
+	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.08 ECO_GRT_ANTENNAS=0 ECO_FREE_PORTS="test_mode 0"
 	$(TOP) do-finish
 	$(TOP) do-gds
 	$(TOP) check-floorplan

@@ -16,7 +16,11 @@
 #   of its own beside it: the routed lane had two capture registers on a mid-tree clock net 230 um from its driver,
 #   at 204 ps against sign-off's 150 ps at the typical corner (226 ps at the slow one);
 # - strengthens the drivers of nets whose SRAM input pins are over ECO_MACRO_SLEW (ns): sign-off's extraction read
-#   the shared write data 7% slower than the flow's, past the SRAMs' 0.5952 ns;
+#   the shared write data 7% slower than the flow's, past the SRAMs' 0.5952 ns; a net whose strong driver is still
+#   too slow gets a buffer beside each SRAM's pins;
+# - puts a buffer beside each SRAM output pin that drives more than ECO_MACRO_CAP (pF);
+# - lifts the flow SDC's case analysis on the ports in ECO_FREE_PORTS (port and value pairs) for the repair of slew
+#   and load, so that a static input's net gets its buffers;
 # - adds decap where a 50 um square holds less than ECO_DECAP_PCT percent (default 3.5) of its cells' area in decap;
 # - after detailed routing, puts an antenna diode beside every gate pin that the antenna check still finds and routes
 #   the level once more (ECO_ANTENNA_ROUNDS, default 1), since a repair of the detailed routes stopped the next
@@ -100,6 +104,7 @@ proc ::hde_strengthen_drivers {block {macro_nets {}}} {
   set swapped 0
   set added 0
   set near 0
+  set outputs 0
   foreach net $nets {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -113,7 +118,27 @@ proc ::hde_strengthen_drivers {block {macro_nets {}}} {
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
-      # An SRAM output feeds its capture register directly, on the read path; it is left as it is
+      # An SRAM output over its load: a buffer beside the SRAM's pin takes the loads over. The third pass's lane
+      # left bank 0's A_DOUT[7] at 79.6 fF against the SRAM's 64 fF at sign-off.
+      set name "eco_drive_[incr ::hde_eco_buffers]"
+      set buffer [odb::dbInst_create $block $strong $name]
+      set load_net [odb::dbNet_create $block "${name}_net"]
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          $iterm disconnect
+          $iterm connect $load_net
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $load_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $load_net
+      set box [$driver getBBox]
+      $buffer setLocation [$box xMin] [expr {[$box yMin] - 8000}]
+      $buffer setPlacementStatus PLACED
+      incr outputs
       continue
     }
     # A hold buffer keeps its delay and gets a strong buffer after it instead
@@ -126,30 +151,32 @@ proc ::hde_strengthen_drivers {block {macro_nets {}}} {
       if {[lsearch -exact $macro_nets $net] < 0} {
         continue
       }
-      # A strong buffer still too slow at an SRAM pin: the wire is the cause, so a second one goes beside the
-      # SRAM's pins and takes them over
-      set macro_pins {}
+      # A strong buffer still too slow at an SRAM pin: the wire is the cause, so a second one goes beside each
+      # SRAM's pins and takes that SRAM's pins over. One buffer for every SRAM on the net: the third pass's lane put
+      # one beside the first bank's BIST enable, which then drove the other banks' too (1.014 ns against 1.0 ns at
+      # bank 3 at sign-off).
+      set macro_pins [dict create]
       foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          lappend macro_pins $iterm
+        set load_inst [$iterm getInst]
+        if {[[$load_inst getMaster] isBlock]} {
+          dict lappend macro_pins [$load_inst getName] $iterm
         }
       }
-      if {$macro_pins eq ""} {
-        continue
+      dict for {macro pins} $macro_pins {
+        set name "eco_drive_[incr ::hde_eco_buffers]"
+        set buffer [odb::dbInst_create $block $strong $name]
+        set load_net [odb::dbNet_create $block "${name}_net"]
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $load_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $load_net
+        set box [[lindex $pins 0] getBBox]
+        $buffer setLocation [$box xMin] [expr {[$box yMin] - 8000}]
+        $buffer setPlacementStatus PLACED
+        incr near
       }
-      set name "eco_drive_[incr ::hde_eco_buffers]"
-      set buffer [odb::dbInst_create $block $strong $name]
-      set load_net [odb::dbNet_create $block "${name}_net"]
-      foreach iterm $macro_pins {
-        $iterm disconnect
-        $iterm connect $load_net
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $load_net
-      set box [[lindex $macro_pins 0] getBBox]
-      $buffer setLocation [$box xMin] [expr {[$box yMin] - 8000}]
-      $buffer setPlacementStatus PLACED
-      incr near
       continue
     }
     # A buffer after any other driver, on the loads' side
@@ -170,7 +197,7 @@ proc ::hde_strengthen_drivers {block {macro_nets {}}} {
     incr added
   }
   global_connect
-  puts "ECO: [llength $nets] nets over a slew or capacitance limit, $swapped buffers made sg13g2_buf_8, $added sg13g2_buf_8 added after other drivers, $near beside SRAM pins"
+  puts "ECO: [llength $nets] nets over a slew or capacitance limit, $swapped buffers made sg13g2_buf_8, $added sg13g2_buf_8 added after other drivers, $near beside SRAM input pins, $outputs beside SRAM output pins"
 }
 
 # A buffer in front of each output port driven by anything but a buffer, beside the port
@@ -426,6 +453,47 @@ proc ::hde_macro_slew_nets {block bound} {
   return $nets
 }
 
+# Nets that an SRAM output drives with more than the bound (pF, any corner loaded): sign-off's slow corner takes
+# 1.12 times the extracted capacitance, which the flow's extraction does not, so the bound sits below the SRAM's own
+# limit (ECO_MACRO_CAP, default 0.055 pF against 0.064 pF)
+proc ::hde_macro_output_nets {block bound} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      }
+      if {$pin eq ""} {
+        error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set sta_net [get_nets -of_objects $pin]
+      sta::redirect_string_begin
+      set failed [catch {report_net -digits 4 [get_full_name $sta_net]} message]
+      set text [sta::redirect_string_end]
+      if {$failed} {
+        error "report_net [get_full_name $sta_net]: $message"
+      }
+      if {![regexp {Total capacitance: ([-0-9.e]+)(?:-([-0-9.e]+))?} $text -> low high]} {
+        error "no total capacitance for [$net getName] in: $text"
+      }
+      set cap [expr {$high eq "" ? $low : max($low, $high)}]
+      if {$cap > $bound && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "ECO: [llength $nets] nets over $bound pF at an SRAM output"
+  return $nets
+}
+
 # Gate pins that the antenna check still finds after detailed routing, from its report
 proc ::hde_antenna_pins {report} {
   set pins {}
@@ -511,6 +579,9 @@ proc ::hde_route_all {block} {
 set ::hde_eco_buffers 0
 set ::hde_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.15}]
 set ::hde_macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.476}]
+set ::hde_macro_cap [expr {[info exists ::env(ECO_MACRO_CAP)] ? $::env(ECO_MACRO_CAP) : 0.055}]
+# ECO_FREE_PORTS: pairs of port and value, as the flow's SDC holds them
+set ::hde_free_ports [expr {[info exists ::env(ECO_FREE_PORTS)] ? $::env(ECO_FREE_PORTS) : {}}]
 set ::hde_decap_pct [expr {[info exists ::env(ECO_DECAP_PCT)] ? $::env(ECO_DECAP_PCT) : 3.5}]
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 
@@ -547,8 +618,18 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   ::hde_split_clock_fanout $block 8
   ::hde_clock_pins $block $::hde_clock_slew
   # repair_timing alone stopped on signal 11 in this session; after repair_design it runs
-  ::hde_strengthen_drivers $block [::hde_macro_slew_nets $block $::hde_macro_slew]
+  ::hde_strengthen_drivers $block [concat [::hde_macro_slew_nets $block $::hde_macro_slew] \
+    [::hde_macro_output_nets $block $::hde_macro_cap]]
+  # Inputs held by case analysis in the flow's SDC (ECO_FREE_PORTS) are static but still drive their loads: repair
+  # leaves a constant net unbuffered, and the third pass's top left test_mode's 94 loads across the die at 5.694 ns
+  # of slew at sign-off. Their case analysis is lifted for the repair of slew and load, and set again for timing.
+  foreach {port value} $::hde_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design_helper
+  foreach {port value} $::hde_free_ports {
+    set_case_analysis $value [get_ports $port]
+  }
   # repair_design's new buffers were sized against unannotated wires: each becomes at least sg13g2_buf_8. This comes
   # before hold repair, whose buffers must keep their delay: made sg13g2_buf_8 too, they left hold at -0.114 ns.
   set strong [[ord::get_db] findMaster sg13g2_buf_8]
