@@ -83,6 +83,13 @@ step top_early signoff_partial signoff/hde_top.toml --early $TOP_RESULTS/1_2_yos
 # hold both placed levels to the floorplan and scan targets
 step floorplan make check-floorplan
 
+# the scan_in exception's proof on both placed levels, and on its bad inputs
+scan_in() { env CHECK_DB=$1 CHECK_CASE=${2:-} openroad -no_splash -exit scripts/check_scan_in.tcl; }
+step scan_in_lane scan_in $LANE_RESULTS/3_place.odb
+step scan_in_top scan_in $TOP_RESULTS/3_place.odb
+step scan_in_lane_bad must_fail "not a scan flop's SCD" scan_in $LANE_RESULTS/3_place.odb tests/cases/scan_in_to_logic.tcl
+step scan_in_top_bad must_fail "not scan_en" scan_in $TOP_RESULTS/3_place.odb tests/cases/scan_en_lane_cut.tcl
+
 # find the ECO hooks in the synthesized top
 step eco_hooks python3 scripts/check_eco_hooks.py $TOP_RESULTS/1_2_yosys.v
 step eco_hooks_bad must_fail "ECO hooks missing" python3 scripts/check_eco_hooks.py tests/cases/eco_hooks_missing.v

@@ -46,6 +46,22 @@ step scan_shift_bad_inputs python3 scripts/scan_shift.py test
 step four_state_top python3 scripts/four_state.py top
 step four_state_bad_inputs python3 scripts/four_state.py test
 
+# The proof of the top's scan_in exception in func and mbist, on both final databases and its bad inputs
+scan_in() { env CHECK_DB=$1 CHECK_CASE=${2:-} openroad -no_splash -exit scripts/check_scan_in.tcl; }
+must_fail() {
+  local phrase=$1
+  shift
+  if "$@" >"$OUT/must_fail.log" 2>&1; then
+    echo "the check passed on a bad input"
+    return 1
+  fi
+  grep "$phrase" "$OUT/must_fail.log" || { echo "the check failed without saying '$phrase'"; return 1; }
+}
+step scan_in_lane scan_in $LANE_RESULTS/6_final.odb
+step scan_in_top scan_in $TOP_RESULTS/6_final.odb
+step scan_in_lane_bad must_fail "not a scan flop's SCD" scan_in $LANE_RESULTS/6_final.odb tests/cases/scan_in_to_logic.tcl
+step scan_in_top_bad must_fail "not scan_en" scan_in $TOP_RESULTS/6_final.odb tests/cases/scan_en_lane_cut.tcl
+
 # Flat timing across the hierarchy, every mode, slow and fast, on the sign-off's extracted parasitics
 step flat_timing bash scripts/flat_timing.sh
 step flat_timing_bad_inputs bash scripts/test_flat_timing.sh

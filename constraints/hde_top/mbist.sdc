@@ -11,3 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Hold the synchronized BIST enable high, as while March C- runs
 set_case_analysis 1 [get_pins {u_mbist.bist_mode*/Q}]
+
+# scan_in carries no data outside scan shift. Inside each lane it reaches only scan flops' SCD pins, which scan_en at
+# 0 (above) deselects, but the lane's timing view keeps a setup arc at its scan inputs and cannot see that case
+# analysis. Proof: scripts/check_scan_in.tcl on both levels' databases (CI on the placed levels, make signoff on the
+# final ones): every load of the lane's scan_in ports is an SCD pin whose SCE comes from scan_en through buffers, and
+# each lane's scan_en pin comes from the top's scan_en port through buffers.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_lane*/scan_in[*]}]
