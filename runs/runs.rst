@@ -27,6 +27,10 @@ pass 2 route, hde_top      ``cdffd25``   filled GDS        -0.813   -2.244    -0
 pass 2 sign-off, hde_top   ``f08b6c8``   sign-off          -1.588   n/a       -0.167  n/a       n/a  284,783
 pass 2 rebuild, hde_top    ``f6b5829``   filled GDS        -0.589   -1.771    -0.100  18        0    282,364
 pass 2 sign-off 2, hde_top ``1e5747e``   sign-off          -1.231   n/a       -0.106  n/a       n/a  282,364
+pass 3 repair, hde_lane    ``bab8882``   filled GDS        +0.265   0.000     -0.014  0         0    see record
+pass 3 sign-off, hde_lane  ``874c40e``   sign-off          -0.009   -0.009    +0.007  n/a       n/a  see record
+pass 3 rebuild, hde_top    ``874c40e``   filled GDS        -0.689   n/a       -0.019  12        0    see record
+pass 3 sign-off, hde_top   ``874c40e``   sign-off          -1.055   n/a       -0.008  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -37,3 +41,5 @@ Records
   routing
 * Second pass (``second_pass.rst``): the lane again with its capture registers under the SRAM pins and a repair stage
   on the routed wires, the top routed to a filled GDS, and the sign-off of both
+* Third pass (``third_pass.rst``): the lane's repair stage again, the top rebuilt with TopMetal2 spines and the repair
+  stage, and the full sign-off of both, the top's DRC included
