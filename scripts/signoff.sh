@@ -30,9 +30,12 @@ step() {
   tail -n 4 "$OUT/$name.log"
 }
 
-# The sign-off command, every check, at both levels
-step signoff_lane signoff run signoff/hde_lane.toml -j "$JOBS"
-step signoff_top signoff run signoff/hde_top.toml -j "$JOBS"
+# The sign-off command, every check, at both levels; OWN_ONLY=1 runs only the own checks below, beside sign-off
+# runs started by hand (flat timing then reads their parasitics through FLAT_SIGNOFF_LANE and FLAT_SIGNOFF_TOP)
+if [ "${OWN_ONLY:-0}" != 1 ]; then
+  step signoff_lane signoff run signoff/hde_lane.toml -j "$JOBS" --out build/signoff/hde_lane
+  step signoff_top signoff run signoff/hde_top.toml -j "$JOBS" --out build/signoff/hde_top
+fi
 
 # Floorplan, utilization, keep-out, channels, pins, macros, decap and spares on the final databases
 step layout_lane env CHECK_DB=$LANE_RESULTS/6_final.odb openroad -no_splash -exit scripts/check_layout.tcl

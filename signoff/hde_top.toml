@@ -84,6 +84,13 @@ reason = "a scan chain path into scan_out, which carries data only while shiftin
 
 [[crossing]]
 scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data into the lanes' chains, timed in the shift mode; in func and mbist scan_en at 0 deselects every scan input that scan_in reaches inside the lanes, so the SDC false path there (constraints/hde_top/func.sdc) leaves these inputs untimed, with its proof in scripts/check_scan_in.tcl"
+
+[[crossing]]
+scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TRST is an asynchronous reset of the TAP, applied and released with TCK held, as the standard has it"
 
