@@ -4,7 +4,8 @@
 # the core period although scan_en, held at 0 in those modes, deselects every scan input that scan_in reaches. The
 # exception in constraints/hde_top/func.sdc and mbist.sdc stands on two facts, checked here on the lane's final
 # database (CHECK_DB):
-#   1. every load of each scan_in port, through buffers and inverters only, is the SCD pin of a scan flop
+#   1. every load of each scan_in port, through buffers, inverters and hold delay cells only (antenna diodes
+#      aside), is the SCD pin of a scan flop
 #      (sg13g2_sdf*), whose Liberty next state is (SCE*SCD)+(SCE'*D): with SCE at 0 the flop takes D;
 #   2. the SCE pin of each of those flops is driven, through buffers only, by the scan_en port, which the top's func
 #      and mbist SDC hold at 0 by case analysis;
@@ -29,8 +30,12 @@ proc fail {message} {
   incr failures
 }
 
+# Buffers, inverters and hold delay cells pass the value on; an antenna diode has no output and no function
 proc is_repeater {master} {
-  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]
+  return [regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[0-9]_[0-9]+)$} [$master getName]]
+}
+proc is_diode {master} {
+  return [string match sg13g2_antenna* [$master getName]]
 }
 
 # The source port of a net, through buffers only (inverters would change the held value)
@@ -111,7 +116,9 @@ foreach bterm $ports {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
-      if {[is_repeater $master]} {
+      if {[is_diode $master]} {
+        continue
+      } elseif {[is_repeater $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
