@@ -63,7 +63,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Channels with only routing and repeaters are far from spares and hold no decap.
      - serious
      - Channel rows carry decap and a spare group at least every 250 um.
-     - ``scripts/check_layout.tcl`` on the final top of the third pass: spares pass (100 groups, 7.58% of the cells, worst 114.5 um), and decap passes in all 712 squares (worst 3.09%), the 50 squares centred in the channels among them (worst 4.20%), since the repair stage adds decap where a square holds under 3.5%. The lane passes both (0 of 745 squares miss). Closed.
+     - ``scripts/check_layout.tcl`` on the final top of the third pass: spares pass (100 groups, 7.58% of the cells, worst 114.5 um), and decap passes in all 712 squares (worst 3.09%), the 50 squares centred in the channels among them (worst 4.20%), since the repair stage adds decap where a square holds under 3.5%. Fourth pass: spares pass (7.50%, worst 115.1 um), and decap fails in 1 of 712 squares (2.72% at 3760, 461 um), where the diode round added cells after the decap top-up. The lane passes both (0 of 745 squares miss). Open.
    * - R11
      - The result banks' vertical Metal4 supply pins cross no layer of the top's grid.
      - serious
@@ -78,7 +78,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - The lane outline reads 55 to 56% at sign-off once tree, repair and hold cells are in.
      - serious
      - Utilization is counted on the routed lane and the outline is derived again at RTL freeze.
-     - ``scripts/check_layout.tcl`` on the routed lane: 52.46% (first full pass), 52.55% (second pass) and 52.73% (third pass), within one point. Closed.
+     - ``scripts/check_layout.tcl`` on the routed lane: 52.46% (first full pass), 52.55% (second pass), 52.73% (third pass) and 52.74% (fourth pass), within one point. Closed.
    * - R14
      - SRAM inputs need about 1 ns of hold at the slow corner, some 870 delay cells a lane.
      - moderate
@@ -88,7 +88,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Register-to-core and top-to-lane paths miss hold by 1 to 2.3 ns when the clock trees are unequal.
      - moderate
      - One ``clk`` insertion target for all sinks, and ``reg_clk`` built to the same target.
-     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). On the first routed top hold read -0.574 ns (slow) on the broadcast registers into the lanes, since the registers' delay chain stood ahead of a buffer that drives both the registers' and the lanes' roots. With the chain on the registers' root (``f6b5829``) the rebuilt top reads +0.501 ns (slow) and -0.032 ns (fast) across the lane boundary, and -0.361 ns on an input port into the result buffer's scan inputs (second pass). Third pass: across the lane boundary +0.531 ns (slow) and +0.145 ns (fast), and between ``clk`` and ``reg_clk`` +0.519 and +0.142 ns, so the finding's paths meet hold; the check still fails on hold inside the top (-0.053 ns slow, -0.026 ns fast), on setup (-0.828 ns) and on 112 drivers with parasitics in part. Open until the check passes.
+     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). On the first routed top hold read -0.574 ns (slow) on the broadcast registers into the lanes, since the registers' delay chain stood ahead of a buffer that drives both the registers' and the lanes' roots. With the chain on the registers' root (``f6b5829``) the rebuilt top reads +0.501 ns (slow) and -0.032 ns (fast) across the lane boundary, and -0.361 ns on an input port into the result buffer's scan inputs (second pass). Third pass: across the lane boundary +0.531 ns (slow) and +0.145 ns (fast), and between ``clk`` and ``reg_clk`` +0.519 and +0.142 ns, so the finding's paths meet hold; the check still fails on hold inside the top (-0.053 ns slow, -0.026 ns fast), on setup (-0.828 ns) and on 112 drivers with parasitics in part. Fourth pass: across the lane boundary +0.057 ns (slow) and +0.039 ns (fast), between ``clk`` and ``reg_clk`` +0.556 and +0.160 ns; the check fails on a removal check inside the top (-0.270 ns slow), hold -0.061 ns (fast), setup -0.541 ns and 122 drivers with parasitics in part. Open until the check passes.
    * - S1
      - An asynchronously asserted reset of one domain reaches the other domain's flops untimed and can leave the scheduler in an illegal state.
      - serious

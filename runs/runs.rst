@@ -31,6 +31,10 @@ pass 3 repair, hde_lane    ``bab8882``   filled GDS        +0.265   0.000     -0
 pass 3 sign-off, hde_lane  ``874c40e``   sign-off          -0.009   -0.009    +0.007  n/a       n/a  see record
 pass 3 rebuild, hde_top    ``874c40e``   filled GDS        -0.689   n/a       -0.019  12        0    see record
 pass 3 sign-off, hde_top   ``874c40e``   sign-off          -1.055   n/a       -0.008  n/a       n/a  see record
+pass 4 build, hde_lane     ``84b5b7f``   filled GDS        +0.323   n/a       +0.045  0         0    see record
+pass 4 sign-off, hde_lane  ``ef28535``   sign-off          +0.020   n/a       +0.027  n/a       n/a  see record
+pass 4 build, hde_top      ``84b5b7f``   filled GDS        -0.431   n/a       -0.002  0         0    see record
+pass 4 sign-off, hde_top   ``ef28535``   sign-off          -0.430   n/a       -0.013  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -43,3 +47,5 @@ Records
   on the routed wires, the top routed to a filled GDS, and the sign-off of both
 * Third pass (``third_pass.rst``): the lane's repair stage again, the top rebuilt with TopMetal2 spines and the repair
   stage, and the full sign-off of both, the top's DRC included
+* Fourth pass (``fourth_pass.rst``): both levels rebuilt from an empty build folder on a new machine, with the repair
+  stage's buffers beside each SRAM, and the full sign-off of both
