@@ -148,6 +148,27 @@ foreach group $groups {
       odb::dbSBox_create $swire $tm2 $bx $y0 [expr {$bx + $bar}] $y1 STRIPE
     }
   }
+  # Bridge the bars along each of the rail's own straps that reaches the spine. The grid's straps start at the
+  # core's edge, 0.2 um east of the west spine's second bar, which left a 0.2 um notch at each (TM2.b, 2.0 um, four
+  # markers in the fourth pass); a bridge across the whole spine closes the notch and the bar gaps there.
+  set bridges 0
+  foreach strap [::hde_tm2_straps $net $tm2] {
+    lassign $strap sy0 sy1 sx0 sx1
+    # east-west straps only, not the spines' own bars
+    if {$sx1 - $sx0 <= $sy1 - $sy0 || $sx1 < $x0 - $clear || $sx0 > $x1 + $clear} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span y0 y1
+      set by0 [expr {max($sy0, $y0)}]
+      set by1 [expr {min($sy1, $y1)}]
+      if {$by1 > $by0} {
+        odb::dbSBox_create $swire $tm2 $x0 $by0 $x1 $by1 STRIPE
+        incr bridges
+      }
+    }
+  }
+  puts "Spine of [$net getName] at [expr {$x0 / $um}] um: $bridges bridges along its own straps"
 }
 puts "Spines: [llength $groups] groups of $bars bars, $cut_total straps of the other rail cut, $dropped_total vias dropped"
 
