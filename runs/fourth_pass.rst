@@ -109,7 +109,8 @@ The remaining DRC markers, read off the filled GDS at their locations:
   outline, which the lane's abstract leaves open; a Metal2 wire runs at x 1849.82 to 1850.02 um from y 158.66 to
   1375.3 um over lane 2 (outline x 10.08 to 1864.8 um), 0.36 um from the lane's own fill square at 1850.38 um;
 * TM2.b: the grid's TopMetal2 straps start at x 65.2 um, 0.2 um east of the VDD west spine's second bar (35.0 to
-  65.0 um), which leaves a 0.2 um notch at each strap that ends there;
+  65.0 um), which leaves a 0.2 um notch at each strap that ends there. ``d3cf3b0`` bridges each spine along its rail's own
+  straps (66 bridges a spine on this pass's floorplan stage, run again alone); the top was not rebuilt with it;
 * metal1_pin_Offgrid: a Metal1 pin shape of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV`` at x 2692.609 um, in lane 1's
   bank SRAM; the lane's own run leaves the kit's SRAM unchecked as a black box, the top's run checks it inside the
   lane. Why only this one place reads off the 5 nm grid was not examined.
@@ -138,3 +139,13 @@ Own checks
   whose nets each SPEF covers only on its own side; not examined further.
 * strict antenna deck (``scripts/strict_antenna.sh``, 4 threads) on the filled top: had not ended when these
   figures were written.
+
+Next
+----
+
+* Rebuild the top with ``ECO_FREE_PORTS`` (``test_mode``) and the spine bridges of ``d3cf3b0``.
+* Keep the top's wires out of the lanes' margins: the lane's abstract obstructs only its core.
+* Add decap after the diode round, or count the diodes in the decap top-up.
+* Antenna repair after detailed routing moves the misses rather than ending them; the lane's worst is a delay net on
+  an SRAM's BIST clock pin.
+* The lane's TopMetal2 density needs TopMetal2 in the lane's own GDS, which the plan leaves to the top.

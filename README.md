@@ -110,7 +110,7 @@ Open, each with its figure in `signoff/pending` (fourth pass):
   the lane's limits ask the kit's density rules of the lane's own GDS; one flop output at 307.1 fF against 300 fF.
 - Top: setup -0.430 ns on the scheduler's table index in `func`, hold -0.013 ns on lane 3's results into the result
   buffer; 29 antenna nets (worst 722.0); `test_mode`'s unbuffered net (5.467 ns of slew), whose repair
-  (`ECO_FREE_PORTS`) the build did not run, since make had read the Makefile before it; DRC: 1,415 fill-to-metal spacing markers where top wires cross the lanes' margins, 4 TopMetal2 notches where the grid's straps stop 0.2 um short of the VDD west spine, and off-grid pin markers in one kit SRAM cell inside lane 1; one decap square at 2.72%; LVS and levels wait for a clean lane.
+  (`ECO_FREE_PORTS`) the build did not run, since make had read the Makefile before it; DRC: 1,415 fill-to-metal spacing markers where top wires cross the lanes' margins, 4 TopMetal2 notches where the grid's straps stop 0.2 um short of the VDD west spine (bridged in `d3cf3b0`, not rebuilt), and off-grid pin markers in one kit SRAM cell inside lane 1; one decap square at 2.72%; LVS and levels wait for a clean lane.
 - The top's full run measured its power and drop before the lane's own run had ended, so without the lanes' power
   (26.2 mW, VDD 0.39%); run again alone once the lane's run had ended, power is 238.25 mW and the drop VDD 0.77%, VSS 0.55%, both passing. `runs/signoff.csv` holds the full run's 26.15 mW.
 - Flat timing fails: setup -0.541 ns, hold -0.270 ns at the slow corner on a removal check at the BIST enable's
