@@ -692,6 +692,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         }
       }
       ::hde_add_diodes $block $pins
+      # The diodes add cell area after the decap top-up: the fourth pass's top left one square at 2.72%
+      ::hde_top_up_decap $block $::hde_decap_pct
       detailed_placement
       foreach inst $locked {
         $inst setPlacementStatus PLACED
