@@ -145,7 +145,7 @@ Next
 
 * Rebuild the top with ``ECO_FREE_PORTS`` (``test_mode``) and the spine bridges of ``d3cf3b0``.
 * Keep the top's wires out of the lanes' margins: the lane's abstract obstructs only its core.
-* Add decap after the diode round, or count the diodes in the decap top-up.
+* Run the decap top-up after the diode round too (``bed2678``, not yet run).
 * Antenna repair after detailed routing moves the misses rather than ending them; the lane's worst is a delay net on
   an SRAM's BIST clock pin.
 * The lane's TopMetal2 density needs TopMetal2 in the lane's own GDS, which the plan leaves to the top.
