@@ -137,8 +137,9 @@ Own checks
   (slow) and +0.039 ns (fast), and between ``clk`` and ``reg_clk`` +0.556 and +0.160 ns. 122 drivers have parasitics
   in part, among them the top's new buffers beside the lanes' inputs (``eco_drive_106`` into ``u_lane1/input520``),
   whose nets each SPEF covers only on its own side; not examined further.
-* strict antenna deck (``scripts/strict_antenna.sh``, 4 threads) on the filled top: had not ended when these
-  figures were written.
+* strict antenna deck (``scripts/strict_antenna.sh``, 4 threads, about 21 minutes) on the filled top: FAIL, 458
+  items, 100 gates and rules over 200, 68 above 220, worst 722.9 on Metal5 at (3815.5, 1197) in the east column;
+  the third pass's worst (3374.4 at a lane 0 input) is gone.
 
 Next
 ----

@@ -48,7 +48,7 @@ scripts/signoff.sh`). CI passed on a clean clone of `503acba`.
 | Supply taps | five a rail: two north, two south, one west | passes | `scripts/check_layout.tcl`, fourth pass |
 | Scan shift through every chain | passes | lane (2 chains, 3,920 flops) and top (10 chains, 17,893 flops) pass on the final netlists | `scripts/scan_shift.py`, fourth pass |
 | Four-state reset, top | no unknown control output | passes on the final netlist | `scripts/four_state.py`, fourth pass |
-| Strict antenna deck, top | ratio at most 220 | not finished on this pass's GDS when the figures were written; third pass: 57 items above 220, worst 3374.4 on Metal3 at a lane 0 input | `scripts/strict_antenna.sh`, fourth pass |
+| Strict antenna deck, top | ratio at most 220 | 100 gates and rules over 200, 68 above 220, worst 722.9 on Metal5 near (3815, 1197) in the east column; the third pass's 3374.4 at a lane 0 input is gone | `scripts/strict_antenna.sh`, fourth pass |
 | Metal-only overflow ECO | XOR-clean base layers | not run | open |
 | MBIST and TAP on the final netlist | pass | passes at both levels | sign-off `gatesim`, fourth pass |
 | Mutants caught, top | 85% of 30, 70% of 20 | passes | the top's sign-off, fourth pass |
@@ -115,8 +115,8 @@ Open, each with its figure in `signoff/pending` (fourth pass):
   (26.2 mW, VDD 0.39%); run again alone once the lane's run had ended, power is 238.25 mW and the drop VDD 0.77%, VSS 0.55%, both passing. `runs/signoff.csv` holds the full run's 26.15 mW.
 - Flat timing fails: setup -0.541 ns, hold -0.270 ns at the slow corner on a removal check at the BIST enable's
   synchronizer and -0.061 ns at the fast corner, and 122 drivers with parasitics in part (R15 open).
-- The strict antenna deck at the top: third pass, 57 items above 220 (worst 3374.4 on Metal3 at a lane 0 input); its
-  run on the fourth pass's GDS had not ended when the figures were written.
+- The strict antenna deck at the top: 68 items above 220 (worst 722.9 on Metal5), the same nets as sign-off's
+  antenna misses.
 - Mutant survivors: lost resets that no port can show, and an inverted clock at one table register's gate, which a
   table write reaches only between sites; they are listed, not tested.
 - The design holds about 140,600 cells without fill, decap and spares, against the plan's 80,000 instances: four
