@@ -115,8 +115,8 @@ Open, each with its figure in `signoff/pending` (fourth pass):
   (26.2 mW, VDD 0.39%); run again alone once the lane's run had ended, power is 238.25 mW and the drop VDD 0.77%, VSS 0.55%, both passing. `runs/signoff.csv` holds the full run's 26.15 mW.
 - Flat timing fails: setup -0.541 ns, hold -0.270 ns at the slow corner on a removal check at the BIST enable's
   synchronizer and -0.061 ns at the fast corner, and 122 drivers with parasitics in part (R15 open).
-- The strict antenna deck at the top: 68 items above 220 (worst 722.9 on Metal5), the same nets as sign-off's
-  antenna misses.
+- The strict antenna deck at the top: 68 items above 220 (worst 722.9 on Metal5; sign-off's worst antenna net reads
+  721.95 on Metal5).
 - Mutant survivors: lost resets that no port can show, and an inverted clock at one table register's gate, which a
   table write reaches only between sites; they are listed, not tested.
 - The design holds about 140,600 cells without fill, decap and spares, against the plan's 80,000 instances: four
