@@ -22,7 +22,7 @@ runs. The RTL is frozen at `c806e56`; one change since, with its reason, is name
 Figures come from the fourth pass (`runs/fourth_pass.rst`): both levels rebuilt from an empty build folder with
 `make top` from `84b5b7f` (repair stage of `d68d866`), signed off in full with the constraints of `ef28535`
 (`build/signoff/hde_lane_p4`, `build/signoff/hde_top_p4`), and the own checks on those databases (`OWN_ONLY=1
-scripts/signoff.sh`). CI passed on a clean clone of `503acba`.
+scripts/signoff.sh`). CI passed on a clean clone of `cec6170` (21 minutes, beside the strict antenna run), the last commit that changed a script.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
