@@ -62,7 +62,7 @@ proc ::hde_net_signatures {block} {
 # and any other driver but an SRAM, hold buffers included, gets an sg13g2_buf_8 after it, beside it. This runs before repair_design, whose
 # own new buffers are sized against unannotated wires (sg13g2_buf_1 on 600 um nets, which after routing broke the
 # SRAMs' slew limit by up to 2.6 ns) and are made sg13g2_buf_8 after it.
-proc ::hde_strengthen_drivers {block {macro_nets {}}} {
+proc ::hde_strengthen_drivers {block {macro_nets {}} {path_nets {}}} {
   set db [ord::get_db]
   set strong [$db findMaster sg13g2_buf_8]
   sta::redirect_string_begin
@@ -96,7 +96,7 @@ proc ::hde_strengthen_drivers {block {macro_nets {}}} {
       lappend nets $net
     }
   }
-  foreach net $macro_nets {
+  foreach net [concat $macro_nets $path_nets] {
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
@@ -494,6 +494,61 @@ proc ::hde_macro_output_nets {block bound} {
   return $nets
 }
 
+# Nets on the worst setup paths whose driver's slew is over the bound (ns), for hde_strengthen_drivers: the
+# fourth pass's top ended 0.43 ns short on the scheduler's table read into bc_data, through placement's buffers of
+# one and two drive (up to 227 fF at 0.73 ns of slew) and a four-input NAND at 1.43 ns, which repair_timing's moves
+# left as they were. Up to ECO_PATH_COUNT paths (default 300) with less than ECO_PATH_SLACK (ns, default the setup
+# margin) are read; clock nets are left to the tree.
+proc ::hde_slow_path_nets {block bound slack count} {
+  set nets {}
+  set paths 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+                      -slack_max $slack] {
+    incr paths
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $bound} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set cut [string last / $name]
+      if {$cut < 0} {
+        continue
+      }
+      set cell [string range $name 0 [expr {$cut - 1}]]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $cell]
+      }
+      if {$inst eq "NULL"} {
+        error "no cell $cell of $name on a setup path"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "no pin $name on a setup path"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [lsearch -exact $nets $net] >= 0} {
+        continue
+      }
+      set clocked 0
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getSigType] eq "CLOCK" || [[$load getMTerm] getName] in {CLK GATE}} {
+          set clocked 1
+        }
+      }
+      if {!$clocked} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "ECO: [llength $nets] nets over $bound ns of slew on $paths setup paths under $slack ns"
+  return $nets
+}
+
 # Gate pins that the antenna check still finds after detailed routing, from its report
 proc ::hde_antenna_pins {report} {
   set pins {}
@@ -582,6 +637,11 @@ set ::hde_macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MAC
 set ::hde_macro_cap [expr {[info exists ::env(ECO_MACRO_CAP)] ? $::env(ECO_MACRO_CAP) : 0.055}]
 # ECO_FREE_PORTS: pairs of port and value, as the flow's SDC holds them
 set ::hde_free_ports [expr {[info exists ::env(ECO_FREE_PORTS)] ? $::env(ECO_FREE_PORTS) : {}}]
+# ECO_PATH_SLEW (ns): drivers over it on the worst setup paths are strengthened (hde_slow_path_nets); unset, none
+set ::hde_path_slew [expr {[info exists ::env(ECO_PATH_SLEW)] ? $::env(ECO_PATH_SLEW) : ""}]
+set ::hde_path_slack [expr {[info exists ::env(ECO_PATH_SLACK)] ? $::env(ECO_PATH_SLACK) : \
+  ([info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0)}]
+set ::hde_path_count [expr {[info exists ::env(ECO_PATH_COUNT)] ? $::env(ECO_PATH_COUNT) : 300}]
 set ::hde_decap_pct [expr {[info exists ::env(ECO_DECAP_PCT)] ? $::env(ECO_DECAP_PCT) : 3.5}]
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 
@@ -618,8 +678,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   ::hde_split_clock_fanout $block 8
   ::hde_clock_pins $block $::hde_clock_slew
   # repair_timing alone stopped on signal 11 in this session; after repair_design it runs
+  set path_nets {}
+  if {$::hde_path_slew ne ""} {
+    set path_nets [::hde_slow_path_nets $block $::hde_path_slew $::hde_path_slack $::hde_path_count]
+  }
   ::hde_strengthen_drivers $block [concat [::hde_macro_slew_nets $block $::hde_macro_slew] \
-    [::hde_macro_output_nets $block $::hde_macro_cap]]
+    [::hde_macro_output_nets $block $::hde_macro_cap]] $path_nets
   # Inputs held by case analysis in the flow's SDC (ECO_FREE_PORTS) are static but still drive their loads: repair
   # leaves a constant net unbuffered, and the third pass's top left test_mode's 94 loads across the die at 5.694 ns
   # of slew at sign-off. Their case analysis is lifted for the repair of slew and load, and set again for timing.
