@@ -40,10 +40,10 @@ place-top: synth-top
 
 # Full flow to GDS at both levels, outside CI: the lane to GDS, with a repair stage on the routed database
 # (flow/lib/eco.tcl), and its views from the final database, one corner a session, then the top on those views, with
-# the same repair stage. The repair stage's setup margin covers what sign-off's extraction read beyond the flow's on
-# the second pass: 0.27 ns on the lane's residue check, 0.64 ns on the top's scheduler paths. The top's final stages
-# run as do- targets, since the flow would otherwise synthesize the top again whenever the lane's views are newer
-# than its netlist.
+# the same repair stage, then the fill of both levels. The repair stage's setup margin covers what sign-off's
+# extraction read beyond the flow's on the second pass: 0.27 ns on the lane's residue check, 0.64 ns on the top's
+# scheduler paths. The top's final stages run as do- targets, since the flow would otherwise synthesize the top again
+# whenever the lane's views are newer than its netlist.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -51,7 +51,6 @@ lane: synth-lane
 	$(LANE) finish
 	$(LANE) check-floorplan
 	$(LANE) abstract ABSTRACT_STAGE=6_final
-	$(MAKE) fill-lane
 
 top: lane
 	$(TOP) synth
@@ -59,10 +58,12 @@ top: lane
 	$(TOP) cts
 	$(MAKE) grt-top
 	$(TOP) route
-	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.08 ECO_GRT_ANTENNAS=0 ECO_FREE_PORTS="test_mode 0"
+	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.08 ECO_GRT_ANTENNAS=0 ECO_FREE_PORTS="test_mode 0" \
+	  ECO_PATH_SLEW=0.4
 	$(TOP) do-finish
 	$(TOP) do-gds
 	$(TOP) check-floorplan
+	$(MAKE) fill-lane
 	$(MAKE) fill-top
 
 # The top's global routing with congestion allowed (flow/hde_top/global_route.tcl)
@@ -73,15 +74,18 @@ grt-top:
 	grep -A9 "Final congestion report" build/hde_top/grt.log | tail -2
 	grep -A2 "^Global routing:" build/hde_top/grt.log
 
-# Front-end and metal fill on the flow's GDS: the lane leaves TopMetal2 to the top's grid, the top keeps Metal1 to
-# Metal5 out of the keep-out and takes the filled lane
+# Front-end and metal fill on the flow's GDS. The lane's routing layers are filled only inside its abstract's
+# obstructions, since the top routes over the rest of the lane's outline, and its TopMetal2 fill lies under the top's
+# TopMetal2 straps at all four lanes, so it runs after the top's GDS. The top keeps Metal1 to Metal5 out of the
+# keep-out and takes the filled lane.
 LANE_RESULTS = build/hde_lane/results/ihp-sg13g2/hde_lane/base
 TOP_RESULTS = build/hde_top/results/ihp-sg13g2/hde_top/base
 .PHONY: fill-lane fill-top
 fill-lane:
 	mkdir -p build/hde_lane/fill
 	klayout -b -r scripts/fill_gds.py -rd input=$(LANE_RESULTS)/6_final.gds -rd output=build/hde_lane/fill/hde_lane_filled.gds \
-	  -rd topcell=hde_lane -rd metals=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 \
+	  -rd topcell=hde_lane -rd metals=Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 \
+	  -rd abstract=build/hde_lane/abstract/hde_lane.lef -rd under=$(TOP_RESULTS)/6_final.gds \
 	  -rd report=build/hde_lane/fill/fill.json > build/hde_lane/fill/fill.log 2>&1 || { tail -20 build/hde_lane/fill/fill.log; exit 1; }
 	tail -3 build/hde_lane/fill/fill.log
 

@@ -2,7 +2,15 @@
 #
 # klayout -b -r scripts/fill_gds.py -rd input=IN.gds -rd output=OUT.gds -rd topcell=NAME [-rd blocks=FILLED.gds,...]
 #   [-rd keepout=X1,Y1,X2,Y2] [-rd keepout_layers=metal|all] [-rd metals=Metal1,...,TopMetal1] [-rd tile=50]
-#   [-rd threads=4] [-rd report=FILL.json]
+#   [-rd abstract=BLOCK.lef] [-rd under=TOP.gds] [-rd threads=4] [-rd report=FILL.json]
+#
+# A hardened block's routing layers are filled only inside its abstract's obstructions (abstract=), since the level
+# above routes over the rest of its outline: the fourth pass's top ran Metal2 to Metal5 wires over the lane's margins
+# beside the lane's fill there (1,415 fill-to-metal markers). The flow's fill outside them is taken out too.
+# A block whose TopMetal2 the level above covers with its straps (under=, the level above's GDS before fill) gets its
+# TopMetal2 fill only under those straps, at every place where the level above uses it, 0.5 um inside their edges,
+# in squares of at most 9.9 um 3.05 um apart: the straps then cover it wholly, and the block alone meets TopMetal2's
+# density (TM2.c). With blocks=, the level above checks that every block's TopMetal2 fill lies under its TopMetal2.
 #
 # Fill goes into the top cell as plain shapes on the kit's filler datatype, so that the cells and wiring still match
 # the database. Sign-off rejects Activ or GatPoly over any placed cell, filler cells included, so device fill only
@@ -14,15 +22,23 @@ import time
 
 import klayout.db as db
 
+def fail(message):
+    """Print the failure and end with status 1. Under klayout -r, sys.exit with a message ends with status 0 and
+    prints nothing: until the fifth pass this script's failures could not stop a build. Each earlier run whose log
+    ends with its 'wrote' line reached no failure."""
+    print(message, flush=True)
+    sys.exit(1)
+
+
 # read the arguments from -rd or from the command line
 arguments = dict(argument.split("=", 1) for argument in sys.argv[1:] if "=" in argument)
 for name in ("input", "output", "topcell", "blocks", "keepout", "keepout_layers", "metals", "tile", "threads",
-             "report"):
+             "report", "abstract", "under"):
     if name in globals() and name not in arguments:
         arguments[name] = globals()[name]
 for name in ("input", "output", "topcell"):
     if name not in arguments:
-        sys.exit(f"FAIL: missing argument {name}")
+        fail(f"FAIL: missing argument {name}")
 started = time.time()
 
 # layers as (layer, datatype)
@@ -86,6 +102,11 @@ for name, number in METALS.items():
                   (number, NOFILL): 0.0, NO_METAL_FILLER: 0.0}}
 # every fill pitch (5 and 12.5 um) divides this
 PITCH_GRID = 25.0
+# inside a block's abstract obstructions by this much (um): the level above's wires stand at the obstructions' edge
+ABSTRACT_CLEARANCE = 1.0
+# TopMetal2 fill under the level above's straps: inset from their edges, largest square (TM2Fil.a1 10 um), gap
+# (TM2Fil.b 3 um) and least width (TM2Fil.a 5 um), with margins
+UNDER_INSET, UNDER_SQUARE, UNDER_GAP, UNDER_WIDTH = 0.5, 9.9, 3.05, 5.05
 
 
 def box_list(text):
@@ -121,7 +142,7 @@ layout = db.Layout()
 layout.read(arguments["input"])
 top = layout.cell(arguments["topcell"])
 if top is None:
-    sys.exit(f"FAIL: no cell {arguments['topcell']} in {arguments['input']}")
+    fail(f"FAIL: no cell {arguments['topcell']} in {arguments['input']}")
 
 # replace each hardened block by its filled layout
 for path in filter(None, arguments.get("blocks", "").split(",")):
@@ -129,11 +150,39 @@ for path in filter(None, arguments.get("blocks", "").split(",")):
     block.read(path)
     names = [cell.name for cell in block.top_cells()]
     if len(names) != 1 or layout.cell(names[0]) is None:
-        sys.exit(f"FAIL: {path} must have one top cell that {top.name} uses, found {names}")
+        fail(f"FAIL: {path} must have one top cell that {top.name} uses, found {names}")
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     layout.read(path, options)
     print(f"replaced {names[0]} by {path}")
+
+# every block's TopMetal2 fill must lie under this level's TopMetal2 wherever the block is placed under any
+if arguments.get("blocks"):
+    block_names = set()
+    for path in filter(None, arguments["blocks"].split(",")):
+        block = db.Layout()
+        block.read(path)
+        block_names.add(block.top_cell().name)
+    index_drawn = layout.find_layer(METALS["TopMetal2"], DRAWN)
+    index_fill = layout.find_layer(METALS["TopMetal2"], FILLER)
+    covers = db.Region(top.begin_shapes_rec(index_drawn)) if index_drawn is not None else db.Region()
+    covers.merge()
+    for instance in top.each_inst():
+        if instance.cell.name not in block_names or index_fill is None:
+            continue
+        fill = db.Region(instance.cell.begin_shapes_rec(index_fill)).transformed(instance.cplx_trans)
+        if (covers & db.Region(instance.bbox())).is_empty():
+            # a block under no TopMetal2 of this level keeps its own fill there
+            print(f"{instance.cell.name} at {instance.dcplx_trans}: no TopMetal2 of this level over it")
+            continue
+        outside = fill - covers
+        if not outside.is_empty():
+            fail(f"FAIL: {outside.count()} pieces of {instance.cell.name}'s TopMetal2 fill at "
+                     f"{instance.dcplx_trans} lie outside this level's TopMetal2, first at "
+                     f"{outside.bbox().to_dtype(layout.dbu)}")
+        if not fill.is_empty():
+            print(f"{instance.cell.name} at {instance.dcplx_trans}: its {fill.count()} TopMetal2 fill shapes lie "
+                  f"under this level's TopMetal2")
 
 # find the area that the density deck measures and the die that fill stays in
 # The deck divides by the prBoundary where the top cell has one, and otherwise by the layout's extent.
@@ -155,29 +204,69 @@ keepout_layers = arguments.get("keepout_layers", "metal")
 if keepout_layers == "all":
     barred |= {"Activ", "GatPoly", "TopMetal1", "TopMetal2"}
 elif keepout_layers != "metal":
-    sys.exit("FAIL: keepout_layers must be metal or all")
+    fail("FAIL: keepout_layers must be metal or all")
 where = keepout.bbox().to_dtype(layout.dbu) if not keepout.is_empty() else "none"
 print(f"keep-out: {where}, barred to {sorted(barred)}")
 
-# remove the flow's metal fill from the keep-out, in the top cell or in the cell that the DEF reader made for it
+# the margins outside the block's abstract obstructions, by metal layer
+margins = {}
+if arguments.get("abstract"):
+    obstructions, layer_name, in_macro, in_obs = {}, None, False, False
+    with open(arguments["abstract"]) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                in_macro = words[1] == top.name
+            elif in_macro and words[0] == "OBS":
+                in_obs = True
+            elif in_obs and words[0] == "END":
+                in_obs = False
+            elif in_obs and words[0] == "LAYER":
+                layer_name = words[1]
+            elif in_obs and words[0] == "RECT":
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                obstructions.setdefault(layer_name, db.Region()).insert(db.DBox(x1, y1, x2, y2).to_itype(layout.dbu))
+    if not obstructions:
+        fail(f"FAIL: no obstructions of {top.name} in {arguments['abstract']}")
+    for name, region in obstructions.items():
+        if name in METALS:
+            margins[name] = db.Region(die) - region.sized(-to_dbu(ABSTRACT_CLEARANCE))
+            print(f"{name}: fill only inside the abstract's obstructions, {ABSTRACT_CLEARANCE} um in; "
+                  f"{margins[name].area() * layout.dbu ** 2:.0f} um2 of margin")
+
+# remove the flow's metal fill from the keep-out and the margins, in the top cell or in the cell that the DEF reader
+# made for it
 removed = 0
-for name in KEEPOUT_METALS:
+removed_margins = 0
+for name in METALS:
     index = find((METALS[name], FILLER))
-    if index is None or keepout.is_empty():
+    area = db.Region()
+    if name in KEEPOUT_METALS:
+        area += keepout
+    if name in margins:
+        area += margins[name]
+    if index is None or area.is_empty():
         continue
     doomed = []
-    shapes = db.RecursiveShapeIterator(layout, top, index, keepout.bbox(), False)
+    shapes = db.RecursiveShapeIterator(layout, top, index, area.bbox(), False)
     while not shapes.at_end():
         owner = layout.cell(shapes.cell_index())
-        placed = shapes.shape().polygon.transformed(shapes.trans())
+        placed = db.Region(shapes.shape().polygon.transformed(shapes.trans()))
         if (owner.cell_index() == top.cell_index() or owner.name.endswith("_DEF_FILL")) and \
-                not (db.Region(placed) & keepout).is_empty():
+                not (placed & area).is_empty():
             doomed.append((owner, shapes.shape()))
+            if name in KEEPOUT_METALS and not (placed & keepout).is_empty():
+                removed += 1
+            else:
+                removed_margins += 1
         shapes.next()
     for owner, shape in doomed:
         owner.shapes(index).erase(shape)
-    removed += len(doomed)
 print(f"removed {removed} flow fill shapes of Metal1 to Metal5 from the keep-out")
+if margins:
+    print(f"removed {removed_margins} flow fill shapes from the margins outside the abstract's obstructions")
 
 # find every instance whose cell has an outline or device layers, since no device fill may lie over a cell
 device_layers = [index for index in (find((ACTIV, DRAWN)), find((GATPOLY, DRAWN)), find(DIE_AREA), find(PR_BOUNDARY))
@@ -305,6 +394,8 @@ def candidates(name, rules):
         fixed += macro_areas[name]
     if name in barred:
         fixed += keepout
+    if name in margins:
+        fixed += margins[name]
     processor.input("fixed", fixed)
     processor.input("nothing", db.Region())
     blocked = blocked or ["nothing"]
@@ -386,6 +477,76 @@ def fractions(rules, present, possible):
     return share
 
 
+def under_candidates(rules):
+    """TopMetal2 fill under the level above's straps: each tile's area of it, and the shapes."""
+    above = db.Layout()
+    above.read(arguments["under"])
+    above_tops = above.top_cells()
+    if len(above_tops) != 1:
+        fail(f"FAIL: {arguments['under']} must have one top cell, found {[cell.name for cell in above_tops]}")
+    above_top = above_tops[0]
+    index = above.find_layer(rules["layer"], DRAWN)
+    if index is None:
+        fail(f"FAIL: {arguments['under']} has no TopMetal2")
+    straps = db.Region(above_top.begin_shapes_rec(index))
+    straps.merge()
+    scale = above.dbu / layout.dbu
+    allowed, places = db.Region(chip), 0
+    outline = db.Box(0, 0, to_dbu(chip.width() * layout.dbu), to_dbu(chip.height() * layout.dbu))
+    for instance in above_top.each_inst():
+        if instance.cell.name != top.name:
+            continue
+        if instance.is_regular_array():
+            fail(f"FAIL: {top.name} is placed as an array in {arguments['under']}")
+        local = (straps & db.Region(instance.bbox())).transformed(instance.cplx_trans.inverted())
+        allowed &= local.transformed(db.ICplxTrans(scale)) if scale != 1 else local
+        places += 1
+    if places == 0:
+        fail(f"FAIL: {arguments['under']} does not place {top.name}")
+    allowed = allowed.sized(-to_dbu(UNDER_INSET))
+    # keep the block's own TopMetal2 and the rest of the layer's neighbours at their spacing
+    for spec, space in rules["avoid"].items():
+        index = find(spec)
+        if index is not None:
+            allowed -= db.Region(top.begin_shapes_rec(index)).sized(to_dbu(space + SPACE_MARGIN) if space else 0)
+    allowed.merge()
+    print(f"TopMetal2 under the straps of {places} places in {arguments['under']}: "
+          f"{100 * allowed.area() / chip.area():.2f}% of the block, {UNDER_INSET} um inside their edges")
+    # cut each piece of the allowed area into squares; a side that another piece continues gets half a gap
+    square, gap, least = to_dbu(UNDER_SQUARE), to_dbu(UNDER_GAP), to_dbu(UNDER_WIDTH)
+    grid = to_dbu(0.005)
+    shapes = db.Region()
+    for polygon in allowed.each():
+        for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+            box = piece.bbox()
+            sides = []
+            for probe in (db.Box(box.left - 1, box.bottom, box.left, box.top),
+                          db.Box(box.right, box.bottom, box.right + 1, box.top),
+                          db.Box(box.left, box.bottom - 1, box.right, box.bottom),
+                          db.Box(box.left, box.top, box.right, box.top + 1)):
+                sides.append(gap // 2 if not (allowed & db.Region(probe)).is_empty() else 0)
+            x1, x2 = box.left + sides[0], box.right - sides[1]
+            y1, y2 = box.bottom + sides[2], box.top - sides[3]
+
+            def spans(low, high):
+                count = max(1, -(-(high - low + gap) // (square + gap)))
+                size = ((high - low - (count - 1) * gap) // count) // grid * grid
+                return [(low + number * (size + gap), low + number * (size + gap) + size) for number in range(count)] \
+                    if size >= least else []
+            for sx1, sx2 in spans(x1, x2):
+                for sy1, sy2 in spans(y1, y2):
+                    shapes.insert(db.Box(sx1, sy1, sx2, sy2))
+    faults = shapes.space_check(gap - 10).polygons(1) + shapes.width_check(least).polygons(1)
+    if not faults.is_empty():
+        fail(f"FAIL: {faults.count()} TopMetal2 fill squares under the straps break their width or spacing")
+    areas = {}
+    for polygon in shapes.each():
+        centre = polygon.bbox().center() - chip.p1
+        key = (int(centre.x * layout.dbu // tile_size), int(centre.y * layout.dbu // tile_size))
+        areas[key] = areas.get(key, 0) + polygon.area()
+    return {key: [areas.get(key, 0), 0] for key in tile_area}, shapes
+
+
 # fill each layer in turn
 summary_layers = {}
 missed_layers = []
@@ -397,7 +558,11 @@ for name, rules in FILL_LAYERS.items():
     before, _ = densities(present, {key: 0 for key in present})
     possible_shapes, possible, dropped = db.Region(), {key: 0 for key in present}, 0
     share = {key: 0.0 for key in present}
-    if below_target(rules, present):
+    if name == "TopMetal2" and arguments.get("under"):
+        tile_values, possible_shapes = under_candidates(rules)
+        possible = {key: value[0] for key, value in tile_values.items()}
+        share = fractions(rules, present, possible)
+    elif below_target(rules, present):
         tile_values, possible_shapes = candidates(name, rules)
         possible = {key: value[0] for key, value in tile_values.items()}
         dropped = sum(value[1] for value in tile_values.values())
@@ -461,12 +626,21 @@ for name in barred:
     if index is not None and not keepout.is_empty():
         inside = db.Region(top.shapes(index)) & keepout
         if not inside.is_empty():
-            sys.exit(f"FAIL: {inside.count()} fill shapes of {name} lie in the keep-out")
+            fail(f"FAIL: {inside.count()} fill shapes of {name} lie in the keep-out")
+
+# check that no added shape lies in a margin outside the abstract's obstructions
+for name, margin in margins.items():
+    index = find((METALS[name], FILLER))
+    if index is not None:
+        inside = db.Region(top.shapes(index)) & margin
+        if not inside.is_empty():
+            fail(f"FAIL: {inside.count()} fill shapes of {name} lie outside the abstract's obstructions")
 
 # write the layout and the summary
 layout.write(arguments["output"])
 summary = {"generator": "scripts/fill_gds.py", "input": arguments["input"], "output": arguments["output"],
-           "top": top.name, "removed_from_keepout": removed, "layers": summary_layers, "missed": missed_layers,
+           "top": top.name, "removed_from_keepout": removed, "removed_from_margins": removed_margins,
+           "layers": summary_layers, "missed": missed_layers,
            "seconds": round(time.time() - started, 1)}
 if "report" in arguments:
     with open(arguments["report"], "w") as report:

@@ -107,6 +107,67 @@ sys.exit(1 if found else 0)
 EOF
 if [ $? -eq 0 ]; then pass "keep-out empty"; else miss "keep-out not empty, see $work/keepout_empty.out"; fi
 
+# fill the small block inside its abstract's obstructions and under the TopMetal2 straps of a top that places it
+# twice, at R0 and mirrored; the top must find the block's TopMetal2 fill under its straps, and a top whose straps
+# over the mirrored block are shifted by 5 um must not
+echo "filling the block inside its abstract and under a top's straps"
+python3 "$cases/fill_straps_top.py" "$work/fill_block.gds" fill_block "$work/straps_top.gds" 6.1 \
+  || miss "cannot build the top with straps"
+python3 "$cases/fill_straps_top.py" "$work/fill_block.gds" fill_block "$work/straps_top_shifted.gds" 6.1 5 \
+  || miss "cannot build the top with shifted straps"
+klayout -b -r "$scripts/fill_gds.py" -rd input="$work/fill_block.gds" -rd output="$work/fill_block_under.gds" \
+  -rd topcell=fill_block -rd abstract="$cases/fill_block_abstract.lef" -rd under="$work/straps_top.gds" \
+  >"$work/fill_block_under.out" 2>&1 || miss "fill of the block under the straps, see $work/fill_block_under.out"
+grep -q "^TopMetal2 under the straps of 2 places" "$work/fill_block_under.out" \
+  || miss "the fill did not find the block's two places under the straps"
+if grep -q "^TopMetal2 misses" "$work/fill_block_under.out"; then
+  miss "the block's TopMetal2 fill under the straps misses the density limit, see $work/fill_block_under.out"
+else
+  pass "the block's TopMetal2 fill under the straps meets the density limit"
+fi
+margin_fill() {
+  python3 - "$1" fill_block "$cases/fill_block_abstract.lef" <<'EOF'
+import sys
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.cell(sys.argv[2])
+# the obstructions of the abstract, 1 um in, and the margin outside them
+with open(sys.argv[3]) as lef:
+    rects = [line.split()[1:5] for line in lef if line.split()[:1] == ["RECT"]]
+inside = db.Region()
+for rect in rects:
+    inside.insert(db.DBox(*(float(value) for value in rect)).to_itype(layout.dbu))
+margin = db.Region(top.bbox()) - inside.sized(-int(round(1.0 / layout.dbu)))
+found = 0
+for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5"), (126, "TopMetal1")):
+    index = layout.find_layer(number, 22)
+    if index is None:
+        continue
+    shapes = db.Region(top.begin_shapes_rec(index)) & margin
+    if not shapes.is_empty():
+        print(f"FAIL: {shapes.count()} fill shapes of {name} in the margin outside the abstract's obstructions")
+        found += 1
+if found == 0:
+    print("PASS: no metal fill in the margin outside the abstract's obstructions")
+sys.exit(1 if found else 0)
+EOF
+}
+expect_pass margin_fill_under margin_fill "$work/fill_block_under.gds"
+expect_fail margin_fill_plain margin_fill "$work/fill_block_filled.gds"
+klayout -b -r "$scripts/fill_gds.py" -rd input="$work/straps_top.gds" -rd output="$work/straps_top_filled.gds" \
+  -rd topcell=fill_straps_top -rd blocks="$work/fill_block_under.gds" >"$work/straps_top.out" 2>&1 \
+  || miss "fill of the top with straps, see $work/straps_top.out"
+if [ "$(grep -c "TopMetal2 fill shapes lie under this level's TopMetal2" "$work/straps_top.out")" -eq 2 ]; then
+  pass "the block's TopMetal2 fill lies under the top's straps at both places"
+else
+  miss "the top did not find the block's TopMetal2 fill under its straps at both places, see $work/straps_top.out"
+fi
+expect_fail straps_top_shifted klayout -b -r "$scripts/fill_gds.py" -rd input="$work/straps_top_shifted.gds" \
+  -rd output="$work/straps_top_shifted_filled.gds" -rd topcell=fill_straps_top -rd blocks="$work/fill_block_under.gds"
+
 # the strict antenna check fails on a long wire with no diode and passes on a short one
 echo "checking antennas"
 expect_fail antenna_long "$scripts/strict_antenna.sh" "$work/antenna_long.gds" antenna_gate_wire \
