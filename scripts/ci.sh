@@ -94,6 +94,12 @@ step scan_in_top_bad must_fail "not scan_en" scan_in $TOP_RESULTS/3_place.odb te
 step eco_hooks python3 scripts/check_eco_hooks.py $TOP_RESULTS/1_2_yosys.v
 step eco_hooks_bad must_fail "ECO hooks missing" python3 scripts/check_eco_hooks.py tests/cases/eco_hooks_missing.v
 
+# the pin grid check, which stands in for the kit's pin grid rules at the top, on its two cases: a pin of the design
+# off the grid must fail it, the same pin inside a cell named as the kit's SRAMs must not
+pin_case() { python3 tests/cases/pin_offgrid.py "build/ci/pin_$1.gds" ${2:-} && python3 scripts/pin_grid.py "build/ci/pin_$1.gds" pin_case; }
+step pin_grid_bad must_fail "FAIL: 1 Metal1 pin shapes of the design lie off the grid" pin_case bad
+step pin_grid_kit pin_case kit kit
+
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -74,6 +74,9 @@ step strict_antenna bash scripts/strict_antenna.sh build/hde_top/fill/hde_top_fi
   "$OUT/strict_antenna.lyrdb" "$JOBS" 120
 step fill_antenna_bad_inputs bash scripts/test_fill_antenna.sh
 
+# Pin shapes on the grid at the top, outside the kit's SRAM cells, which the top's DRC checks inside the lanes only
+step pin_grid_top python3 scripts/pin_grid.py build/hde_top/fill/hde_top_filled.gds hde_top
+
 echo "=== summary"
 printf '%s\n' "${results[@]}"
 echo "own checks and sign-off: $((${#results[@]} - failed)) passed, $failed failed"
