@@ -22,3 +22,13 @@ source constraints/hde_top/ports.sdc
 # routing, and held the repair stage's setup repair on that one endpoint.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -end -from [get_ports scan_en]
+
+# Hold margin on the core's data inputs, for the implementation only. Sign-off counts the input budgets from the mean
+# clock arrival at the registers (ports.sdc), which at the top sees the lanes as blocks, so the reference is one of
+# the top's registers. Timed flat, the mean takes in the lanes' registers, whose clock paths share only the port and
+# the first buffer with the top's receivers, and on-chip variation on the rest widens the hold check: the fourth
+# pass's flat timing read -0.270 ns at the slow corner on s_map_tdata[7] into u_map_rx.pin_samples_q[7] and -0.034 ns
+# at the fast corner on scan_in[9], while the top's own sign-off met both. The flow therefore repairs these inputs'
+# hold against a minimum delay 0.35 ns earlier than sign-off's; their setup budgets are unchanged.
+set_input_delay {*}$core -min -0.35 [get_ports {s_map_tdata[*] s_map_tvalid s_map_tlast s_map_tuser m_res_tready}]
+set_input_delay {*}$core -min -0.35 [get_ports {scan_in[*]}]
