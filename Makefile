@@ -43,7 +43,10 @@ place-top: synth-top
 # the same repair stage, then the fill of both levels. The repair stage's setup margin covers what sign-off's
 # extraction read beyond the flow's on the second pass: 0.27 ns on the lane's residue check, 0.64 ns on the top's
 # scheduler paths. The top's final stages run as do- targets, since the flow would otherwise synthesize the top again
-# whenever the lane's views are newer than its netlist.
+# whenever the lane's views are newer than its netlist. The top's hold margin is 0.15 ns: the fifth pass's repair met
+# 0.08 ns in flow mode, and the routing after it left -0.018 ns. Its antenna repair on the global routes runs with a
+# 30% margin, as the lane's: it had stopped the second pass on congestion (GRT-0232), while the fifth pass routed
+# globally with no overflow and its one diode round after detailed routing left 34 pins over a ratio.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -58,8 +61,8 @@ top: lane
 	$(TOP) cts
 	$(MAKE) grt-top
 	$(TOP) route
-	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.08 ECO_GRT_ANTENNAS=0 ECO_FREE_PORTS="test_mode 0" \
-	  ECO_PATH_SLEW=0.4
+	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
+	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
 	$(TOP) do-finish
 	$(TOP) do-gds
 	$(TOP) check-floorplan

@@ -637,7 +637,10 @@ for name, margin in margins.items():
             fail(f"FAIL: {inside.count()} fill shapes of {name} lie outside the abstract's obstructions")
 
 # write the layout and the summary
-layout.write(arguments["output"])
+# without the writer's timestamps, so that the same fill gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments["output"], save_options)
 summary = {"generator": "scripts/fill_gds.py", "input": arguments["input"], "output": arguments["output"],
            "top": top.name, "removed_from_keepout": removed, "removed_from_margins": removed_margins,
            "layers": summary_layers, "missed": missed_layers,
