@@ -98,7 +98,8 @@ coverage, mutants and the SDC checks pass. Open::
     lvs          inside/hde_lane: the lane has no clean run of its own
     drc          17,803 markers: fill-to-metal spacing M2Fil.c 624, M3Fil.c 296, M4Fil.c 427, M5Fil.c 68, most at the
                  lanes' east edges (x near 1850 and 3748 um) and in the south channel; TM2.b 4 at (65.10, 41.34) and
-                 every 40 um up the VDD west spine; metal1_pin_Offgrid 16,384 at (2692.61, 2365.86) in lane 1.
+                 every 40 um up the VDD west spine; metal1_pin_Offgrid 16,384, 4,096 in each lane (first at
+                 2692.61, 2365.86 in lane 1; corrected in the fifth pass, see below).
                  Density and fill width pass: the fill hook's change took out the 8,780 fill width and spacing
                  markers of the third pass over the lanes' edges.
     levels       the lane's own run fails
@@ -113,7 +114,9 @@ The remaining DRC markers, read off the filled GDS at their locations:
   straps (66 bridges a spine on this pass's floorplan stage, run again alone); the top was not rebuilt with it;
 * metal1_pin_Offgrid: a Metal1 pin shape of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV`` at x 2692.609 um, in lane 1's
   bank SRAM; the lane's own run leaves the kit's SRAM unchecked as a black box, the top's run checks it inside the
-  lane. Why only this one place reads off the 5 nm grid was not examined.
+  lane. Correction (fifth pass): this record first named one place only; the report holds 4,096 markers in each of
+  the four lanes, at 6,816 places, all in the kit's SRAM cells, and none at the top's own result banks. The kit's
+  cell has a Metal1 pin shape at x 0.001 um in every SRAM of the kit.
 
 The ``scan_in`` false path took away the third pass's setup miss of -1.0545 ns into the lanes' scan inputs.
 
@@ -132,8 +135,10 @@ Own checks
   check did not follow. ``0bec91d`` follows delay cells and passes over diodes, and the lane then passes (the same
   loads, through one delay cell each); the planted NAND load still fails it.
 * flat timing (``scripts/flat_timing.sh``): FAIL in every session. Setup -0.541 ns (``func``, slow) and -0.309 ns
-  (``mbist``); hold -0.270 ns at the slow corner on a removal check, ``u_core_reset.reset_q`` into
-  ``u_mbist.u_enable_sync.data_out``'s reset pin, and -0.061 ns at the fast corner; across the lanes' edges +0.057 ns
+  (``mbist``); hold -0.270 ns at the slow corner on ``s_map_tdata[7]`` into ``u_map_rx.pin_samples_q[7]`` and
+  -0.061 ns at the fast corner on the same path (corrected in the fifth pass: this record first named the report's
+  first path, a removal check at ``u_mbist.u_enable_sync.data_out``, which meets by 0.598 ns; every hold miss in the
+  report is on an input port, ``s_map_tdata`` or ``scan_in[9]``); across the lanes' edges +0.057 ns
   (slow) and +0.039 ns (fast), and between ``clk`` and ``reg_clk`` +0.556 and +0.160 ns. 122 drivers have parasitics
   in part, among them the top's new buffers beside the lanes' inputs (``eco_drive_106`` into ``u_lane1/input520``),
   whose nets each SPEF covers only on its own side; not examined further.
