@@ -43,10 +43,11 @@ place-top: synth-top
 # the same repair stage, then the fill of both levels. The repair stage's setup margin covers what sign-off's
 # extraction read beyond the flow's on the second pass: 0.27 ns on the lane's residue check, 0.64 ns on the top's
 # scheduler paths. The top's final stages run as do- targets, since the flow would otherwise synthesize the top again
-# whenever the lane's views are newer than its netlist. The top's hold margin is 0.15 ns: the fifth pass's repair met
-# 0.08 ns in flow mode, and the routing after it left -0.018 ns. Its antenna repair on the global routes runs with a
-# 30% margin, as the lane's: it had stopped the second pass on congestion (GRT-0232), while the fifth pass routed
-# globally with no overflow and its one diode round after detailed routing left 34 pins over a ratio.
+# whenever the lane's views are newer than its netlist. The top's hold margin is 0.15 ns: the fifth pass's first build
+# met 0.08 ns in flow mode, and the routing after it left -0.018 ns. The top's antenna repair on the global routes
+# stays off (ECO_GRT_ANTENNAS=0): with a 30% margin, as the lane's, in the fifth pass's second build, its legalization
+# placed 14,944 cells, the new diodes among them, and its rerouting stopped with GRT-0232 (congestion), as in the
+# second pass.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -61,7 +62,7 @@ top: lane
 	$(TOP) cts
 	$(MAKE) grt-top
 	$(TOP) route
-	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
+	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_GRT_ANTENNAS=0 \
 	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
 	$(TOP) do-finish
 	$(TOP) do-gds
