@@ -29,6 +29,8 @@ set_multicycle_path -hold 3 -end -from [get_ports scan_en]
 # the first buffer with the top's receivers, and on-chip variation on the rest widens the hold check: the fourth
 # pass's flat timing read -0.270 ns at the slow corner on s_map_tdata[7] into u_map_rx.pin_samples_q[7] and -0.034 ns
 # at the fast corner on scan_in[9], while the top's own sign-off met both. The flow therefore repairs these inputs'
-# hold against a minimum delay 0.35 ns earlier than sign-off's; their setup budgets are unchanged.
-set_input_delay {*}$core -min -0.35 [get_ports {s_map_tdata[*] s_map_tvalid s_map_tlast s_map_tuser m_res_tready}]
+# hold against a minimum delay 0.35 ns earlier than sign-off's; their setup budgets are unchanged. m_res_tready is
+# left out: no flat hold miss named it, and in the fifth pass two hold delay cells (1.30 ns) on it took its setup at
+# sign-off to -0.199 ns against its 4.8 ns budget.
+set_input_delay {*}$core -min -0.35 [get_ports {s_map_tdata[*] s_map_tvalid s_map_tlast s_map_tuser}]
 set_input_delay {*}$core -min -0.35 [get_ports {scan_in[*]}]
