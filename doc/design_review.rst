@@ -63,7 +63,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Channels with only routing and repeaters are far from spares and hold no decap.
      - serious
      - Channel rows carry decap and a spare group at least every 250 um.
-     - ``scripts/check_layout.tcl`` on the final top of the third pass: spares pass (100 groups, 7.58% of the cells, worst 114.5 um), and decap passes in all 712 squares (worst 3.09%), the 50 squares centred in the channels among them (worst 4.20%), since the repair stage adds decap where a square holds under 3.5%. Fourth pass: spares pass (7.50%, worst 115.1 um), and decap fails in 1 of 712 squares (2.72% at 3760, 461 um), where the diode round added cells after the decap top-up. The lane passes both (0 of 745 squares miss). Open.
+     - ``scripts/check_layout.tcl`` on the final top of the third pass: spares pass (100 groups, 7.58% of the cells, worst 114.5 um), and decap passes in all 712 squares (worst 3.09%), the 50 squares centred in the channels among them (worst 4.20%), since the repair stage adds decap where a square holds under 3.5%. Fourth pass: spares pass (7.50%, worst 115.1 um), and decap fails in 1 of 712 squares (2.72% at 3760, 461 um), where the diode round added cells after the decap top-up. The lane passes both (0 of 745 squares miss). Open. Fifth pass: spares pass (7.35%, worst 115.1 um) and decap passes in all 712 squares (worst 3.26%), since the repair stage tops decap up again after its diode round. Closed.
    * - R11
      - The result banks' vertical Metal4 supply pins cross no layer of the top's grid.
      - serious
@@ -88,7 +88,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Register-to-core and top-to-lane paths miss hold by 1 to 2.3 ns when the clock trees are unequal.
      - moderate
      - One ``clk`` insertion target for all sinks, and ``reg_clk`` built to the same target.
-     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). On the first routed top hold read -0.574 ns (slow) on the broadcast registers into the lanes, since the registers' delay chain stood ahead of a buffer that drives both the registers' and the lanes' roots. With the chain on the registers' root (``f6b5829``) the rebuilt top reads +0.501 ns (slow) and -0.032 ns (fast) across the lane boundary, and -0.361 ns on an input port into the result buffer's scan inputs (second pass). Third pass: across the lane boundary +0.531 ns (slow) and +0.145 ns (fast), and between ``clk`` and ``reg_clk`` +0.519 and +0.142 ns, so the finding's paths meet hold; the check still fails on hold inside the top (-0.053 ns slow, -0.026 ns fast), on setup (-0.828 ns) and on 112 drivers with parasitics in part. Fourth pass: across the lane boundary +0.057 ns (slow) and +0.039 ns (fast), between ``clk`` and ``reg_clk`` +0.556 and +0.160 ns; the check fails on a removal check inside the top (-0.270 ns slow), hold -0.061 ns (fast), setup -0.541 ns and 122 drivers with parasitics in part. Open until the check passes.
+     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). On the first routed top hold read -0.574 ns (slow) on the broadcast registers into the lanes, since the registers' delay chain stood ahead of a buffer that drives both the registers' and the lanes' roots. With the chain on the registers' root (``f6b5829``) the rebuilt top reads +0.501 ns (slow) and -0.032 ns (fast) across the lane boundary, and -0.361 ns on an input port into the result buffer's scan inputs (second pass). Third pass: across the lane boundary +0.531 ns (slow) and +0.145 ns (fast), and between ``clk`` and ``reg_clk`` +0.519 and +0.142 ns, so the finding's paths meet hold; the check still fails on hold inside the top (-0.053 ns slow, -0.026 ns fast), on setup (-0.828 ns) and on 112 drivers with parasitics in part. Fourth pass: across the lane boundary +0.057 ns (slow) and +0.039 ns (fast), between ``clk`` and ``reg_clk`` +0.556 and +0.160 ns; the check fails on hold at input ports into the map receiver (-0.270 ns slow on ``s_map_tdata[7]``, -0.061 ns fast; first named a removal check, corrected in the fifth pass), setup -0.541 ns and 122 drivers with parasitics in part. Fifth pass: the flow repairs the map and scan inputs' hold with 0.35 ns of margin, and hold meets in every session (+0.132 ns slow, +0.008 ns fast; across the lane boundary +0.223 and +0.082 ns, between ``clk`` and ``reg_clk`` +0.676 and +0.212 ns), so the finding's hold misses are gone; the check still fails on setup inside the lanes (-0.309 ns) and on 108 drivers with parasitics in part. Open until the check passes.
    * - S1
      - An asynchronously asserted reset of one domain reaches the other domain's flops untimed and can leave the scheduler in an illegal state.
      - serious

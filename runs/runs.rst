@@ -35,6 +35,10 @@ pass 4 build, hde_lane     ``84b5b7f``   filled GDS        +0.323   n/a       +0
 pass 4 sign-off, hde_lane  ``ef28535``   sign-off          +0.020   n/a       +0.027  n/a       n/a  see record
 pass 4 build, hde_top      ``84b5b7f``   filled GDS        -0.431   n/a       -0.002  0         0    see record
 pass 4 sign-off, hde_top   ``ef28535``   sign-off          -0.430   n/a       -0.013  n/a       n/a  see record
+pass 5 build A, hde_top    ``83dfd45``   filled GDS        -0.386   n/a       -0.018  0         0    see record
+pass 5 build B, hde_top    ``e7fc87f``   filled GDS        -0.350   n/a       +0.024  0         0    see record
+pass 5 sign-off, hde_lane  ``e7fc87f``   sign-off          +0.020   n/a       +0.027  n/a       n/a  see record
+pass 5 sign-off, hde_top   ``e7fc87f``   sign-off          -0.199   n/a       +0.130  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -49,3 +53,6 @@ Records
   stage, and the full sign-off of both, the top's DRC included
 * Fourth pass (``fourth_pass.rst``): both levels rebuilt from an empty build folder on a new machine, with the repair
   stage's buffers beside each SRAM, and the full sign-off of both
+* Fifth pass (``fifth_pass.rst``): the lane's TopMetal2 fill under the top's straps and its routing-layer fill inside
+  its abstract, two top builds with the slow-path strengthening and an input hold margin, and the full sign-off of
+  both
