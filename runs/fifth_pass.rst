@@ -73,7 +73,8 @@ Sign-off
 
 Lane (``signoff run signoff/hde_lane.toml -j 6 --record``, on the fill of build A's run of the same lane database):
 SIGNOFF FAIL, 25 checks passing. DRC passes every rule, TopMetal2 density included, and failed only because its
-pending row no longer named a failure. With that row removed, the same run again: SIGNOFF OPEN, 27 passing; open::
+pending row no longer named a failure. With that row removed, the same run again: SIGNOFF OPEN, 27 passing, and a
+third time on the fill file of build B, the one the top holds, with the same result; open::
 
     antenna      6 nets, worst 466.72 on Metal3 at bank 2's A_BIST_CLK (the fourth pass's database)
     electrical   307.1 fF against 300 fF at u_bank_read.data_q[4]'s output
@@ -97,9 +98,9 @@ checks passing. Hold now meets (+0.1295 ns), and the scheduler paths of the four
     drc          16,401 markers: metal1_pin_Offgrid 16,384 (4,096 a lane, in the kit's SRAM cells), TM2.b 12 and
                  TM2Fil.c 5 along the north edge (y 2651.8 um); the 1,415 fill-to-metal markers over the lanes'
                  margins and the 4 TM2.b notches at the west spine of the fourth pass are gone
-    ir           FAIL: VSS 1.6983% (20.4 mV) at wire8163 (2692.08, 1394.43), VDD passes
-    lvs          inside/hde_lane: the lane has no clean run of its own
-    levels       no run of the lane had judged this lane GDS (see below)
+    ir           FAIL: VSS 1.6983% (20.4 mV) at wire8163 (2692.08, 1394.43), VDD passes, without the lanes' power
+    lvs          inside/hde_lane: no run of the lane had judged this lane GDS
+    levels       the same (see below)
 
 The new markers and the drop, read off the layout:
 
@@ -113,8 +114,14 @@ The new markers and the drop, read off the layout:
   lanes' rows, 4.82 um would put a VSS strap wholly inside the channel, but its floorplan stage stopped on a VSS
   connectivity check (PSM-0069), not examined further.
 * The run measured 26.17 mW without the lanes: the levels check found no lane run on this lane GDS, since the lane's
-  run had read build A's fill file, whose bytes differ. The lane was signed off again on the current file and the
-  top's power, drop and levels run again alone (below).
+  run had read build A's fill file, whose bytes differ. The lane was signed off again on the current file (SIGNOFF
+  OPEN, 27 passing, the same two open checks), and then the top's power, drop, levels and LVS alone
+  (``--only power,ir,levels,lvs``, ``build/signoff/hde_top_p5_power``)::
+
+    power        238.27 mW, each lane with the 53.02 mW of its own run
+    ir           FAIL: VSS 2.0745% (24.9 mV) at wire8163 (2692.08, 1394.43); VDD 0.77675% (9.32 mV) passes
+    lvs          passes, the lane included (its own run passed LVS); the pending row went
+    levels       the lane's run says OPEN
 
 Own checks
 ----------
