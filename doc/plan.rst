@@ -443,6 +443,11 @@ the west edge and just east of the middle, VSS just west of the middle and at th
 5 um clear of each spine. The north and south taps are the spines' ends; VDD's west tap lies on its west spine, and
 VSS's west tap reaches its middle strap through a gap in that spine (``flow/hde_top/taps.tcl``).
 
+The lane's own GDS meets TopMetal2's density as well: its TopMetal2 fill lies under the top's straps at all four lanes,
+0.5 um inside their edges, so that the straps cover it wholly at the top (``scripts/fill_gds.py``, ``under=``). The
+straps' offset of 14.82 um puts them over the same rows of the lanes at R0 and of the mirrored lanes (fifth pass).
+The lane's fill on the routing layers stays inside its abstract's obstructions, where the top does not route.
+
 Margins
 ~~~~~~~
 

@@ -123,6 +123,8 @@ The new markers and the drop, read off the layout:
     lvs          passes, the lane included (its own run passed LVS); the pending row went
     levels       the lane's run says OPEN
 
+``runs/signoff.csv`` holds the full run's figures, its 26.17 mW without the lanes among them.
+
 Own checks
 ----------
 
