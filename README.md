@@ -133,4 +133,4 @@ Open, each with its figure in `signoff/pending` (fifth pass):
   could not stop a build (no earlier run reached one).
 
 CI passed on a clean clone of `688a02c`, 16 of 16 steps, in about 20 minutes (beside a sign-off run), with an empty
-HOME; the commits after it change only the README, the records and `signoff/pending`.
+HOME; the commits after it change only the README, the records, `doc/plan.rst` and `signoff/pending`.
