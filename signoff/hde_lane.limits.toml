@@ -38,3 +38,8 @@ uncertainty_ns = [0.05, 0.25]
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# outline at RTL freeze: 1.5:1 at 52% utilization of the routed lane (1,854.72 x 1,236.06 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2292600

@@ -101,3 +101,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_site_cycles"
 max = 512
+
+# outline at RTL freeze: 1.6:1 around the four lanes, their channels and the keep-out (4,283.04 x 2,672.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11446300
