@@ -90,6 +90,12 @@ step scan_in_top scan_in $TOP_RESULTS/3_place.odb
 step scan_in_lane_bad must_fail "not a scan flop's SCD" scan_in $LANE_RESULTS/3_place.odb tests/cases/scan_in_to_logic.tcl
 step scan_in_top_bad must_fail "not scan_en" scan_in $TOP_RESULTS/3_place.odb tests/cases/scan_en_lane_cut.tcl
 
+# the top grid's feed check on the floorplan, and on a channel without VSS vias
+feeds() { env CHECK_DB=$TOP_RESULTS/2_4_floorplan_pdn.odb PROJECT_ROOT=$PWD openroad -no_splash -exit "$1"; }
+printf 'read_db $::env(CHECK_DB)\nsource $::env(PROJECT_ROOT)/flow/hde_top/check_feeds.tcl\n' > build/ci/feeds.tcl
+step grid_feeds feeds build/ci/feeds.tcl
+step grid_feeds_bad must_fail "TopMetal1 pieces have no via to a TopMetal2 strap" feeds tests/cases/grid_channel_unfed.tcl
+
 # find the ECO hooks in the synthesized top
 step eco_hooks python3 scripts/check_eco_hooks.py $TOP_RESULTS/1_2_yosys.v
 step eco_hooks_bad must_fail "ECO hooks missing" python3 scripts/check_eco_hooks.py tests/cases/eco_hooks_missing.v

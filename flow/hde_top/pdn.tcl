@@ -13,14 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The TopMetal1 offset puts one VDD and one VSS strap inside the vertical channel, whose rows have no other feed.
 # TopMetal2 carries the current from the edge taps, so it is wide: a quarter of the height for each net.
 # The lane's own TopMetal2 fill lies under these straps (scripts/fill_gds.py, under=), so the straps must cross the
-# same rows of every lane, the mirrored ones too. Their 10 um bands repeat every 20 um from y = 16.34 um + offset
-# - 10, which is 11.28 um above a lane's edge in the lanes at R0 (y 1425.06 um) and the mirror of 0.92 um in the
-# lanes at MX (top edge 1387.26 um) at the offset of 10 um of the fourth pass: 3.25% of the lane lay under all four
-# lanes' straps. An offset of 14.82 um puts both at 16.10 um, and 49.65% of the lane lies under all four.
+# same rows of every lane, the mirrored ones too: the strap offset plus the core's 11.34 um must be 1.16 um modulo
+# 10 um, which puts the straps' bands 6.10 um plus a multiple of 20 um from every lane's outer edge. Of those
+# offsets, 4.82 um puts a strap of each rail wholly inside the 37.80 um channel between the lane rows, where the
+# TopMetal1 straps end 3.15 um clear of the lanes. At 14.82 um the VSS straps reached only 0.75 um past those ends,
+# got no via in the channel, and its rows drew VSS along their Metal1 rails (2.07% of drop).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -spacing 8.0 -offset 46.02
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 40.0 -spacing 10.0 -offset 14.82
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 40.0 -spacing 10.0 -offset 4.82
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -172,6 +172,41 @@ foreach group $groups {
 }
 puts "Spines: [llength $groups] groups of $bars bars, $cut_total straps of the other rail cut, $dropped_total vias dropped"
 
+# Drop the TopMetal1 pieces that the cuts left without any via. Over a lane's north margin, where no row lies under
+# the grid, a short TopMetal1 piece meets only the strap that a spine of the other rail has cut, and stays afloat.
+set tm1 [$tech findLayer TopMetal1]
+foreach net [list $vdd $vss] {
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set floating 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm1} {
+        continue
+      }
+      set joined 0
+      foreach via $vias {
+        lassign $via vx0 vy0 vx1 vy1
+        if {$vx0 < [$box xMax] && $vx1 > [$box xMin] && $vy0 < [$box yMax] && $vy1 > [$box yMin]} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        odb::dbSBox_destroy $box
+        incr floating
+      }
+    }
+  }
+  puts "[$net getName]: $floating TopMetal1 pieces without a via dropped"
+}
+
 # Taps: feet and heads across each group's bars at the die edges, and the west taps. A corner group's feet reach the
 # west or east edge too, so their pins stop a bar gap short of it and lie on the north or south edge alone.
 set taps [dict create VDD {} VSS {}]
@@ -212,4 +247,5 @@ foreach net [list $vdd $vss] {
 # The west lanes' return buffers, on free sites after the grid, spares and decap
 source $::env(PROJECT_ROOT)/flow/hde_top/lane_returns.tcl
 
+source $::env(PROJECT_ROOT)/flow/hde_top/check_feeds.tcl
 source $::env(PROJECT_ROOT)/flow/lib/check_grid.tcl
