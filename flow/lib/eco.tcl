@@ -12,9 +12,9 @@
 # Besides the repair commands, each round:
 # - puts a buffer in front of every output port that a register or other logic drives directly (the scan outputs,
 #   whose chains are stitched after the flow buffers its ports);
-# - gives every register whose clock pin's slew is over ECO_CLOCK_SLEW (ns, slowest corner loaded) a clock buffer
-#   of its own beside it: the routed lane had two capture registers on a mid-tree clock net 230 um from its driver,
-#   at 204 ps against sign-off's 150 ps at the typical corner (226 ps at the slow one);
+# - gives every register on a clock net where a register's clock pin is over ECO_CLOCK_SLEW (ns, slowest corner
+#   loaded) a clock buffer of its own beside it: the routed lane had two capture registers on a mid-tree clock net
+#   230 um from its driver, at 204 ps against sign-off's 150 ps at the typical corner (226 ps at the slow one);
 # - strengthens the drivers of nets whose SRAM input pins are over ECO_MACRO_SLEW (ns): sign-off's extraction read
 #   the shared write data 7% slower than the flow's, past the SRAMs' 0.5952 ns; a net whose strong driver is still
 #   too slow gets a buffer beside each SRAM's pins;
@@ -244,11 +244,15 @@ proc ::hde_buffer_ports {block} {
   puts "ECO: $added output ports given a buffer"
 }
 
-# A clock buffer of its own for each register whose clock pin is over the slew bound, beside the register
+# A clock buffer of its own, beside it, for every register on a clock net where any register's clock pin is over the
+# slew bound. All the net's registers get one, and the buffer is an sg13g2_buf_2, whose input is lighter than a
+# register's clock pin: the fifth pass gave only the registers over the bound an sg13g2_buf_8 each, three times a
+# clock pin's load, and a spare flop left on the same net rose to 217 ps against 150 ps at sign-off.
 proc ::hde_clock_pins {block bound} {
   set db [ord::get_db]
-  set master [$db findMaster sg13g2_buf_8]
-  set added 0
+  set master [$db findMaster sg13g2_buf_2]
+  set registers [dict create]
+  set slow_nets [dict create]
   foreach inst [$block getInsts] {
     set m [$inst getMaster]
     if {[$m isBlock] || [string match clkbuf* [$inst getName]]} {
@@ -265,34 +269,44 @@ proc ::hde_clock_pins {block bound} {
     if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
-    set pin [get_pins -quiet [$inst getName]/[[$clock_pin getMTerm] getName]]
+    set pin [get_pins -quiet [$inst getName]/CLK]
     if {$pin eq ""} {
-      set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$clock_pin getMTerm] getName]]
+      set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/CLK]
     }
     if {$pin eq ""} {
       error "no timing pin for [$inst getName]"
     }
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $bound} {
-      continue
-    }
     set net [$clock_pin getNet]
-    set name "clkbuf_eco_[incr ::hde_eco_buffers]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set leaf [odb::dbNet_create $block "${name}_net"]
-    $leaf setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $leaf
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    set box [$inst getBBox]
-    $buffer setLocation [$box xMax] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    puts "ECO: [$inst getName] clock pin at [format %.3f $slew] ns on [$net getName] gets $name"
-    incr added
+    dict lappend registers [$net getName] $clock_pin
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $bound} {
+      puts "ECO: [$inst getName] clock pin at [format %.3f $slew] ns on [$net getName]"
+      dict set slow_nets [$net getName] 1
+    }
+  }
+
+  # Buffer every register on those nets
+  set added 0
+  foreach net_name [dict keys $slow_nets] {
+    foreach clock_pin [dict get $registers $net_name] {
+      set inst [$clock_pin getInst]
+      set net [$clock_pin getNet]
+      set name "clkbuf_eco_[incr ::hde_eco_buffers]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block "${name}_net"]
+      $leaf setSigType CLOCK
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      set box [$inst getBBox]
+      $buffer setLocation [$box xMax] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
   }
   global_connect
-  puts "ECO: $added registers given a clock buffer of their own (bound $bound ns)"
+  puts "ECO: $added registers on [dict size $slow_nets] clock nets given a clock buffer of their own (bound $bound ns)"
 }
 
 # Clock nets whose driver has more loads than the kit's fanout limit of 8 (the tree builder left 16 on the TAP
