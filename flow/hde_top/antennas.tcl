@@ -1,4 +1,4 @@
-# Antenna diodes at the lanes' edges, before global routing
+# Antenna diodes at the lanes' edges and the input ports, before global routing
 #
 # The lane's abstract view carries no antenna values, so the router's antenna check cannot see the gate area that
 # a net reaches inside a lane, nor count the lane's output drivers as diodes. Every net across a lane's edge
@@ -57,7 +57,23 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     }
   }
 }
+# Beside the first gate of each top input port, whose net runs in from the die's edge
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$load_inst getBBox]
+    ::hde_add_diode $block $diode_master $net [$box xMin] [$box yMin] "antenna_port_$diodes"
+    incr diodes
+  }
+}
 global_connect
 detailed_placement
 check_placement -verbose
-puts "Antenna diodes at the lanes' edges: $diodes"
+puts "Antenna diodes at the lanes' edges and the input ports' first gates: $diodes"

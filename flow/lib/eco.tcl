@@ -635,7 +635,20 @@ proc ::hde_route_all {block} {
     # ECO_ANTENNA_MARGIN (percent) tightens the ratios on the global routes: detailed routing then left 10 to 15
     # nets over them in the lane, each round on other nets
     set margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 0}]
+    # Lock every placed cell so that the repair's own legalization places only its diodes. The kit's decap cells are
+    # of class CORE SPACER, so the legalizer took them for fillers (DPL-0037) and moved all 14,944 cells of the top;
+    # rerouting the moved nets then stopped on congestion (GRT-0232).
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $margin
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
   check_placement -verbose
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
