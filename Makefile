@@ -44,10 +44,8 @@ place-top: synth-top
 # extraction read beyond the flow's on the second pass: 0.27 ns on the lane's residue check, 0.64 ns on the top's
 # scheduler paths. The top's final stages run as do- targets, since the flow would otherwise synthesize the top again
 # whenever the lane's views are newer than its netlist. The top's hold margin is 0.15 ns: the fifth pass's first build
-# met 0.08 ns in flow mode, and the routing after it left -0.018 ns. The top's antenna repair on the global routes
-# stays off (ECO_GRT_ANTENNAS=0): with a 30% margin, as the lane's, in the fifth pass's second build, its legalization
-# placed 14,944 cells, the new diodes among them, and its rerouting stopped with GRT-0232 (congestion), as in the
-# second pass.
+# met 0.08 ns in flow mode, and the routing after it left -0.018 ns. The top repairs antennas on its global routes
+# with a 30% margin, as the lane does.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -62,7 +60,7 @@ top: lane
 	$(TOP) cts
 	$(MAKE) grt-top
 	$(TOP) route
-	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_GRT_ANTENNAS=0 \
+	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
 	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
 	$(TOP) do-finish
 	$(TOP) do-gds

@@ -629,8 +629,7 @@ proc ::hde_route_all {block} {
   pin_access
   # The level's own global routing arguments: the top allows the few overflows that detailed routing clears
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  # ECO_GRT_ANTENNAS=0 leaves antennas to the diode round after detailed routing: the second pass's top, whose global
-  # routing kept a few overflows, stopped here with GRT-0232 (congestion) on the repair's own rerouting
+  # ECO_GRT_ANTENNAS=0 leaves antennas to the diode round after detailed routing
   if {![info exists ::env(ECO_GRT_ANTENNAS)] || $::env(ECO_GRT_ANTENNAS)} {
     # ECO_ANTENNA_MARGIN (percent) tightens the ratios on the global routes: detailed routing then left 10 to 15
     # nets over them in the lane, each round on other nets
