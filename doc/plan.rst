@@ -445,7 +445,11 @@ VSS's west tap reaches its middle strap through a gap in that spine (``flow/hde_
 
 The lane's own GDS meets TopMetal2's density as well: its TopMetal2 fill lies under the top's straps at all four lanes,
 0.5 um inside their edges, so that the straps cover it wholly at the top (``scripts/fill_gds.py``, ``under=``). The
-straps' offset of 14.82 um puts them over the same rows of the lanes at R0 and of the mirrored lanes (fifth pass).
+straps' offset must put them over the same rows of the lanes at R0 and of the mirrored lanes. Of the offsets that do,
+4.82 um (sixth pass) also puts a strap of each rail wholly inside the channel between the lane rows, where the
+TopMetal1 straps end 3.15 um clear of the lanes. The fifth pass's 14.82 um left VSS without a via there, and its
+channel rows drew VSS along their Metal1 rails (2.07% of drop). A check at the floorplan fails on any TopMetal1 piece
+without a TopMetal2 via of its own rail, except under the other rail's spines (``flow/hde_top/check_feeds.tcl``).
 The lane's fill on the routing layers stays inside its abstract's obstructions, where the top does not route.
 
 Margins
