@@ -101,9 +101,15 @@ fill-top:
 	  -rd report=build/hde_top/fill/fill.json > build/hde_top/fill/fill.log 2>&1 || { tail -20 build/hde_top/fill/fill.log; exit 1; }
 	tail -3 build/hde_top/fill/fill.log
 
-# Sign-off of both levels, and the project's own checks of what the command does not measure
+# Sign-off of both levels, and the project's own checks of what the command does not measure, then the hand-off views
 signoff: top
-	bash scripts/signoff.sh
+	status=0; bash scripts/signoff.sh || status=1; $(MAKE) views || status=1; exit $$status
+
+# Hand-off views of both levels and of the metal-only ECO (scripts/views.sh)
+VIEWS_DIR ?= build/views
+.PHONY: views
+views:
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) bash scripts/views.sh
 
 # Landing checks, the test command
 .PHONY: ci
