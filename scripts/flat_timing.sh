@@ -10,10 +10,13 @@ BUILD=${FLAT_BUILD:-build/flat}
 JOBS=${FLAT_JOBS:-4}
 TIMEOUT=${FLAT_TIMEOUT:-1800}
 CORNERS=${FLAT_CORNERS:-slow fast}
-TOP_NETLIST=${FLAT_TOP_NETLIST:-build/hde_top/results/ihp-sg13g2/hde_top/base/6_final.v}
-LANE_NETLIST=${FLAT_LANE_NETLIST:-build/hde_lane/results/ihp-sg13g2/hde_lane/base/6_final.v}
 SIGNOFF_TOP=${FLAT_SIGNOFF_TOP:-build/signoff/hde_top}
 SIGNOFF_LANE=${FLAT_SIGNOFF_LANE:-build/signoff/hde_lane}
+
+# Take each level's netlist from the sign-off run whose parasitics are read, because that netlist is written from the
+# database that was extracted. The flow's 6_final.v leaves out the antenna diodes, which the SPEF names on the nets.
+TOP_NETLIST=${FLAT_TOP_NETLIST:-$SIGNOFF_TOP/layout/final.v}
+LANE_NETLIST=${FLAT_LANE_NETLIST:-$SIGNOFF_LANE/layout/final.v}
 if [ "$JOBS" -gt 4 ]; then
   JOBS=4
 fi
@@ -23,6 +26,7 @@ for tool in sta python3 timeout; do
   command -v "$tool" >/dev/null || { echo "FAIL: $tool is not on PATH"; exit 1; }
 done
 [ -n "${PDK_ROOT:-}" ] || { echo "FAIL: PDK_ROOT is not set"; exit 1; }
+[ -n "${FLOW_HOME:-}" ] || { echo "FAIL: FLOW_HOME is not set"; exit 1; }
 
 # read the modes and their SDC files from the sign-off configuration
 mode_table=$(python3 - <<'EOF'
@@ -45,20 +49,24 @@ signoff_corner() {
   esac
 }
 
-# the SPEF of one level at one corner: the setting, else the sign-off's extraction, else the flow's
+# the SPEF of one level at one corner: the setting, else the sign-off's extraction, which must then exist
 spef_for() {
-  local setting=$1 signoff_folder=$2 level=$3 corner=$4
+  local setting=$1 signoff_folder=$2 corner=$3
   if [ -n "$setting" ]; then
     echo "$setting"
     return
   fi
-  local extracted=$signoff_folder/parasitics/$(signoff_corner "$corner").spef
-  if [ -f "$extracted" ]; then
-    echo "$extracted"
-  else
-    echo "build/$level/results/ihp-sg13g2/$level/base/6_final.spef"
-  fi
+  echo "$signoff_folder/parasitics/$(signoff_corner "$corner").spef"
 }
+
+# check the sign-off runs' netlists and parasitics
+for corner in $CORNERS; do
+  for file in "$TOP_NETLIST" "$LANE_NETLIST" \
+      "$(spef_for "${FLAT_TOP_SPEF:-}" "$SIGNOFF_TOP" "$corner")" \
+      "$(spef_for "${FLAT_LANE_SPEF:-}" "$SIGNOFF_LANE" "$corner")"; do
+    [ "$file" = none ] || [ -r "$file" ] || { echo "FAIL: $file does not exist or cannot be read"; exit 1; }
+  done
+done
 
 # run one mode at one corner
 run_one() {
@@ -75,8 +83,8 @@ run_one() {
   fi
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_OUT=$folder \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_LANE_NETLIST=$LANE_NETLIST \
-    FLAT_TOP_SPEF=$(spef_for "${FLAT_TOP_SPEF:-}" "$SIGNOFF_TOP" hde_top "$corner") \
-    FLAT_LANE_SPEF=$(spef_for "${FLAT_LANE_SPEF:-}" "$SIGNOFF_LANE" hde_lane "$corner") \
+    FLAT_TOP_SPEF=$(spef_for "${FLAT_TOP_SPEF:-}" "$SIGNOFF_TOP" "$corner") \
+    FLAT_LANE_SPEF=$(spef_for "${FLAT_LANE_SPEF:-}" "$SIGNOFF_LANE" "$corner") \
     FLAT_EXTRA_SDC=${FLAT_EXTRA_SDC:-} \
     timeout "$TIMEOUT" sta -no_splash -exit -threads 1 scripts/flat_timing.tcl >"$folder/flat_timing.log" 2>&1
   local status=$?

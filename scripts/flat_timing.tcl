@@ -48,8 +48,10 @@ file mkdir $out
 puts "Flat timing of hde_top, mode $mode, corner $corner"
 
 # Liberty of the corner
+# Standard cells come from the flow's platform, as in the flow and in sign-off. The kit's own libs.ref copy is a
+# later revision whose delays differ by several percent, so reading it here would time other cells than sign-off.
 # The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view.
-set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set stdcell_dir [setting FLOW_HOME]/platforms/ihp-sg13g2/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 switch -- $corner {
   slow {
@@ -128,20 +130,35 @@ foreach spef [list $top_spef $lane_spef] what {"top SPEF" "lane SPEF"} {
 }
 
 # read one SPEF, with the hierarchy divider that its header names
+# A name that the netlist lacks drops that node's capacitance and every resistor on it, and the reader only warns,
+# so every warning of the reader is kept and counted as an unread line.
+set spef_reads 0
+set unread_lines 0
 proc read_parasitics {spef path} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
   if {$divider eq ""} {
     stop "$spef has no *DIVIDER line"
   }
+  set messages $::out/read_spef_[incr ::spef_reads].log
   sta::set_path_divider $divider
+  sta::redirect_file_begin $messages
   if {$path eq ""} {
     set status [catch {read_spef $spef} message]
   } else {
     set status [catch {read_spef -path $path $spef} message]
   }
+  sta::redirect_file_end
   sta::set_path_divider /
   if {$status} {
     stop "SPEF $spef: $message"
+  }
+  set warnings [lsearch -all -inline -regexp [split [exec cat $messages] "\n"] {^(Warning|Error)}]
+  if {[llength $warnings]} {
+    incr ::unread_lines [llength $warnings]
+    puts "  [llength $warnings] lines not read, see $messages; the first:"
+    foreach line [lrange $warnings 0 4] {
+      puts "  $line"
+    }
   }
 }
 
@@ -159,6 +176,10 @@ proc read_all_parasitics {} {
 }
 
 read_all_parasitics
+puts "FIGURE spef_unread_lines $unread_lines"
+if {$unread_lines} {
+  fail "$unread_lines lines of the SPEF files were not read, see the read_spef_*.log files in $out"
+}
 
 # Constraints of the mode, from the project's root, with the clocks propagated
 # Port budgets in the SDC count from the mean arrival of a built tree, so the tree is declared built.
