@@ -1423,6 +1423,9 @@ module hde_tb;
     write_register(ADDR_STATUS, 32'h2);
     check_register(ADDR_STATUS, 32'h0, "framing error after writing 1");
 
+    // a framing error set while a write of 1 clears it
+    race_framing_clear();
+
     // frame A is not evaluated: run rises during it
     send_frame(new_terrain("run set during"), tables, 1'b0, 0.0, 0, 0, 1600);
     wait_accepted(next_frame_id - 1, 1000);
@@ -1489,6 +1492,64 @@ module hde_tb;
     if (u_sink.frames_received != 2) begin
       fail($sformatf("%0d frames received, expected 2", u_sink.frames_received));
     end
+  endtask
+
+  // A framing error set while a write of 1 to it is cleared. The map receiver classifies a beat in the core cycle
+  // after its handshake, so a stray beat accepted d cycles from the edge at which the write's response is seen sets
+  // the bit at d + 1. The clear acts in the register cycle that ends at that edge: a set at that edge or later must
+  // stay, since a set wins over the clear, and a set two or more core cycles before it must be cleared. A set in the
+  // first core cycle of that register cycle is only reported, because the specification does not say which core
+  // cycle of a register write its rule means.
+  localparam int RACE_TRIALS = 8;
+  localparam int RACE_FIRST = -3;
+  localparam int RACE_LAST = 1;
+
+  task automatic race_framing_clear();
+    int outcome [int];
+    int response_delay;
+    logic [31:0] value;
+    response_delay = u_axil.response_delay;
+    u_axil.response_delay = 0;
+    for (int k = 0; k < RACE_TRIALS; k++) begin
+      int set_edge;
+
+      // set the bit
+      u_source.queue_junk(1);
+      wait_source(2000, "framing error before the race");
+      wait_cycles(8);
+      check_register_bits(ADDR_STATUS, 32'h2, 32'h2, "framing error before the race");
+
+      // clear it while a stray beat arrives k core cycles into the write
+      @(posedge reg_clk);
+      fork
+        write_register(ADDR_STATUS, 32'h2);
+        u_source.queue_junk(1, u_source.cycle + k);
+      join
+      wait_source(2000, "stray beat of the race");
+      wait_cycles(8);
+      read_register(ADDR_STATUS, value);
+      set_edge = int'((u_source.accept_time - u_axil.write_response_time) / (clk_period_ns * 1ns)) + 1;
+      outcome[set_edge] = int'(value[1]);
+      note($sformatf("  framing error set %0d core cycles from the clear's response edge: bit reads %0d", set_edge,
+                     value[1]));
+      if (set_edge >= 0 && value[1] !== 1'b1) begin
+        fail($sformatf("framing error set %0d cycles after the clear's response edge was lost", set_edge));
+      end
+      if (set_edge <= -2 && value[1] !== 1'b0) begin
+        fail($sformatf("framing error set %0d cycles before the clear's response edge survived the clear", -set_edge));
+      end
+    end
+
+    // every set edge around the clear was reached
+    for (int edge_offset = RACE_FIRST; edge_offset <= RACE_LAST; edge_offset++) begin
+      if (!outcome.exists(edge_offset)) begin
+        fail($sformatf("race of a framing error and its clear: no trial set the bit %0d cycles from the response edge",
+                       edge_offset));
+      end
+    end
+    u_axil.response_delay = response_delay;
+    write_register(ADDR_STATUS, 32'h2);
+    check_register(ADDR_STATUS, 32'h0, "framing error cleared after the race");
   endtask
 
   task automatic wait_accepted(input int frame_id, input int beats);
@@ -1693,6 +1754,35 @@ module hde_tb;
     join
   endtask
 
+  // Every register but CTRL against the reset table of the specification: rst_n clears STATUS and SITE_CYCLES,
+  // reg_rst_n clears the limits and the tables, and trst_n neither. STATUS held a framing error and the tables held
+  // the given ones before the reset. Each call reads one geometry and one nonzero disc entry, in turn.
+  task automatic check_reset_state(input bit core, input bit registers, input hde_tables tables, input int entry,
+                                   input string what);
+    int geometry_entry;
+    int disc_entry;
+    geometry_entry = entry % GEOMETRY_ENTRIES;
+    disc_entry = entry % DISC_ENTRIES;
+
+    // a disc entry that the reset would change, where there is one
+    for (int i = 0; i < DISC_ENTRIES; i++) begin
+      if (tables.half_width[(entry + i) % DISC_ENTRIES] != 0) begin
+        disc_entry = (entry + i) % DISC_ENTRIES;
+        break;
+      end
+    end
+    check_register(ADDR_ID, ID_VALUE, $sformatf("ID %s", what));
+    check_register(ADDR_STATUS, core ? 32'd0 : 32'h2, $sformatf("STATUS %s", what));
+    if (core) begin
+      check_register(ADDR_SITE_CYCLES, 32'd0, $sformatf("SITE_CYCLES %s", what));
+    end
+    check_register(ADDR_LIMITS, registers ? 32'd0 : tables.limits_register(), $sformatf("LIMITS %s", what));
+    check_register(ADDR_GEOMETRY + 4 * geometry_entry, registers ? 32'd0 : tables.geometry_readback(geometry_entry),
+                   $sformatf("GEOMETRY[%0d] %s", geometry_entry, what));
+    check_register(ADDR_DISC + 4 * disc_entry, registers ? 32'd0 : 32'(tables.half_width[disc_entry]),
+                   $sformatf("DISC[%0d] %s", disc_entry, what));
+  endtask
+
   task automatic test_reset_lengths();
     hde_tables tables;
     logic [31:0] value;
@@ -1743,9 +1833,13 @@ module hde_tb;
         length = 8 + (offset % 2);
         write_response = -2;
 
-        // random traffic: part of a frame that is not evaluated, a TAP shift, then the write
+        // random traffic: a stray beat, part of a frame that is not evaluated, a TAP shift, then the write. The
+        // stray beat, or the frame's first beat cutting the last one short, sets the framing error, so that
+        // STATUS holds a value that only rst_n clears.
+        u_source.queue_junk(1);
         send_frame(new_terrain("partial"), tables, 1'b0, real'(random_range(0, 3)), 0, 0, random_range(40, 400));
         wait_cycles(random_range(16, 40));
+        check_register_bits(ADDR_STATUS, 32'h2, 32'h2, $sformatf("framing error before %s", names[combination]));
         fork
           if (tap) begin
             u_jtag.shift_dr(32, 64'd0, captured);
@@ -1775,18 +1869,8 @@ module hde_tb;
         run_expected = !registers && (!core || u_axil.write_accept_time > reset_release_time);
         check_register(ADDR_CTRL, 32'(run_expected),
                        $sformatf("CTRL after %s in cycle %0d", names[combination], offset));
-        if (core) begin
-          check_register(ADDR_SITE_CYCLES, 32'd0, $sformatf("SITE_CYCLES after %s", names[combination]));
-          check_register(ADDR_STATUS, 32'd0, $sformatf("STATUS after %s", names[combination]));
-        end
-        if (!registers) begin
-          check_register(ADDR_LIMITS, tables.limits_register(), $sformatf("LIMITS after %s", names[combination]));
-          check_register(ADDR_GEOMETRY + 4 * offset, tables.geometry_readback(offset),
-                         $sformatf("GEOMETRY after %s", names[combination]));
-        end else begin
-          check_register(ADDR_LIMITS, 32'd0, $sformatf("LIMITS after %s", names[combination]));
-          check_register(ADDR_GEOMETRY + 4 * offset, 32'd0, $sformatf("GEOMETRY after %s", names[combination]));
-        end
+        check_reset_state(core, registers, tables, 8 * combination + offset,
+                          $sformatf("after %s in cycle %0d", names[combination], offset));
         if (!registers && write_response != RESP_OKAY) begin
           fail($sformatf("CTRL write across %s in cycle %0d: response %0d", names[combination], offset,
                          write_response));

@@ -28,6 +28,7 @@ module hde_tb_map_source (
   longint accepted = 0;
   longint stalled = 0;
   longint next_release = 0;
+  realtime accept_time = 0;
   longint first_accept [int];
   longint last_accept [int];
   int accepted_in_frame [int];
@@ -58,6 +59,7 @@ module hde_tb_map_source (
       if (offering) begin
         if (cb.s_map_tready) begin
           accepted++;
+          accept_time = $realtime;
           offering = 1'b0;
           if (current.frame >= 0) begin
             if (!accepted_in_frame.exists(current.frame)) begin
@@ -118,14 +120,17 @@ module hde_tb_map_source (
     next_release = start + longint'(real'(beats) * cycles_per_beat);
   endtask
 
-  // beats outside any frame, with tuser low
-  task automatic queue_junk(input int count);
+  // beats outside any frame, with tuser low, offered no earlier than release_at when it is given
+  task automatic queue_junk(input int count, input longint release_at = -1);
     for (int n = 0; n < count; n++) begin
       beat_t beat;
       beat.data = {random32(), random32()};
       beat.last = (n == count - 1);
       beat.user = 1'b0;
       beat.release_cycle = (next_release > cycle) ? next_release : cycle;
+      if (release_at > beat.release_cycle) begin
+        beat.release_cycle = release_at;
+      end
       beat.frame = -1;
       beat.index = n;
       pending.push_back(beat);
