@@ -39,7 +39,7 @@ place-top: synth-top
 	$(TOP) image
 
 # Full flow to GDS at both levels, outside CI: the lane to GDS, with a repair stage on the routed database
-# (flow/lib/eco.tcl), and its views from the final database, one corner a session, then the top on those views, with
+# (flow/lib/eco.tcl) and a fix stage after it that routes only the nets it changes (flow/lib/eco_fix.tcl), and its views from the final database, one corner a session, then the top on those views, with
 # the same repair stage, then the fill of both levels. The repair stage's setup margin covers what sign-off's
 # extraction read beyond the flow's on the second pass: 0.27 ns on the lane's residue check, 0.64 ns on the top's
 # scheduler paths. The top's final stages run as do- targets, since the flow would otherwise synthesize the top again
@@ -50,6 +50,7 @@ place-top: synth-top
 lane: synth-lane
 	$(LANE) route
 	$(LANE) eco ECO_PASSES=2 SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.08 ECO_ANTENNA_MARGIN=30
+	$(LANE) eco-fix
 	$(LANE) finish
 	$(LANE) check-floorplan
 	$(LANE) abstract ABSTRACT_STAGE=6_final
@@ -62,6 +63,7 @@ top: lane
 	$(TOP) route
 	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
 	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
+	$(TOP) eco-fix
 	$(TOP) do-finish
 	$(TOP) do-gds
 	$(TOP) check-floorplan

@@ -124,3 +124,20 @@ eco:
 	  { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
 	md5sum < $(RESULTS_DIR)/5_route.odb > $(RESULTS_DIR)/5_route.eco
 	grep -A2 "^ECO, after repair" $(LOG_DIR)/5_4_eco.log
+
+# Antenna and load fixes on the repaired database (flow/lib/eco_fix.tcl), between eco and finish
+.PHONY: eco-fix
+# The stage keeps the database that it reads as 5_route_pre_fix.odb and the checksum of the one that it writes in
+# 5_route.fix, so that a second run starts again from the eco stage's output. It writes that checksum in 5_route.eco
+# too: the eco stage would otherwise take the fixed database for a new detailed routing and repair it again.
+eco-fix:
+	test -f $(RESULTS_DIR)/5_route.odb
+	if [ ! -f $(RESULTS_DIR)/5_route_pre_fix.odb ] || [ ! -f $(RESULTS_DIR)/5_route.fix ] || \
+	   [ "`md5sum < $(RESULTS_DIR)/5_route.odb`" != "`cat $(RESULTS_DIR)/5_route.fix`" ]; then \
+	  cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route_pre_fix.odb; fi
+	cp $(PROJECT_ROOT)/flow/lib/eco_fix.tcl $(OBJECTS_DIR)/eco_fix.tcl
+	$(OPENROAD_CMD) -no_splash $(OBJECTS_DIR)/eco_fix.tcl > $(LOG_DIR)/5_5_eco_fix.log 2>&1 || \
+	  { tail -30 $(LOG_DIR)/5_5_eco_fix.log; exit 1; }
+	md5sum < $(RESULTS_DIR)/5_route.odb > $(RESULTS_DIR)/5_route.fix
+	cp $(RESULTS_DIR)/5_route.fix $(RESULTS_DIR)/5_route.eco
+	grep -A12 "^ECO fix summary" $(LOG_DIR)/5_5_eco_fix.log

@@ -1,0 +1,443 @@
+# Antenna and load fixes on the routed lane
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set results $::env(RESULTS_DIR)
+set objects $::env(OBJECTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# Check the input
+set input 5_route_pre_fix.odb
+if {![file exists $results/$input]} {
+  error "ECO fix: no routed database $results/$input"
+}
+if {![file exists $results/5_route.sdc]} {
+  error "ECO fix: no constraints $results/5_route.sdc"
+}
+load_design $input 5_route.sdc
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  error "ECO fix: $results/$input holds no block"
+}
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+if {$wired == 0} {
+  error "ECO fix: $results/$input has no routed net"
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Settings
+# The stage reads 5_route_pre_fix.odb, which the eco-fix target keeps, and writes 5_route.odb. ECO_FIX_ROUNDS bounds
+# the rounds; a level still not clean after the last one fails the stage and is left as eco_fix_failed.odb.
+set max_rounds [expr {[info exists ::env(ECO_FIX_ROUNDS)] ? $::env(ECO_FIX_ROUNDS) : 6}]
+set margin [expr {[info exists ::env(ECO_FIX_MARGIN)] ? $::env(ECO_FIX_MARGIN) : 0.03}]
+set slow_cap [expr {[info exists ::env(ECO_FIX_SLOW_CAP)] ? $::env(ECO_FIX_SLOW_CAP) : 1.12}]
+set fast_cap [expr {[info exists ::env(ECO_FIX_FAST_CAP)] ? $::env(ECO_FIX_FAST_CAP) : 0.88}]
+set ::fix_count 0
+
+# Extract a copy in a separate session and read its SPEF for each corner
+# Extraction rewrites every wire of the database in its own order and drops the router's patches, and detailed
+# routing on such a database stopped on a non-orthogonal wire (DRT-1010), so this session never extracts. The slow
+# corner reads the capacitance times ECO_FIX_SLOW_CAP (default 1.12) and the fast one times ECO_FIX_FAST_CAP
+# (default 0.88), as sign-off reads them, so the timer's own load check against the Liberty limits is sign-off's.
+proc ::fix_extract {block round slow_cap fast_cap} {
+  set objects $::env(OBJECTS_DIR)
+  set copy $objects/eco_fix_extract.odb
+  set spef $objects/eco_fix_extract.spef
+  set log $::env(LOG_DIR)/5_5_eco_fix_extract_$round.log
+  file delete -force $spef
+  write_db $copy
+  set script $objects/eco_fix_extract.tcl
+  set fh [open $script w]
+  puts $fh "read_db $copy"
+  puts $fh "define_process_corner -ext_model_index 0 X"
+  puts $fh "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $fh "write_spef $spef"
+  close $fh
+  set exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $exe -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >& $log} message]} {
+    error "ECO fix: extraction failed ($message), see $log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "ECO fix: extraction wrote no SPEF, see $log"
+  }
+
+  # Scale the capacitance unit for each corner
+  set fh [open $spef]
+  set text [read $fh]
+  close $fh
+  foreach {corner factor} [list slow $slow_cap fast $fast_cap] {
+    set scaled $text
+    if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $factor PF" scaled] != 1} {
+      error "ECO fix: no '*C_UNIT 1 PF' line in $spef"
+    }
+    set fh [open $objects/eco_fix_$corner.spef w]
+    puts -nonewline $fh $scaled
+    close $fh
+    read_spef -corner $corner $objects/eco_fix_$corner.spef
+  }
+  file delete -force $copy
+}
+
+# Find a pin of the database from a report's name
+proc ::fix_iterm {block name} {
+  set cut [string last / $name]
+  if {$cut < 0} {
+    return ""
+  }
+  set cell [string range $name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+  }
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $cell]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO fix: no cell $cell of pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "ECO fix: no pin $name"
+  }
+  return $iterm
+}
+
+# Gate pins over an antenna ratio, from check_antennas's report
+proc ::fix_antenna_pins {report} {
+  set pins {}
+  set net ""
+  set pin ""
+  set fh [open $report]
+  foreach line [split [read $fh] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  close $fh
+  return $pins
+}
+
+# Driver pins over a slew or capacitance limit at any corner
+proc ::fix_load_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] && [lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Pins and places of every signal net
+proc ::fix_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# An antenna diode beside a gate pin, or below an SRAM pin, joined to the pin's net
+proc ::fix_diode {block iterm} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inst [$iterm getInst]
+  set diode [odb::dbInst_create $block $master "eco_fix_diode_[incr ::fix_count]"]
+  [$diode findITerm A] connect [$iterm getNet]
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  if {[[$inst getMaster] isBlock]} {
+    # The SRAM pins face down into the pin channel
+    set y [expr {[$box yMin] - [$master getHeight]}]
+  } else {
+    set x [$box xMax]
+    set y [$box yMin]
+  }
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+# A stronger driver for a pin over its load: the next size of the same cell, or else a buffer after it
+proc ::fix_drive {block iterm} {
+  set db [ord::get_db]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$master isBlock] && [regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} {
+    foreach bigger {2 4 8 16} {
+      if {$bigger <= $size} {
+        continue
+      }
+      set candidate [$db findMaster ${base}_$bigger]
+      if {$candidate ne "NULL"} {
+        $inst swapMaster $candidate
+        puts "ECO fix: [$inst getName] [$master getName] -> [$candidate getName]"
+        return $inst
+      }
+    }
+  }
+  set strong [$db findMaster sg13g2_buf_8]
+  set net [$iterm getNet]
+  set name "eco_fix_drive_[incr ::fix_count]"
+  set buffer [odb::dbInst_create $block $strong $name]
+  set load_net [odb::dbNet_create $block "${name}_net"]
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      $load disconnect
+      $load connect $load_net
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "ECO fix: [$inst getName]/[[$iterm getMTerm] getName] gets $name"
+  return $buffer
+}
+
+# Router's violations in its report
+proc ::fix_drc_count {report} {
+  if {![file exists $report]} {
+    error "ECO fix: no router report $report"
+  }
+  set fh [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+  return $count
+}
+
+# Route the nets without wires; on a net that the router names in an error, take its wires off and route again
+proc ::fix_detailed_route {block round} {
+  set report $::env(REPORTS_DIR)/5_route_eco_fix_drc_$round.rpt
+  set route_args [list -output_drc $report -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return $report
+    }
+    puts "ECO fix: detailed routing stopped: $message"
+    set freed 0
+    foreach word [regexp -all -inline {[^\s'"()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [string first / $word] > 0 && ![catch {::fix_iterm $block $word} iterm]} {
+        set net [$iterm getNet]
+      }
+      if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO fix: wires of [$net getName] taken off"
+        incr freed
+      }
+    }
+    if {$freed == 0} {
+      error "ECO fix: detailed routing failed in round $round: $message"
+    }
+  }
+  error "ECO fix: detailed routing failed three times in round $round"
+}
+
+# Worst slack of one kind, from the timer
+proc ::fix_worst {kind} {
+  return [format %.3f [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
+}
+
+set history {}
+set clean 0
+for {set round 1} {$round <= $max_rounds + 1} {incr round} {
+  set start [clock seconds]
+
+  # Check antennas, loads and timing
+  ::fix_extract $block $round $slow_cap $fast_cap
+  set antenna_report $reports/eco_fix_antennas_$round.rpt
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  set antenna_pins [::fix_antenna_pins $antenna_report]
+  set load_pins [::fix_load_pins]
+  set setup [::fix_worst max]
+  set hold [::fix_worst min]
+  if {$round == 1} {
+    set setup_floor [expr {[info exists ::env(ECO_FIX_SETUP_FLOOR)] ? $::env(ECO_FIX_SETUP_FLOOR) : min(0.0, $setup)}]
+    set hold_floor [expr {[info exists ::env(ECO_FIX_HOLD_FLOOR)] ? $::env(ECO_FIX_HOLD_FLOOR) : min(0.0, $hold)}]
+  }
+  puts "ECO fix round $round, check: $antenna_nets antenna nets ([llength $antenna_pins] pins), [llength $load_pins] pins over slew or load, setup $setup ns (floor $setup_floor), hold $hold ns (floor $hold_floor)"
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -fields {slew cap net} -digits 3
+  if {$round > 1} {
+    lset history end [concat [lindex $history end] [list $antenna_nets [llength $load_pins] $setup $hold \
+      [expr {[clock seconds] - $round_start}]]]
+  }
+  set setup_short [expr {$setup < $setup_floor}]
+  set hold_short [expr {$hold < $hold_floor}]
+  if {$antenna_nets == 0 && $load_pins eq "" && !$setup_short && !$hold_short} {
+    set clean 1
+    break
+  }
+  if {$round > $max_rounds} {
+    break
+  }
+  set round_start $start
+  lappend history [list $round $antenna_nets [llength $load_pins] $setup $hold]
+
+  # Take out the filler cells
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr fillers
+    }
+  }
+  puts "ECO fix: $fillers filler cells taken out"
+
+  # Hold the placed cells and start incremental routing
+  set held [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set held [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set before [::fix_signatures $block]
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  # Add a diode at each failing gate pin
+  set diodes 0
+  foreach name $antenna_pins {
+    set iterm [::fix_iterm $block $name]
+    if {[$iterm getNet] eq "NULL"} {
+      error "ECO fix: antenna pin $name has no net"
+    }
+    set diode [::fix_diode $block $iterm]
+    puts "ECO fix: [$diode getName] at $name on [[$iterm getNet] getName]"
+    incr diodes
+  }
+
+  # Strengthen each driver over its load
+  foreach name $load_pins {
+    set iterm [::fix_iterm $block $name]
+    if {![$iterm isOutputSignal]} {
+      # A load pin: fix its net's driver
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        error "ECO fix: no driver for $name"
+      }
+      set iterm $driver
+    }
+    ::fix_drive $block $iterm
+  }
+  global_connect
+
+  # Size up cells on the paths under the setup floor, and repair hold under its floor
+  # A rerouted net takes other tracks, and its new neighbours can slow a critical net: in the first trial a bank
+  # data input's new wire ran 180 um beside the residue check's slowest net, which took setup from +0.020 to
+  # -0.036 ns. The floors default to the input's worst slack or 0, whichever is lower (ECO_FIX_SETUP_FLOOR,
+  # ECO_FIX_HOLD_FLOOR), and repair aims ECO_FIX_MARGIN (default 0.03 ns) above them.
+  if {$setup_short} {
+    repair_timing -setup -sequence sizeup -setup_margin [expr {$setup_floor + $margin}] -max_passes 10
+  }
+  if {$hold_short} {
+    repair_timing -hold -hold_margin [expr {$hold_floor + $margin}] -allow_setup_violations
+  }
+  set resized 0
+  dict for {name master} $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+  }
+
+  # Legalize the new and resized cells only
+  set locked {}
+  dict for {name master} $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every net whose pins changed or moved
+  set after [::fix_signatures $block]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      lappend changed $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "ECO fix round $round: $diodes diodes, [llength $load_pins] drivers, $resized cells resized, [llength $changed] nets routed again: [join $changed { }]"
+
+  # Route the changed nets
+  global_route -end_incremental
+  set drc_report [::fix_detailed_route $block $round]
+  set drc [::fix_drc_count $drc_report]
+  if {$drc > 0} {
+    error "ECO fix: detailed routing left $drc violations in round $round, see $drc_report"
+  }
+  if {![design_is_routed]} {
+    error "ECO fix: unrouted nets after round $round"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+# Summary by round
+puts "ECO fix summary (antenna nets, pins over slew or load, worst slack in ns, seconds), before -> after each round:"
+puts [format "%-6s %-10s %-10s %-18s %-18s %s" round antenna load setup hold seconds]
+foreach entry $history {
+  lassign $entry number antenna_before load_before setup_before hold_before antenna_after load_after setup_after \
+    hold_after seconds
+  puts [format "%-6s %-10s %-10s %-18s %-18s %s" $number "$antenna_before -> $antenna_after" \
+    "$load_before -> $load_after" "$setup_before -> $setup_after" "$hold_before -> $hold_after" $seconds]
+}
+
+if {!$clean} {
+  write_db $objects/eco_fix_failed.odb
+  error "ECO fix: $antenna_nets antenna nets, [llength $load_pins] pins over slew or load, setup $setup ns and hold $hold ns after $max_rounds rounds; the database is $objects/eco_fix_failed.odb"
+}
+write_db $results/5_route.odb
+puts "ECO fix: clean after [llength $history] rounds, written $results/5_route.odb"
