@@ -96,8 +96,13 @@ printf 'read_db $::env(CHECK_DB)\nsource $::env(PROJECT_ROOT)/flow/hde_top/check
 step grid_feeds feeds build/ci/feeds.tcl
 step grid_feeds_bad must_fail "TopMetal1 pieces have no via to a TopMetal2 strap" feeds tests/cases/grid_channel_unfed.tcl
 
-# find the ECO hooks in the synthesized top
+# find the ECO hooks in the synthesized and the placed top
 step eco_hooks python3 scripts/check_eco_hooks.py $TOP_RESULTS/1_2_yosys.v
+placed_hooks() {
+  printf 'read_db %s\nwrite_verilog %s\n' "$TOP_RESULTS/3_place.odb" build/ci/top_placed.v > build/ci/top_placed.tcl
+  openroad -no_splash -exit build/ci/top_placed.tcl && python3 scripts/check_eco_hooks.py build/ci/top_placed.v
+}
+step eco_hooks_placed placed_hooks
 step eco_hooks_bad must_fail "ECO hooks missing" python3 scripts/check_eco_hooks.py tests/cases/eco_hooks_missing.v
 
 # the pin grid check, which stands in for the kit's pin grid rules at the top, on its two cases: a pin of the design

@@ -43,6 +43,10 @@ export CORE_AREA = 10.08 11.34 4272.96 2661.12
 # Scan chains of this level, by scan port index
 export SCAN_CHAIN_PORTS = 8 9
 
+# ECO hooks held through the floorplan's dead-logic removal, then the registers released before scan replacement
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hde_top/keep_hooks.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hde_top/release_hooks.tcl
+
 # Floorplan, pins and grid
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/hde_top/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/hde_top/pins.tcl
