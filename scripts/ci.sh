@@ -111,6 +111,9 @@ pin_case() { python3 tests/cases/pin_offgrid.py "build/ci/pin_$1.gds" ${2:-} && 
 step pin_grid_bad must_fail "FAIL: 1 Metal1 pin shapes of the design lie off the grid" pin_case bad
 step pin_grid_kit pin_case kit kit
 
+# the base-layer XOR of the metal-only ECO on its small cases: a metal change passes, a moved Activ shape fails
+step base_xor env BASE_XOR_WORK=$PWD/build/ci/base_xor bash scripts/test_base_xor.sh
+
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
