@@ -111,7 +111,10 @@ A table or limits write while ``CTRL.run`` is 1             SLVERR, nothing writ
 A table write while ``run`` is 0 and ``busy`` is 1          Accepted. The lanes get the tables as they stand when a frame's
                                                             forward begins, between its sites and those of the frame
                                                             before. Wait for ``busy`` to fall to know which frame is first.
-A ``framing_error`` set in the cycle of a write of 1 to it  The bit stays set: a set wins over the clear.
+A ``framing_error`` set in the cycle of a write of 1 to it  A set wins over the clear in the same core cycle. The clear
+                                                            lasts one register cycle, two core cycles, so a set in the
+                                                            first of them is cleared in the second, and one in the
+                                                            second stays set.
 A ``STATUS`` read while results are dropped                 Returns the current bits. Bit 2 reads 0.
 ``SITE_CYCLES`` read while a site finishes                  Returns the value before or after that site. Either is
                                                             a value that the register held.
