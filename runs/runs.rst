@@ -26,7 +26,7 @@ pass 2 sign-off, hde_lane  ``f08b6c8``   sign-off          -0.057   -0.057    +0
 pass 2 route, hde_top      ``cdffd25``   filled GDS        -0.813   -2.244    -0.155  34        0    284,783
 pass 2 sign-off, hde_top   ``f08b6c8``   sign-off          -1.588   n/a       -0.167  n/a       n/a  284,783
 pass 2 rebuild, hde_top    ``f6b5829``   filled GDS        -0.589   -1.771    -0.100  18        0    282,364
-pass 2 sign-off 2, hde_top ``1e5747e``   sign-off          -1.231   n/a       -0.106  n/a       n/a  282,364
+pass 2 sign-off2, hde_top  ``1e5747e``   sign-off          -1.231   n/a       -0.106  n/a       n/a  282,364
 pass 3 repair, hde_lane    ``bab8882``   filled GDS        +0.265   0.000     -0.014  0         0    see record
 pass 3 sign-off, hde_lane  ``874c40e``   sign-off          -0.009   -0.009    +0.007  n/a       n/a  see record
 pass 3 rebuild, hde_top    ``874c40e``   filled GDS        -0.689   n/a       -0.019  12        0    see record
@@ -39,6 +39,10 @@ pass 5 build A, hde_top    ``83dfd45``   filled GDS        -0.386   n/a       -0
 pass 5 build B, hde_top    ``e7fc87f``   filled GDS        -0.350   n/a       +0.024  0         0    see record
 pass 5 sign-off, hde_lane  ``e7fc87f``   sign-off          +0.020   n/a       +0.027  n/a       n/a  see record
 pass 5 sign-off, hde_top   ``e7fc87f``   sign-off          -0.199   n/a       +0.130  n/a       n/a  see record
+pass 6 fix, hde_lane       ``ecb37f5``   filled GDS        +0.002   n/a       +0.028  0         0    see record
+pass 6 build, hde_top      ``ecb37f5``   filled GDS        -0.533   n/a       +0.011  0         0    see record
+pass 6 sign-off, hde_lane  ``ecb37f5``   sign-off          +0.002   n/a       +0.028  n/a       n/a  see record
+pass 6 sign-off, hde_top   ``ecb37f5``   sign-off          -0.552   n/a       +0.011  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -56,3 +60,5 @@ Records
 * Fifth pass (``fifth_pass.rst``): the lane's TopMetal2 fill under the top's straps and its routing-layer fill inside
   its abstract, two top builds with the slow-path strengthening and an input hold margin, and the full sign-off of
   both
+* Sixth pass (``sixth_pass.rst``): the fix stage, which closed the lane (SIGNOFF PASS), and the top rebuilt with a new
+  strap offset, antenna repair on its global routes and the fix stage, signed off in full; the flat check's reading

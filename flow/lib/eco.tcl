@@ -635,8 +635,8 @@ proc ::hde_route_all {block} {
     # nets over them in the lane, each round on other nets
     set margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 0}]
     # Lock every placed cell so that the repair's own legalization places only its diodes. The kit's decap cells are
-    # of class CORE SPACER, so the legalizer took them for fillers (DPL-0037) and moved all 14,944 cells of the top;
-    # rerouting the moved nets then stopped on congestion (GRT-0232).
+    # of class CORE SPACER, so the legalizer took them for fillers (DPL-0037) and legalized all 14,944 movable cells
+    # of the top, and the rerouting that followed stopped on congestion (GRT-0232).
     set locked {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED"} {
