@@ -1,28 +1,28 @@
 name,figure,value
 hde_lane,bench_site_cycles,493
-hde_lane,cell_area_um2,576551
+hde_lane,cell_area_um2,576613
 hde_lane,core_area_um2,2.20622e+06
 hde_lane,die_area_um2,2.29255e+06
 hde_lane,excepted_endpoints,0
 hde_lane,exceptions,8
-hde_lane,hold_slack_ns,0.026517
+hde_lane,hold_slack_ns,0.027594
 hde_lane,period_ns,8.696
-hde_lane,power_mw,53.0249
-hde_lane,setup_slack_ns,0.020223
+hde_lane,power_mw,53.0264
+hde_lane,setup_slack_ns,0.001526
 hde_lane,synth_cells,27605
 hde_lane,timed_endpoints,37504
-hde_lane,wire_length_um,1.96486e+06
+hde_lane,wire_length_um,1.96492e+06
 hde_top,bench_site_cycles,493
-hde_top,cell_area_um2,317894
+hde_top,cell_area_um2,318694
 hde_top,core_area_um2,1.12957e+07
 hde_top,die_area_um2,1.14463e+07
-hde_top,excepted_endpoints,2696
+hde_top,excepted_endpoints,2704
 hde_top,exceptions,22
-hde_top,hold_slack_ns,0.129504
+hde_top,hold_slack_ns,0.011498
 hde_top,max_delays_ns,66.088
 hde_top,period_ns,8.696
-hde_top,power_mw,26.1704
-hde_top,setup_slack_ns,-0.198763
+hde_top,power_mw,26.2273
+hde_top,setup_slack_ns,-0.552151
 hde_top,synth_cells,9967
-hde_top,timed_endpoints,18559
-hde_top,wire_length_um,1.43039e+06
+hde_top,timed_endpoints,18563
+hde_top,wire_length_um,1.43082e+06
