@@ -45,7 +45,9 @@ place-top: synth-top
 # scheduler paths. The top's final stages run as do- targets, since the flow would otherwise synthesize the top again
 # whenever the lane's views are newer than its netlist. The top's hold margin is 0.15 ns: the fifth pass's first build
 # met 0.08 ns in flow mode, and the routing after it left -0.018 ns. The top repairs antennas on its global routes
-# with a 30% margin, as the lane does.
+# with a 30% margin, as the lane does. The top's fix stage times the func mode and holds setup at 0 there: its flow
+# mode's worst path is a scan_en path that no sign-off mode times, and the sixth pass's first top kept two func paths
+# short (-0.552 ns).
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -63,7 +65,8 @@ top: lane
 	$(TOP) route
 	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
 	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
-	$(TOP) eco-fix
+	$(TOP) eco-fix ECO_FIX_SDC="constraints/hde_top/func.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc" \
+	  ECO_FIX_SETUP_FLOOR=0
 	$(TOP) do-finish
 	$(TOP) do-gds
 	$(TOP) check-floorplan

@@ -13,7 +13,25 @@ if {![file exists $results/$input]} {
 if {![file exists $results/5_route.sdc]} {
   error "ECO fix: no constraints $results/5_route.sdc"
 }
-load_design $input 5_route.sdc
+# Time the stage in the sign-off mode that ECO_FIX_SDC names (its files, from the project's root), or else in flow
+# mode. The top's flow mode has its worst setup on a scan_en path that no sign-off mode times, so a guard there
+# guarded nothing, and the sixth pass's top kept two func paths short.
+set sdc 5_route.sdc
+if {[info exists ::env(ECO_FIX_SDC)] && $::env(ECO_FIX_SDC) ne ""} {
+  set sdc eco_fix_mode.sdc
+  set fh [open $results/$sdc w]
+  puts $fh "set ::clock_tree_built 1"
+  foreach file $::env(ECO_FIX_SDC) {
+    set path [file join $::env(PROJECT_ROOT) $file]
+    if {![file exists $path]} {
+      error "ECO fix: no constraint file $path"
+    }
+    puts $fh "source $path"
+  }
+  close $fh
+}
+load_design $input $sdc
+puts "ECO fix: timed with $sdc"
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   error "ECO fix: $results/$input holds no block"
@@ -184,12 +202,12 @@ proc ::fix_diode {block iterm} {
 }
 
 # A stronger driver for a pin over its load: the next size of the same cell, or else a buffer after it
-proc ::fix_drive {block iterm} {
+proc ::fix_drive {block iterm {sizes {2 4 8 16}}} {
   set db [ord::get_db]
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {![$master isBlock] && [regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} {
-    foreach bigger {2 4 8 16} {
+    foreach bigger $sizes {
       if {$bigger <= $size} {
         continue
       }
@@ -223,6 +241,30 @@ proc ::fix_drive {block iterm} {
   $buffer setPlacementStatus PLACED
   puts "ECO fix: [$inst getName]/[[$iterm getMTerm] getName] gets $name"
   return $buffer
+}
+
+# Drivers over ECO_FIX_PATH_SLEW (ns, default 0.4) on the setup paths under the floor, clock nets left to the tree
+proc ::fix_path_drivers {block floor bound} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $floor] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $bound} {
+        continue
+      }
+      set iterm [::fix_iterm $block [get_full_name $pin]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $drivers $iterm] >= 0} {
+        continue
+      }
+      lappend drivers $iterm
+    }
+  }
+  return $drivers
 }
 
 # Router's violations in its report
@@ -367,6 +409,11 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   # -0.036 ns. The floors default to the input's worst slack or 0, whichever is lower (ECO_FIX_SETUP_FLOOR,
   # ECO_FIX_HOLD_FLOOR), and repair aims ECO_FIX_MARGIN (default 0.03 ns) above them.
   if {$setup_short} {
+    set path_bound [expr {[info exists ::env(ECO_FIX_PATH_SLEW)] ? $::env(ECO_FIX_PATH_SLEW) : 0.4}]
+    foreach iterm [::fix_path_drivers $block $setup_floor $path_bound] {
+      ::fix_drive $block $iterm {4 8 16 2}
+    }
+    global_connect
     repair_timing -setup -sequence sizeup -setup_margin [expr {$setup_floor + $margin}] -max_passes 10
   }
   if {$hold_short} {
