@@ -3,8 +3,9 @@
 # Hold the overflow ECO's hooks against dead-logic removal at the floorplan and tie repair at placement. The result
 # buffer's res_overflow register and the status write's bit 2 register drive nothing in the base design, and the
 # fifth and sixth passes' floorplan stage removed them with their gates; the tie repair gave the reserved bit's
-# register another tie net. The registers are released after the floorplan (release_hooks.tcl), since the clock
-# tree builder stops on a register that may not be touched (ODB-0370); the tie cell and the nets stay held.
+# register another tie net. The cells and all nets but the tie net are released after the floorplan
+# (release_hooks.tcl): the clock tree builder stops on a register that may not be touched (ODB-0370), scan
+# replacement passes over a register on a held net, and the supply connection over a held cell.
 set block [ord::get_db_block]
 set kept 0
 foreach pattern {u_result_buffer.res_overflow* u_regs.status_write_bit2* u_regs.status_write_strobe*

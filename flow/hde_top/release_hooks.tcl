@@ -1,12 +1,12 @@
-# ECO hook registers released
+# ECO hook cells released
 
-# Release the hook registers and their nets for scan replacement and the clock tree, then swap in the scan flops.
-# The tie repair is done by now, so only the tie cell and its net stay held.
+# Release the hook cells and their nets for scan replacement, the clock tree and the supply connection, then swap in
+# the scan flops. The tie repair is done by now, so only the tie net stays held; a held cell gets no supply pins.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+  if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
-    puts "ECO hook register [$inst getName] released"
+    puts "ECO hook cell [$inst getName] released"
   }
 }
 foreach name {res_overflow u_result_buffer.res_overflow_q u_regs.status_write_bit2 u_regs.status_write_strobe
