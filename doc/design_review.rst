@@ -88,7 +88,7 @@ whether it has been run. Bench runs are named by their plusargs.
      - Register-to-core and top-to-lane paths miss hold by 1 to 2.3 ns when the clock trees are unequal.
      - moderate
      - One ``clk`` insertion target for all sinks, and ``reg_clk`` built to the same target.
-     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). On the first routed top hold read -0.574 ns (slow) on the broadcast registers into the lanes, since the registers' delay chain stood ahead of a buffer that drives both the registers' and the lanes' roots. With the chain on the registers' root (``f6b5829``) the rebuilt top reads +0.501 ns (slow) and -0.032 ns (fast) across the lane boundary, and -0.361 ns on an input port into the result buffer's scan inputs (second pass). Third pass: across the lane boundary +0.531 ns (slow) and +0.145 ns (fast), and between ``clk`` and ``reg_clk`` +0.519 and +0.142 ns, so the finding's paths meet hold; the check still fails on hold inside the top (-0.053 ns slow, -0.026 ns fast), on setup (-0.828 ns) and on 112 drivers with parasitics in part. Fourth pass: across the lane boundary +0.057 ns (slow) and +0.039 ns (fast), between ``clk`` and ``reg_clk`` +0.556 and +0.160 ns; the check fails on hold at input ports into the map receiver (-0.270 ns slow on ``s_map_tdata[7]``, -0.061 ns fast; first named a removal check, corrected in the fifth pass), setup -0.541 ns and 122 drivers with parasitics in part. Fifth pass: the flow repairs the map and scan inputs' hold with 0.35 ns of margin, and hold meets in every session (+0.132 ns slow, +0.008 ns fast; across the lane boundary +0.223 and +0.082 ns, between ``clk`` and ``reg_clk`` +0.676 and +0.212 ns), so the finding's hold misses are gone; the check still fails on setup inside the lanes (-0.309 ns) and on 108 drivers with parasitics in part. Sixth pass: both were the check's own reading (the kit's later Liberty revision, and the flow's netlists without the antenna diodes); read as sign-off reads them, the lanes meet setup, no driver is annotated in part, hold meets (+0.163 ns slow, +0.011 ns fast; across the lane boundary +0.209 and +0.166 ns, between ``clk`` and ``reg_clk`` +0.688 and +0.244 ns), and the check fails on setup at two of the top's own paths (-0.242 ns), which the top's sign-off also reports. The finding's hold paths are closed; the check stays open until it passes.
+     - Flat timing across the hierarchy (``scripts/flat_timing.sh``). On the first routed top hold read -0.574 ns (slow) on the broadcast registers into the lanes, since the registers' delay chain stood ahead of a buffer that drives both the registers' and the lanes' roots. With the chain on the registers' root (``f6b5829``) the rebuilt top reads +0.501 ns (slow) and -0.032 ns (fast) across the lane boundary, and -0.361 ns on an input port into the result buffer's scan inputs (second pass). Third pass: across the lane boundary +0.531 ns (slow) and +0.145 ns (fast), and between ``clk`` and ``reg_clk`` +0.519 and +0.142 ns, so the finding's paths meet hold; the check still fails on hold inside the top (-0.053 ns slow, -0.026 ns fast), on setup (-0.828 ns) and on 112 drivers with parasitics in part. Fourth pass: across the lane boundary +0.057 ns (slow) and +0.039 ns (fast), between ``clk`` and ``reg_clk`` +0.556 and +0.160 ns; the check fails on hold at input ports into the map receiver (-0.270 ns slow on ``s_map_tdata[7]``, -0.061 ns fast; first named a removal check, corrected in the fifth pass), setup -0.541 ns and 122 drivers with parasitics in part. Fifth pass: the flow repairs the map and scan inputs' hold with 0.35 ns of margin, and hold meets in every session (+0.132 ns slow, +0.008 ns fast; across the lane boundary +0.223 and +0.082 ns, between ``clk`` and ``reg_clk`` +0.676 and +0.212 ns), so the finding's hold misses are gone; the check still fails on setup inside the lanes (-0.309 ns) and on 108 drivers with parasitics in part. Sixth pass: both were the check's own reading (the kit's later Liberty revision, and the flow's netlists without the antenna diodes); read as sign-off reads them, the lanes meet setup, no driver is annotated in part, hold meets (+0.163 ns slow, +0.011 ns fast; across the lane boundary +0.209 and +0.166 ns, between ``clk`` and ``reg_clk`` +0.688 and +0.244 ns), and the check failed on setup at two of the top's own paths (-0.242 ns), which the top's sign-off also reported. After the top's fix stage ran again with a setup guard in ``func``, the check passes in every mode and corner (setup +0.002 ns, hold +0.163 ns slow and +0.005 ns fast; across the lane boundary +0.215 and +0.172 ns). Closed.
    * - S1
      - An asynchronously asserted reset of one domain reaches the other domain's flops untimed and can leave the scheduler in an illegal state.
      - serious

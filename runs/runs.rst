@@ -43,6 +43,8 @@ pass 6 fix, hde_lane       ``ecb37f5``   filled GDS        +0.002   n/a       +0
 pass 6 build, hde_top      ``ecb37f5``   filled GDS        -0.533   n/a       +0.011  0         0    see record
 pass 6 sign-off, hde_lane  ``ecb37f5``   sign-off          +0.002   n/a       +0.028  n/a       n/a  see record
 pass 6 sign-off, hde_top   ``ecb37f5``   sign-off          -0.552   n/a       +0.011  n/a       n/a  see record
+pass 6 fix 2, hde_top      ``ceaa126``   filled GDS        +0.050   n/a       +0.005  0         0    see record
+pass 6 sign-off2, hde_top  ``ceaa126``   sign-off          +0.001   n/a       +0.005  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -61,4 +63,5 @@ Records
   its abstract, two top builds with the slow-path strengthening and an input hold margin, and the full sign-off of
   both
 * Sixth pass (``sixth_pass.rst``): the fix stage, which closed the lane (SIGNOFF PASS), and the top rebuilt with a new
-  strap offset, antenna repair on its global routes and the fix stage, signed off in full; the flat check's reading
+  strap offset, antenna repair on its global routes and the fix stage, then its fix stage again with a setup guard in
+  ``func`` (SIGNOFF PASS); the flat check's reading
