@@ -6,9 +6,10 @@ Integration notes
 need to place it on a chip, connect it, power it and time it. The ports, registers and the TAP are described in
 Interface, and the behaviour behind them in the specification.
 
-**The block is not signed off.** Both levels are routed to filled GDS and signed off in full, and the misses are
-listed under Open items at the end of this page. Every figure here names the run that made it. "Fifth pass" means the
-fifth pass databases and their sign-off runs, which the run record Fifth pass describes.
+Both levels are signed off (SIGNOFF PASS) on the sixth pass databases, which the run record Sixth pass describes.
+What is not yet done before a release is listed under Open items at the end of this page. Every figure here names the
+run that made it: "sixth pass" means the sixth pass databases and their sign-off runs, and "fifth pass" the earlier
+ones, where a figure has not been measured again.
 
 Views
 -----
@@ -133,12 +134,13 @@ the taps comes on top of both.
 ====================  ===========  ========================================  ===================================
 Level                 Share        Measured                                  Run
 ====================  ===========  ========================================  ===================================
-Lane                  0.6%         0.12% (1.39 mV)                           fifth pass sign-off of the lane
-Top, VDD              1.0%         0.78% (9.32 mV)                           fifth pass power run of the top
-Top, VSS              1.0%         2.07% (24.9 mV), fails                    fifth pass power run of the top
+Lane, VDD             0.6%         0.115% (1.38 mV)                          sixth pass sign-off of the lane
+Lane, VSS             0.6%         0.103% (1.24 mV)                          sixth pass sign-off of the lane
+Top, VDD              1.0%         0.790% (9.48 mV)                          sixth pass sign-off of the top
+Top, VSS              1.0%         0.550% (6.60 mV)                          sixth pass sign-off of the top
 ====================  ===========  ========================================  ===================================
 
-The workload power is 238.27 mW, each lane 53.02 mW of it (fifth pass power run of the top), so each rail carries
+The workload power is 238.33 mW, each lane 53.03 mW of it (sixth pass sign-off of the top), so each rail carries
 about 0.2 A, and 0.25 A at the 1.25 times that the limit assumes.
 
 Clocks
@@ -187,8 +189,8 @@ Ports                                Clock    Input delay (max)  Output delay (m
 ===================================  =======  =================  ==================
 
 Minimum delays are 0 ns. Sign-off drives every input with ``sg13g2_buf_2`` and loads every output with 10 fF. The
-fifth pass sign-off of the top misses the ``m_res_tready`` budget by 0.199 ns, so until that is closed
-``m_res_tready`` must arrive within 4.6 ns.
+sixth pass sign-off of the top meets every budget, ``m_res_tready`` with the least to spare (+0.0014 ns), so deliver
+it no later than its budget.
 
 Resets
 ------
@@ -251,19 +253,12 @@ moves it), ``make views`` writes its views and a copy of its database into ``bui
 Open items
 ----------
 
-The README (Status) and the sign-off's pending list hold every open item with its figure. Those that touch
-integration are these:
+The README (Status) holds every open item. Those that touch integration are these:
 
-* The top misses setup by 0.199 ns on ``m_res_tready`` in ``func`` and ``mbist`` at the slow corner (fifth pass
-  sign-off). Deliver it within 4.6 ns until the rebuild that takes it out of the flow's hold margin.
-* The top's VSS drop is 2.07% against its 1.0% share, in the channel between the lane rows (fifth pass power run).
-* The top's DRC has 12 TopMetal2 notches and 5 fill spacing markers along the north edge, beside the north supply
-  taps, and 16,384 off-grid pin markers inside the kit's SRAM cells. Its LVS passes.
-* Antenna misses remain at both levels (lane 6 nets, top 18), and the strict antenna deck at the top reports 50 items
-  above a ratio of 220.
-* Flat timing across the hierarchy fails on setup inside the lanes (-0.309 ns, fifth pass), where the lane's own
-  sign-off reads +0.020 ns.
-* The metal-only ECO has not been run, and its views do not exist.
+* The sixth pass databases were not rebuilt from an empty build folder in one run, and the top's build predates the
+  change that keeps the metal-only ECO's hooks through the floorplan. The top will be built again before the ECO.
+* The metal-only ECO has not been built, and its views do not exist.
+* Setup and hold margins are thin at both levels (top setup +0.0014 ns, hold +0.0055 ns; lane setup +0.0015 ns).
 * The abstract obstructs the keep-out, so the monitor cannot be placed there without editing it.
 * The views of a level are only as good as its sign-off run: ``make views`` checks that each view is whole, not
   that it is signed off.

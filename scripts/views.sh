@@ -246,5 +246,6 @@ for level in "${written[@]}"; do
 done
 echo "written: ${written[*]:-none}"
 if [ ${#missing[@]} -gt 0 ]; then
-  echo "NOT WRITTEN: ${missing[*]}"
+  echo "FAIL: NOT WRITTEN: ${missing[*]}"
+  exit 1
 fi
