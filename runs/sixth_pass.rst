@@ -1,11 +1,12 @@
 Sixth pass
 ==========
 
-This pass closed the lane: its database of the fourth pass went through the new fix stage, and its sign-off run
-passes every check. The top was rebuilt from synthesis with a new strap offset, antenna repair on its global routes,
-the new clock-pin repair and the fix stage, and signed off in full. Flow steps ran at 8 threads (the lane's fix stage
-at 4). Figures are at the slow corner (1.08 V, 125 C); "flow mode" is the implementation SDC
-(``constraints/*/flow.sdc``) and ``func`` the sign-off mode.
+Both levels reached SIGNOFF PASS in this pass. The lane's database of the fourth pass went through the new fix stage,
+and its sign-off run passes every check. The top was rebuilt from synthesis with a new strap offset, antenna repair on
+its global routes, the new clock-pin repair and the fix stage, and signed off in full; its fix stage then ran again
+with a setup guard in the ``func`` mode, and the second full run passes every check. Flow steps ran at 8 threads (the
+lane's fix stage at 4). Figures are at the slow corner (1.08 V, 125 C) unless named; "flow mode" is the
+implementation SDC (``constraints/*/flow.sdc``) and ``func`` the sign-off mode.
 
 What changed
 ------------
@@ -145,11 +146,62 @@ Clock slew, worst                217 ps                      124 ps
 Power with the lanes             238.27 mW                   238.33 mW
 ===============================  ==========================  ==========================
 
+Top, second fix
+---------------
+
+The fix stage now times a sign-off mode where one is named (``ECO_FIX_SDC``), and where setup is under its floor it
+first strengthens the drivers over 0.4 ns of slew on the failing paths: the next of 4, 8, 16 or 2 times the drive, or a
+buffer after a cell with no stronger twin (``ceaa126``). The top's stage times ``func`` with a floor of 0. Run again on
+the top's repair-stage output (8 threads, 379 s)::
+
+    round  antenna    load       setup (ns)         hold (ns)          seconds
+    1      13 -> 0    0 -> 0     -0.511 -> 0.050    0.020 -> 0.005     379
+
+It put an sg13g2_buf_8 after ``scan_in[9]``'s hold cell and after the scheduler's ``_09498_`` (an sg13g2_a221oi_1,
+which has no stronger twin), made the scheduler path's three placement buffers sg13g2_buf_4 and two of its gates
+twice as strong, sized one more cell, and put the 13 diodes of the first fix; 29 nets were rerouted. The final stage,
+the GDS and the top's fill ran again; the lane's fill did not change, since the top's TopMetal2 did not.
+
+Top sign-off, second run (``signoff run signoff/hde_top.toml -j 8 --record``, ``build/signoff/hde_top_p6b``, after
+the setup row was taken out of ``signoff/pending``): **SIGNOFF PASS**, 30 checks passing. A first start of this run
+had read the pending list before the setup row went, and was stopped.
+
+* slack: setup +0.00141 ns in ``func`` and ``mbist`` (``m_res_tready`` into ``u_result_buffer.skid_count_q[2]``),
+  hold +0.005456 ns at the fast corner (``u_map_rx.fifo_word_q[5][60]`` into a scan input of the map receiver).
+* drc: passes every rule. Sign-off 1.6d takes the lane, whose own run passed DRC on the same GDS, as a black box, so
+  the kit's off-grid SRAM pin inside the lanes is no longer counted at the top; the ``tool:`` row's fault is no longer
+  seen and the row was removed (``scripts/pin_grid.py`` still passes).
+* ir: VDD 0.78967% (9.48 mV) and VSS 0.54975% (6.60 mV) with 238.33 mW, the lanes' own power included.
+* levels and lvs: pass, the lane's run saying PASS on the lane GDS that the top holds.
+* antenna 0 nets, electrical and clocks pass (clock slew 124 ps at worst).
+
+==============================  ==========================  ==========================  ==========================
+Top                             fifth pass                  sixth pass, first run       sixth pass, second run
+==============================  ==========================  ==========================  ==========================
+Verdict                         FAIL, 22 passing            FAIL, 22 passing            PASS, 30 passing
+Setup (func, slow)              -0.199 ns                   -0.552 ns                   +0.0014 ns
+Hold                            +0.1295 ns                  +0.0115 ns                  +0.0055 ns
+Static drop with the lanes      VSS 2.07%, VDD 0.78%        VSS 0.55%, VDD 0.79%        VSS 0.55%, VDD 0.79%
+Antenna nets                    18                          0                           0
+DRC                             16,401 markers              16,384 (tool: row)          none
+Slew over the limit             1 net (2.731 ns)            none                        none
+Clock slew, worst               217 ps                      124 ps                      124 ps
+==============================  ==========================  ==========================  ==========================
+
 Own checks
 ----------
 
-``OWN_ONLY=1 SIGNOFF_JOBS=4 FLAT_SIGNOFF_LANE=build/signoff/hde_lane_p6 FLAT_SIGNOFF_TOP=build/signoff/hde_top_p6
-scripts/signoff.sh`` at ``3c2ef59``: 16 steps pass, 1 fails (flat timing).
+On the second top (``OWN_ONLY=1 SIGNOFF_JOBS=3 FLAT_SIGNOFF_LANE=build/signoff/hde_lane_p6
+FLAT_SIGNOFF_TOP=build/signoff/hde_top_p6b scripts/signoff.sh`` at ``e8cf551``): every step passes, 17 of 17.
+
+* flat timing: passes in every mode and corner: setup +0.002 ns (slow, ``func`` and ``mbist``), hold +0.163 ns slow
+  and +0.005 ns fast; across the lanes' edges +0.215 and +0.172 ns; between ``clk`` and ``reg_clk`` +0.694 and
+  +0.247 ns. No SPEF line unread and no driver annotated in part.
+* strict antenna deck: passes, 8 items, 2 gates over 200 and none above 220.
+* layout, scan shift, four-state reset, the ``scan_in`` proof, the pin grid, the fill tests and every bad input pass.
+
+On the first top (the same command on ``build/signoff/hde_top_p6`` at ``3c2ef59``): 16 steps pass, 1 fails (flat
+timing).
 
 * layout: lane utilization 52.74%; top decap in all 712 squares (worst 3.26%), spares 7.33% (worst 115.1 um), keep-out
   280 by 2,043.97 um (5.00%). Scan shift (lane 2 chains, 3,920 flops; top 10 chains, 17,893 flops), four-state reset
@@ -201,17 +253,24 @@ survivors cannot be reached from the ports:
 Not done
 --------
 
+* One ``make signoff`` from an empty build folder: the lane's database is the fourth pass's routing through this
+  pass's fix stage, and the top's build predates ``1596bcc`` and ``e8cf551``.
 * The metal-only ECO: its script, patches and configuration were written and run once on a copy of the fifth pass's
   top (base layers XOR-clean, ``frozen`` passing, 9,972 nets rewritten by the detailed router), but that top had lost
   three of the ECO's five hooks (``res_overflow``'s register, the status write's bit 2 register and the reserved
-  bit's tie net) to the floorplan's dead-logic removal and tie repair, and the sixth pass's top too. ``1596bcc`` keeps
-  them and CI checks them on the placed top; the ECO waits for that build.
-* The keep-out at placement, the strict deck's items, and one ``make signoff`` from an empty build folder.
+  bit's tie net) to the floorplan's dead-logic removal and tie repair, and so has the sixth pass's top. ``1596bcc``
+  and ``e8cf551`` keep them (the cells and nets held through the floorplan, then all but the tie net released before
+  scan replacement, the clock tree and the supply connection, each of which passes over held cells), and CI checks
+  them on the placed top; a trial build through placement keeps all five. The ECO waits for that build.
+* The keep-out at placement.
+* Release 1.0. The release bars were run on both sixth pass databases: ``signoff run signoff/hde_lane.toml --release``
+  (``build/signoff/hde_lane_release``) and ``signoff run signoff/hde_top.toml --release``
+  (``build/signoff/hde_top_release``) both give SIGNOFF PASS, with 30 and 31 checks passing.
 
 Next
 ----
 
-* Build the top again with the hooks kept, and with the repair stage's slow-path strengthening and the fix stage's
-  setup guard reading the sign-off modes, so that ``scan_in[9]``'s hold cell and the scheduler path are seen.
-* Give the lane more setup margin in its fix stage.
-* The ECO on that top, then one clean rebuild of everything.
+* Build both levels from an empty build folder with ``make signoff``, the top with its hooks kept, and give the fix
+  stage more room than 0.03 ns, since setup (+0.0014 ns at the top, +0.0015 ns in the lane) and hold (+0.0055 ns)
+  came out thin.
+* The ECO on that top, its sign-off and the views, then release 1.0.

@@ -13,29 +13,32 @@ The picture shows the routed top of the sixth pass: the four lanes (two of them 
 them, the top's own logic in the south strip and the east column, the keep-out in the north-east, and the two result
 bank SRAMs in the south-east corner.
 
-**The lane is signed off; the top is not.** The lane's sign-off run of the sixth pass says SIGNOFF PASS (29 checks).
-The top's full run leaves two items, each in `signoff/pending`: setup on two paths (-0.552 ns) and the kit's
-off-grid SRAM pin inside the lanes, a `tool:` row. `runs/sixth_pass.rst` records the runs. The RTL is frozen at
-`c806e56`; one change since, with its reason, is named in `doc/plan.rst` (RTL freeze).
+**Both levels are signed off at their targets: SIGNOFF PASS for `hde_lane` (29 checks) and for `hde_top` (30 checks)
+in the sixth pass, with `signoff/pending` empty, and every own check passes.** Three things stay open before release
+1.0: the databases were not rebuilt from an empty build folder in one `make signoff` (the lane's is the fourth pass's
+routing through the new fix stage, and the top's build predates two commits that keep the ECO's hooks), the metal-only
+ECO is not built, and release 1.0 is not declared. The release bars pass on both databases (`signoff run --release`:
+SIGNOFF PASS, lane 30 checks, top 31). `runs/sixth_pass.rst` records the
+runs. The RTL is frozen at `c806e56`; one change since, with its reason, is named in `doc/plan.rst` (RTL freeze).
 
 ## Targets
 
-Figures come from the sixth pass (`runs/sixth_pass.rst`): the lane's database of the fourth pass through the fix
-stage of `ecb37f5`, and the top rebuilt from synthesis at `a4c44ad` with the fix stage of `ecb37f5`; both signed off in
-full (`build/signoff/hde_lane_p6`, `build/signoff/hde_top_p6`, the top's power, drop, levels and LVS again after the
-lane's run in `build/signoff/hde_top_p6_power`), and the own checks on those databases
-(`OWN_ONLY=1 scripts/signoff.sh` at `3c2ef59`). Commits after `ecb37f5` that change a build (the ECO hooks' hold
-through the floorplan, `1596bcc`) are not yet built. CI: see Status.
+Figures come from the sixth pass (`runs/sixth_pass.rst`). The lane: its database of the fourth pass through the fix
+stage of `ecb37f5`, signed off in `build/signoff/hde_lane_p6`. The top: rebuilt from synthesis with the flow of
+`a4c44ad`, its fix stage run again with the sign-off mode's setup guard of `ceaa126`, signed off in
+`build/signoff/hde_top_p6b`. The own checks ran on both databases at `e8cf551` (`OWN_ONLY=1 scripts/signoff.sh`).
+`1596bcc` and `e8cf551` (the ECO's hooks kept through the floorplan) change the top's build and are not in this
+database; CI builds them through placement. CI: see Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Sign-off | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks) | sign-off of both levels, sixth pass |
 | Site cycles, interior site, 88-tile disc | at most 512 | 493 | bench `test=workload` |
-| Lane sign-off | SIGNOFF PASS | PASS, 29 checks | sign-off of the lane, sixth pass |
 | Setup slack, slow corner, lane | 0 at sign-off | +0.0015 ns (`capture_q[1]` into `check_fail`) | sign-off of the lane, sixth pass |
 | Hold, lane | 0 at sign-off | +0.028 ns | sign-off of the lane, sixth pass |
-| Setup slack, slow corner, top | 0 at sign-off | -0.552 ns in `func` and `mbist` (`scan_in[9]` behind a hold delay cell that drives 232 fF), and -0.175 ns in `func` (the scheduler's table read into `bc_data[0]`) | sign-off of the top, sixth pass |
-| Hold, top | 0 at sign-off | +0.0115 ns | sign-off of the top, sixth pass |
-| Flat timing across the hierarchy | met | FAIL: setup -0.242 ns in `func` and `mbist` on the same two top paths (the flat session counts the port budget from the mean clock arrival); inside the lanes no miss; hold +0.163 ns slow, +0.011 ns fast; across the lanes' edges +0.209 and +0.166 ns; no driver annotated in part | `scripts/flat_timing.sh`, sixth pass |
+| Setup slack, slow corner, top | 0 at sign-off | +0.0014 ns (`m_res_tready` into the result buffer's skid counter) | sign-off of the top, sixth pass |
+| Hold, top | 0 at sign-off | +0.0055 ns (fast corner, a map receiver scan input) | sign-off of the top, sixth pass |
+| Flat timing across the hierarchy | met | passes in every mode and corner: setup +0.002 ns, hold +0.163 ns slow and +0.005 ns fast; across the lanes' edges +0.215 and +0.172 ns; no SPEF line unread, no driver annotated in part | `scripts/flat_timing.sh`, sixth pass |
 | Lane cells (flow synthesis) | at most 34,000 synthesized (1.5 x would be 51,000) | 27,605 at synthesis; 32,129 logic cells routed, without fill, decap and spares | `size` passes |
 | SRAM macros | 18 | 18 | floorplan check |
 | Outline | lane at most 2,292,600 um2, top at most 11,446,300 um2 | 2,292,545 and 11,446,253 um2 | `goals`, sign-off, sixth pass |
@@ -43,10 +46,10 @@ through the floorplan, `1596bcc`) are not yet built. CI: see Status.
 | Keep-out | a twentieth of the top, no cells, no Metal1-5 | passes (280 by 2,043.97 um, 5.00%) | `scripts/check_layout.tcl`, sixth pass |
 | Channels | at most 40 um, no functional logic | passes | `scripts/check_layout.tcl`, sixth pass |
 | Static IR drop, lane | 0.6% | VSS 0.103%, VDD 0.115% | sign-off of the lane, sixth pass |
-| Static IR drop, top | 1.0% | VDD 0.79%, VSS 0.55%, with 238.33 mW (each lane at its own 53.03 mW) | sign-off of the top, sixth pass, power run |
-| Static IR drop, both levels | 2% at 1.25 x the workload | VDD 0.905% (0.79 + 0.115), 1.13% at 1.25 x; VSS 0.653%, 0.82% at 1.25 x | the two rows above |
+| Static IR drop, top | 1.0% | VDD 0.790%, VSS 0.550%, with 238.33 mW (each lane at its own 53.03 mW) | sign-off of the top, sixth pass |
+| Static IR drop, both levels | 2% at 1.25 x the workload | VDD 0.905% (0.790 + 0.115), 1.13% at 1.25 x; VSS 0.653%, 0.82% at 1.25 x | the two rows above |
 | Lane DRC, LVS, antenna | clean | DRC passes every rule, density included; LVS passes; 0 antenna nets | sign-off of the lane, sixth pass |
-| Top DRC, LVS, antenna | clean | DRC: only the 16,384 markers of the kit's off-grid SRAM pin inside the lanes (a `tool:` row; `scripts/pin_grid.py` passes); LVS passes, the lane included; 0 antenna nets | sign-off of the top, sixth pass |
+| Top DRC, LVS, antenna | clean | DRC passes every rule, density included, with the signed-off lane as a black box; LVS passes; 0 antenna nets | sign-off of the top, sixth pass |
 | Fill density | the kit's deck | every density rule passes at both levels (lane TopMetal2 28.81%) | sign-off, `drc`, sixth pass |
 | Electrical (slew, load, fanout) | Liberty's limits | pass at both levels | sign-off, sixth pass |
 | Clock slew | 150 ps | pass at both levels (top worst 124 ps at a spare flop) | sign-off `clocks`, sixth pass |
@@ -55,8 +58,9 @@ through the floorplan, `1596bcc`) are not yet built. CI: see Status.
 | Supply taps | five a rail: two north, two south, one west | passes | `scripts/check_layout.tcl`, sixth pass |
 | Scan shift through every chain | passes | lane (2 chains, 3,920 flops) and top (10 chains, 17,893 flops) pass on the final netlists | `scripts/scan_shift.py`, sixth pass |
 | Four-state reset, top | no unknown control output | passes on the final netlist | `scripts/four_state.py`, sixth pass |
-| Strict antenna deck, top | ratio at most 220 | passes: 8 items, 2 gates over 200, none above 220 (worst 202.0; 50 above 220 in the fifth pass) | `scripts/strict_antenna.sh`, sixth pass |
-| Metal-only overflow ECO | XOR-clean base layers, SIGNOFF PASS | not built on a signed-off top; the XOR check and its cases are in CI | open |
+| Strict antenna deck, top | ratio at most 220 | passes: 8 items, 2 gates over 200, none above 220 (50 above 220 in the fifth pass) | `scripts/strict_antenna.sh`, sixth pass |
+| Pin grid | every pin on the 5 nm grid | passes | `scripts/pin_grid.py`, sixth pass |
+| Metal-only overflow ECO | XOR-clean base layers, SIGNOFF PASS | not built; the XOR check and its cases are in CI | open |
 | MBIST and TAP on the final netlist | pass | passes at both levels | sign-off `gatesim`, sixth pass |
 | Mutants caught, top | 85% of 30, 70% of 20 | 90% and 85%, passes | the top's sign-off, sixth pass |
 | Mutants caught, lane | 85% of 30 | 26 of 30 (86.7%), passes | the lane's sign-off, sixth pass |
@@ -83,7 +87,8 @@ with its bad inputs from `tests/cases/`: the layout targets (`scripts/check_layo
 through every chain and the four-state reset simulation on the final netlists (`scripts/scan_shift.py`,
 `scripts/four_state.py`), flat timing across the hierarchy (`scripts/flat_timing.sh`), the strict antenna deck at
 the top (`scripts/strict_antenna.sh`), the fill tests (`scripts/test_fill_antenna.sh`) and the pin grid at the top
-(`scripts/pin_grid.py`), then the hand-off views (`make views`, `doc/integration.rst`). It runs outside CI. Both
+(`scripts/pin_grid.py`), then the hand-off views (`make views`, `doc/integration.rst`), which fail until the
+metal-only ECO's database exists. It runs outside CI. Both
 levels run a repair stage on their routed wires (`flow/lib/eco.tcl`) and then a fix stage that clears antenna and
 load misses as sign-off reads them, rerouting only the nets it changes (`flow/lib/eco_fix.tcl`). Other targets: `make place-lane`, `make abstract-lane`, `make place-top`,
 `make grt-top`, `make check-floorplan`, `make fill-lane`, `make fill-top`. Build results go to `build/`.
@@ -106,35 +111,30 @@ load misses as sign-off reads them, rerouting only the nets it changes (`flow/li
 
 Closed: the specification and reference model; the full RTL at both levels, frozen at `c806e56` with one change
 since, for a report (`doc/plan.rst`, RTL freeze); the bench, passing on the RTL and, from random starts, at gate level,
-with a new race case for the framing error's clear and a reset-state check after each of its 32 reset trials;
-coverage and mutants passing at both levels; constraints by mode; both levels routed to filled GDS with scan chains,
-spares, decap, a repair stage and a fix stage on the routed wires, and signed off in full, DRC included; **the lane,
-signed off (SIGNOFF PASS)**; at the top: IR drop on both rails (the strap offset of 4.82 um puts both rails' straps
-in the channel between the lane rows, and a feed check at the floorplan guards it), DRC apart from the `tool:` row,
-LVS, antennas (the repair on the global routes runs again, with every cell locked, and GRT-0232 is gone), slew, load
-and fanout, clock slew, hold, `levels`, and the strict antenna deck (no ratio above 220); flat timing's reading (the flow's Liberty and sign-off's netlists, so that
-the lanes read as in their own run, and no driver annotated in part); the hand-off views (`make views`).
+with a race case for the framing error's clear and a reset-state check after each of its 32 reset trials; coverage
+and mutants at both levels; constraints by mode; **both levels signed off (SIGNOFF PASS) in the sixth pass**, with
+their repair stage and the new fix stage on the routed wires, which clears antenna and load misses as sign-off reads
+them and, at the top, setup in the `func` mode, rerouting only the nets it changes; the top's grid (both rails' straps
+in the channel between the lane rows, with a feed check at the floorplan); antenna repair on the top's global routes
+(GRT-0232 had a cause: the repair's own legalization took up every cell); the spare flops' clock slew; flat timing
+across the hierarchy (its reading corrected: the flow's Liberty and sign-off's netlists); the strict antenna deck;
+the hand-off views (`make views`); every own check.
 
-Open, each with its figure in `signoff/pending` (sixth pass):
+Open:
 
-- Top setup: -0.552 ns on `scan_in[9]`, whose hold delay cell beside the pin drives 232 fF to the chain's first flop
-  (the path's hold at the fast corner is +1.047 ns), and -0.175 ns on the scheduler's table read into `bc_data[0]`.
-  The repair stage strengthens slow drivers on setup paths only before its hold repair and only in flow mode, and the
-  fix stage's setup guard reads flow mode, whose worst endpoint is a `scan_en` path that no sign-off mode times; the
-  next build needs both to read the sign-off modes. Flat timing fails on the same two paths.
-- A `tool:` row: sign-off checks the kit's SRAM cells inside the lanes' GDS at the top while it leaves them out as
-  black boxes wherever a level places them itself, and the kit's cell `RM_IHPSG13_1P_BLDRV` has a Metal1 pin 1 nm off
-  the 5 nm grid in every SRAM of the kit (16,384 markers, tried again with signoff 1.6d). `scripts/pin_grid.py` stands
-  in: no pin of the design lies off the grid.
-- The top's full run says FAIL, not OPEN: five pending rows named failures that the run no longer found (antenna,
-  load, clock slew, TopMetal2 notches, drop). The rows are gone, and a run of those checks alone
-  (`build/signoff/hde_top_p6_rows`) passed all five (SIGNOFF PARTIAL).
-- The metal-only ECO (the sticky overflow bit) is not built: the sixth pass's top lost three of the ECO's five hooks
-  to the floorplan's dead-logic removal and tie repair. `1596bcc` keeps them and CI checks them on the placed top;
-  the top must be built again before the ECO. The base-layer XOR (`scripts/base_xor.py`) and its cases are in CI.
-- The lane's setup margin is thin (+0.0015 ns): the fix stage's rerouting took most of the 0.03 ns it aimed for.
-- Keep-out at placement: global placement still leaves 4 cells in the keep-out and 82 over the macros; legalization
-  moves cells by up to 278.7 um. Not changed.
+- One `make signoff` from an empty build folder. The lane's database is the fourth pass's routing through the sixth
+  pass's fix stage, and the top's was built before `1596bcc` and `e8cf551`, which keep the ECO's five hooks through
+  the floorplan (this top lost three of them to dead-logic removal and the tie repair; CI now checks them on the
+  placed top). The top must be built again before the ECO.
+- The metal-only ECO (the sticky overflow bit), its configuration and its sign-off, and release 1.0. The base-layer
+  XOR (`scripts/base_xor.py`) and its cases are in CI.
+- Thin margins: setup +0.0015 ns in the lane and +0.0014 ns at the top, hold +0.0055 ns at the top. The fix stage aims
+  0.03 ns above its floor, and its rerouting took most of that.
+- Keep-out at placement: global placement still leaves 4 cells in the keep-out and 82 over the macros, and
+  legalization moves cells by up to 278.7 um. Not changed.
+- Release bars: `signoff run --release` gives SIGNOFF PASS on both sixth pass databases (lane 30 checks,
+  `build/signoff/hde_lane_release`; top 31, `build/signoff/hde_top_release`). Release 1.0 waits for the clean rebuild
+  and the ECO.
 - Mutant survivors: lost resets that no port can show, an inverted clock at one table register's gate that a table
   write reaches only between frames, reloads of unchanged values, and a shorter BIST settle time that the
   specification does not fix; each listed with its reason in `runs/sixth_pass.rst`.
@@ -144,6 +144,9 @@ Open, each with its figure in `signoff/pending` (sixth pass):
   9 holds the TAP's `tck` flops.
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,800.
-- Not yet done: one `make signoff` from an empty build folder with every check passing, the ECO and release 1.0.
 
-CI_STATUS
+The `tool:` row of the fifth pass is gone: sign-off 1.6d takes a lane whose own run passed DRC as a black box at the
+top, so the kit's off-grid SRAM pin inside the lanes is no longer counted there; `scripts/pin_grid.py` still passes.
+
+CI passed on a clean clone of `e8cf551`, 20 of 20 steps, in about 17 minutes (beside a sign-off run), with an empty
+HOME; the commits after it change the records, the README and `signoff/pending`.
