@@ -148,5 +148,5 @@ Open:
 The `tool:` row of the fifth pass is gone: sign-off 1.6d takes a lane whose own run passed DRC as a black box at the
 top, so the kit's off-grid SRAM pin inside the lanes is no longer counted there; `scripts/pin_grid.py` still passes.
 
-CI passed on a clean clone of `e8cf551`, 20 of 20 steps, in about 17 minutes (beside a sign-off run), with an empty
-HOME; the commits after it change the records, the README and `signoff/pending`.
+CI passed on a clean clone of `5875ea0`, 20 of 20 steps, in about 16 minutes, with an empty HOME; the commit after it
+changes only this line of the README.
