@@ -106,9 +106,53 @@ fill-top:
 	  -rd report=build/hde_top/fill/fill.json > build/hde_top/fill/fill.log 2>&1 || { tail -20 build/hde_top/fill/fill.log; exit 1; }
 	tail -3 build/hde_top/fill/fill.log
 
-# Sign-off of both levels, and the project's own checks of what the command does not measure, then the hand-off views
+# Metal-only ECO on the frozen top: the sticky result-overflow bit
+# eco-src applies the ECO's patches (eco/) to a copy of the RTL and the bench, which the ECO's design file reads;
+# eco-synth synthesizes the patched RTL for the equivalence check; eco-top reconnects the spare cells on the frozen
+# top's final database (flow/hde_top/eco_overflow.tcl), routes the touched nets, and runs the flow's final report and
+# GDS merge in the flow variant eco; fill-eco fills its GDS as fill-top fills the frozen one. ECO_CLEAR_DELAY puts
+# spare buffers on the clear path for hold (0 to 2).
+ECO_SRC = build/hde_top_eco/src
+ECO_RESULTS = build/hde_top/results/ihp-sg13g2/hde_top/eco
+ECO_CLEAR_DELAY ?= 0
+.PHONY: eco eco-src eco-synth eco-top fill-eco
+eco: eco-synth eco-top fill-eco
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 -s --no-backup-if-mismatch < $(PROJECT_ROOT)/eco/overflow_rtl.patch && \
+	  patch -p1 -s --no-backup-if-mismatch < $(PROJECT_ROOT)/eco/overflow_bench.patch
+
+eco-synth: eco-src
+	$(TOP) FLOW_VARIANT=eco_synth HDE_RTL=$(PROJECT_ROOT)/$(ECO_SRC)/rtl synth
+
+eco-top:
+	rm -rf $(ECO_RESULTS) build/hde_top/logs/ihp-sg13g2/hde_top/eco build/hde_top/reports/ihp-sg13g2/hde_top/eco \
+	  build/hde_top/objects/ihp-sg13g2/hde_top/eco
+	mkdir -p $(ECO_RESULTS)
+	$(TOP) FLOW_VARIANT=eco ECO_CLEAR_DELAY=$(ECO_CLEAR_DELAY) run-tcl \
+	  RUN_TCL=$(PROJECT_ROOT)/flow/hde_top/eco_overflow.tcl > build/hde_top/eco.log 2>&1 || \
+	  { tail -20 build/hde_top/eco.log; exit 1; }
+	grep "^ECO: " build/hde_top/eco.log | grep -v " from .* to " | tail -12
+	$(TOP) FLOW_VARIANT=eco do-6_report
+	$(TOP) FLOW_VARIANT=eco do-gds
+
+fill-eco:
+	mkdir -p build/hde_top/fill_eco
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit scripts/keepout_box.tcl > build/hde_top/fill_eco/keepout.log 2>&1 || \
+	  { cat build/hde_top/fill_eco/keepout.log; exit 1; }
+	klayout -b -r scripts/fill_gds.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=build/hde_top/fill_eco/hde_top_filled.gds \
+	  -rd topcell=hde_top -rd blocks=build/hde_lane/fill/hde_lane_filled.gds \
+	  -rd keepout=`sed -n 's/^KEEPOUT //p' build/hde_top/fill_eco/keepout.log` \
+	  -rd report=build/hde_top/fill_eco/fill.json > build/hde_top/fill_eco/fill.log 2>&1 || { tail -20 build/hde_top/fill_eco/fill.log; exit 1; }
+	tail -3 build/hde_top/fill_eco/fill.log
+
+# Sign-off of both levels and of the ECO, and the project's own checks of what the command does not measure, then
+# the hand-off views
 signoff: top
-	status=0; bash scripts/signoff.sh || status=1; $(MAKE) views || status=1; exit $$status
+	status=0; $(MAKE) eco || status=1; bash scripts/signoff.sh || status=1; $(MAKE) views || status=1; exit $$status
 
 # Hand-off views of both levels and of the metal-only ECO (scripts/views.sh)
 VIEWS_DIR ?= build/views

@@ -84,8 +84,8 @@ Register map
 Address     Name                Access  Fields
 ==========  ==================  ======  ==============================================================
 0x000       ``CTRL``            RW      [0] ``run``
-0x004       ``STATUS``          mixed   [0] ``busy`` RO, [1] ``framing_error`` W1C, [2] reserved RO 0,
-                                        [3] ``mbist_active`` RO
+0x004       ``STATUS``          mixed   [0] ``busy`` RO, [1] ``framing_error`` W1C, [2] reserved RO 0
+                                        (``res_overflow`` W1C after the ECO), [3] ``mbist_active`` RO
 0x008       ``SITE_CYCLES`` RO          [9:0] largest ``site_cycles`` since ``rst_n``
 0x00C       ``LIMITS``          RW      [7:0] tilt limit, [15:8] clearance limit
 0x010       ``ID``              RO      0x4844_0100
@@ -101,6 +101,11 @@ any framing error of the specification. ``mbist_active`` follows ``mbist_en`` af
 limits and the tables are in the ``reg_clk`` domain, and ``busy``, ``framing_error`` and ``SITE_CYCLES`` in the ``clk``
 domain.
 
+The metal-only ECO turns bit 2 into ``res_overflow``, sticky and write-one-to-clear, in the ``clk`` domain. Each
+result that the result buffer drops sets it, since a frame ended while no bank was free. A write of 1 to bit 2 clears
+it, a write of 0 leaves it, and the register reset (``reg_rst_n``) clears it; ``rst_n`` alone leaves it. A read takes
+it through the bit's own ``reg_clk`` read-data register, never straight from the ``clk`` flop.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -115,7 +120,12 @@ A ``framing_error`` set in the cycle of a write of 1 to it  A set wins over the 
                                                             lasts one register cycle, two core cycles, so a set in the
                                                             first of them is cleared in the second, and one in the
                                                             second stays set.
-A ``STATUS`` read while results are dropped                 Returns the current bits. Bit 2 reads 0.
+A result dropped in the cycle of a write of 1 to            As for ``framing_error``: a drop wins over the clear in the
+``res_overflow`` (after the ECO)                            same core cycle, and the clear lasts two core cycles, so a
+                                                            drop in the first is cleared in the second, and one in the
+                                                            second stays set.
+A ``STATUS`` read while results are dropped                 Returns the current bits. Bit 2 reads 0 in the frozen base,
+                                                            and ``res_overflow`` as it stood at the read after the ECO.
 ``SITE_CYCLES`` read while a site finishes                  Returns the value before or after that site. Either is
                                                             a value that the register held.
 A write and a read in the same cycle                        Independent: the read returns the value before the write

@@ -4,7 +4,7 @@ set -u
 missing=0
 
 # find every tool that the checks run
-for tool in signoff openroad yosys verilator iverilog klayout make python3; do
+for tool in signoff openroad yosys verilator iverilog klayout make python3 patch; do
   if path=$(command -v "$tool"); then
     echo "found $tool at $path"
   else

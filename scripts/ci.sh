@@ -60,6 +60,10 @@ step lock signoff lock
 step top_function signoff_partial signoff/hde_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top
 step lane_function signoff_partial signoff/hde_lane.toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci_lane
 
+# the ECO's patched copy of the RTL and the bench, its design files and its bench
+step eco_src make eco-src
+step eco_function signoff_partial signoff/hde_top_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci_eco
+
 # synthesize the top and hold its constraints to the limits
 # wait for the lane's placement
 wait $flow_pid

@@ -35,6 +35,7 @@ step() {
 if [ "${OWN_ONLY:-0}" != 1 ]; then
   step signoff_lane signoff run signoff/hde_lane.toml -j "$JOBS" --out build/signoff/hde_lane
   step signoff_top signoff run signoff/hde_top.toml -j "$JOBS" --out build/signoff/hde_top
+  step signoff_eco signoff run signoff/hde_top_eco.toml -j "$JOBS" --out build/signoff/hde_top_eco
 fi
 
 # Floorplan, utilization, keep-out, channels, pins, macros, decap and spares on the final databases
@@ -76,6 +77,13 @@ step fill_antenna_bad_inputs bash scripts/test_fill_antenna.sh
 
 # Pin shapes on the grid at the top, outside the kit's SRAM cells, which the top's DRC checks inside the lanes only
 step pin_grid_top python3 scripts/pin_grid.py build/hde_top/fill/hde_top_filled.gds hde_top
+
+# The ECO's base layers against the frozen top's, and the XOR once more with one base-layer shape of the ECO moved
+ECO_GDS=build/hde_top/fill_eco/hde_top_filled.gds
+step base_xor_eco klayout -b -r scripts/base_xor.py -rd frozen=build/hde_top/fill/hde_top_filled.gds -rd eco=$ECO_GDS \
+  -rd topcell=hde_top -rd threads="$JOBS"
+step base_xor_eco_bad_input env BASE_XOR_WORK=build/own_checks/base_xor BASE_XOR_THREADS="$JOBS" \
+  bash scripts/test_base_xor.sh build/hde_top/fill/hde_top_filled.gds $ECO_GDS hde_top
 
 echo "=== summary"
 printf '%s\n' "${results[@]}"

@@ -16,12 +16,11 @@ MODES="func shift mbist"
 # Each level's design, final results, filled GDS and sign-off run
 LANE_RESULTS=build/hde_lane/results/$PLATFORM/hde_lane/base
 TOP_RESULTS=build/hde_top/results/$PLATFORM/hde_top/base
-ECO_BUILD=${ECO_BUILD:-build/hde_top_eco}
-ECO_RESULTS=${ECO_RESULTS:-$ECO_BUILD/results/$PLATFORM/hde_top/base}
+ECO_RESULTS=${ECO_RESULTS:-build/hde_top/results/$PLATFORM/hde_top/eco}
 declare -A DESIGN=([hde_lane]=hde_lane [hde_top]=hde_top [hde_top_eco]=hde_top)
 declare -A RESULTS=([hde_lane]=$LANE_RESULTS [hde_top]=$TOP_RESULTS [hde_top_eco]=$ECO_RESULTS)
 declare -A GDS=([hde_lane]=build/hde_lane/fill/hde_lane_filled.gds [hde_top]=build/hde_top/fill/hde_top_filled.gds
-                [hde_top_eco]=${ECO_GDS:-$ECO_BUILD/fill/hde_top_filled.gds})
+                [hde_top_eco]=${ECO_GDS:-build/hde_top/fill_eco/hde_top_filled.gds})
 declare -A SIGNOFF=([hde_lane]=${VIEWS_SIGNOFF_LANE:-build/signoff/hde_lane} [hde_top]=${VIEWS_SIGNOFF_TOP:-build/signoff/hde_top}
                     [hde_top_eco]=${VIEWS_SIGNOFF_ECO:-build/signoff/hde_top_eco})
 

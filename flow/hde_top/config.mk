@@ -3,10 +3,11 @@
 export DESIGN_NAME = hde_top
 include $(PROJECT_ROOT)/flow/lib/common.mk
 
-# Sources, with the lanes as hardened blocks
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/hde_pkg.sv \
-                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
-                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+# Sources, with the lanes as hardened blocks; the ECO's synthesis reads the patched copy (HDE_RTL, 'make eco-synth')
+HDE_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(HDE_RTL)/hde_pkg.sv \
+                       $(sort $(wildcard $(HDE_RTL)/common/*.sv)) \
+                       $(sort $(wildcard $(HDE_RTL)/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/hde_top/flow.sdc
 
 # Constraints by mode, as sign-off reads them

@@ -1,0 +1,190 @@
+# Result-overflow ECO on the frozen top: spare cells and metal only
+include = "signoff/hde_top.limits.toml"
+design = "designs/hde_top_eco.json"
+patience = 4
+
+# The build folder; -D build=FOLDER judges a build made elsewhere
+[vars]
+build = "build"
+
+# clk and reg_clk come from one source, edge aligned
+related_clocks = [["clk", "reg_clk"]]
+
+# The patched RTL's own synthesis, the ECO's routed database and its GDS with the fill of the frozen top's recipe
+[files]
+synth = "$build/hde_top/results/ihp-sg13g2/hde_top/eco_synth/1_2_yosys.v"
+odb = "$build/hde_top/results/ihp-sg13g2/hde_top/eco/6_final.odb"
+gds = "$build/hde_top/fill_eco/hde_top_filled.gds"
+
+# The frozen top, whose cells, fill cells, pins and outline stay as they are; TopMetal2 and its vias carry only the
+# grid, which the ECO leaves alone
+[frozen]
+start = "$build/hde_top/results/ihp-sg13g2/hde_top/base/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
+layers = ["TopVia2", "TopMetal2"]
+reason = "a metal-only ECO: only the spare cells' pins and the hook nets are connected anew"
+
+# No cell is added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The detailed router rewrites the wiring of most other nets as well: recorded, not bounded
+[[goal]]
+figure = "nets_rerouted"
+
+# The kit's extra DRC rules are left out, as a release leaves them out above 10,000 cells: on the whole top they ran
+# for over an hour beside the main deck
+[decks]
+extra_rules = false
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hde_top/func.sdc", "constraints/hde_top/clocks.sdc", "constraints/hde_top/ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hde_top/shift.sdc", "constraints/hde_top/clocks.sdc", "constraints/hde_top/ports.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hde_top/mbist.sdc", "constraints/hde_top/clocks.sdc", "constraints/hde_top/ports.sdc"]
+
+# SRAMs, simulated by the bench's own model with its upset hook
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/hde_upset_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/hde_upset_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+# lane partition, hardened
+[[macro]]
+name = "hde_lane"
+lef = "build/hde_lane/abstract/hde_lane.lef"
+gds = "$build/hde_lane/fill/hde_lane_filled.gds"
+lib = { slow = "build/hde_lane/abstract/hde_lane_slow.lib", typical = "build/hde_lane/abstract/hde_lane_typ.lib", fast = "build/hde_lane/abstract/hde_lane_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "the core reset is asserted and released by a two-flop synchronizer on clk (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.stage1"]
+reason = "the register reset is asserted and released by a two-flop synchronizer on reg_clk's domain (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.running", "u_tap.mbist_enable"]
+reason = "BIST enable from the TAP (tck) into clk, and BIST done and running from clk into tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bank_fail_q", "u_mbist.lane_fail_q"]
+to = ["u_tap.data_shift_q"]
+reason = "the fail flags hold still once BIST is done, and the TAP captures them only while the synchronized done is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.data_shift_q[8]"]
+to = ["scan_out"]
+reason = "a scan chain path into scan_out, which carries data only while shifting; out of the shift mode scan_en holds the chains still"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data into the lanes' chains, timed in the shift mode; in func and mbist scan_en at 0 deselects every scan input that scan_in reaches inside the lanes, so the SDC false path there (constraints/hde_top/func.sdc) leaves these inputs untimed, with its proof in scripts/check_scan_in.tcl"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST is an asynchronous reset of the TAP, applied and released with TCK held, as the standard has it"
+
+# Outputs that the interface specification holds constant: bit 0 of BRESP and RRESP, since the only responses are
+# OKAY (0) and SLVERR (2), and the read data bits above each register's width, which read 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[19]",
+  "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]",
+  "s_axil_rdata[26]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "the interface specification: responses are OKAY or SLVERR only, and register bits above a register's width read 0"
+
+# Inputs that the specification leaves unread: WSTRB (every write is a whole word), the write data above the widest
+# writable register, and the four bits of each map field that the receiver replaces with the sample's residue check
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[*]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+  "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
+  "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+  "s_axil_wdata[30]", "s_axil_wdata[31]", "s_map_tdata[12]", "s_map_tdata[13]", "s_map_tdata[14]", "s_map_tdata[15]",
+  "s_map_tdata[28]", "s_map_tdata[29]", "s_map_tdata[30]", "s_map_tdata[31]", "s_map_tdata[44]", "s_map_tdata[45]",
+  "s_map_tdata[46]", "s_map_tdata[47]", "s_map_tdata[60]", "s_map_tdata[61]", "s_map_tdata[62]", "s_map_tdata[63]"]
+reason = "the interface specification: WSTRB is ignored, writable registers are at most 16 bits wide, and the map receiver replaces bits 16*i+15 to 16*i+12 of each field with its residue check"
+
+# Lockup latches where the top's second chain passes from one clock domain to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the earlier domain's clock is low, hold each shifted bit for half a cycle where a chain crosses from clk to reg_clk and from reg_clk to tck; a test-mode structure only"
+
+# Scan ports, the project's own budget: half the core period in every mode
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 50.0]
+
+# In scan shift the functional interfaces keep the budgets of the specification
+[[timing.port]]
+name = "s_map_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "m_res_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+
+# The ECO bench must catch a bit that is not sticky: the fault patches the ECO's patched copy of the RTL
+[[fault]]
+name = "overflow_not_sticky"
+build = "make eco-src && patch -s -p1 -d build/hde_top_eco/src < tests/cases/eco_overflow_not_sticky.patch"
+fails = "bench"
