@@ -111,10 +111,10 @@ fill-top:
 # eco-synth synthesizes the patched RTL for the equivalence check; eco-top reconnects the spare cells on the frozen
 # top's final database (flow/hde_top/eco_overflow.tcl), routes the touched nets, and runs the flow's final report and
 # GDS merge in the flow variant eco; fill-eco fills its GDS as fill-top fills the frozen one. ECO_CLEAR_DELAY puts
-# spare buffers on the clear path for hold (0 to 2).
+# a spare buffer on the clear path for hold (0 or 1).
 ECO_SRC = build/hde_top_eco/src
 ECO_RESULTS = build/hde_top/results/ihp-sg13g2/hde_top/eco
-ECO_CLEAR_DELAY ?= 0
+ECO_CLEAR_DELAY ?= 1
 .PHONY: eco eco-src eco-synth eco-top fill-eco
 eco: eco-synth eco-top fill-eco
 
@@ -136,6 +136,9 @@ eco-top:
 	  RUN_TCL=$(PROJECT_ROOT)/flow/hde_top/eco_overflow.tcl > build/hde_top/eco.log 2>&1 || \
 	  { tail -20 build/hde_top/eco.log; exit 1; }
 	grep "^ECO: " build/hde_top/eco.log | grep -v " from .* to " | tail -12
+	$(TOP) FLOW_VARIANT=eco run-tcl RUN_TCL=$(PROJECT_ROOT)/flow/hde_top/eco_overflow_timing.tcl \
+	  > build/hde_top/eco_timing.log 2>&1 || { tail -20 build/hde_top/eco_timing.log; exit 1; }
+	grep -E "^ECO timing|^worst slack|slack \((MET|VIOLATED)\)" build/hde_top/eco_timing.log | head -30
 	$(TOP) FLOW_VARIANT=eco do-6_report
 	$(TOP) FLOW_VARIANT=eco do-gds
 

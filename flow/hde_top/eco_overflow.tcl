@@ -13,8 +13,10 @@
 #
 # so that overflow_q <= res_overflow | (overflow_q & ~(strobe & bit2)): a drop wins over the clear in the same core
 # cycle, and the clear lasts the strobe's register cycle, two core cycles, as framing_error's does (the patched RTL,
-# eco/overflow_rtl.patch, has the same lines). ECO_CLEAR_DELAY (0 to 2, default 0) puts the group's buffer and then
-# its XOR (as a buffer, its other input left on the group's tie low) between the strobe and the NAND, for hold.
+# eco/overflow_rtl.patch, has the same lines). ECO_CLEAR_DELAY = 1 (the default; 0 leaves it out) puts the group's
+# buffer between the NAND and the A21OI, for hold: in a trial on the routed top without it, the path from the write-data
+# bit's reg_clk register into the bit's flop held by only 0.012 ns at the fast corner. The group's XOR takes the drop
+# on both inputs as antenna gate area (below).
 #
 # No cell is added, removed, resized or moved. Only pins move between nets, and only the touched nets are routed again.
 
@@ -23,9 +25,9 @@ file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 load_design ../base/6_final.odb ../base/6_final.sdc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set clear_delay [expr {[info exists ::env(ECO_CLEAR_DELAY)] ? $::env(ECO_CLEAR_DELAY) : 0}]
-if {$clear_delay < 0 || $clear_delay > 2} {
-  error "ECO: ECO_CLEAR_DELAY is $clear_delay, not 0 to 2"
+set clear_delay [expr {[info exists ::env(ECO_CLEAR_DELAY)] ? $::env(ECO_CLEAR_DELAY) : 1}]
+if {$clear_delay ni {0 1}} {
+  error "ECO: ECO_CLEAR_DELAY is $clear_delay, not 0 or 1"
 }
 
 # Find an instance or net, or stop
@@ -281,34 +283,21 @@ puts "ECO: register reset from [$reset_net getName] (tree from [$reset_root getN
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clear: status write strobe and write-data bit 2, after ECO_CLEAR_DELAY buffers
-set tie_low [::eco_pin_net [::eco_inst spare_${bit_group}_tie2] L_LO]
-set clear_from $strobe
-set used {}
-if {$clear_delay >= 1} {
-  set delay_buf [::eco_spare $bit_group gate9 sg13g2_buf_2]
-  set late [::eco_new_net eco_overflow_strobe_late]
-  ::eco_connect $delay_buf A $clear_from
-  ::eco_connect $delay_buf X $late
-  set clear_from $late
-  lappend used $delay_buf
-}
-if {$clear_delay >= 2} {
-  set delay_xor [::eco_spare $bit_group gate8 sg13g2_xor2_1]
-  set later [::eco_new_net eco_overflow_strobe_later]
-  if {[[::eco_pin_net $delay_xor B] getName] ne [$tie_low getName]} {
-    error "ECO: spare_${bit_group}_gate8/B is not on its group's tie low"
-  }
-  ::eco_connect $delay_xor A $clear_from
-  ::eco_connect $delay_xor X $later
-  set clear_from $later
-  lappend used $delay_xor
-}
+# Clear: status write strobe and write-data bit 2, then ECO_CLEAR_DELAY buffers
 set clear_nand [::eco_spare $bit_group gate0 sg13g2_nand2_1]
 set clear_n [::eco_new_net eco_overflow_clear_n]
-::eco_connect $clear_nand A $clear_from
+::eco_connect $clear_nand A $strobe
 ::eco_connect $clear_nand B $write_bit
 ::eco_connect $clear_nand Y $clear_n
+set used [list $clear_nand]
+if {$clear_delay >= 1} {
+  set delay_buf [::eco_spare $bit_group gate9 sg13g2_buf_2]
+  set late [::eco_new_net eco_overflow_clear_n_late]
+  ::eco_connect $delay_buf A $clear_n
+  ::eco_connect $delay_buf X $late
+  set clear_n $late
+  lappend used $delay_buf
+}
 
 # Sticky bit: the drop, or the bit held while no clear acts
 set next_gate [::eco_spare $bit_group gate7 sg13g2_a21oi_1]
@@ -320,6 +309,15 @@ set next [::eco_new_net eco_overflow_next]
 ::eco_connect $next_gate A1 $bit
 ::eco_connect $next_gate A2 $clear_n
 ::eco_connect $next_gate B1 $drop
+# The drop net runs about 800 um from the result buffer, and the ECO can add no diode. In the first trial its Metal5
+# piece at the A21OI's input, joined to the driver only on TopMetal1, gave a cumulative antenna ratio of 411 against
+# 200 on the A21OI's 0.24 um2 of gate. Both inputs of the group's XOR join the net there and add 0.89 um2 of gate,
+# which takes such a piece to about 90; the XOR's output stays unconnected. Jumpers from the global router's antenna
+# repair were tried instead: the detailed routing after them stopped on DRT-1231 with 1,801 violations.
+set load_xor [::eco_spare $bit_group gate8 sg13g2_xor2_1]
+::eco_connect $load_xor A $drop
+::eco_connect $load_xor B $drop
+lappend used $load_xor
 ::eco_connect $next_gate Y $next_n
 ::eco_connect $next_inv A $next_n
 ::eco_connect $next_inv Y $next
@@ -327,7 +325,7 @@ set next [::eco_new_net eco_overflow_next]
 ::eco_connect $bit_flop D $next
 ::eco_connect $bit_flop RESET_B $reset_net
 ::eco_connect $bit_flop Q $bit
-lappend used $clear_nand $next_gate $next_inv
+lappend used $next_gate $next_inv
 
 # Read: the bit while STATUS is selected, in place of the tie; the mux's A0 stays on its group's tie low
 set read_mux [::eco_spare $read_group gate6 sg13g2_mux2_1]
@@ -364,6 +362,7 @@ foreach name [dict keys $::eco_touched] {
 puts "ECO: wires of $rerouted nets taken off"
 global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 
+
 # Lift the flow's metal fill off the database while the router works: it reads fill as wiring and left some 300
 # spacing violations against it that it could not repair
 set stashed {}
@@ -374,8 +373,37 @@ foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }
 puts "ECO: [llength $stashed] fill shapes lifted"
+# On a pin without an access point (DRT-1231), take the wires off the nets that the router names and route again
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    set routed 1
+    break
+  }
+  puts "ECO: detailed routing stopped: $message"
+  set freed 0
+  foreach word [regexp -all -inline {[^\s'"()]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+        set net [[$inst findITerm $pin_name] getNet]
+      }
+    }
+    if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+      puts "ECO: wires of [$net getName] taken off"
+      incr freed
+    }
+  }
+  if {$freed == 0} {
+    error "ECO: detailed routing failed: $message"
+  }
+}
+if {!$routed} {
+  error "ECO: detailed routing failed three times"
+}
 set fh [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $fh]]
 close $fh
@@ -471,6 +499,12 @@ foreach name [dict keys $::eco_touched] {
 }
 puts "ECO: $antenna_nets rerouted nets break an antenna rule"
 if {$antenna_nets > 0} {
+  foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [check_antennas -net $name] > 0} {
+      puts "ECO: antenna violation on $name"
+    }
+  }
   orfs_write_db $::env(RESULTS_DIR)/eco_failed.odb
   error "ECO: $antenna_nets rerouted nets break an antenna rule"
 }

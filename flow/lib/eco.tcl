@@ -644,7 +644,14 @@ proc ::hde_route_all {block} {
         lappend locked $inst
       }
     }
-    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $margin
+    # The repair routes its nets again incrementally, with the level's congestion allowance: a top built with six
+    # threads overflowed in the horizontal channel as its global routing had, and stopped on GRT-0232 in the second
+    # iteration of its repair without it
+    set repair_args [list -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $margin]
+    if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+      lappend repair_args -allow_congestion
+    }
+    repair_antennas {*}$repair_args
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
