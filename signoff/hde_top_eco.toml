@@ -112,9 +112,9 @@ reason = "the fail flags hold still once BIST is done, and the TAP captures them
 
 [[crossing]]
 scheme = "other"
-from = ["u_tap.data_shift_q[8]"]
+from = ["u_tap.data_shift_q"]
 to = ["scan_out"]
-reason = "a scan chain path into scan_out, which carries data only while shifting; out of the shift mode scan_en holds the chains still"
+reason = "a scan chain path into scan_out, which carries data only while shifting; out of the shift mode scan_en holds the chains still. Chain 9 ends on whichever bit of the TAP's data register the stitching by location puts last (bit 8 in the sixth pass, bit 7 in the seventh), so the entry names the register"
 
 [[crossing]]
 scheme = "other"

@@ -644,9 +644,9 @@ proc ::hde_route_all {block} {
         lappend locked $inst
       }
     }
-    # The repair routes its nets again incrementally, with the level's congestion allowance: a top built with six
-    # threads overflowed in the horizontal channel as its global routing had, and stopped on GRT-0232 in the second
-    # iteration of its repair without it
+    # The repair routes its nets again incrementally, with the level's congestion allowance: without it, two tops
+    # built from the same commit (at six and at eight threads) stopped on GRT-0232 while the repair rerouted the
+    # nets of its diodes, where the sixth pass's top had passed
     set repair_args [list -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $margin]
     if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
       lappend repair_args -allow_congestion

@@ -55,6 +55,7 @@ set max_rounds [expr {[info exists ::env(ECO_FIX_ROUNDS)] ? $::env(ECO_FIX_ROUND
 set margin [expr {[info exists ::env(ECO_FIX_MARGIN)] ? $::env(ECO_FIX_MARGIN) : 0.03}]
 set slow_cap [expr {[info exists ::env(ECO_FIX_SLOW_CAP)] ? $::env(ECO_FIX_SLOW_CAP) : 1.12}]
 set fast_cap [expr {[info exists ::env(ECO_FIX_FAST_CAP)] ? $::env(ECO_FIX_FAST_CAP) : 0.88}]
+set clock_slew [expr {[info exists ::env(ECO_FIX_CLOCK_SLEW)] ? $::env(ECO_FIX_CLOCK_SLEW) : 0.15}]
 set ::fix_count 0
 
 # Extract a copy in a separate session and read its SPEF for each corner
@@ -161,6 +162,50 @@ proc ::fix_load_pins {} {
 }
 
 # Pins and places of every signal net
+# Latch enables on a clock net over the clock slew bound (ECO_FIX_CLOCK_SLEW, default 0.15 ns, at the slow corner).
+# The repair stage gives registers a clock buffer of their own (flow/lib/eco.tcl, its CLK pins only); the release
+# run's top hung the lockup latch scan_lockup_9_0 on a trunk net of the tree, 457 um from its driver, and sign-off read
+# 204 ps at its GATE_N at the typical corner against 150 ps.
+proc ::fix_clock_pins {block bound} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm GATE_N]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/GATE_N]
+    if {$pin eq ""} {
+      error "ECO fix: no timing pin for [$inst getName]/GATE_N"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $bound} {
+      puts "ECO fix: [$inst getName]/GATE_N at [format %.3f $slew] ns on [[$iterm getNet] getName]"
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# A clock buffer of its own beside a latch enable, as the repair stage gives registers
+proc ::fix_clock_buffer {block iterm} {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set name "clkbuf_fix_[incr ::fix_clock_buffers]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set leaf [odb::dbNet_create $block "${name}_net"]
+  $leaf setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $leaf
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "ECO fix: $name drives [$inst getName]/GATE_N from [$net getName]"
+}
+set ::fix_clock_buffers 0
+
 proc ::fix_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -325,13 +370,14 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   set antenna_nets [check_antennas -report_file $antenna_report]
   set antenna_pins [::fix_antenna_pins $antenna_report]
   set load_pins [::fix_load_pins]
+  set clock_pins [::fix_clock_pins $block $clock_slew]
   set setup [::fix_worst max]
   set hold [::fix_worst min]
   if {$round == 1} {
     set setup_floor [expr {[info exists ::env(ECO_FIX_SETUP_FLOOR)] ? $::env(ECO_FIX_SETUP_FLOOR) : min(0.0, $setup)}]
     set hold_floor [expr {[info exists ::env(ECO_FIX_HOLD_FLOOR)] ? $::env(ECO_FIX_HOLD_FLOOR) : min(0.0, $hold)}]
   }
-  puts "ECO fix round $round, check: $antenna_nets antenna nets ([llength $antenna_pins] pins), [llength $load_pins] pins over slew or load, setup $setup ns (floor $setup_floor), hold $hold ns (floor $hold_floor)"
+  puts "ECO fix round $round, check: $antenna_nets antenna nets ([llength $antenna_pins] pins), [llength $load_pins] pins over slew or load, [llength $clock_pins] latch enables over the clock slew bound, setup $setup ns (floor $setup_floor), hold $hold ns (floor $hold_floor)"
   report_check_types -max_slew -max_capacitance -violators
   report_checks -path_delay max -fields {slew cap net} -digits 3
   if {$round > 1} {
@@ -340,7 +386,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   }
   set setup_short [expr {$setup < $setup_floor}]
   set hold_short [expr {$hold < $hold_floor}]
-  if {$antenna_nets == 0 && $load_pins eq "" && !$setup_short && !$hold_short} {
+  if {$antenna_nets == 0 && $load_pins eq "" && $clock_pins eq "" && !$setup_short && !$hold_short} {
     set clean 1
     break
   }
@@ -381,6 +427,11 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set diode [::fix_diode $block $iterm]
     puts "ECO fix: [$diode getName] at $name on [[$iterm getNet] getName]"
     incr diodes
+  }
+
+  # A clock buffer beside each latch enable over the clock slew bound
+  foreach iterm $clock_pins {
+    ::fix_clock_buffer $block $iterm
   }
 
   # Strengthen each driver over its load
