@@ -246,9 +246,17 @@ Metal-only ECO
 --------------
 
 The block carries spare-cell groups and kept hooks for one planned change, a sticky result-overflow bit in ``STATUS``
-bit 2, made with spare cells and metal only. Its database has not been built yet, so ``make views`` writes no ECO
-views and says so. Once the ECO's database exists under ``build/hde_top_eco`` (``ECO_BUILD`` or ``ECO_RESULTS``
-moves it), ``make views`` writes its views and a copy of its database into ``build/views/hde_top_eco``.
+bit 2 (``res_overflow``, Interface), made with spare cells and metal only. ``make eco`` builds it from the frozen top's
+final database: it patches a copy of the RTL and the bench (``eco/``), synthesizes the patched RTL for the
+equivalence check, reconnects one spare group's flop, NAND2, buffer, A21OI, XOR and inverter and another group's
+MUX2 (``flow/hde_top/eco_overflow.tcl``), routes the touched nets, and writes the ECO's database, GDS and fill in the
+flow variant ``eco`` (``build/hde_top/results/ihp-sg13g2/hde_top/eco``, ``build/hde_top/fill_eco``). No cell is
+added, removed, resized or moved, and ``scripts/base_xor.py`` compares every base layer of the ECO's GDS with the
+frozen GDS. ``make views`` writes the ECO's views and a copy of its database into ``build/views/hde_top_eco``; its
+pins, outline, supply taps and clocks are those of the frozen top.
+
+The bit's flop is clocked from a leaf of the core registers' tree, not from its spare branch, so that the clear from
+the ``reg_clk`` status registers meets hold; the ECO's views carry the one extra load on that leaf.
 
 Open items
 ----------

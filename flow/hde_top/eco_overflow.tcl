@@ -373,58 +373,142 @@ foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }
 puts "ECO: [llength $stashed] fill shapes lifted"
-# On a pin without an access point (DRT-1231), take the wires off the nets that the router names and route again
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set routed 0
-for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    set routed 1
-    break
+# Wire signature of every net, to find the nets whose wiring the router changed
+proc ::eco_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    dict set signatures [$net getName] [expr {$wire eq "NULL" ? "" : "[$wire length] [$wire count]"}]
   }
-  puts "ECO: detailed routing stopped: $message"
-  set freed 0
-  foreach word [regexp -all -inline {[^\s'"()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-        set net [[$inst findITerm $pin_name] getNet]
-      }
-    }
-    if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-      odb::dbWire_destroy [$net getWire]
-      puts "ECO: wires of [$net getName] taken off"
-      incr freed
-    }
-  }
-  if {$freed == 0} {
-    error "ECO: detailed routing failed: $message"
-  }
-}
-if {!$routed} {
-  error "ECO: detailed routing failed three times"
-}
-set fh [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $fh]]
-close $fh
-if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/eco_failed.odb
-  error "ECO: detailed routing left $violations violations, see $drc_report"
-}
-set unrouted {}
-foreach name [dict keys $::eco_touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "ECO: nets left without wires: $unrouted"
+  return $signatures
 }
 
-# Put the flow's metal fill back where it was, except where a new wire came near it
-# A fill shape within 1 um of a new wire on its layer stays out (3.05 um on TopMetal1), the kit's fill spacing with
-# margin; the density of every window barely moves, since the ECO's wires are a few hundred um long.
+# Detailed routing of the nets without wires; on a pin without an access point (DRT-1231), take the wires off the nets
+# that the router names and route again. Stops on any violation left or any touched net left without wires.
+proc ::eco_route {round} {
+  set block [ord::get_db_block]
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
+  set routed 0
+  for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      set routed 1
+      break
+    }
+    puts "ECO: detailed routing stopped: $message"
+    set freed 0
+    foreach word [regexp -all -inline {[^\s'"()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+          set net [[$inst findITerm $pin_name] getNet]
+        }
+      }
+      if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO: wires of [$net getName] taken off"
+        incr freed
+      }
+    }
+    if {$freed == 0} {
+      error "ECO: detailed routing failed: $message"
+    }
+  }
+  if {!$routed} {
+    error "ECO: detailed routing failed three times"
+  }
+  set fh [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+  if {$violations > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/eco_failed.odb
+    error "ECO: detailed routing left $violations violations, see $drc_report"
+  }
+  set unrouted {}
+  foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "ECO: nets left without wires: $unrouted"
+  }
+}
+
+# Nets over an antenna ratio anywhere in the design
+proc ::eco_antenna_nets {round} {
+  set report $::env(REPORTS_DIR)/eco_antennas_$round.rpt
+  check_antennas -report_file $report
+  set nets {}
+  set net ""
+  set fh [open $report]
+  foreach line [split [read $fh] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $net ne "" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  close $fh
+  return $nets
+}
+
+set signatures_before [::eco_signatures]
+::eco_route 1
+
+# Antennas anywhere: the router also rewires nets that the ECO did not touch where they meet the new wires, and in
+# the release run's first ECO one of them (a placement buffer's input net) came out at 336 against 200 on Metal4. The
+# ECO can add no diode, so each such net is routed again, globally and in detail, with the new wires in place: its
+# wires are taken off and one of its pins is connected anew, so that the incremental global routing gives it new
+# guides. Three rounds at most; a violation left stops the ECO.
+set antenna_nets [::eco_antenna_nets 1]
+for {set round 2} {$round <= 4 && [llength $antenna_nets] > 0} {incr round} {
+  puts "ECO: antenna round $round: [llength $antenna_nets] nets over an antenna ratio: $antenna_nets"
+  global_route -start_incremental
+  foreach name $antenna_nets {
+    set net [::eco_net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    if {$load ne ""} {
+      $load disconnect
+      $load connect $net
+    }
+    dict set ::eco_touched $name 1
+  }
+  global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+  ::eco_route $round
+  set antenna_nets [::eco_antenna_nets $round]
+}
+puts "ECO: [llength $antenna_nets] nets break an antenna rule"
+if {[llength $antenna_nets] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/eco_failed.odb
+  error "ECO: [llength $antenna_nets] nets break an antenna rule: $antenna_nets"
+}
+
+# Every net whose wiring the router changed
+set signatures_after [::eco_signatures]
+set rewired {}
+dict for {name signature} $signatures_after {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $signature ||
+      [dict exists $::eco_touched $name]} {
+    lappend rewired $name
+  }
+}
+puts "ECO: [llength $rewired] nets rewired by the router, [dict size $::eco_touched] of them touched by the ECO"
+
+# Put the flow's metal fill back where it was, except where a rewired net came near it
+# A fill shape within 1 um of a rewired net's wire on its layer stays out (3.05 um on TopMetal1), the kit's fill
+# spacing with margin. The release run's first ECO kept out only the touched nets' neighbourhood, and sign-off found 6
+# shorts between the fill and nets that the router had rewired beside them.
 set bins [dict create]
 set bin_size [expr {20 * $dbu}]
 proc ::eco_add_box {layer x1 y1 x2 y2} {
@@ -437,7 +521,7 @@ proc ::eco_add_box {layer x1 y1 x2 y2} {
     }
   }
 }
-foreach name [dict keys $::eco_touched] {
+foreach name $rewired {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     continue
@@ -487,27 +571,7 @@ foreach entry $stashed {
     odb::dbFill_create $block $opc $mask $layer $x1 $y1 $x2 $y2
   }
 }
-puts "ECO: [llength [$block getFills]] fill shapes put back, $left_out left out beside the new wires"
-
-# Antennas of the rerouted nets: the ECO can add no diode, so a violation stops it
-set antenna_nets 0
-foreach name [dict keys $::eco_touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    incr antenna_nets [check_antennas -net $name]
-  }
-}
-puts "ECO: $antenna_nets rerouted nets break an antenna rule"
-if {$antenna_nets > 0} {
-  foreach name [dict keys $::eco_touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && [check_antennas -net $name] > 0} {
-      puts "ECO: antenna violation on $name"
-    }
-  }
-  orfs_write_db $::env(RESULTS_DIR)/eco_failed.odb
-  error "ECO: $antenna_nets rerouted nets break an antenna rule"
-}
+puts "ECO: [llength [$block getFills]] fill shapes put back, $left_out left out beside the rewired nets"
 
 # Write the ECO's database for the flow's final stage, before any extraction: extraction rewrites the wires in its
 # own order (flow/lib/eco_fix.tcl). The final stage writes no SDC of its own: both take the frozen top's.
