@@ -3,12 +3,12 @@ include = "signoff/hde_top.limits.toml"
 design = "designs/hde_top_eco.json"
 patience = 4
 
+# clk and reg_clk come from one source, edge aligned
+related_clocks = [["clk", "reg_clk"]]
+
 # The build folder; -D build=FOLDER judges a build made elsewhere
 [vars]
 build = "build"
-
-# clk and reg_clk come from one source, edge aligned
-related_clocks = [["clk", "reg_clk"]]
 
 # The patched RTL's own synthesis, the ECO's routed database and its GDS with the fill of the frozen top's recipe
 [files]
