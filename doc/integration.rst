@@ -6,10 +6,11 @@ Integration notes
 need to place it on a chip, connect it, power it and time it. The ports, registers and the TAP are described in
 Interface, and the behaviour behind them in the specification.
 
-Both levels are signed off (SIGNOFF PASS) on the sixth pass databases, which the run record Sixth pass describes.
-What is not yet done before a release is listed under Open items at the end of this page. Every figure here names the
-run that made it: "sixth pass" means the sixth pass databases and their sign-off runs, and "fifth pass" the earlier
-ones, where a figure has not been measured again.
+The figures here come from the seventh pass, the release run, which the run record Seventh pass describes: both
+levels rebuilt from an empty build folder and signed off, and the metal-only ECO built on that top. What is still open
+is listed under Open items at the end of this page. Every figure names the run that made it: "seventh pass" means the
+seventh pass databases and their sign-off runs, and "fifth pass" an earlier one, where a figure has not been measured
+again.
 
 Views
 -----
@@ -134,13 +135,13 @@ the taps comes on top of both.
 ====================  ===========  ========================================  ===================================
 Level                 Share        Measured                                  Run
 ====================  ===========  ========================================  ===================================
-Lane, VDD             0.6%         0.115% (1.38 mV)                          sixth pass sign-off of the lane
-Lane, VSS             0.6%         0.103% (1.24 mV)                          sixth pass sign-off of the lane
-Top, VDD              1.0%         0.790% (9.48 mV)                          sixth pass sign-off of the top
-Top, VSS              1.0%         0.550% (6.60 mV)                          sixth pass sign-off of the top
+Lane, VDD             0.6%         0.113% (1.35 mV)                          seventh pass sign-off of the lane
+Lane, VSS             0.6%         0.103% (1.24 mV)                          seventh pass sign-off of the lane
+Top, VDD              1.0%         0.795% (9.54 mV)                          seventh pass sign-off of the top
+Top, VSS              1.0%         0.549% (6.59 mV)                          seventh pass sign-off of the top
 ====================  ===========  ========================================  ===================================
 
-The workload power is 238.33 mW, each lane 53.03 mW of it (sixth pass sign-off of the top), so each rail carries
+The workload power is 238.47 mW, each lane 53.00 mW of it (seventh pass sign-off of the top), so each rail carries
 about 0.2 A, and 0.25 A at the 1.25 times that the limit assumes.
 
 Clocks
@@ -189,8 +190,8 @@ Ports                                Clock    Input delay (max)  Output delay (m
 ===================================  =======  =================  ==================
 
 Minimum delays are 0 ns. Sign-off drives every input with ``sg13g2_buf_2`` and loads every output with 10 fF. The
-sixth pass sign-off of the top meets every budget, ``m_res_tready`` with the least to spare (+0.0014 ns), so deliver
-it no later than its budget.
+seventh pass sign-off of the top meets every budget. Its worst setup path is inside the block (+0.0080 ns, from the
+map receiver's read pointer into the scheduler); deliver every input no later than its budget.
 
 Resets
 ------
@@ -263,10 +264,9 @@ Open items
 
 The README (Status) holds every open item. Those that touch integration are these:
 
-* The sixth pass databases were not rebuilt from an empty build folder in one run, and the top's build predates the
-  change that keeps the metal-only ECO's hooks through the floorplan. The top will be built again before the ECO.
-* The metal-only ECO has not been built, and its views do not exist.
-* Setup and hold margins are thin at both levels (top setup +0.0014 ns, hold +0.0055 ns; lane setup +0.0015 ns).
+* The seventh pass databases were rebuilt from an empty build folder, but not in one uninterrupted ``make signoff``:
+  the run stopped at the top's repair stage and after the top's first sign-off, and went on in the same folder.
+* The top's setup margin is thin (+0.0080 ns); the lane's is +0.067 ns and the top's hold +0.088 ns.
 * The abstract obstructs the keep-out, so the monitor cannot be placed there without editing it.
 * The views of a level are only as good as its sign-off run: ``make views`` checks that each view is whole, not
   that it is signed off.

@@ -45,6 +45,15 @@ pass 6 sign-off, hde_lane  ``ecb37f5``   sign-off          +0.002   n/a       +0
 pass 6 sign-off, hde_top   ``ecb37f5``   sign-off          -0.552   n/a       +0.011  n/a       n/a  see record
 pass 6 fix 2, hde_top      ``ceaa126``   filled GDS        +0.050   n/a       +0.005  0         0    see record
 pass 6 sign-off2, hde_top  ``ceaa126``   sign-off          +0.001   n/a       +0.005  n/a       n/a  see record
+pass 7 build, hde_lane     ``9c78bc5``   filled GDS        +0.059   n/a       +0.053  0         0    576,698
+pass 7 sign-off, hde_lane  ``9c78bc5``   sign-off          +0.067   n/a       +0.054  n/a       n/a  576,698
+pass 7 build A, hde_top    ``9c78bc5``   repair stage      n/a      n/a       n/a     0         n/a  see record
+pass 7 build B, hde_top    ``db0fcbb``   filled GDS        +0.095   n/a       +0.062  0         0    see record
+pass 7 sign-off2, hde_top  ``db0fcbb``   sign-off          n/a      n/a       n/a     n/a       n/a  see record
+pass 7 fix C, hde_top      ``a7efca4``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
+pass 7 sign-off3, hde_top  ``a7efca4``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
+pass 7 ECO B, hde_top      ``db0fcbb``   sign-off          n/a      n/a       n/a     n/a       n/a  see record
+pass 7 ECO C, hde_top      ``23ada5c``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -62,6 +71,9 @@ Records
 * Fifth pass (``fifth_pass.rst``): the lane's TopMetal2 fill under the top's straps and its routing-layer fill inside
   its abstract, two top builds with the slow-path strengthening and an input hold margin, and the full sign-off of
   both
+* Seventh pass (``seventh_pass.rst``): the release run, both levels rebuilt from an empty build folder on a clean
+  clone (stopped and resumed at the top's repair stage, and its fix stage run again), the metal-only ECO built on the
+  rebuilt top, and the sign-off of the lane, the top and the ECO
 * Sixth pass (``sixth_pass.rst``): the fix stage, which closed the lane (SIGNOFF PASS), and the top rebuilt with a new
   strap offset, antenna repair on its global routes and the fix stage, then its fix stage again with a setup guard in
   ``func`` (SIGNOFF PASS); the flat check's reading
