@@ -128,7 +128,7 @@ Release 1.0: the release bars pass on the seventh pass databases (`signoff run -
 that the line below names; it holds the scripts that built these databases and the figures above. What it does not
 have is listed under Open, the uninterrupted run first.
 
-Release 1.0 is named here once its commit exists.
+**Release 1.0 is commit `8be9a39`** (tag `v1.0`); this line was added in the commit after it.
 
 Open:
 
