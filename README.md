@@ -25,7 +25,7 @@ folder after `db0fcbb` and `a7efca4` fixed the causes (`runs/seventh_pass.rst`).
 
 Figures come from the seventh pass, the release run (`runs/seventh_pass.rst`): both levels rebuilt on a clean clone
 from an empty build folder, with the flow of `9c78bc5` up to the top's repair stage and of `a7efca4` after it, and the
-ECO built on that top at `23ada5c` and signed off with the configuration of `e8741bf`. Later commits change documents
+ECO built on that top at `23ada5c` and signed off with the configuration of `e8741bf`. Later commits change the recorded figures and documents
 only. The sign-off runs are in `build/signoff/hde_lane`, `build/signoff/hde_top_rec` and `build/signoff/hde_top_eco`
 of that build folder; the own checks ran there with `OWN_ONLY=1 scripts/signoff.sh`.
 
