@@ -30,12 +30,27 @@ step() {
   tail -n 4 "$OUT/$name.log"
 }
 
-# The sign-off command, every check, at both levels; OWN_ONLY=1 runs only the own checks below, beside sign-off
+# The sign-off command, every check, at both levels and on the ECO; OWN_ONLY=1 runs only the own checks below, beside sign-off
 # runs started by hand (flat timing then reads their parasitics through FLAT_SIGNOFF_LANE and FLAT_SIGNOFF_TOP)
 if [ "${OWN_ONLY:-0}" != 1 ]; then
   step signoff_lane signoff run signoff/hde_lane.toml -j "$JOBS" --out build/signoff/hde_lane
-  step signoff_top signoff run signoff/hde_top.toml -j "$JOBS" --out build/signoff/hde_top
-  step signoff_eco signoff run signoff/hde_top_eco.toml -j "$JOBS" --out build/signoff/hde_top_eco
+  # The top and the ECO read the lane's verdict (levels), and run side by side after it
+  echo "=== signoff_top and signoff_eco, side by side"
+  start=$SECONDS
+  signoff run signoff/hde_top.toml -j "$JOBS" --out build/signoff/hde_top >"$OUT/signoff_top.log" 2>&1 &
+  top_pid=$!
+  signoff run signoff/hde_top_eco.toml -j "$JOBS" --out build/signoff/hde_top_eco >"$OUT/signoff_eco.log" 2>&1 &
+  eco_pid=$!
+  for pair in "signoff_top $top_pid" "signoff_eco $eco_pid"; do
+    set -- $pair
+    if wait "$2"; then
+      results+=("pass  $1 ($((SECONDS - start)) s)")
+    else
+      results+=("FAIL  $1 ($((SECONDS - start)) s)")
+      failed=$((failed + 1))
+    fi
+    tail -n 4 "$OUT/$1.log"
+  done
 fi
 
 # Floorplan, utilization, keep-out, channels, pins, macros, decap and spares on the final databases
