@@ -6,11 +6,13 @@ Integration notes
 need to place it on a chip, connect it, power it and time it. The ports, registers and the TAP are described in
 Interface, and the behaviour behind them in the specification.
 
-The figures here come from the seventh pass, the release run, which the run record Seventh pass describes: both
-levels rebuilt from an empty build folder and signed off, and the metal-only ECO built on that top. What is still open
-is listed under Open items at the end of this page. Every figure names the run that made it: "seventh pass" means the
-seventh pass databases and their sign-off runs, and "fifth pass" an earlier one, where a figure has not been measured
-again.
+The figures here come from the seventh pass, which the run record Seventh pass describes: both levels rebuilt from an
+empty build folder and signed off, and the metal-only ECO built on that top. The eighth pass (run record Eighth pass)
+ran the same scripts once more as one uninterrupted ``make signoff`` from an empty build folder and gave the same
+databases (equal netlists and DEF files) and the same sign-off figures. What is still open is listed under Open items
+at the end of this page. Every figure names the run that made it: "seventh pass" means the seventh pass databases and
+their sign-off runs, which the eighth pass measured again, and "fifth pass" an earlier one, where a figure has not
+been measured again.
 
 Views
 -----
@@ -264,9 +266,8 @@ Open items
 
 The README (Status) holds every open item. Those that touch integration are these:
 
-* The seventh pass databases were rebuilt from an empty build folder, but not in one uninterrupted ``make signoff``:
-  the run stopped at the top's repair stage and after the top's first sign-off, and went on in the same folder.
-* The top's setup margin is thin (+0.0080 ns); the lane's is +0.067 ns and the top's hold +0.088 ns.
+* The top's setup margin is thin (+0.0080 ns); the lane's is +0.067 ns and the top's hold +0.088 ns. After the ECO,
+  the clock slew at ``spare_17_flop0`` is 148.28 ps against 150 ps.
 * The abstract obstructs the keep-out, so the monitor cannot be placed there without editing it.
 * The views of a level are only as good as its sign-off run: ``make views`` checks that each view is whole, not
   that it is signed off.

@@ -54,6 +54,11 @@ pass 7 fix C, hde_top      ``a7efca4``   filled GDS        +0.008   n/a       +0
 pass 7 sign-off3, hde_top  ``a7efca4``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
 pass 7 ECO B, hde_top      ``db0fcbb``   sign-off          n/a      n/a       n/a     n/a       n/a  see record
 pass 7 ECO C, hde_top      ``23ada5c``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
+pass 8 build, hde_lane     ``31e9ecf``   filled GDS        +0.059   n/a       +0.053  0         0    576,698
+pass 8 sign-off, hde_lane  ``31e9ecf``   sign-off          +0.067   n/a       +0.054  n/a       n/a  576,698
+pass 8 build, hde_top      ``31e9ecf``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
+pass 8 sign-off, hde_top   ``31e9ecf``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
+pass 8 ECO, hde_top        ``31e9ecf``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -71,9 +76,12 @@ Records
 * Fifth pass (``fifth_pass.rst``): the lane's TopMetal2 fill under the top's straps and its routing-layer fill inside
   its abstract, two top builds with the slow-path strengthening and an input hold margin, and the full sign-off of
   both
-* Seventh pass (``seventh_pass.rst``): the release run, both levels rebuilt from an empty build folder on a clean
-  clone (stopped and resumed at the top's repair stage, and its fix stage run again), the metal-only ECO built on the
-  rebuilt top, and the sign-off of the lane, the top and the ECO
 * Sixth pass (``sixth_pass.rst``): the fix stage, which closed the lane (SIGNOFF PASS), and the top rebuilt with a new
   strap offset, antenna repair on its global routes and the fix stage, then its fix stage again with a setup guard in
   ``func`` (SIGNOFF PASS); the flat check's reading
+* Seventh pass (``seventh_pass.rst``): the release run, both levels rebuilt from an empty build folder on a clean
+  clone (stopped and resumed at the top's repair stage, and its fix stage run again), the metal-only ECO built on the
+  rebuilt top, and the sign-off of the lane, the top and the ECO
+* Eighth pass (``eighth_pass.rst``): one uninterrupted ``make signoff`` from an empty build folder on a clean clone,
+  which gave the seventh pass's databases again and SIGNOFF PASS for the lane, the top and the ECO, with every own
+  check and the views

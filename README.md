@@ -7,32 +7,32 @@ and, for every site, finds the pad heights for eight headings, fits the plane un
 disc's clearance above it. Results leave on a 32-bit AXI4-Stream through two ping-pong SRAMs. Memory BIST over all
 18 SRAMs and an IEEE 1149.1 TAP sit at the top. The design is in IHP SG13G2 at 115 MHz (8.696 ns) at the slow corner.
 
-![hde_top routed](runs/seventh_pass_hde_top.png)
+![hde_top routed](runs/eighth_pass_hde_top.png)
 
-The picture shows the routed top of the seventh pass: the four lanes (two of them mirrored) with the channels between
+The picture shows the routed top of the eighth pass: the four lanes (two of them mirrored) with the channels between
 them, the top's own logic in the south strip and the east column, the keep-out in the north-east, and the two result
 bank SRAMs in the south-east corner.
 
-**Both levels and the metal-only ECO are signed off at their targets: SIGNOFF PASS for `hde_lane` (29 checks),
-`hde_top` (29 checks) and the ECO configuration `hde_top_eco` (31 checks), with `signoff/pending` empty and every own
-check passing (19 of 19), in the seventh pass.** That pass is the release run: both levels were rebuilt on a clean
-clone from an empty build folder, and the ECO was built on the rebuilt top. It did not run as one uninterrupted
-`make signoff`: it stopped at the top's repair stage and after the top's first sign-off, and went on in the same
-folder after `db0fcbb` and `a7efca4` fixed the causes (`runs/seventh_pass.rst`). `signoff run --release` gives SIGNOFF PASS on all three configurations (lane 29 checks, top 30, ECO 32). This is release 1.0 (see Status). The RTL is frozen at
-`c806e56`; one change since, with its reason, is named in `doc/plan.rst` (RTL freeze).
+**Both levels and the metal-only ECO are signed off at their targets, from one uninterrupted `make signoff`:
+SIGNOFF PASS for `hde_lane` (29 checks), `hde_top` (30 checks) and the ECO configuration `hde_top_eco` (32 checks),
+with `signoff/pending` empty and every own check passing (19 of 19), in the eighth pass.** That run started on a
+clean clone of `31e9ecf` with an empty build folder and ran without a stop: both levels to filled GDS, the ECO on the
+rebuilt top, the sign-off command on all three, the own checks and the views (`runs/eighth_pass.rst`). Its databases
+equal the seventh pass's, the release 1.0 run's, which had stopped twice on the way. `signoff run --release` gives
+SIGNOFF PASS on all three databases (lane 29 checks, top 30, ECO 32). The RTL is frozen at `c806e56`; one change
+since, with its reason, is named in `doc/plan.rst` (RTL freeze).
 
 ## Targets
 
-Figures come from the seventh pass, the release run (`runs/seventh_pass.rst`): both levels rebuilt on a clean clone
-from an empty build folder, with the flow of `9c78bc5` up to the top's repair stage and of `a7efca4` after it, and the
-ECO built on that top at `23ada5c` and signed off with the configuration of `e8741bf`. Later commits change the recorded figures and documents
-only. The sign-off runs are in `build/signoff/hde_lane`, `build/signoff/hde_top_rec` and `build/signoff/hde_top_eco`
-of that build folder; the own checks ran there with `OWN_ONLY=1 scripts/signoff.sh`.
+Figures come from the eighth pass (`runs/eighth_pass.rst`): one `make signoff NUM_CORES=8` on a clean clone of
+`31e9ecf` from an empty build folder, with its sign-off runs in `build/signoff/hde_lane`, `build/signoff/hde_top` and
+`build/signoff/hde_top_eco` of that folder and its own checks in `build/own_checks`. Every figure equals the seventh
+pass's. Later commits change documents and add `scripts/placement_report.tcl`, which the build does not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | lane PASS (29 checks), top PASS (29 checks), ECO PASS (31 checks) | seventh pass sign-off runs |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS on all three: lane 29 checks, top 30, ECO 32 | seventh pass |
+| Sign-off | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks), ECO PASS (32 checks) | eighth pass, `scripts/signoff.sh` in `make signoff` |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS on all three: lane 29 checks, top 30, ECO 32 | eighth pass |
 | Site cycles, interior site, 88-tile disc | at most 512 | 493 | bench `test=workload` |
 | Setup slack, slow corner, lane | 0 at sign-off | +0.067 ns (recovery, `rst_n` into a bank read register); setup +0.113 ns (`capture_q[1]` into `check_fail`) | sign-off of the lane |
 | Hold, lane | 0 at sign-off | +0.054 ns (fast corner, `bc_addr[8]`) | sign-off of the lane |
@@ -51,7 +51,7 @@ of that build folder; the own checks ran there with `OWN_ONLY=1 scripts/signoff.
 | Lane DRC, LVS, antenna | clean | DRC passes every rule, density included; LVS passes; 0 antenna nets | sign-off of the lane |
 | Top DRC, LVS, antenna | clean | DRC passes every rule, density included, with the signed-off lane as a black box; LVS passes; 0 antenna nets | sign-off of the top |
 | Electrical (slew, load, fanout) | Liberty's limits | pass at both levels | sign-off |
-| Clock slew | 150 ps | pass at both levels (lane 65 ps; top 125 ps at a spare flop) | sign-off `clocks` |
+| Clock slew | 150 ps | pass at both levels and on the ECO (lane 65 ps; top 125 ps at a spare flop; ECO 148.28 ps at `spare_17_flop0`) | sign-off `clocks` |
 | Decap in every 50 um square | at least 3% of the cells | lane: 0 of 745 squares miss (worst 3.58%); top: 0 of 712 (worst 3.22%) | `scripts/check_layout.tcl` |
 | Spare cells within 150 um | 2% of cell area | lane 2.40%, worst 121.8 um; top 7.38%, worst 115.1 um | `scripts/check_layout.tcl` |
 | Supply taps | five a rail: two north, two south, one west | passes | `scripts/check_layout.tcl` |
@@ -117,30 +117,29 @@ only the nets it changes (`flow/lib/eco_fix.tcl`). Other targets: `make place-la
 Closed: the specification and reference model; the full RTL at both levels, frozen at `c806e56` with one change
 since, for a report (`doc/plan.rst`, RTL freeze); the bench, passing on the RTL and, from random starts, at gate level,
 with a race case for the framing error's clear and a reset-state check after each of its 32 reset trials; coverage
-and mutants at both levels; constraints by mode; both levels rebuilt from an empty build folder on a clean clone and
-signed off in the seventh pass (lane, top and ECO SIGNOFF PASS); the top's grid, antenna repair on its global routes with the level's
+and mutants at both levels; constraints by mode; both levels and the ECO rebuilt by one uninterrupted `make signoff`
+from an empty build folder on a clean clone and signed off in the eighth pass (lane, top and ECO SIGNOFF PASS, every
+own check passing); the top's grid, antenna repair on its global routes with the level's
 congestion allowance, and the fix stage's clock buffer for latch enables; flat timing across the hierarchy; the strict
 antenna deck; the metal-only ECO for `STATUS.res_overflow` (`eco/`, `flow/hde_top/eco_overflow.tcl`,
 `signoff/hde_top_eco.toml`: SIGNOFF PASS, base layers XOR-clean); the hand-off views (`make views`, written for both levels and the ECO).
 
-Release 1.0: the release bars pass on the seventh pass databases (`signoff run --release`: `hde_lane` 29 checks,
-`hde_top` 30, `hde_top_eco` 32, in `build/signoff/*_release` of the release run's folder). Release 1.0 is the commit
-that the line below names; it holds the scripts that built these databases and the figures above. What it does not
-have is listed under Open, the uninterrupted run first.
-
-**Release 1.0 is commit `8be9a39`** (tag `v1.0`); this line was added in the commit after it.
+Release 1.0: the release bars passed on the seventh pass databases (`hde_lane` 29 checks, `hde_top` 30,
+`hde_top_eco` 32). **Release 1.0 is commit `8be9a39`** (tag `v1.0`). The eighth pass then ran one uninterrupted
+`make signoff` at `31e9ecf`, which differs from `8be9a39` only in the README and in `scripts/signoff.sh` running the
+top's and the ECO's sign-off side by side; it gave the same databases and figures, and the release bars again
+(`signoff run --release`: SIGNOFF PASS on all three, with 29, 30 and 32 checks).
 
 Open:
 
-- One uninterrupted `make signoff`. The seventh pass's databases come from committed files and an empty build folder,
-  but the run stopped twice and went on in the same folder: at the top's repair stage (GRT-0232, fixed in `db0fcbb`),
-  and after the top's first sign-off (a lockup latch's clock slew and a crossing entry, fixed in `a7efca4`, with the
-  top's fix stage run again). The ECO's stage and configuration were corrected twice on the way (`23ada5c`,
-  `e8741bf`). The sign-off runs were started by hand, side by side, not by `scripts/signoff.sh`.
-- Thin margin: top setup +0.0080 ns (lane +0.067 ns, top hold +0.088 ns). The top's second fix stage run rerouted a
-  clock trunk net and 18 others and took setup from +0.097 to +0.008 ns at its own reading.
-- Keep-out at placement: global placement still leaves cells in the keep-out, and legalization moves cells by up to
-  278.5 um. Not changed.
+- Thin margins: top setup +0.0080 ns (lane +0.067 ns, top hold +0.088 ns). The top's fix stage ends at +0.008 ns
+  at its own reading; the seventh pass's first top, whose fix stage did not yet buffer the lockup latch's enable and
+  reroute its clock trunk net and 18 others, ended at +0.097 ns. After the ECO, the clock slew at `spare_17_flop0` is 148.28 ps against 150 ps: the ECO took the bit's
+  flop off that spare clock branch, and the router's new wiring of the branch is longer.
+- Keep-out at placement: global placement leaves 31 cells over the keep-out's edges, at most 41.8 um in, and
+  legalization moves them out by at most 52.4 um (`scripts/placement_report.tcl`, eighth pass). The largest
+  legalization move, 279.9 um, is not at the keep-out: seven lane-output buffers that the placement stage's repair put
+  over lane 2 go to the channel. Neither is changed.
 - The ECO's bench meets drops and clears only as they fall in a backpressure run (300 clears during a dropped frame,
   some reads finding the bit set again and some clear). The same-cycle order (a drop wins over the clear) is not aimed
   at from the ports; the `rtl` and `equiv` checks prove the ECO's netlist against the patched RTL, whose next-state
@@ -155,8 +154,8 @@ Open:
   9 holds the TAP's `tck` flops.
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700.
-- The lane's recorded sign-off figures (`runs/signoff.csv`) are the sixth pass's; the seventh pass's lane figures lie
-  within the record's tolerance, so its `record` check passed without a new record.
+- The lane's recorded sign-off figures (`runs/signoff.csv`) are the sixth pass's; the seventh and eighth passes' lane
+  figures lie within the record's tolerance, so its `record` check passed without a new record.
 
-CI passed on a clean clone of `670d71a`, 22 of 22 steps, in about 20 minutes with an empty HOME (beside the
-release run's sign-off runs); the commits after it change documents only.
+CI passed on a clean clone of `9cb59f0`, 22 of 22 steps, in about 17 minutes with an empty HOME (beside the eighth
+pass's run); the commits after it change documents only.
