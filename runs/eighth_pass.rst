@@ -65,7 +65,8 @@ Mutants, all and control        26 of 30, 18 of 20           27 of 30, 17 of 20 
 Timed endpoints                 37,504                       18,581                       18,587
 ==============================  ===========================  ===========================  ===========================
 
-Every figure equals the seventh pass's (``runs/signoff.csv``).
+Every figure equals the seventh pass's. ``runs/signoff.csv`` holds the seventh pass's top and ECO figures and the
+sixth pass's lane figures, and ``record`` passed against them at all three.
 
 .. image:: eighth_pass_hde_top.png
    :width: 600
