@@ -157,5 +157,5 @@ Open:
 - The lane's recorded sign-off figures (`runs/signoff.csv`) are the sixth pass's; the seventh and eighth passes' lane
   figures lie within the record's tolerance, so its `record` check passed without a new record.
 
-CI passed on a clean clone of `9cb59f0`, 22 of 22 steps, in about 17 minutes with an empty HOME (beside the eighth
-pass's run); the commits after it change documents only.
+CI passed on a clean clone of `29f1518`, 22 of 22 steps, in about 21 minutes with an empty HOME; the commits after
+it change documents only.
