@@ -34,6 +34,7 @@ synth-top: abstract-lane
 
 place-top: synth-top
 	$(TOP) place
+	$(MAKE) check-placement-top
 	$(TOP) check-constraints CHECK_STAGE=3_place
 	$(TOP) report-timing CHECK_STAGE=3_place
 	$(TOP) image
@@ -61,6 +62,7 @@ top: lane
 	$(TOP) synth
 	$(TOP) check-constraints CHECK_STAGE=1_synth
 	$(TOP) cts
+	$(MAKE) check-placement-top
 	$(MAKE) grt-top
 	$(TOP) route
 	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
@@ -74,6 +76,14 @@ top: lane
 	$(MAKE) fill-top
 
 # The top's global routing with congestion allowed (flow/hde_top/global_route.tcl)
+# No cell of the top's global placement in the keep-out, and the largest legalization moves
+.PHONY: check-placement-top
+check-placement-top:
+	PLACE_RESULTS=build/hde_top/results/ihp-sg13g2/hde_top/base openroad -no_splash -exit scripts/placement_report.tcl \
+	  > build/hde_top/placement.log 2>&1 || { tail -20 build/hde_top/placement.log; exit 1; }
+	grep -A1 "^Largest legalization" build/hde_top/placement.log
+	tail -1 build/hde_top/placement.log
+
 .PHONY: grt-top
 grt-top:
 	$(TOP) run-tcl RUN_TCL=$(PROJECT_ROOT)/flow/hde_top/global_route.tcl > build/hde_top/grt.log 2>&1 || \

@@ -87,6 +87,11 @@ step top_early signoff_partial signoff/hde_top.toml --early $TOP_RESULTS/1_2_yos
 # hold both placed levels to the floorplan and scan targets
 step floorplan make check-floorplan
 
+# no cell of the top's global placement in the keep-out, on the placed top and on a cell moved into it
+step keepout_place make check-placement-top
+step keepout_place_bad must_fail "cells overlap the keep-out after global placement" \
+  env PLACE_RESULTS=$TOP_RESULTS CHECK_CASE=tests/cases/keepout_cell_gp.tcl openroad -no_splash -exit scripts/placement_report.tcl
+
 # the scan_in exception's proof on both placed levels, and on its bad inputs
 scan_in() { env CHECK_DB=$1 CHECK_CASE=${2:-} openroad -no_splash -exit scripts/check_scan_in.tcl; }
 step scan_in_lane scan_in $LANE_RESULTS/3_place.odb

@@ -1,6 +1,11 @@
-# Keep-out and legalization report of a placed level
-
-# Inputs: PLACE_RESULTS, the level's results folder (3_3_place_gp.odb, 3_4_place_resized.odb, 3_5_place_dp.odb)
+# Keep-out and legalization check of the placed top
+#
+# Fails when any standard cell of the global placement stage's database (3_3_place_gp.odb) overlaps the keep-out, the
+# hard placement blockage at the north-east corner of the core, or when that blockage is missing. Reports the deepest
+# overlap and the largest legalization moves, from the resized placement (3_4) to the legal one (3_5).
+#
+# Inputs: PLACE_RESULTS, the level's results folder (3_3_place_gp.odb, 3_4_place_resized.odb, 3_5_place_dp.odb);
+# CHECK_CASE, optional, a script that changes the global placement's block ($block, $dbu) before it is measured
 set results $::env(PLACE_RESULTS)
 foreach stage {3_3_place_gp 3_4_place_resized 3_5_place_dp} {
   if {![file exists $results/$stage.odb]} {
@@ -28,8 +33,18 @@ proc positions {path} {
   return [list $block $result]
 }
 
+# The global placement, with the bad input's change if one is given
+set gp_db [odb::dbDatabase_create]
+odb::read_db $gp_db $results/3_3_place_gp.odb
+set block [[$gp_db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  puts "Applying $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+set gp_block $block
+
 # Keep-out: the hard placement blockage at the north-east corner
-lassign [positions $results/3_3_place_gp.odb] gp_block gp
 set keepout ""
 set core [$gp_block getCoreArea]
 foreach blockage [$gp_block getBlockages] {
@@ -93,3 +108,13 @@ foreach move [lrange $moves 0 9] {
   lassign $move distance name master x0 y0 x1 y1
   puts "  [um $distance]  $name ($master) from ([um $x0], [um $y0]) to ([um $x1], [um $y1])"
 }
+
+# Verdict: global placement leaves no cell in the keep-out
+if {[llength $overlapping] > 0} {
+  foreach item [lrange [lsort -integer -decreasing -index 1 $overlapping] 0 9] {
+    lassign $item name depth
+    puts "  $name overlaps the keep-out by [um $depth] um"
+  }
+  error "FAIL: [llength $overlapping] cells overlap the keep-out after global placement"
+}
+puts "PASS: no cell overlaps the keep-out after global placement"

@@ -55,10 +55,14 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/hde_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/hde_top/taps.tcl
 
 # Placement
-# The global placer leaves a few broadcast registers in the empty keep-out, about 230 um from the nearest row, so the
-# legalizer may move a cell up to 600 um.
+# The legalizer may move a cell up to 600 um: the largest move is about 280 um, of the wire buffers that the repair
+# after global placement puts over lane 2 on the lanes' output nets, which go to the vertical channel.
 export PLACE_DENSITY = 0.55
 export DETAIL_PLACEMENT_ARGS = -max_displacement {600 300}
+
+# Global placement ends with no cell in the keep-out: the cells that its spreading leaves over the keep-out's edges
+# are moved just outside (keepout_snap.tcl), which 'make check-placement-top' checks
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hde_top/keepout_snap.tcl
 
 # Repair with a fifth of margin on slew and capacitance, as in the lane, where routed wires at the SRAM pins came out
 # longer than the global routing estimate
