@@ -188,3 +188,11 @@ output_ns = [0.0, 7.8]
 name = "overflow_not_sticky"
 build = "make eco-src && patch -s -p1 -d build/hde_top_eco/src < tests/cases/eco_overflow_not_sticky.patch"
 fails = "bench"
+
+# The order of a drop and a clear that meet in one core cycle: the RTL proof of the ECO's netlist must fail against
+# a copy of the patched RTL in which the clear wins, so the netlist's next-state of the bit is the one that the
+# interface specification gives (a drop wins). The bench cannot aim a drop at a clear's core cycle from the ports.
+[[fault]]
+name = "overflow_clear_wins"
+build = "make eco-src && patch -s -p1 -d build/hde_top_eco/src < tests/cases/eco_overflow_clear_wins.patch"
+fails = "rtl:registers"
