@@ -1,17 +1,17 @@
 name,figure,value
 hde_lane,bench_site_cycles,493
-hde_lane,cell_area_um2,576613
+hde_lane,cell_area_um2,576698
 hde_lane,core_area_um2,2.20622e+06
 hde_lane,die_area_um2,2.29255e+06
 hde_lane,excepted_endpoints,0
 hde_lane,exceptions,8
-hde_lane,hold_slack_ns,0.027594
+hde_lane,hold_slack_ns,0.053515
 hde_lane,period_ns,8.696
-hde_lane,power_mw,53.0264
-hde_lane,setup_slack_ns,0.001526
+hde_lane,power_mw,53.0008
+hde_lane,setup_slack_ns,0.067118
 hde_lane,synth_cells,27605
 hde_lane,timed_endpoints,37504
-hde_lane,wire_length_um,1.96492e+06
+hde_lane,wire_length_um,1.96367e+06
 hde_top,bench_site_cycles,493
 hde_top,cell_area_um2,316656
 hde_top,core_area_um2,1.12957e+07
