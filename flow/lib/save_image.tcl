@@ -1,4 +1,7 @@
 # Layout picture
+#
+# Inputs: IMAGE_DB, the database; IMAGE_FILE, the picture; IMAGE_AREA, optional, the part to draw (x0 y0 x1 y1 in um),
+# and IMAGE_PIXELS, the width of its picture
 
 read_db $::env(IMAGE_DB)
 
@@ -12,7 +15,14 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  save_image -resolution [expr {$width / 1600.0}] $::env(IMAGE_FILE)
+  if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+    # a part of the layout, x0 y0 x1 y1 in um, IMAGE_PIXELS wide (800 unless given)
+    lassign $::env(IMAGE_AREA) x0 y0 x1 y1
+    set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 800}]
+    save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {($x1 - $x0) / double($pixels)}] $::env(IMAGE_FILE)
+  } else {
+    set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+    save_image -resolution [expr {$width / 1600.0}] $::env(IMAGE_FILE)
+  }
 } false
 puts "Picture written to $::env(IMAGE_FILE)"
