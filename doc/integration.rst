@@ -9,7 +9,9 @@ Interface, and the behaviour behind them in the specification.
 The figures here come from the seventh pass, which the run record Seventh pass describes: both levels rebuilt from an
 empty build folder and signed off, and the metal-only ECO built on that top. The eighth pass (run record Eighth pass)
 ran the same scripts once more as one uninterrupted ``make signoff`` from an empty build folder and gave the same
-databases (equal netlists and DEF files) and the same sign-off figures. What is still open is listed under Open items
+databases (equal netlists and DEF files) and the same sign-off figures, and the ninth pass (run record Ninth pass)
+did so again after global placement at the top was made to end with no cell in the keep-out, which left the legal
+placement unchanged. What is still open is listed under Open items
 at the end of this page. Every figure names the run that made it: "seventh pass" means the seventh pass databases and
 their sign-off runs, which the eighth pass measured again, and "fifth pass" an earlier one, where a figure has not
 been measured again.

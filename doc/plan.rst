@@ -405,9 +405,10 @@ along the east edge from the north-east corner, a twentieth of the die, with a h
 blockages on Metal1 to Metal5. Its rows end at its west side. Global placement ends with no cell in it: the cells
 that the placer's spreading leaves over its edges are moved just outside before the repair that follows, and a check
 on the placed top fails on any cell of the global placement inside it. The strip shape keeps every 800 um density
-window at most 35% keep-out, because the kit's density rules need 25% of each of Metal1 to Metal5 in every window. The result banks lie below the strip in the
-south-east corner, next to the result pins. The map pins lie on the south edge west of the result banks, so that
-the map receiver stands in the east column beside the scheduler that it feeds.
+window at most 35% keep-out, because the kit's density rules need 25% of each of Metal1 to Metal5 in every window.
+The result banks lie below the strip in the south-east corner, next to the result pins. The map pins lie on the
+south edge west of the result banks, so that the map receiver stands in the east column beside the scheduler that it
+feeds.
 
 Floorplan changes after the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

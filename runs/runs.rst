@@ -59,6 +59,11 @@ pass 8 sign-off, hde_lane  ``31e9ecf``   sign-off          +0.067   n/a       +0
 pass 8 build, hde_top      ``31e9ecf``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
 pass 8 sign-off, hde_top   ``31e9ecf``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
 pass 8 ECO, hde_top        ``31e9ecf``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
+pass 9 build, hde_lane     ``ddbfed2``   filled GDS        +0.059   n/a       +0.053  0         0    576,698
+pass 9 sign-off, hde_lane  ``ddbfed2``   sign-off          +0.067   n/a       +0.054  n/a       n/a  576,698
+pass 9 build, hde_top      ``ddbfed2``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
+pass 9 sign-off, hde_top   ``ddbfed2``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
+pass 9 ECO, hde_top        ``ddbfed2``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -85,3 +90,6 @@ Records
 * Eighth pass (``eighth_pass.rst``): one uninterrupted ``make signoff`` from an empty build folder on a clean clone,
   which gave the seventh pass's databases again and SIGNOFF PASS for the lane, the top and the ECO, with every own
   check and the views
+* Ninth pass (``ninth_pass.rst``): global placement at the top ending with no cell in the keep-out, a planted fault
+  that proves the ECO's order of a drop and a clear, and one uninterrupted ``make signoff`` from an empty build
+  folder on a clean clone, which gave the same databases and SIGNOFF PASS for the lane, the top and the ECO

@@ -9,25 +9,27 @@ disc's clearance above it. Results leave on a 32-bit AXI4-Stream through two pin
 
 ![hde_top routed](runs/eighth_pass_hde_top.png)
 
-The picture shows the routed top of the eighth pass: the four lanes (two of them mirrored) with the channels between
-them, the top's own logic in the south strip and the east column, the keep-out in the north-east, and the two result
-bank SRAMs in the south-east corner.
+The picture shows the routed top of the eighth pass, whose netlist and DEF file the ninth pass rebuilt unchanged:
+the four lanes (two of them mirrored) with the channels between them, the top's own logic in the south strip and the
+east column, the keep-out in the north-east, and the two result bank SRAMs in the south-east corner.
 
 **Both levels and the metal-only ECO are signed off at their targets, from one uninterrupted `make signoff`:
 SIGNOFF PASS for `hde_lane` (29 checks), `hde_top` (30 checks) and the ECO configuration `hde_top_eco` (32 checks),
-with `signoff/pending` empty and every own check passing (19 of 19), in the eighth pass.** That run started on a
-clean clone of `31e9ecf` with an empty build folder and ran without a stop: both levels to filled GDS, the ECO on the
-rebuilt top, the sign-off command on all three, the own checks and the views (`runs/eighth_pass.rst`). Its databases
-equal the seventh pass's, the release 1.0 run's, which had stopped twice on the way. `signoff run --release` gives
-SIGNOFF PASS on all three databases (lane 29 checks, top 30, ECO 32). The RTL is frozen at `c806e56`; one change
-since, with its reason, is named in `doc/plan.rst` (RTL freeze).
+with `signoff/pending` empty and every own check passing (19 of 19), in the ninth pass.** That run started on a
+clean clone of `ddbfed2` with an empty build folder and ran without a stop: both levels to filled GDS, the ECO on the
+rebuilt top, the sign-off command on all three, the own checks and the views (`runs/ninth_pass.rst`). Global
+placement at the top now ends with no cell in the keep-out, and the ECO's sign-off proves the order of a drop and a
+clear that meet in one cycle; the databases equal the eighth and seventh passes', the latter the release 1.0 run's.
+`signoff run --release` gives SIGNOFF PASS on all three databases (lane 29 checks, top 30, ECO 32). The RTL is
+frozen at `c806e56`; one change since, with its reason, is named in `doc/plan.rst` (RTL freeze).
 
 ## Targets
 
-Figures come from the eighth pass (`runs/eighth_pass.rst`): one `make signoff NUM_CORES=8` on a clean clone of
-`31e9ecf` from an empty build folder, with its sign-off runs in `build/signoff/hde_lane`, `build/signoff/hde_top` and
-`build/signoff/hde_top_eco` of that folder and its own checks in `build/own_checks`. Every figure equals the seventh
-pass's. Later commits change documents and add `scripts/placement_report.tcl`, which the build does not run.
+Figures come from the ninth pass (`runs/ninth_pass.rst`): one `make signoff NUM_CORES=8` on a clean clone of
+`ddbfed2` from an empty build folder, with its sign-off runs in `build/signoff/hde_lane`, `build/signoff/hde_top` and
+`build/signoff/hde_top_eco` of that folder and its own checks in `build/own_checks`. Every figure equals the eighth
+and seventh passes'. Later commits change documents, the picture script and the sign-off record (`runs/signoff.csv`),
+none of which the build reads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,6 +46,7 @@ pass's. Later commits change documents and add `scripts/placement_report.tcl`, w
 | Outline | lane at most 2,292,600 um2, top at most 11,446,300 um2 | 2,292,545 and 11,446,253 um2 | `goals` |
 | Lane utilization, routed | 52% within one point | 52.74% | `scripts/check_layout.tcl` |
 | Keep-out | a twentieth of the top, no cells, no Metal1-5 | passes (280 by 2,043.97 um, 5.00%) | `scripts/check_layout.tcl` |
+| Keep-out at global placement | no cell in it | none: the stage moves the 31 cells that its spreading left over the edges (at most 41.8 um) just outside; largest legalization move 279.9 um (lane-output buffers over lane 2, to the channel) | `make check-placement-top` |
 | Channels | at most 40 um, no functional logic | passes (38.40 and 37.80 um, no functional cells) | `scripts/check_layout.tcl` |
 | Static IR drop, lane | 0.6% | VDD 0.113%, VSS 0.103% | sign-off of the lane |
 | Static IR drop, top | 1.0% | VDD 0.795%, VSS 0.549%, with 238.47 mW (each lane at its own 53.00 mW) | sign-off of the top |
@@ -59,7 +62,7 @@ pass's. Later commits change documents and add `scripts/placement_report.tcl`, w
 | Four-state reset, top | no unknown control output | passes on the final netlist | `scripts/four_state.py` |
 | Strict antenna deck, top | ratio at most 220 | passes: 16 items, 4 over 200 (worst 200.8), none above 220 | `scripts/strict_antenna.sh` |
 | Pin grid | every pin on the 5 nm grid | passes | `scripts/pin_grid.py` |
-| Metal-only overflow ECO | SIGNOFF PASS, base layers XOR-clean | SIGNOFF PASS (31 checks): no cell added, removed, resized or moved, base layers, pins, outline and TopMetal2 unchanged (`frozen`), the patched bench and MBIST/TAP on its netlist, `equiv` and `rtl` against the patched RTL; setup +0.0123 ns, hold +0.084 ns (the bit's clear path); 182 nets rewired. XOR: no difference on any base layer, and the bad input (one Activ shape moved) fails | ECO sign-off, `scripts/base_xor.py` |
+| Metal-only overflow ECO | SIGNOFF PASS, base layers XOR-clean | SIGNOFF PASS (32 checks): no cell added, removed, resized or moved, base layers, pins, outline and TopMetal2 unchanged (`frozen`), the patched bench and MBIST/TAP on its netlist, `equiv` and `rtl` against the patched RTL, with a planted clear-wins order failing `rtl`; setup +0.0123 ns, hold +0.084 ns (the bit's clear path); 182 nets rewired. XOR: no difference on any base layer, and the bad input (one Activ shape moved) fails | ECO sign-off, `scripts/base_xor.py` |
 | MBIST and TAP on the final netlists | pass | pass at both levels and on the ECO | sign-off `gatesim` |
 | Mutants caught, top | 85% of 30, 70% of 20 | 90% and 85%, passes | the top's sign-off |
 | Mutants caught, lane | 85% of 30 | 26 of 30 (86.7%), passes | the lane's sign-off |
@@ -77,9 +80,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff` on the design files, the bench, coverage and the mutants, the ECO's patched copy and its bench,
-both levels through placement, the early constraint checks, the floorplan and scan chain check, the top grid's feed
-check, the ECO hook check on the synthesized and the placed top, the pin grid check's two cases and the base-layer
-XOR's cases. Its time is under Status.
+both levels through placement, the early constraint checks, the floorplan and scan chain check, the keep-out check
+on the top's global placement and its bad case, the top grid's feed check, the ECO hook check on the synthesized and
+the placed top, the pin grid check's two cases and the base-layer XOR's cases. Its time is under Status.
 
 `make signoff` builds both levels to filled GDS (`make lane`, `make top`), builds the metal-only ECO on the top's final
 database (`make eco`: the patched RTL and bench from `eco/`, the patched RTL's synthesis, `flow/hde_top/eco_overflow.tcl`
@@ -94,8 +97,8 @@ shape moved as its bad input); then the hand-off views of both levels and the EC
 `doc/integration.rst`). It runs outside CI. Both levels run a repair stage on their routed wires (`flow/lib/eco.tcl`)
 and then a fix stage that clears antenna, load and latch-enable clock slew misses as sign-off reads them, rerouting
 only the nets it changes (`flow/lib/eco_fix.tcl`). Other targets: `make place-lane`, `make abstract-lane`,
-`make place-top`, `make grt-top`, `make check-floorplan`, `make fill-lane`, `make fill-top`, `make eco-src`,
-`make eco-synth`, `make eco-top`, `make fill-eco`. Build results go to `build/`.
+`make place-top`, `make check-placement-top`, `make grt-top`, `make check-floorplan`, `make fill-lane`,
+`make fill-top`, `make eco-src`, `make eco-synth`, `make eco-top`, `make fill-eco`. Build results go to `build/`.
 
 ## Layout of the repository
 
@@ -119,32 +122,37 @@ since, for a report (`doc/plan.rst`, RTL freeze); the bench, passing on the RTL 
 with a race case for the framing error's clear and a reset-state check after each of its 32 reset trials; coverage
 and mutants at both levels; constraints by mode; both levels and the ECO rebuilt by one uninterrupted `make signoff`
 from an empty build folder on a clean clone and signed off in the eighth pass (lane, top and ECO SIGNOFF PASS, every
-own check passing); the top's grid, antenna repair on its global routes with the level's
+own check passing), and again in the ninth pass from `ddbfed2`; the keep-out at global placement (no cell in it,
+checked on the placed top); the top's grid, antenna repair on its global routes with the level's
 congestion allowance, and the fix stage's clock buffer for latch enables; flat timing across the hierarchy; the strict
 antenna deck; the metal-only ECO for `STATUS.res_overflow` (`eco/`, `flow/hde_top/eco_overflow.tcl`,
-`signoff/hde_top_eco.toml`: SIGNOFF PASS, base layers XOR-clean); the hand-off views (`make views`, written for both levels and the ECO).
+`signoff/hde_top_eco.toml`: SIGNOFF PASS, base layers XOR-clean), with the order of a drop and a clear in one
+core cycle proved on its netlist; the hand-off views (`make views`, written for both levels and the ECO).
 
 Release 1.0: the release bars passed on the seventh pass databases (`hde_lane` 29 checks, `hde_top` 30,
 `hde_top_eco` 32). **Release 1.0 is commit `8be9a39`** (tag `v1.0`). The eighth pass then ran one uninterrupted
 `make signoff` at `31e9ecf`, which differs from `8be9a39` only in the README and in `scripts/signoff.sh` running the
 top's and the ECO's sign-off side by side; it gave the same databases and figures, and the release bars again
-(`signoff run --release`: SIGNOFF PASS on all three, with 29, 30 and 32 checks).
+(`signoff run --release`: SIGNOFF PASS on all three, with 29, 30 and 32 checks). The ninth pass, at `ddbfed2`, adds
+the keep-out's end of global placement and the ECO's clear-wins fault; it gave the same databases and figures, and
+the release bars passed once more on all three (29, 30 and 32 checks).
 
 Open:
 
 - Thin margins: top setup +0.0080 ns (lane +0.067 ns, top hold +0.088 ns). The top's fix stage ends at +0.008 ns
   at its own reading; the seventh pass's first top, whose fix stage did not yet buffer the lockup latch's enable and
-  reroute its clock trunk net and 18 others, ended at +0.097 ns. After the ECO, the clock slew at `spare_17_flop0` is 148.28 ps against 150 ps: the ECO took the bit's
-  flop off that spare clock branch, and the router's new wiring of the branch is longer.
-- Keep-out at placement: global placement leaves 31 cells over the keep-out's edges, at most 41.8 um in, and
-  legalization moves them out by at most 52.4 um (`scripts/placement_report.tcl`, eighth pass). The largest
-  legalization move, 279.9 um, is not at the keep-out: seven lane-output buffers that the placement stage's repair put
-  over lane 2 go to the channel. Neither is changed.
+  reroute its clock trunk net and 18 others, ended at +0.097 ns. After the ECO, the clock slew at `spare_17_flop0` is
+  148.28 ps against 150 ps: the ECO took the bit's flop off that spare clock branch, and the router's new wiring of
+  the branch is longer.
+- Legalization at the top still moves seven lane-output buffers, which the repair after global placement puts over
+  lane 2, by up to 279.9 um to the vertical channel (`make check-placement-top`, ninth pass). Not changed.
 - The ECO's bench meets drops and clears only as they fall in a backpressure run (300 clears during a dropped frame,
-  some reads finding the bit set again and some clear). The same-cycle order (a drop wins over the clear) is not aimed
-  at from the ports; the `rtl` and `equiv` checks prove the ECO's netlist against the patched RTL, whose next-state
-  line gives that order. The drop net's antenna gate area comes from the spare XOR's two inputs, whose output stays
-  unconnected.
+  some reads finding the bit set again and some clear). It does not aim a drop at a clear's core cycle: the ports show
+  neither a drop nor how long a result takes to reach the result buffer, and the bench may not reach inside the
+  design. The order (a drop wins over the clear) is proved instead: the `rtl` check proves the ECO's netlist against
+  the patched RTL, and fails against a copy in which the clear wins (the ECO configuration's fault
+  `overflow_clear_wins`, `runs/ninth_pass.rst`). The drop net's antenna gate area comes from the spare XOR's two
+  inputs, whose output stays unconnected.
 - Mutant survivors: lost resets that no port can show, an inverted clock at one table register's gate that a table
   write reaches only between frames, reloads of unchanged values, and a shorter BIST settle time that the
   specification does not fix; each listed with its reason in `runs/sixth_pass.rst`.
@@ -154,8 +162,8 @@ Open:
   9 holds the TAP's `tck` flops.
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700.
-- The lane's recorded sign-off figures (`runs/signoff.csv`) are the sixth pass's; the seventh and eighth passes' lane
-  figures lie within the record's tolerance, so its `record` check passed without a new record.
+- The ninth pass's sign-off runs compared the lane against the sixth pass's recorded figures, within tolerance; a
+  recording run on the eighth pass's lane (SIGNOFF PASS, 29 checks) has since renewed them in `runs/signoff.csv`.
 
 CI passed on a clean clone of `29f1518`, 22 of 22 steps, in about 21 minutes with an empty HOME; the commits after
 it change documents only.
