@@ -74,6 +74,10 @@ together. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low w
 asserted, so no transfer is accepted while any logic behind the interface is in reset. Every write writes the whole
 register. Writes to read-only bits are ignored.
 
+A write takes effect at the ``reg_clk`` edge at which ``s_axil_bvalid`` rises, and a write of 1 to a write-one-to-clear
+bit of ``STATUS`` clears it in the register cycle that begins at that edge. A read returns the register as it stood just
+before the edge at which ``s_axil_rvalid`` rises.
+
 A write returns SLVERR, and changes nothing, when its address is not in the map below, or when it writes a table or
 the limits while ``CTRL.run`` is 1. A read of an address not in the map returns SLVERR and zero data.
 

@@ -1,6 +1,5 @@
 Result-overflow ECO: bench tests of the sticky bit in the backpressure run
 
-diff -ruN src_orig/tb/hde_tb.sv src/tb/hde_tb.sv
 --- src_orig/tb/hde_tb.sv
 +++ src/tb/hde_tb.sv
 @@ -59,6 +59,8 @@
@@ -23,20 +22,25 @@ diff -ruN src_orig/tb/hde_tb.sv src/tb/hde_tb.sv
        end
        if (status[0] === 1'b0) begin
          return;
-@@ -995,10 +997,55 @@
+@@ -995,10 +997,91 @@
  
    // result overflow
  
-+  // Clear STATUS.res_overflow while a frame's results are dropped: once the first drop has set it, write one to it
-+  // and read it back, pair after pair. Drops keep setting it again, so some reads find it set and some clear; a
-+  // drop in the cycle of a clear must leave it set.
-+  localparam int OVERFLOW_CLEAR_PAIRS = 300;
++  // Clear STATUS.res_overflow while a frame's results are dropped, and read it back one or two register cycles after
++  // the clear's response. A clear acts in the register cycle that begins where s_axil_bvalid rises, and a read returns
++  // the bits as they stood just before the edge where s_axil_rvalid rises. The first read therefore shows the bit in
++  // the clear's second core cycle, set only by a drop in its first, which wins over the clear there. The second shows
++  // it two core cycles after the clear, set only by a drop in the clear's second core cycle or in the one after it.
++  // The gaps between pairs take thirteen lengths, so that the clears meet the drops at every offset.
++  localparam int OVERFLOW_CLEAR_PAIRS = 800;
 +
 +  task automatic clear_overflow_during_drops(input string what);
 +    logic [31:0] value;
 +    longint start;
-+    int found_set;
-+    int found_clear;
++    int found_set [1:2];
++    int found_clear [1:2];
++    int response_delay;
++    realtime reg_period;
 +    start = clk_cycle;
 +    value = 32'd0;
 +    while (value[2] !== 1'b1) begin
@@ -47,23 +51,54 @@ diff -ruN src_orig/tb/hde_tb.sv src/tb/hde_tb.sv
 +      end
 +    end
 +    note($sformatf("%s: STATUS.res_overflow set after %0d cycles", what, clk_cycle - start));
-+    found_set = 0;
-+    found_clear = 0;
++
++    // clear and read back, pair after pair, the read one or two register cycles after the clear
++    response_delay = u_axil.response_delay;
++    u_axil.response_delay = 0;
++    reg_period = 2.0 * clk_period_ns * 1ns;
++    found_set = '{0, 0};
++    found_clear = '{0, 0};
 +    for (int pair = 0; pair < OVERFLOW_CLEAR_PAIRS; pair++) begin
-+      write_register(ADDR_STATUS, 32'h4);
-+      read_register(ADDR_STATUS, value);
++      int lag;
++      int read_lag;
++      read_lag = 1 + pair % 2;
++      repeat (1 + pair % 13) begin
++        @(posedge reg_clk);
++      end
++      #(1ns);
++      fork
++        write_register(ADDR_STATUS, 32'h4);
++        begin
++          repeat (read_lag + 1) begin
++            @(posedge reg_clk);
++          end
++          read_register(ADDR_STATUS, value);
++        end
++      join
++      lag = int'((u_axil.read_response_time - u_axil.write_response_time) / reg_period);
++      if (lag != read_lag) begin
++        fail($sformatf("%s: a read meant for %0d register cycles after a clear came %0d after it", what, read_lag,
++                       lag));
++        break;
++      end
 +      if (value[2] === 1'b1) begin
-+        found_set++;
++        found_set[read_lag]++;
 +      end else if (value[2] === 1'b0) begin
-+        found_clear++;
++        found_clear[read_lag]++;
 +      end else begin
 +        fail($sformatf("%s: STATUS.res_overflow reads %b", what, value[2]));
 +      end
 +    end
-+    note($sformatf("%s: %0d clears, then %0d reads found res_overflow set again and %0d clear", what,
-+                   OVERFLOW_CLEAR_PAIRS, found_set, found_clear));
-+    if (found_set == 0 || found_clear == 0) begin
-+      fail($sformatf("%s: clears and drops did not meet (%0d reads set, %0d clear)", what, found_set, found_clear));
++    u_axil.response_delay = response_delay;
++    note($sformatf("%s: %0d clears; read in their second core cycle, %0d set and %0d clear", what,
++                   OVERFLOW_CLEAR_PAIRS, found_set[1], found_clear[1]));
++    note($sformatf("%s: read two core cycles after them, %0d set and %0d clear", what, found_set[2],
++                   found_clear[2]));
++    if (found_set[1] == 0) begin
++      fail($sformatf("%s: no read in a clear's second core cycle found res_overflow set by a drop in its first", what));
++    end
++    if (found_set[2] == 0 || found_clear[1] == 0 || found_clear[2] == 0) begin
++      fail($sformatf("%s: clears and drops did not meet at every outcome", what));
 +    end
 +
 +    // the frame's later drops set it again
@@ -80,7 +115,7 @@ diff -ruN src_orig/tb/hde_tb.sv src/tb/hde_tb.sv
      tables = new();
      tables.footprint(128, 1'b1);
      tables.disc_with_tiles(16);
-@@ -1013,6 +1060,8 @@
+@@ -1013,6 +1096,8 @@
      send_frame(new_terrain("kept 0"), tables, 1'b1, 0.0);
      send_frame(new_terrain("kept 1"), tables, 1'b1, 0.0);
      send_frame(new_terrain("dropped 2"), tables, 1'b0, 0.0);
@@ -89,7 +124,7 @@ diff -ruN src_orig/tb/hde_tb.sv src/tb/hde_tb.sv
      wait_source(200000, "backpressure");
      wait_not_busy(100000, "backpressure");
      if (u_sink.words_received != 0 || u_sink.held_cycles == 0) begin
-@@ -1020,14 +1069,42 @@
+@@ -1020,14 +1105,42 @@
                       u_sink.words_received, u_sink.held_cycles));
      end
      note($sformatf("m_res_tvalid waited %0d cycles", u_sink.held_cycles));
@@ -137,7 +172,7 @@ diff -ruN src_orig/tb/hde_tb.sv src/tb/hde_tb.sv
      wait_results(20000, "backpressure drain");
      send_frame(new_terrain("kept 3"), tables, 1'b1, 0.0);
      wait_source(200000, "backpressure");
-@@ -1035,6 +1112,14 @@
+@@ -1035,6 +1148,14 @@
      if (u_sink.frames_received != 3) begin
        fail($sformatf("%0d frames received, expected 3", u_sink.frames_received));
      end

@@ -189,10 +189,16 @@ name = "overflow_not_sticky"
 build = "make eco-src && patch -s -p1 -d build/hde_top_eco/src < tests/cases/eco_overflow_not_sticky.patch"
 fails = "bench"
 
-# The order of a drop and a clear that meet in one core cycle: the RTL proof of the ECO's netlist must fail against
-# a copy of the patched RTL in which the clear wins, so the netlist's next-state of the bit is the one that the
-# interface specification gives (a drop wins). The bench cannot aim a drop at a clear's core cycle from the ports.
+# The order of a drop and a clear that meet in one core cycle (a drop wins), against a copy of the patched RTL in
+# which the clear wins: the RTL proof of the ECO's netlist must fail, so the netlist's next-state of the bit is the
+# interface specification's, and so must the bench, whose reads in a clear's second core cycle then never find the
+# bit set by a drop in its first
 [[fault]]
 name = "overflow_clear_wins"
 build = "make eco-src && patch -s -p1 -d build/hde_top_eco/src < tests/cases/eco_overflow_clear_wins.patch"
 fails = "rtl:registers"
+
+[[fault]]
+name = "overflow_clear_wins_bench"
+build = "make eco-src && patch -s -p1 -d build/hde_top_eco/src < tests/cases/eco_overflow_clear_wins.patch"
+fails = "bench"
