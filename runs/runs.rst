@@ -64,6 +64,7 @@ pass 9 sign-off, hde_lane  ``ddbfed2``   sign-off          +0.067   n/a       +0
 pass 9 build, hde_top      ``ddbfed2``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
 pass 9 sign-off, hde_top   ``ddbfed2``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
 pass 9 ECO, hde_top        ``ddbfed2``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
+ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -93,3 +94,5 @@ Records
 * Ninth pass (``ninth_pass.rst``): global placement at the top ending with no cell in the keep-out, a planted fault
   that proves the ECO's order of a drop and a clear, and one uninterrupted ``make signoff`` from an empty build
   folder on a clean clone, which gave the same databases and SIGNOFF PASS for the lane, the top and the ECO
+* ECO bench race (``eco_bench_race.rst``): the ECO's bench reads the bit in the second core cycle of each clear and
+  fails when the clear wins over a drop in its first; the ECO signed off again with it on the ninth pass's databases

@@ -20,8 +20,11 @@ clean clone of `ddbfed2` with an empty build folder and ran without a stop: both
 rebuilt top, the sign-off command on all three, the own checks and the views (`runs/ninth_pass.rst`). Global
 placement at the top now ends with no cell in the keep-out, and the ECO's sign-off proves the order of a drop and a
 clear that meet in one cycle; the databases equal the eighth and seventh passes', the latter the release 1.0 run's.
-`signoff run --release` gives SIGNOFF PASS on all three databases (lane 29 checks, top 30, ECO 32). The RTL is
-frozen at `c806e56`; one change since, with its reason, is named in `doc/plan.rst` (RTL freeze).
+`signoff run --release` gives SIGNOFF PASS on all three databases (lane 29 checks, top 30, ECO 32). Since then the
+ECO's bench reads the bit back in the second core cycle of each clear, fails when the clear wins over a drop in the
+same core cycle, and the ECO was signed off again with it on the ninth pass's databases, SIGNOFF PASS with 32 checks
+(`runs/eco_bench_race.rst`). The RTL is frozen at `c806e56`; one change since, with its reason, is named in
+`doc/plan.rst` (RTL freeze).
 
 ## Targets
 
@@ -29,12 +32,13 @@ Figures come from the ninth pass (`runs/ninth_pass.rst`): one `make signoff NUM_
 `ddbfed2` from an empty build folder, with its sign-off runs in `build/signoff/hde_lane`, `build/signoff/hde_top` and
 `build/signoff/hde_top_eco` of that folder and its own checks in `build/own_checks`. Every figure equals the eighth
 and seventh passes'. Later commits change documents, the picture script and the sign-off record (`runs/signoff.csv`),
-none of which the build reads.
+none of which the build reads, and the ECO's bench patch and sign-off configuration, whose sign-off ran again at
+`2a06d08` on the ninth pass's databases (`runs/eco_bench_race.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks), ECO PASS (32 checks) | eighth pass, `scripts/signoff.sh` in `make signoff` |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS on all three: lane 29 checks, top 30, ECO 32 | eighth pass |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS on all three: lane 29 checks, top 30, ECO 32 | eighth and ninth passes; the ECO again at `2a06d08` |
 | Site cycles, interior site, 88-tile disc | at most 512 | 493 | bench `test=workload` |
 | Setup slack, slow corner, lane | 0 at sign-off | +0.067 ns (recovery, `rst_n` into a bank read register); setup +0.113 ns (`capture_q[1]` into `check_fail`) | sign-off of the lane |
 | Hold, lane | 0 at sign-off | +0.054 ns (fast corner, `bc_addr[8]`) | sign-off of the lane |
@@ -62,7 +66,7 @@ none of which the build reads.
 | Four-state reset, top | no unknown control output | passes on the final netlist | `scripts/four_state.py` |
 | Strict antenna deck, top | ratio at most 220 | passes: 16 items, 4 over 200 (worst 200.8), none above 220 | `scripts/strict_antenna.sh` |
 | Pin grid | every pin on the 5 nm grid | passes | `scripts/pin_grid.py` |
-| Metal-only overflow ECO | SIGNOFF PASS, base layers XOR-clean | SIGNOFF PASS (32 checks): no cell added, removed, resized or moved, base layers, pins, outline and TopMetal2 unchanged (`frozen`), the patched bench and MBIST/TAP on its netlist, `equiv` and `rtl` against the patched RTL, with a planted clear-wins order failing `rtl`; setup +0.0123 ns, hold +0.084 ns (the bit's clear path); 182 nets rewired. XOR: no difference on any base layer, and the bad input (one Activ shape moved) fails | ECO sign-off, `scripts/base_xor.py` |
+| Metal-only overflow ECO | SIGNOFF PASS, base layers XOR-clean | SIGNOFF PASS (32 checks): no cell added, removed, resized or moved, base layers, pins, outline and TopMetal2 unchanged (`frozen`), the patched bench and MBIST/TAP on its netlist, `equiv` and `rtl` against the patched RTL, with a planted clear-wins order failing `rtl` and the bench (at `2a06d08`); setup +0.0123 ns, hold +0.084 ns (the bit's clear path); 182 nets rewired. XOR: no difference on any base layer, and the bad input (one Activ shape moved) fails | ECO sign-off, `scripts/base_xor.py` |
 | MBIST and TAP on the final netlists | pass | pass at both levels and on the ECO | sign-off `gatesim` |
 | Mutants caught, top | 85% of 30, 70% of 20 | 90% and 85%, passes | the top's sign-off |
 | Mutants caught, lane | 85% of 30 | 26 of 30 (86.7%), passes | the lane's sign-off |
@@ -127,7 +131,8 @@ checked on the placed top); the top's grid, antenna repair on its global routes 
 congestion allowance, and the fix stage's clock buffer for latch enables; flat timing across the hierarchy; the strict
 antenna deck; the metal-only ECO for `STATUS.res_overflow` (`eco/`, `flow/hde_top/eco_overflow.tcl`,
 `signoff/hde_top_eco.toml`: SIGNOFF PASS, base layers XOR-clean), with the order of a drop and a clear in one
-core cycle proved on its netlist; the hand-off views (`make views`, written for both levels and the ECO).
+core cycle proved on its netlist and tested by its bench, which reads the bit in each clear's second core cycle and
+fails when the clear wins; the hand-off views (`make views`, written for both levels and the ECO).
 
 Release 1.0: the release bars passed on the seventh pass databases (`hde_lane` 29 checks, `hde_top` 30,
 `hde_top_eco` 32). **Release 1.0 is commit `8be9a39`** (tag `v1.0`). The eighth pass then ran one uninterrupted
@@ -135,7 +140,9 @@ Release 1.0: the release bars passed on the seventh pass databases (`hde_lane` 2
 top's and the ECO's sign-off side by side; it gave the same databases and figures, and the release bars again
 (`signoff run --release`: SIGNOFF PASS on all three, with 29, 30 and 32 checks). The ninth pass, at `ddbfed2`, adds
 the keep-out's end of global placement and the ECO's clear-wins fault; it gave the same databases and figures, and
-the release bars passed once more on all three (29, 30 and 32 checks).
+the release bars passed once more on all three (29, 30 and 32 checks). At `2a06d08` the ECO's bench and its
+clear-wins fault changed; its sign-off ran again on the ninth pass's databases, SIGNOFF PASS with 32 checks, and its
+release bars passed again (`--release`, SIGNOFF PASS, 32 checks) (`runs/eco_bench_race.rst`).
 
 Open:
 
@@ -146,13 +153,12 @@ Open:
   the branch is longer.
 - Legalization at the top still moves seven lane-output buffers, which the repair after global placement puts over
   lane 2, by up to 279.9 um to the vertical channel (`make check-placement-top`, ninth pass). Not changed.
-- The ECO's bench meets drops and clears only as they fall in a backpressure run (300 clears during a dropped frame,
-  some reads finding the bit set again and some clear). It does not aim a drop at a clear's core cycle: the ports show
-  neither a drop nor how long a result takes to reach the result buffer, and the bench may not reach inside the
-  design. The order (a drop wins over the clear) is proved instead: the `rtl` check proves the ECO's netlist against
-  the patched RTL, and fails against a copy in which the clear wins (the ECO configuration's fault
-  `overflow_clear_wins`, `runs/ninth_pass.rst`). The drop net's antenna gate area comes from the spare XOR's two
-  inputs, whose output stays unconnected.
+- The ECO's bench cannot tell when a drop falls, so it tests the order of a drop and a clear in one core cycle by
+  count: of 400 reads in a clear's second core cycle, 11 find the bit set by a drop in the clear's first core cycle
+  (0 when the clear wins). It would fail, although the order held, on a design whose drops never met a clear's first
+  core cycle, and it does not see a drop in the first core cycle being cleared in the second; the `rtl` proof of the
+  order stands beside it (`runs/eco_bench_race.rst`).
+- The drop net's antenna gate area comes from the spare XOR's two inputs, whose output stays unconnected.
 - Mutant survivors: lost resets that no port can show, an inverted clock at one table register's gate that a table
   write reaches only between frames, reloads of unchanged values, and a shorter BIST settle time that the
   specification does not fix; each listed with its reason in `runs/sixth_pass.rst`.
