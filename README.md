@@ -171,5 +171,5 @@ Open:
 - The ninth pass's sign-off runs compared the lane against the sixth pass's recorded figures, within tolerance; a
   recording run on the eighth pass's lane (SIGNOFF PASS, 29 checks) has since renewed them in `runs/signoff.csv`.
 
-CI passed on a clean clone of `6340347`, 24 of 24 steps, in about 15 minutes with an empty HOME; the commit after
+CI passed on a clean clone of `cfa5971`, 24 of 24 steps, in about 16 minutes with an empty HOME; the commit after
 it changes this line only.
