@@ -3,67 +3,36 @@
 module hde_map_rx
   import hde_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        status_rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 status_rst_n,
 
-  input  logic [63:0] s_map_tdata,
-  input  logic        s_map_tvalid,
-  output logic        s_map_tready,
-  input  logic        s_map_tlast,
-  input  logic        s_map_tuser,
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  input  logic [WORD_BITS-1:0] in_word,
+  input  logic                 in_last,
+  input  logic                 in_first,
 
-  output logic        head_valid,
-  output logic [63:0] head_word,
-  output logic [9:0]  head_row,
-  output logic [4:0]  head_column,
-  input  logic        head_pop,
+  output logic                 head_valid,
+  output logic [WORD_BITS-1:0] head_word,
+  output logic [9:0]           head_row,
+  output logic [4:0]           head_column,
+  input  logic                 head_pop,
 
-  output logic        framing_error,
-  input  logic        framing_error_clear
+  output logic                 framing_error,
+  input  logic                 framing_error_clear
 );
 
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 3;
-  localparam int SAMPLES = WORD_BITS / FIELD_BITS;
   localparam int FRAME_BEATS = FRAME_ROWS * FRAME_WORDS;
 
-  // pin registers
-  logic [SAMPLES*SAMPLE_BITS-1:0] pin_samples_q;
-  logic                           pin_valid_q;
-  logic                           pin_last_q;
-  logic                           pin_first_q;
-  logic                           ready_q;
+  // handshake with the last relay stage
+  logic ready_q;
+  logic take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_valid_q <= 1'b0;
-      pin_last_q <= 1'b0;
-      pin_first_q <= 1'b0;
-    end else begin
-      pin_valid_q <= s_map_tvalid && s_map_tready;
-      pin_last_q <= s_map_tlast;
-      pin_first_q <= s_map_tuser;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SAMPLES; i++) begin
-      pin_samples_q[SAMPLE_BITS*i +: SAMPLE_BITS] <= s_map_tdata[FIELD_BITS*i +: SAMPLE_BITS];
-    end
-  end
-
-  assign s_map_tready = ready_q;
-
-  // residue encoders
-  logic [WORD_BITS-1:0] stored_word;
-
-  always_comb begin
-    for (int i = 0; i < SAMPLES; i++) begin
-      stored_word[FIELD_BITS*i +: SAMPLE_BITS] = pin_samples_q[SAMPLE_BITS*i +: SAMPLE_BITS];
-      stored_word[FIELD_BITS*i+SAMPLE_BITS +: CHECK_BITS] = residue(pin_samples_q[SAMPLE_BITS*i +: SAMPLE_BITS]);
-    end
-  end
+  assign take = in_valid && ready_q;
+  assign in_ready = ready_q;
 
   // beat classification
   logic        frame_open_q;
@@ -80,15 +49,15 @@ module hde_map_rx
   logic [4:0]  beat_column;
 
   assign frame_full = beat_count_q == 13'(FRAME_BEATS);
-  assign start_beat = pin_valid_q && pin_first_q;
-  assign store_beat = start_beat || (pin_valid_q && frame_open_q && !frame_full);
-  assign stray_beat = pin_valid_q && !pin_first_q && (!frame_open_q || frame_full);
+  assign start_beat = take && in_first;
+  assign store_beat = start_beat || (take && frame_open_q && !frame_full);
+  assign stray_beat = take && !in_first && (!frame_open_q || frame_full);
   assign short_frame = start_beat && frame_open_q && !frame_full;
 
   assign beat_frame = (start_beat && frame_open_q) ? frame_number_q + 3'd1 : frame_number_q;
   assign beat_row = start_beat ? 7'd0 : beat_count_q[11:5];
   assign beat_column = start_beat ? 5'd0 : beat_count_q[4:0];
-  assign last_mismatch = store_beat && (pin_last_q != (beat_column == 5'd31));
+  assign last_mismatch = store_beat && (in_last != (beat_column == 5'd31));
 
   // frame counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,7 +72,7 @@ module hde_map_rx
     end
   end
 
-  // Set wins over a clear in the same cycle.
+  // A set wins over the one-cycle clear.
   logic framing_error_q;
 
   always_ff @(posedge clk or negedge status_rst_n) begin
@@ -129,7 +98,7 @@ module hde_map_rx
 
   always_ff @(posedge clk) begin
     if (store_beat) begin
-      fifo_word_q[write_pointer_q] <= stored_word;
+      fifo_word_q[write_pointer_q] <= in_word;
       fifo_row_q[write_pointer_q] <= {beat_frame, beat_row};
       fifo_column_q[write_pointer_q] <= beat_column;
     end
@@ -137,7 +106,7 @@ module hde_map_rx
 
   assign count_next = count_q + (POINTER_BITS+1)'(store_beat) - (POINTER_BITS+1)'(head_pop);
 
-  // Keep room for the beat in the pin register and one more accepted behind it.
+  // Keep room for a beat taken in the cycle after the ready was registered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
@@ -152,7 +121,7 @@ module hde_map_rx
         read_pointer_q <= read_pointer_q + 1'b1;
       end
       count_q <= count_next;
-      ready_q <= count_next <= (POINTER_BITS+1)'(DEPTH - 2);
+      ready_q <= count_next <= (POINTER_BITS+1)'(DEPTH - 1);
     end
   end
 
@@ -160,10 +129,5 @@ module hde_map_rx
   assign head_word = fifo_word_q[read_pointer_q];
   assign head_row = fifo_row_q[read_pointer_q];
   assign head_column = fifo_column_q[read_pointer_q];
-
-  // bits 15:12 of each field are replaced by the check
-  logic unused_check_fields;
-
-  assign unused_check_fields = ^{s_map_tdata[63:60], s_map_tdata[47:44], s_map_tdata[31:28], s_map_tdata[15:12]};
 
 endmodule

@@ -3,6 +3,7 @@
 module hde_regs
   import hde_pkg::*;
 (
+  input  logic        clk,
   input  logic        reg_clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
@@ -154,28 +155,41 @@ module hde_regs
 
   assign run = run_q;
 
-  // STATUS write strobe, a hook of the overflow ECO
-  (* keep *) logic status_write_strobe;
+  // STATUS write toggle and data bits
+  logic status_write_toggle_q;
+  logic status_write_bit1;
   /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic status_write_bit2;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic status_write_bit1;
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_write_strobe <= 1'b0;
+      status_write_toggle_q <= 1'b0;
       status_write_bit1 <= 1'b0;
       status_write_bit2 <= 1'b0;
-    end else begin
-      status_write_strobe <= write_commit && write_is_status;
-      if (write_commit && write_is_status) begin
-        status_write_bit1 <= w_data_q[1];
-        status_write_bit2 <= w_data_q[2];
-      end
+    end else if (write_commit && write_is_status) begin
+      status_write_toggle_q <= !status_write_toggle_q;
+      status_write_bit1 <= w_data_q[1];
+      status_write_bit2 <= w_data_q[2];
     end
   end
 
-  assign framing_error_clear = status_write_strobe && status_write_bit1;
+  // STATUS clear pulse, a hook of the overflow ECO
+  // The pulse lasts the first core cycle of the write's register cycle only, so that a set in the second core
+  // cycle is not cleared. It follows a toggle rather than the write strobe, so that back-to-back writes each clear.
+  logic status_write_seen_q;
+  (* keep *) logic status_clear_pulse;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_write_seen_q <= 1'b0;
+    end else begin
+      status_write_seen_q <= status_write_toggle_q;
+    end
+  end
+
+  assign status_clear_pulse = status_write_toggle_q != status_write_seen_q;
+  assign framing_error_clear = status_clear_pulse && status_write_bit1;
 
   // table shadows, one clock gate per entry
   logic [OFFSET_BITS-1:0]     geometry_row_q [GEOMETRY_ENTRIES];

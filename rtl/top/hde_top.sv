@@ -71,7 +71,95 @@ module hde_top (
     .rst_n(register_rst_n)
   );
 
-  // map receiver
+  // map input stage at the pins
+  logic [3:0]  relay_in_valid;
+  logic [3:0]  relay_in_ready;
+  logic [63:0] relay_in_word [4];
+  logic [3:0]  relay_in_last;
+  logic [3:0]  relay_in_first;
+  logic        receiver_valid;
+  logic        receiver_ready;
+  logic [63:0] receiver_word;
+  logic        receiver_last;
+  logic        receiver_first;
+
+  hde_map_input u_map_input (
+    .clk(clk),
+    .rst_n(hold_rst_n),
+    .s_map_tdata(s_map_tdata),
+    .s_map_tvalid(s_map_tvalid),
+    .s_map_tready(s_map_tready),
+    .s_map_tlast(s_map_tlast),
+    .s_map_tuser(s_map_tuser),
+    .out_valid(relay_in_valid[0]),
+    .out_ready(relay_in_ready[0]),
+    .out_word(relay_in_word[0]),
+    .out_last(relay_in_last[0]),
+    .out_first(relay_in_first[0])
+  );
+
+  // relay along the south strip and up the east column
+  hde_map_relay u_map_relay0 (
+    .clk(clk),
+    .rst_n(hold_rst_n),
+    .in_valid(relay_in_valid[0]),
+    .in_ready(relay_in_ready[0]),
+    .in_word(relay_in_word[0]),
+    .in_last(relay_in_last[0]),
+    .in_first(relay_in_first[0]),
+    .out_valid(relay_in_valid[1]),
+    .out_ready(relay_in_ready[1]),
+    .out_word(relay_in_word[1]),
+    .out_last(relay_in_last[1]),
+    .out_first(relay_in_first[1])
+  );
+
+  hde_map_relay u_map_relay1 (
+    .clk(clk),
+    .rst_n(hold_rst_n),
+    .in_valid(relay_in_valid[1]),
+    .in_ready(relay_in_ready[1]),
+    .in_word(relay_in_word[1]),
+    .in_last(relay_in_last[1]),
+    .in_first(relay_in_first[1]),
+    .out_valid(relay_in_valid[2]),
+    .out_ready(relay_in_ready[2]),
+    .out_word(relay_in_word[2]),
+    .out_last(relay_in_last[2]),
+    .out_first(relay_in_first[2])
+  );
+
+  hde_map_relay u_map_relay2 (
+    .clk(clk),
+    .rst_n(hold_rst_n),
+    .in_valid(relay_in_valid[2]),
+    .in_ready(relay_in_ready[2]),
+    .in_word(relay_in_word[2]),
+    .in_last(relay_in_last[2]),
+    .in_first(relay_in_first[2]),
+    .out_valid(relay_in_valid[3]),
+    .out_ready(relay_in_ready[3]),
+    .out_word(relay_in_word[3]),
+    .out_last(relay_in_last[3]),
+    .out_first(relay_in_first[3])
+  );
+
+  hde_map_relay u_map_relay3 (
+    .clk(clk),
+    .rst_n(hold_rst_n),
+    .in_valid(relay_in_valid[3]),
+    .in_ready(relay_in_ready[3]),
+    .in_word(relay_in_word[3]),
+    .in_last(relay_in_last[3]),
+    .in_first(relay_in_first[3]),
+    .out_valid(receiver_valid),
+    .out_ready(receiver_ready),
+    .out_word(receiver_word),
+    .out_last(receiver_last),
+    .out_first(receiver_first)
+  );
+
+  // map receiver beside the scheduler
   logic        head_valid;
   logic [63:0] head_word;
   logic [9:0]  head_row;
@@ -84,11 +172,11 @@ module hde_top (
     .clk(clk),
     .rst_n(hold_rst_n),
     .status_rst_n(core_rst_n),
-    .s_map_tdata(s_map_tdata),
-    .s_map_tvalid(s_map_tvalid),
-    .s_map_tready(s_map_tready),
-    .s_map_tlast(s_map_tlast),
-    .s_map_tuser(s_map_tuser),
+    .in_valid(receiver_valid),
+    .in_ready(receiver_ready),
+    .in_word(receiver_word),
+    .in_last(receiver_last),
+    .in_first(receiver_first),
     .head_valid(head_valid),
     .head_word(head_word),
     .head_row(head_row),
@@ -264,6 +352,7 @@ module hde_top (
   logic mbist_active;
 
   hde_regs u_regs (
+    .clk(clk),
     .reg_clk(reg_clk),
     .rst_n(register_rst_n),
     .core_rst_n(core_rst_n),
