@@ -47,8 +47,15 @@ optional = true
 # test access port, asynchronous to both other clocks
 [[timing.clock]]
 name = "tck"
-modes = ["func", "shift", "mbist"]
+modes = ["func", "mbist"]
 period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift at 25 MHz: chain 9 holds the test access port's flops
+[[timing.clock]]
+name = "tck"
+modes = ["shift"]
+period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -76,20 +83,20 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 7.8]
 output_ns = [0.0, 7.8]
 
-# test access port, south edge
+# test access port, south edge: no transfer while scan shifts
 [[timing.port]]
 name = "tms"
-modes = ["func", "shift", "mbist"]
+modes = ["func", "mbist"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "tdi"
-modes = ["func", "shift", "mbist"]
+modes = ["func", "mbist"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "tdo"
-modes = ["func", "shift", "mbist"]
+modes = ["func", "mbist"]
 output_ns = [0.0, 20.0]
 
 [[timing.port]]
