@@ -3,15 +3,7 @@ Result-overflow ECO: the sticky bit in the register block, set by the result buf
 diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
 --- src_orig/rtl/top/hde_regs.sv
 +++ src/rtl/top/hde_regs.sv
-@@ -3,6 +3,7 @@
- module hde_regs
-   import hde_pkg::*;
- (
-+  input  logic        clk,
-   input  logic        reg_clk,
-   input  logic        rst_n,
-   input  logic        core_rst_n,
-@@ -34,6 +35,7 @@
+@@ -35,6 +35,7 @@
    input  logic        framing_error,
    input  logic        mbist_active,
    input  logic [9:0]  site_cycles,
@@ -19,30 +11,35 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
    output logic        framing_error_clear
  );
  
-@@ -154,11 +156,9 @@
- 
-   assign run = run_q;
- 
--  // STATUS write strobe, a hook of the overflow ECO
-+  // STATUS write strobe
-   (* keep *) logic status_write_strobe;
+@@ -158,9 +159,7 @@
+   // STATUS write toggle and data bits
+   logic status_write_toggle_q;
+   logic status_write_bit1;
 -  /* verilator lint_off UNUSEDSIGNAL */
    (* keep *) logic status_write_bit2;
 -  /* verilator lint_on UNUSEDSIGNAL */
-   logic status_write_bit1;
  
    always_ff @(posedge reg_clk or negedge rst_n) begin
-@@ -177,6 +177,22 @@
+     if (!rst_n) begin
+@@ -174,7 +173,7 @@
+     end
+   end
  
-   assign framing_error_clear = status_write_strobe && status_write_bit1;
+-  // STATUS clear pulse, a hook of the overflow ECO
++  // STATUS clear pulse
+   // The pulse lasts the first core cycle of the write's register cycle only, so that a set in the second core
+   // cycle is not cleared. It follows a toggle rather than the write strobe, so that back-to-back writes each clear.
+   logic status_write_seen_q;
+@@ -191,6 +190,21 @@
+   assign status_clear_pulse = status_write_toggle_q != status_write_seen_q;
+   assign framing_error_clear = status_clear_pulse && status_write_bit1;
  
 +  // STATUS.res_overflow, sticky on clk: set by each dropped result, cleared by a write of 1 and by the register
-+  // reset. A set wins over the clear in the same core cycle; the clear lasts the strobe's register cycle, two core
-+  // cycles, as framing_error's does.
++  // reset. A set wins over the one-cycle clear, as for framing_error.
 +  logic overflow_clear;
 +  logic overflow_q;
 +
-+  assign overflow_clear = status_write_strobe && status_write_bit2;
++  assign overflow_clear = status_clear_pulse && status_write_bit2;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -55,7 +52,7 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
    // table shadows, one clock gate per entry
    logic [OFFSET_BITS-1:0]     geometry_row_q [GEOMETRY_ENTRIES];
    logic [OFFSET_BITS-1:0]     geometry_column_q [GEOMETRY_ENTRIES];
-@@ -349,24 +365,18 @@
+@@ -363,30 +377,21 @@
      end
    end
  
@@ -83,10 +80,16 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
      end
    end
  
+-  assign s_axil_arready = arready_q;
+-  assign s_axil_rvalid = rvalid_q;
+-  assign s_axil_rresp = rresp_q;
+   assign s_axil_rdata = {rdata_q[31:3], rdata_q[2] | status_reserved_rdata_q, rdata_q[1:0]};
+ 
+   // every write writes the whole register
 diff -ruN src_orig/rtl/top/hde_top.sv src/rtl/top/hde_top.sv
 --- src_orig/rtl/top/hde_top.sv
 +++ src/rtl/top/hde_top.sv
-@@ -224,9 +224,7 @@
+@@ -312,9 +312,7 @@
    assign scan_out[9:8] = 2'd0;
  
    // result buffer
@@ -96,15 +99,7 @@ diff -ruN src_orig/rtl/top/hde_top.sv src/rtl/top/hde_top.sv
    logic [9:0]  site_cycles;
    logic        bank_memory_enable;
    logic        bank_write_enable;
-@@ -264,6 +262,7 @@
-   logic mbist_active;
- 
-   hde_regs u_regs (
-+    .clk(clk),
-     .reg_clk(reg_clk),
-     .rst_n(register_rst_n),
-     .core_rst_n(core_rst_n),
-@@ -292,6 +291,7 @@
+@@ -381,6 +379,7 @@
      .framing_error(framing_error),
      .mbist_active(mbist_active),
      .site_cycles(site_cycles),

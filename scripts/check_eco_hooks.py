@@ -7,7 +7,7 @@ import sys
 # nets and cells that the overflow ECO connects to
 HOOK_NETS = [
     "res_overflow",
-    "status_write_strobe",
+    "status_clear_pulse",
     "status_write_bit2",
     "status_read_select",
     "status_reserved_tie",

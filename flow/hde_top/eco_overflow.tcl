@@ -1,19 +1,19 @@
 # Result-overflow ECO on the frozen top: the sticky STATUS.res_overflow bit from spare cells and metal only
 #
 # The frozen top keeps the ECO's hooks (flow/hde_top/keep_hooks.tcl): the result buffer's res_overflow register, the
-# status write strobe and write-data bit 2 registers, the status read select and the reserved bit's read-data
+# status clear pulse, the write-data bit 2 register, the status read select and the reserved bit's read-data
 # register with its input on a tie net. This stage reads the frozen top's final database, connects one spare group's
 # cells between the hooks, and writes the ECO's database for the flow's final stage (FLOW_VARIANT eco):
 #
-#   clear_n  = NAND2(status_write_strobe, status_write_bit2)           spare gate0
+#   clear_n  = NAND2(status_clear_pulse, status_write_bit2)            spare gate0
 #   next_n   = A21OI(A1 = overflow_q, A2 = clear_n, B1 = res_overflow)  spare gate7
 #   next     = INV(next_n)                                             spare gate4
 #   overflow_q <= next on clk, reset by the register reset             spare flop0 (sg13g2_dfrbpq_1)
 #   read     = MUX2(A0 = its tie low, A1 = overflow_q, S = status_read_select), in place of the reserved bit's tie
 #
-# so that overflow_q <= res_overflow | (overflow_q & ~(strobe & bit2)): a drop wins over the clear in the same core
-# cycle, and the clear lasts the strobe's register cycle, two core cycles, as framing_error's does (the patched RTL,
-# eco/overflow_rtl.patch, has the same lines). ECO_CLEAR_DELAY = 1 (the default; 0 leaves it out) puts the group's
+# so that overflow_q <= res_overflow | (overflow_q & ~(pulse & bit2)): a drop wins over the clear in the same core
+# cycle, and the clear lasts one core cycle, the first of the write's register cycle, as framing_error's does (the
+# patched RTL, eco/overflow_rtl.patch, has the same lines). ECO_CLEAR_DELAY = 1 (the default; 0 leaves it out) puts the group's
 # buffer between the NAND and the A21OI, for hold: in a trial on the routed top without it, the path from the write-data
 # bit's reg_clk register into the bit's flop held by only 0.012 ns at the fast corner. The group's XOR takes the drop
 # on both inputs as antenna gate area (below).
@@ -132,8 +132,16 @@ proc ::eco_distance {a b} {
 
 # The hooks
 set drop [::eco_pin_net [::eco_hook {u_result_buffer.res_overflow*}] Q]
-set strobe_flop [::eco_hook {u_regs.status_write_strobe*}]
-set strobe [::eco_pin_net $strobe_flop Q]
+set pulse [::eco_net u_regs.status_clear_pulse]
+set pulse_driver ""
+foreach iterm [$pulse getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set pulse_driver [$iterm getInst]
+  }
+}
+if {$pulse_driver eq ""} {
+  error "ECO: the status clear pulse has no driver"
+}
 set write_bit [::eco_pin_net [::eco_hook {u_regs.status_write_bit2*}] Q]
 set read_select [::eco_net u_regs.status_read_select]
 set read_flop [::eco_hook {u_regs.status_reserved_rdata_q*}]
@@ -148,7 +156,7 @@ if {[llength $tie_loads] != 1} {
   error "ECO: the reserved bit's tie net has [llength $tie_loads] loads, not one"
 }
 set tie_load [lindex $tie_loads 0]
-puts "ECO: drop on [$drop getName], strobe on [$strobe getName], write bit on [$write_bit getName], read select on\
+puts "ECO: drop on [$drop getName], clear pulse on [$pulse getName], write bit on [$write_bit getName], read select on\
   [$read_select getName], reserved tie into [[$tie_load getInst] getName]/[[$tie_load getMTerm] getName]"
 
 # Spare groups whose cells are all unused
@@ -174,7 +182,7 @@ if {[llength $groups] == 0} {
 }
 
 # Clock the sticky bit from a leaf of the core registers' tree: on its own spare branch the flop's clock came 0.64 ns
-# after reg_clk's registers at the fast corner, and the clear from the status write strobe missed hold. A leaf with at
+# after reg_clk's registers at the fast corner, and the clear from the status write's register missed hold. A leaf with at
 # most seven loads keeps the kit's fanout limit of eight.
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -204,8 +212,8 @@ if {[dict size $leaves] == 0} {
   error "ECO: no leaf of the core registers' clock tree with room for a flop"
 }
 
-# The group for the bit: nearest the status write strobe among those within 150 um of such a leaf
-set strobe_at [::eco_where $strobe_flop]
+# The group for the bit: nearest the clear pulse's gate among those within 150 um of such a leaf
+set pulse_at [::eco_where $pulse_driver]
 set bit_group ""
 foreach group $groups {
   set at [::eco_where [::eco_inst spare_${group}_flop0]]
@@ -213,7 +221,7 @@ foreach group $groups {
     if {[::eco_distance $at $where] > 150} {
       continue
     }
-    set distance [::eco_distance $at $strobe_at]
+    set distance [::eco_distance $at $pulse_at]
     if {$bit_group eq "" || $distance < $bit_distance} {
       set bit_group $group
       set bit_distance $distance
@@ -225,7 +233,7 @@ if {$bit_group eq ""} {
   error "ECO: no free spare group within 150 um of a core register clock leaf"
 }
 set bit_clock [::eco_net $bit_leaf]
-puts "ECO: sticky bit in spare group $bit_group, [format %.1f $bit_distance] um from the strobe, clocked from $bit_leaf"
+puts "ECO: sticky bit in spare group $bit_group, [format %.1f $bit_distance] um from the clear pulse, clocked from $bit_leaf"
 
 # The group for the read gate: nearest the tie's load
 set tie_at [::eco_where [$tie_load getInst]]
@@ -283,10 +291,10 @@ puts "ECO: register reset from [$reset_net getName] (tree from [$reset_root getN
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clear: status write strobe and write-data bit 2, then ECO_CLEAR_DELAY buffers
+# Clear: the clear pulse and write-data bit 2, then ECO_CLEAR_DELAY buffers
 set clear_nand [::eco_spare $bit_group gate0 sg13g2_nand2_1]
 set clear_n [::eco_new_net eco_overflow_clear_n]
-::eco_connect $clear_nand A $strobe
+::eco_connect $clear_nand A $pulse
 ::eco_connect $clear_nand B $write_bit
 ::eco_connect $clear_nand Y $clear_n
 set used [list $clear_nand]

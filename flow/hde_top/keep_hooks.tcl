@@ -8,8 +8,8 @@
 # replacement passes over a register on a held net, and the supply connection over a held cell.
 set block [ord::get_db_block]
 set kept 0
-foreach pattern {u_result_buffer.res_overflow* u_regs.status_write_bit2* u_regs.status_write_strobe*
-                 u_regs.status_reserved_rdata_q* u_regs.u_status_reserved_tie.*} {
+foreach pattern {u_result_buffer.res_overflow* u_regs.status_write_bit2* u_regs.status_reserved_rdata_q*
+                 u_regs.u_status_reserved_tie.*} {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       $inst setDoNotTouch 1
@@ -17,7 +17,7 @@ foreach pattern {u_result_buffer.res_overflow* u_regs.status_write_bit2* u_regs.
     }
   }
 }
-foreach name {res_overflow u_result_buffer.res_overflow_q u_regs.status_write_bit2 u_regs.status_write_strobe
+foreach name {res_overflow u_result_buffer.res_overflow_q u_regs.status_write_bit2 u_regs.status_clear_pulse
               u_regs.status_read_select u_regs.status_reserved_tie u_regs.status_reserved_rdata_q} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -25,7 +25,7 @@ foreach name {res_overflow u_result_buffer.res_overflow_q u_regs.status_write_bi
   }
   $net setDoNotTouch 1
 }
-if {$kept != 5} {
-  error "found $kept of the 5 ECO hook cells"
+if {$kept != 4} {
+  error "found $kept of the 4 ECO hook cells"
 }
-puts "ECO hooks: 5 cells and 7 nets kept"
+puts "ECO hooks: 4 cells and 7 nets kept"

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
     puts "ECO hook cell [$inst getName] released"
   }
 }
-foreach name {res_overflow u_result_buffer.res_overflow_q u_regs.status_write_bit2 u_regs.status_write_strobe
+foreach name {res_overflow u_result_buffer.res_overflow_q u_regs.status_write_bit2 u_regs.status_clear_pulse
               u_regs.status_read_select u_regs.status_reserved_rdata_q} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
