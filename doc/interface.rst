@@ -54,9 +54,20 @@ Port                        Dir  Clock    Use
 AXI4-Stream map input
 ~~~~~~~~~~~~~~~~~~~~~
 
-A beat is accepted in a cycle in which ``s_map_tvalid`` and ``s_map_tready`` are both high. ``s_map_tready`` is low
-while ``rst_n`` is asserted, while ``mbist_en`` is high and while the input FIFO is full. The FIFO fills when the
-scheduler holds the write slot to protect the band, so you can offer the map as fast as you like.
+A beat is accepted in a cycle in which ``s_map_tvalid`` and ``s_map_tready`` are both high. ``s_map_tready`` comes
+straight from a register of the input stage at the pins. It is high whenever that stage is empty, so the block takes
+at most one beat every second cycle, twice the write slot's rate of one word in eight cycles. It is low while
+``rst_n`` is asserted, while ``mbist_en`` is high and while the input stage holds a beat that the relay behind it has
+not taken. The relay and the input FIFO fill when the scheduler holds the write slot to protect the band, so you can
+offer the map as fast as you like.
+
+An accepted beat reaches the receiver five ``clk`` edges after the edge that accepted it, if the FIFO has room: the
+input stage holds it from the accepting edge and each of the four relay stages for one cycle after it. The receiver
+then stores it or, for a beat that is a framing error, sets ``STATUS.framing_error`` at that fifth edge. While the
+FIFO is full, beats wait in the relay. With the write slot held from an empty FIFO, the block takes 13 beats (one in
+the input stage, four in the relay and eight in the FIFO) and then holds ``s_map_tready`` low until the scheduler
+takes a word. Beats held in the input stage, the
+relay or the FIFO when ``rst_n`` is asserted or ``mbist_en`` rises are lost.
 
 AXI4-Stream result output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,9 +85,10 @@ together. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low w
 asserted, so no transfer is accepted while any logic behind the interface is in reset. Every write writes the whole
 register. Writes to read-only bits are ignored.
 
-A write takes effect at the ``reg_clk`` edge at which ``s_axil_bvalid`` rises, and a write of 1 to a write-one-to-clear
-bit of ``STATUS`` clears it in the register cycle that begins at that edge. A read returns the register as it stood just
-before the edge at which ``s_axil_rvalid`` rises.
+A write takes effect at the ``reg_clk`` edge at which ``s_axil_bvalid`` rises. A write of 1 to a write-one-to-clear
+bit of ``STATUS`` clears it in exactly one core cycle, the first of the register cycle that begins at that edge, and
+each such write clears once, back-to-back writes included. A read returns the register as it stood just before the
+edge at which ``s_axil_rvalid`` rises.
 
 A write returns SLVERR, and changes nothing, when its address is not in the map below, or when it writes a table or
 the limits while ``CTRL.run`` is 1. A read of an address not in the map returns SLVERR and zero data.
@@ -120,14 +132,12 @@ A table or limits write while ``CTRL.run`` is 1             SLVERR, nothing writ
 A table write while ``run`` is 0 and ``busy`` is 1          Accepted. The lanes get the tables as they stand when a frame's
                                                             forward begins, between its sites and those of the frame
                                                             before. Wait for ``busy`` to fall to know which frame is first.
-A ``framing_error`` set in the cycle of a write of 1 to it  A set wins over the clear in the same core cycle. The clear
-                                                            lasts one register cycle, two core cycles, so a set in the
-                                                            first of them is cleared in the second, and one in the
-                                                            second stays set.
-A result dropped in the cycle of a write of 1 to            As for ``framing_error``: a drop wins over the clear in the
-``res_overflow`` (after the ECO)                            same core cycle, and the clear lasts two core cycles, so a
-                                                            drop in the first is cleared in the second, and one in the
-                                                            second stays set.
+A ``framing_error`` set in the register cycle of a write    The bit stays set. A set in the first core cycle wins over the
+of 1 to it                                                  clear there, and a set in the second core cycle finds no
+                                                            clear. A set before that register cycle is cleared.
+A result dropped in the register cycle of a write of 1 to   As for ``framing_error``: the bit stays set, since a drop wins
+``res_overflow`` (after the ECO)                            over the clear in the first core cycle and the second core
+                                                            cycle has no clear.
 A ``STATUS`` read while results are dropped                 Returns the current bits. Bit 2 reads 0 in the frozen base,
                                                             and ``res_overflow`` as it stood at the read after the ECO.
 ``SITE_CYCLES`` read while a site finishes                  Returns the value before or after that site. Either is
