@@ -249,6 +249,14 @@ Clocks, resets and modes
 ``clk`` and ``reg_clk`` come from one source and are edge aligned, ``reg_clk`` at half the rate, so paths between them
 are timed as synchronous. The register block runs on ``reg_clk`` and everything else, the lanes included, on ``clk``.
 ``tck`` is asynchronous to both, and every crossing from or to it uses a two-flop synchronizer or a qualified transfer.
+In scan shift the tester drives all three clocks at 25 MHz from one source, so there they form one synchronous group.
+
+The write-one-to-clear bits of ``STATUS`` live in the ``clk`` domain. Each ``STATUS`` write flips a ``reg_clk``
+register, and a ``clk`` register that follows it marks the first core cycle after the flip. That core cycle, the first
+of the write's register cycle, is the only one in which the write clears a bit, and a set in it wins. A set in the
+second core cycle therefore finds no clear, and every set that falls in the write's register cycle stays set.
+Back-to-back writes flip the register twice and clear twice. The clear pulse is the net ``status_clear_pulse``, which
+the overflow ECO takes as well.
 
 Resets
 ~~~~~~
@@ -261,10 +269,10 @@ In ``test_mode`` each synchronizer passes its raw port reset.
 =============  =======  ====================================================================  ================
 Reset          Clock    Effect of this reset alone                                            Minimum length
 =============  =======  ====================================================================  ================
-``rst_n``      clk      Map receiver, FIFO, scheduler, lanes, result buffer, MBIST and        8 clk cycles
-                        ``SITE_CYCLES`` cleared. ``CTRL.run`` cleared. ``s_map_tready``,
-                        ``m_res_tvalid`` and the AXI4-Lite readies low. Tables in the
-                        register block are kept.
+``rst_n``      clk      Map input stage, relay, receiver and FIFO, scheduler, lanes, result   8 clk cycles
+                        buffer, MBIST and ``SITE_CYCLES`` cleared. ``CTRL.run`` cleared.
+                        ``s_map_tready``, ``m_res_tvalid`` and the AXI4-Lite readies low.
+                        Tables in the register block are kept.
 ``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits, tables and the AXI4-    4 reg_clk cycles
                         Lite state. AXI4-Lite readies low. The lanes keep their tables until
                         the next evaluated frame, which sends the cleared ones.
@@ -289,15 +297,15 @@ Modes
 Mode   Clocks                                      Case analysis
 =====  ==========================================  ==================================
 func   clk 8.696 ns, reg_clk 17.392 ns, tck 50 ns  test_mode 0, scan_en 0, mbist_en 0
-shift  clk 40 ns, reg_clk 40 ns, tck 50 ns         test_mode 1, scan_en 1
+shift  clk 40 ns, reg_clk 40 ns, tck 40 ns         test_mode 1, scan_en 1
 mbist  clk 8.696 ns, reg_clk 17.392 ns, tck 50 ns  test_mode 0, scan_en 0, mbist_en 1
 =====  ==========================================  ==================================
 
 Memory BIST
 ~~~~~~~~~~~
 
-Setting ``mbist_en`` through the TAP holds the map receiver, scheduler and result buffer in reset, drops
-``s_map_tready``, and holds the lanes' slot and site sequencers in reset. Each SRAM's functional enable stays low for
+Setting ``mbist_en`` through the TAP holds the map input stage, relay and receiver, the scheduler and the result
+buffer in reset, drops ``s_map_tready``, and holds the lanes' slot and site sequencers in reset. Each SRAM's functional enable stays low for
 two cycles on either side of each edge of its ``A_BIST_EN``, as the macro's datasheet requires.
 
 The controller then runs March C- over all 18 SRAMs at once through their BIST ports, with solid data backgrounds::
@@ -327,17 +335,25 @@ in one cycle less than its flop count.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c806e56``; the files under ``rtl/`` are unchanged since ``7428c59``. From here an RTL
-change needs a reason from a report, a review finding or a failing test, named in its commit. The first full pass
-named two open items, and both were answered without a functional change:
+The RTL was frozen at commit ``c806e56`` for release 1.0. From there an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. The first full pass named two open items, and both were
+answered without a functional change:
 
-* The map receiver's path to the scheduler crossed the top's die and missed setup by about 2 ns. The map pins moved
-  beside the scheduler instead (see the floorplan changes below).
+* The map receiver's path to the scheduler crossed the top's die and missed setup by about 2 ns. Release 1.0 moved
+  the map pins beside the scheduler instead (see the floorplan changes below).
 * The lane SRAMs' pins broke their slew and load limits (sign-off's electrical check on the first routed lane):
   synthesis had merged the four banks' equal address and write registers into one, whose net spans all four banks,
   and the capture registers stood east of the SRAM column, since the channel fences counted their scan inputs. The
   bank drive registers now carry a ``keep`` attribute in ``hde_bank_read``, the first RTL change after the freeze,
   which changes no function, and the fences ignore scan inputs.
+
+Release 1.1 reopened the top's RTL for a review of release 1.0 against the requirements, which found three faults
+in it. The map pins stood on the south edge, 3 mm from the map builder that the requirements place beside the west
+edge. Scan shift timed ``tck`` at 50 ns, not at the tester's 25 MHz. A set of a write-one-to-clear bit in the first
+core cycle of a clearing write's register cycle was cleared again in the second. The top's map path is now an input
+stage at the west pins, a relay of four register stages and the receiver beside the scheduler
+(``hde_map_input``, ``hde_map_relay``, ``hde_map_rx``), and the register block clears those bits for one core
+cycle. The lanes' RTL is unchanged.
 
 Parameters
 ----------
