@@ -20,6 +20,10 @@ TOP_RESULTS = os.path.join(BUILD, "hde_top", "results", "ihp-sg13g2", "hde_top",
 BENCH = os.path.join(PROJECT_ROOT, "tb", "gate", "hde_scan_tb.sv")
 BROKEN_CASE = os.path.join(PROJECT_ROOT, "tests", "cases", "scan_broken_chain.py")
 RESET_CASE = os.path.join(PROJECT_ROOT, "tests", "cases", "scan_reset_from_chain.py")
+LOCKUP_CASE = os.path.join(PROJECT_ROOT, "tests", "cases", "scan_lockup_missing.py")
+HOLD_CASE = os.path.join(PROJECT_ROOT, "tests", "cases", "scan_bist_hold_bypass.py")
+# instance name prefixes of the map input stage and relay, whose resets the BIST hold must not reach in test_mode
+HOLD_TARGETS = "u_map_input. u_map_relay"
 LANE_PORTS = 2
 TOP_PORTS = 10
 HEADER = "# chain port_index position kind instance domain"
@@ -124,11 +128,61 @@ class Design:
         raise gate.NetlistError(f"no port found behind net {net}")
 
 
-def element_delays(design, chain, lane, prefix):
+def scan_source(design, module_name, net):
+    """What drives a scan data net inside one module, through buffers and delay cells: a port or an instance pin"""
+    inverted = False
+    for step in range(200):
+        net = design.aliases[module_name].get(net, net)
+        if design.is_input(module_name, net):
+            return ("port", net), inverted
+        driver = design.drivers[module_name].get(net)
+        if driver is None:
+            return ("undriven", net), inverted
+        instance, pin = driver
+        cell, pins = design.modules[module_name].instances[instance]
+        if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            net = pins["A"]
+        elif cell.startswith("sg13g2_inv_"):
+            inverted = not inverted
+            net = pins["A"]
+        else:
+            return ("pin", instance, pin), inverted
+    return ("loop", net), inverted
+
+
+def describe(source):
+    if source[0] == "pin":
+        return f"{source[1]}/{source[2]}"
+    return f"{source[0]} {source[1]}"
+
+
+def check_links(design, module_name, chain, port):
+    """Each element's scan input comes from the element before it, the first's from scan_in, scan_out from the last"""
+    problems = []
+    expected = ("port", f"scan_in[{port}]")
+    for kind, instance in chain:
+        cell, pins = design.modules[module_name].instances[instance]
+        data_pin = "SCD" if kind == "flop" else "D"
+        source, inverted = scan_source(design, module_name, pins.get(data_pin))
+        if source != expected or inverted:
+            problems.append(f"chain {port} of {module_name}: {instance}/{data_pin} is driven from "
+                            f"{'the inverse of ' if inverted else ''}{describe(source)}, not from {describe(expected)}")
+        expected = ("pin", instance, "Q")
+    source, inverted = scan_source(design, module_name, f"scan_out[{port}]")
+    if source != expected or inverted:
+        problems.append(f"chain {port} of {module_name}: scan_out[{port}] is driven from "
+                        f"{'the inverse of ' if inverted else ''}{describe(source)}, not from {describe(expected)}")
+    return problems
+
+
+def element_delays(design, chain, lane, prefix, problems):
     """Cycle delay of each element from the chain's input, for one stimulus clock on every clock port"""
     module = design.modules["hde_lane" if lane else design.top]
     edge = 0
     elements = []
+    # the last flop with its clock port, and the lockup latch after it, if any
+    previous_flop = None
+    latch = None
     for kind, instance in chain:
         if instance not in module.instances:
             raise gate.NetlistError(f"chain element {instance} is not in the {module.name} netlist")
@@ -142,6 +196,21 @@ def element_delays(design, chain, lane, prefix):
         port, inverted, stop = design.trace_back(module.name, pins.get(clock_pin), lane, True)
         if port is None:
             raise gate.NetlistError(f"clock of {instance} passes through {stop[1]} {stop[0]}")
+
+        # Where a chain passes from one clock's flops to another's, a latch that is open while the earlier clock is
+        # low must stand between them, or the later flop may take the earlier flop's new bit at the same edge.
+        if kind == "latch":
+            latch = (instance, port, inverted)
+        else:
+            if previous_flop is not None and previous_flop[1] != port:
+                if latch is None:
+                    problems.append(f"{prefix}{previous_flop[0]} ({previous_flop[1]}) to {prefix}{instance} ({port}) "
+                                    f"with no lockup latch between them")
+                elif latch[1] != previous_flop[1] or latch[2]:
+                    problems.append(f"lockup latch {prefix}{latch[0]} is open while {latch[1]} is "
+                                    f"{'high' if latch[2] else 'low'}, not while {previous_flop[1]} is low")
+            previous_flop = (instance, port)
+            latch = None
 
         # Edges are counted in half cycles: falling edges even, rising edges odd, the input changing after edge 0.
         # A flop updates at its next capturing edge. A lockup latch is open in the low phase of its gate clock
@@ -242,10 +311,12 @@ def run_level(level, netlist, chains_path, lane_netlist, lane_chains_path, work,
         missing = unchained_scan_flops(design, design.top, chains)
         if missing:
             raise gate.NetlistError(f"{len(missing)} scan flops of {design.top} are in no chain, such as {missing[0]}")
+        problems = []
         for port in own_ports:
             if port >= ports:
                 raise gate.NetlistError(f"chain on scan port {port}, but the level has {ports} ports")
-            delays = element_delays(design, chains[port], None, "dut.")
+            problems += check_links(design, design.top, chains[port], port)
+            delays = element_delays(design, chains[port], None, "dut.", problems)
             elements += [(port, reference, delay, name) for reference, delay, name in delays]
             chain_delays[port] = delays[-1][1]
             chain_lengths[port] = sum(1 for kind, instance in chains[port] if kind == "flop")
@@ -259,6 +330,8 @@ def run_level(level, netlist, chains_path, lane_netlist, lane_chains_path, work,
             missing = unchained_scan_flops(design, "hde_lane", lane_chains)
             if missing:
                 raise gate.NetlistError(f"{len(missing)} scan flops of hde_lane are in no chain, such as {missing[0]}")
+            for index in range(LANE_PORTS):
+                problems += check_links(design, "hde_lane", lane_chains[index], index)
             for lane in sorted(design.lanes):
                 mapping = lane_port_map(design, lane)
                 print(f"  {lane}: lane chains 0, 1 on top scan ports {mapping[0]}, {mapping[1]}", flush=True)
@@ -266,7 +339,7 @@ def run_level(level, netlist, chains_path, lane_netlist, lane_chains_path, work,
                     port = mapping[index]
                     if port in chain_delays:
                         raise gate.NetlistError(f"top scan port {port} reaches two chains")
-                    delays = element_delays(design, lane_chains[index], lane, f"dut.{lane}.")
+                    delays = element_delays(design, lane_chains[index], lane, f"dut.{lane}.", problems)
                     elements += [(port, reference, delay, name) for reference, delay, name in delays]
                     chain_delays[port] = delays[-1][1]
                     chain_lengths[port] = sum(1 for kind, instance in lane_chains[index] if kind == "flop")
@@ -275,6 +348,11 @@ def run_level(level, netlist, chains_path, lane_netlist, lane_chains_path, work,
             raise gate.NetlistError(f"chains on scan ports {sorted(chain_delays)}, expected 0 to {ports - 1}")
     except gate.NetlistError as error:
         gate.fail(str(error))
+
+    # every link of every chain, and a lockup latch at each change of clock
+    for problem in problems:
+        print(f"FAIL: {problem}", flush=True)
+    print(f"  chain links and lockup latches: {len(problems)} problems", flush=True)
 
     for port in range(ports):
         print(f"  chain {port}: {chain_lengths[port]} flops in the report, expected delay {chain_delays[port]} cycles",
@@ -308,7 +386,7 @@ def run_level(level, netlist, chains_path, lane_netlist, lane_chains_path, work,
     failures = sum(1 for line in lines if line.startswith("FAIL:"))
     passed = "SCAN SHIFT PASS" in [line.strip() for line in lines]
     elapsed = time.time() - started
-    if failures or not passed:
+    if failures or not passed or problems:
         print(f"FAIL: scan shift of {level} ({elapsed:.0f} s)", flush=True)
         return 1
     print(f"PASS: scan shift of {level}, {ports} chains, {len(elements)} elements, {cycles} cycles ({elapsed:.0f} s)",
@@ -316,34 +394,47 @@ def run_level(level, netlist, chains_path, lane_netlist, lane_chains_path, work,
     return 0
 
 
-def run_case(arguments, case, name, expect):
-    """The check must fail on a lane netlist that the case script breaks"""
+def run_case(arguments, case, name, expect, level="lane", case_arguments=(), names=()):
+    """The check must fail on a netlist that the case script breaks, with a line that holds expect and one of names"""
     work = os.path.join(arguments.work, f"scan_{name}")
     os.makedirs(work, exist_ok=True)
-    broken = os.path.join(work, f"hde_lane_{name}.v")
-    print(f"writing a lane netlist with a {name.replace('_', ' ')} to {broken}", flush=True)
-    result = subprocess.run([sys.executable, case, arguments.lane_netlist, arguments.lane_chains, broken],
-                            capture_output=True, text=True)
+    what = name.replace("_", " ")
+    if level == "lane":
+        broken = os.path.join(work, f"hde_lane_{name}.v")
+        inputs = [arguments.lane_netlist, arguments.lane_chains, broken]
+        command = [sys.executable, __file__, "lane", "--lane-netlist", broken, "--lane-chains", arguments.lane_chains]
+    else:
+        broken = os.path.join(work, f"hde_top_{name}.v")
+        broken_chains = os.path.join(work, f"scan_chains_{name}.txt")
+        inputs = [arguments.top_netlist, arguments.top_chains, broken, broken_chains]
+        command = [sys.executable, __file__, "top", "--top-netlist", broken, "--top-chains", broken_chains,
+                   "--lane-netlist", arguments.lane_netlist, "--lane-chains", arguments.lane_chains]
+    print(f"writing a {level} netlist with a {what} to {broken}", flush=True)
+    result = subprocess.run([sys.executable, case] + inputs + list(case_arguments), capture_output=True, text=True)
     print(result.stdout + result.stderr, end="", flush=True)
     if result.returncode != 0:
-        gate.fail(f"could not write the netlist with a {name.replace('_', ' ')}")
-    command = [sys.executable, __file__, "lane", "--lane-netlist", broken, "--lane-chains", arguments.lane_chains,
-               "--work", work, "--extra", str(arguments.extra)]
+        gate.fail(f"could not write the netlist with a {what}")
+    command += ["--work", work, "--extra", str(arguments.extra)]
     result = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(work, f"scan_shift_{name}.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
     fail_lines = [line.strip() for line in result.stdout.splitlines() if line.strip().startswith("FAIL:")]
     for line in fail_lines[:6]:
         print(f"  {line}")
-    if result.returncode == 0 or not any(expect in line for line in fail_lines):
-        gate.fail(f"the scan shift did not fail on the {name.replace('_', ' ')} with '{expect}'")
-    print(f"the {name.replace('_', ' ')} failed the scan shift, as planted", flush=True)
+    caught = [line for line in fail_lines if expect in line and (not names or any(text in line for text in names))]
+    if result.returncode == 0 or not caught:
+        gate.fail(f"the scan shift did not fail on the {what} with '{expect}'"
+                  + (f" naming one of {', '.join(names)}" if names else ""))
+    print(f"the {what} failed the scan shift, as planted: {caught[0]}", flush=True)
 
 
 def run_test(arguments):
     run_case(arguments, BROKEN_CASE, "broken_chain", "FAIL: element")
     run_case(arguments, RESET_CASE, "reset_from_chain", "FAIL: reset pin")
-    print("PASS: both bad lane netlists failed the scan shift", flush=True)
+    run_case(arguments, LOCKUP_CASE, "lockup_missing", "with no lockup latch", "top")
+    targets = arguments.hold_targets.split()
+    run_case(arguments, HOLD_CASE, "bist_hold_bypass", "FAIL: reset pin", "top", targets, targets)
+    print("PASS: every bad netlist failed the scan shift", flush=True)
     return 0
 
 
@@ -360,6 +451,8 @@ def main():
     parser.add_argument("--work", default=os.environ.get("GATESIM_DIR", os.path.join(BUILD, "gatesim")))
     parser.add_argument("--extra", type=int, default=200, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--hold-targets", default=os.environ.get("HOLD_TARGETS", HOLD_TARGETS),
+                        help="instance name prefixes whose resets the BIST hold case takes from the hold flop")
     arguments = parser.parse_args()
     if arguments.extra < 40:
         gate.fail("--extra must be at least 40, so that every element is checked")

@@ -148,3 +148,20 @@ name = "s_axil_*"
 modes = ["shift"]
 input_ns = [0.0, 7.8]
 output_ns = [0.0, 7.8]
+
+# The TAP takes no transfer while scan shifts, so the specification's budgets cover func and mbist only; in shift
+# its ports keep the project's own budget, a quarter of the 40 ns period
+[[timing.port]]
+name = "tms"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["shift"]
+output_ns = [0.0, 10.0]

@@ -3,7 +3,15 @@
 # Core and register clocks come from one source, edge aligned, so paths between them are timed
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
-create_clock -name tck -period 50.0 [get_ports tck]
+
+# The tester shifts every chain from one 40 ns clock with all rising edges together, and chain 9 holds the TAP's
+# flops, so in the shift mode tck joins clk and reg_clk as one synchronous group. Elsewhere tck is the TAP's own
+# 50 ns clock, asynchronous to both.
+if {$scan_shift} {
+  create_clock -name tck -period $clk_period [get_ports tck]
+} else {
+  create_clock -name tck -period 50.0 [get_ports tck]
+}
 
 # Uncertainty
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -15,17 +23,21 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# tck is asynchronous to clk: the BIST enable crosses by a two-flop synchronizer, so bound it to one core period
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
+# The exceptions between tck and clk apply out of the shift mode only. In shift the three clocks are one group, and
+# every path between them, the synchronizers' first stages included, is timed as it stands.
+if {!$scan_shift} {
+  # tck is asynchronous to clk: the BIST enable crosses by a two-flop synchronizer, so bound it to one core period
+  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
 
-# No hold relation exists between tck and clk, and the synchronizer takes any arrival
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  # No hold relation exists between tck and clk, and the synchronizer takes any arrival
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# BIST status reaches tck by synchronizers, and the fail flags are read only while the synchronized done is high
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
+  # BIST status reaches tck by synchronizers, and the fail flags are read only while the synchronized done is high
+  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
 
-# No hold relation exists between clk and tck, and the fail flags are stable whenever they are read
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  # No hold relation exists between clk and tck, and the fail flags are stable whenever they are read
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+}
 
 # reg_clk reaches tck only through the lockup latch that joins scan chain 9's reg_clk flops to the TAP's flops. Out of
 # the shift mode scan_en is 0, so the latch's data is never captured, while reg_clk's tree stands about 4 ns behind

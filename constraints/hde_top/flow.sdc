@@ -23,6 +23,15 @@ source constraints/hde_top/ports.sdc
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -end -from [get_ports scan_en]
 
+# Hold from tck into clk, for the implementation only. Out of the shift mode tck has no hold relation to clk
+# (clocks.sdc), but the shift mode times the two from one edge. There the TAP's BIST enable meets its synchronizer's
+# first stage on clk's tree, 2 to 4 ns later than tck's. Sign-off timing of release 1.0's top in that mode read
+# -3.88 ns of hold there at the slow corner and -1.78 ns at the fast one. The flow therefore checks it as the shift
+# mode does, with a minimum delay of 0 between the clocks' edges and their trees' latency counted. -reset_path drops
+# the hold exception and the setup bound with it, so the bound is set again as in clocks.sdc.
+set_min_delay -reset_path 0.0 -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
+
 # Hold margin on the core's data inputs, for the implementation only. Sign-off counts the input budgets from the mean
 # clock arrival at the registers (ports.sdc), which at the top sees the lanes as blocks, so the reference is one of
 # the top's registers. Timed flat, the mean takes in the lanes' registers, whose clock paths share only the port and

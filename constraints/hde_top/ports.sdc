@@ -35,9 +35,17 @@ set_output_delay {*}$register -max 7.8 $register_outputs
 set_output_delay {*}$register -min 0.0 $register_outputs
 
 # Test access port, south edge
-set_input_delay {*}$tap -max 20.0 [get_ports {tms tdi}]
+# The TAP takes no transfer while scan_en is 1, and its flops then shift chain 9, so the specification's 20 ns budgets
+# hold out of the shift mode only. At 40 ns they could not hold for tdo, which changes on tck's falling edge. In shift
+# the ports keep the project's own budget of a quarter of the shift period, so that none is left untimed.
+if {$scan_shift} {
+  set tap_budget [expr {0.25 * $clk_period}]
+} else {
+  set tap_budget 20.0
+}
+set_input_delay {*}$tap -max $tap_budget [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$tap -max 20.0 [get_ports tdo]
+set_output_delay {*}$tap -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap -min 0.0 [get_ports tdo]
 
 # Test controls, static outside scan test
@@ -48,8 +56,22 @@ set_input_delay {*}$core -min 0.0 $test_inputs
 # Scan chains
 set_input_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8]}]
+set_output_delay {*}$core -max [expr {0.50 * $clk_period}] $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+
+# The stitching puts the tck flops last, so chain 9 ends on a TAP flop. In the shift mode, where tck is timed with
+# clk, scan_out[9] counts from tck's mean arrival, which is about 4 ns before clk's at the slow corner. Counted from
+# clk's, it missed hold by 2.52 ns at the slow corner on release 1.0's top. Out of that mode it keeps clk's budget
+# across the tck exceptions (clocks.sdc).
+if {$scan_shift} {
+  set last_chain_reference $tap
+} else {
+  set last_chain_reference $core
+}
+set_output_delay {*}$last_chain_reference -max [expr {0.50 * $clk_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$last_chain_reference -min 0.0 [get_ports {scan_out[9]}]
 
 # Resets, asynchronous
 set_input_delay {*}$core 0.0 [get_ports {rst_n reg_rst_n}]
