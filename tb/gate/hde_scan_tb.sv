@@ -10,9 +10,8 @@ module hde_scan_tb;
   localparam int PORTS = 2;
 `endif
 
-  // One stimulus clock drives every clock port. Its 50 ns period is the slowest shift clock of the shift mode
-  // (tck), so no clock runs faster than in that mode.
-  localparam real PERIOD = 50.0;
+  // One stimulus clock drives every clock port at the shift mode's 40 ns, as the tester does.
+  localparam real PERIOD = 40.0;
   localparam int WINDOW = 32;
 
   logic             shift_clk = 1'b0;
