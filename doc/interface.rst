@@ -55,19 +55,20 @@ AXI4-Stream map input
 ~~~~~~~~~~~~~~~~~~~~~
 
 A beat is accepted in a cycle in which ``s_map_tvalid`` and ``s_map_tready`` are both high. ``s_map_tready`` comes
-straight from a register of the input stage at the pins. It is high whenever that stage is empty, so the block takes
-at most one beat every second cycle, twice the write slot's rate of one word in eight cycles. It is low while
-``rst_n`` is asserted, while ``mbist_en`` is high and while the input stage holds a beat that the relay behind it has
-not taken. The relay and the input FIFO fill when the scheduler holds the write slot to protect the band, so you can
-offer the map as fast as you like.
+straight from a register of the input stage at the pins. It is low while the receiver is in reset, that is while
+``rst_n`` is asserted or ``mbist_en`` is high, and it rises at the first ``clk`` edge after the receiver leaves reset.
+From then on it is high exactly when the input stage is empty, so it is low in the cycle after each accepted beat and
+the block takes at most one beat every second cycle, twice the write slot's rate of one word in eight cycles. The
+relay and the input FIFO fill when the scheduler holds the write slot to protect the band, so you can offer the map
+as fast as you like.
 
-An accepted beat reaches the receiver five ``clk`` edges after the edge that accepted it, if the FIFO has room: the
-input stage holds it from the accepting edge and each of the four relay stages for one cycle after it. The receiver
-then stores it or, for a beat that is a framing error, sets ``STATUS.framing_error`` at that fifth edge. While the
-FIFO is full, beats wait in the relay. With the write slot held from an empty FIFO, the block takes 13 beats (one in
-the input stage, four in the relay and eight in the FIFO) and then holds ``s_map_tready`` low until the scheduler
-takes a word. Beats held in the input stage, the
-relay or the FIFO when ``rst_n`` is asserted or ``mbist_en`` rises are lost.
+An accepted beat reaches the receiver five ``clk`` edges after the edge that accepted it, if the relay ahead of it is
+empty and the FIFO has room: the input stage holds it from the accepting edge and each of the four relay stages for
+one cycle after it. The receiver then stores it or, for a beat that is a framing error, sets ``STATUS.framing_error``
+at that fifth edge. While the FIFO is full, beats wait in the relay. With the write slot held from an empty FIFO, the
+block takes 13 beats (one in the input stage, four in the relay and eight in the FIFO) and then holds
+``s_map_tready`` low until the scheduler takes a word. Beats held in the input stage, the relay or the FIFO when
+``rst_n`` is asserted or ``mbist_en`` rises are lost.
 
 AXI4-Stream result output
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
    upset_t frame_upsets [$];
  
    // lane SRAM reads expected since the count began
-@@ -401,8 +403,8 @@
+@@ -424,8 +426,8 @@
      start = clk_cycle;
      forever begin
        read_register(ADDR_STATUS, status);
@@ -22,22 +22,29 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
        end
        if (status[0] === 1'b0) begin
          return;
-@@ -995,10 +997,91 @@
+@@ -1195,10 +1197,115 @@
  
    // result overflow
  
 +  // Clear STATUS.res_overflow while a frame's results are dropped, and read it back one or two register cycles after
-+  // the clear's response. A clear acts in the register cycle that begins where s_axil_bvalid rises, and a read returns
-+  // the bits as they stood just before the edge where s_axil_rvalid rises. The first read therefore shows the bit in
-+  // the clear's second core cycle, set only by a drop in its first, which wins over the clear there. The second shows
-+  // it two core cycles after the clear, set only by a drop in the clear's second core cycle or in the one after it.
-+  // The gaps between pairs take thirteen lengths, so that the clears meet the drops at every offset.
++  // the clear's response. A clear acts in the first core cycle of the register cycle that begins where s_axil_bvalid
++  // rises, and a read returns the bits as they stood just before the edge where s_axil_rvalid rises. The first read
++  // therefore shows the bit in the clear's second core cycle, set only by a drop in its first, which wins over the
++  // clear there. The second shows it two core cycles after the clear, set only by a drop in the clear's second core
++  // cycle or in the one after it. The gaps between pairs take thirteen lengths, so that the clears meet the drops at
++  // every offset.
++  //
++  // A drop in the clear's first core cycle must stay set: the second core cycle has no clear. So whenever the first
++  // read finds the bit set, a read started right after it, with no clear between, must find it set too. A clear
++  // that lasted both core cycles would have cleared it there.
 +  localparam int OVERFLOW_CLEAR_PAIRS = 800;
 +
 +  task automatic clear_overflow_during_drops(input string what);
 +    logic [31:0] value;
 +    longint start;
 +    int found_set [1:2];
++    int held_after_first;
++    logic [31:0] again;
 +    int found_clear [1:2];
 +    int response_delay;
 +    realtime reg_period;
@@ -57,6 +64,7 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
 +    u_axil.response_delay = 0;
 +    reg_period = 2.0 * clk_period_ns * 1ns;
 +    found_set = '{0, 0};
++    held_after_first = 0;
 +    found_clear = '{0, 0};
 +    for (int pair = 0; pair < OVERFLOW_CLEAR_PAIRS; pair++) begin
 +      int lag;
@@ -83,6 +91,17 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
 +      end
 +      if (value[2] === 1'b1) begin
 +        found_set[read_lag]++;
++
++        // read a drop in the clear's first core cycle again, with no clear between
++        if (read_lag == 1) begin
++          read_register(ADDR_STATUS, again);
++          if (again[2] !== 1'b1) begin
++            fail($sformatf("%s: res_overflow set by a drop in a clear's first core cycle reads %b at the next read",
++                           what, again[2]));
++          end else begin
++            held_after_first++;
++          end
++        end
 +      end else if (value[2] === 1'b0) begin
 +        found_clear[read_lag]++;
 +      end else begin
@@ -94,8 +113,13 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
 +                   OVERFLOW_CLEAR_PAIRS, found_set[1], found_clear[1]));
 +    note($sformatf("%s: read two core cycles after them, %0d set and %0d clear", what, found_set[2],
 +                   found_clear[2]));
++    note($sformatf("%s: %0d drops in a clear's first core cycle read set again at the next read", what,
++                   held_after_first));
 +    if (found_set[1] == 0) begin
 +      fail($sformatf("%s: no read in a clear's second core cycle found res_overflow set by a drop in its first", what));
++    end
++    if (held_after_first == 0) begin
++      fail($sformatf("%s: no drop in a clear's first core cycle was read again after it", what));
 +    end
 +    if (found_set[2] == 0 || found_clear[1] == 0 || found_clear[2] == 0) begin
 +      fail($sformatf("%s: clears and drops did not meet at every outcome", what));
@@ -115,7 +139,7 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
      tables = new();
      tables.footprint(128, 1'b1);
      tables.disc_with_tiles(16);
-@@ -1013,6 +1096,8 @@
+@@ -1213,6 +1320,8 @@
      send_frame(new_terrain("kept 0"), tables, 1'b1, 0.0);
      send_frame(new_terrain("kept 1"), tables, 1'b1, 0.0);
      send_frame(new_terrain("dropped 2"), tables, 1'b0, 0.0);
@@ -124,7 +148,7 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
      wait_source(200000, "backpressure");
      wait_not_busy(100000, "backpressure");
      if (u_sink.words_received != 0 || u_sink.held_cycles == 0) begin
-@@ -1020,14 +1105,42 @@
+@@ -1220,14 +1329,42 @@
                       u_sink.words_received, u_sink.held_cycles));
      end
      note($sformatf("m_res_tvalid waited %0d cycles", u_sink.held_cycles));
@@ -172,7 +196,7 @@ Result-overflow ECO: bench tests of the sticky bit in the backpressure run
      wait_results(20000, "backpressure drain");
      send_frame(new_terrain("kept 3"), tables, 1'b1, 0.0);
      wait_source(200000, "backpressure");
-@@ -1035,6 +1148,14 @@
+@@ -1235,6 +1372,14 @@
      if (u_sink.frames_received != 3) begin
        fail($sformatf("%0d frames received, expected 3", u_sink.frames_received));
      end

@@ -52,7 +52,7 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
    // table shadows, one clock gate per entry
    logic [OFFSET_BITS-1:0]     geometry_row_q [GEOMETRY_ENTRIES];
    logic [OFFSET_BITS-1:0]     geometry_column_q [GEOMETRY_ENTRIES];
-@@ -363,30 +377,21 @@
+@@ -363,30 +377,24 @@
      end
    end
  
@@ -80,9 +80,9 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
      end
    end
  
--  assign s_axil_arready = arready_q;
--  assign s_axil_rvalid = rvalid_q;
--  assign s_axil_rresp = rresp_q;
+   assign s_axil_arready = arready_q;
+   assign s_axil_rvalid = rvalid_q;
+   assign s_axil_rresp = rresp_q;
    assign s_axil_rdata = {rdata_q[31:3], rdata_q[2] | status_reserved_rdata_q, rdata_q[1:0]};
  
    // every write writes the whole register

@@ -165,3 +165,10 @@ input_ns = [0.0, 10.0]
 name = "tdo"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# The one-cycle clear of STATUS.framing_error: a copy of the RTL with the release 1.0 clear, which lasts the whole
+# register cycle of the write, must fail the registers run's race of a set and its clear
+[[fault]]
+name = "status_clear_two_cycles"
+patch = "tests/cases/status_clear_two_cycles.patch"
+fails = "bench"

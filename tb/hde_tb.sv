@@ -173,6 +173,27 @@ module hde_tb;
     .s_axil_arready(s_axil_arready)
   );
 
+  // s_axil_bvalid sampled at every clk edge: a rise seen at an edge happened at the edge before, where a write takes
+  // effect
+  realtime bvalid_rise_time = 0;
+
+  clocking port_cb @(posedge clk);
+    default input #1step;
+    input s_axil_bvalid;
+  endclocking
+
+  initial begin
+    logic bvalid_before;
+    bvalid_before = 1'b0;
+    forever begin
+      @(port_cb);
+      if (port_cb.s_axil_bvalid === 1'b1 && bvalid_before !== 1'b1) begin
+        bvalid_rise_time = $realtime - clk_period_ns * 1ns;
+      end
+      bvalid_before = port_cb.s_axil_bvalid;
+    end
+  end
+
   // core clock, and the register clock at half its rate on the same edges
   initial begin
     string text;
@@ -279,6 +300,7 @@ module hde_tb;
 
   task automatic start_checks();
     u_monitor.check_on = 1'b1;
+    u_source.check_on = 1'b1;
     u_jtag.check_on = 1'b1;
     hde_upset_pkg::enable_check_on = 1'b1;
   endtask
@@ -346,7 +368,8 @@ module hde_tb;
 
   // queue a frame on the source and, when its results are kept, on the scoreboard
   task automatic send_frame(input hde_frame frame, input hde_tables tables, input bit kept, input real cycles_per_beat,
-                            input longint gap = 0, input int bad_last_every = 0, input int beats = 4096);
+                            input longint gap = 0, input int bad_last_every = 0, input int beats = 4096,
+                            input int spacing = 0);
     int id;
     id = next_frame_id;
     next_frame_id++;
@@ -359,7 +382,7 @@ module hde_tb;
     end else begin
       note($sformatf("frame %0d (%s): results not expected, %0d beats", id, frame.label, beats));
     end
-    u_source.queue_frame(frame, id, cycles_per_beat, gap, beats, bad_last_every);
+    u_source.queue_frame(frame, id, cycles_per_beat, gap, beats, bad_last_every, spacing);
   endtask
 
   function automatic hde_frame new_terrain(input string label, input bit flat_patch = 1'b1, input int noise = 3);
@@ -604,6 +627,176 @@ module hde_tb;
     end
   endtask
 
+  // map path
+
+  // Every map word goes to all four lanes and into one bank of each, so a lane's SRAM writes count the words written
+  // into the band. Beats taken since the mark less the words written are the beats that the block still holds or lost.
+  longint band_write_base [4];
+  longint beat_base = 0;
+
+  function automatic longint lane_writes(input int lane);
+    longint total;
+    total = 0;
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      if (hde_upset_pkg::instance_width[i] == 64 && hde_upset_pkg::instance_lane[i] == lane) begin
+        total += longint'(hde_upset_pkg::functional_writes[i]);
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic void mark_band_writes();
+    for (int l = 0; l < 4; l++) begin
+      band_write_base[l] = lane_writes(l);
+    end
+    beat_base = u_source.accepted;
+  endfunction
+
+  function automatic longint beats_not_written();
+    return (u_source.accepted - beat_base) - (lane_writes(0) - band_write_base[0]);
+  endfunction
+
+  // Each beat of a frame taken since the mark is written once into every lane; discarded counts the stray beats,
+  // which the receiver drops.
+  task automatic check_band_writes(input longint discarded, input string what);
+    longint beats;
+    longint start;
+    beats = u_source.accepted - beat_base - discarded;
+    start = clk_cycle;
+    while (lane_writes(0) - band_write_base[0] < beats && clk_cycle - start < 2000) begin
+      wait_cycles(8);
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (lane_writes(l) - band_write_base[l] != beats) begin
+        fail($sformatf("%s: lane %0d wrote %0d map words into the band, but %0d beats of frames were taken", what, l,
+                       lane_writes(l) - band_write_base[l], beats));
+      end
+    end
+    note($sformatf("%s: %0d beats taken, %0d discarded, each word written once into every lane", what,
+                   u_source.accepted - beat_base, discarded));
+  endtask
+
+  // a beat taken at the next clk edge that takes one
+  task automatic wait_for_beat(input string what);
+    longint taken;
+    longint start;
+    taken = u_source.accepted;
+    start = clk_cycle;
+    while (u_source.accepted == taken) begin
+      if (clk_cycle - start > 20000) begin
+        fail($sformatf("%s: no map beat taken", what));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // beats must be in the input stage or the relay when a reset or the BIST hold acts
+  function automatic void check_recent_beat(input string what);
+    longint since;
+    since = u_source.cycle - u_source.accept_cycle;
+    if (since > 5) begin
+      fail($sformatf("%s: the last map beat was taken %0d cycles before, not within 5", what, since));
+    end else begin
+      note($sformatf("%s, %0d cycles after a map beat was taken", what, since));
+    end
+  endfunction
+
+  // a reset ends at the third edge of its own clock after the port rises
+  task automatic wait_reset_end(input bit registers, output realtime end_time);
+    repeat (3) begin
+      if (registers) begin
+        @(posedge reg_clk);
+      end else begin
+        @(posedge clk);
+      end
+    end
+    end_time = $realtime;
+  endtask
+
+  // The readies rise within three cycles of their own clock after the reset ends, so a request that waits from the
+  // first cycle after it is taken by the fourth reg_clk edge from there.
+  function automatic void check_access_after(input realtime accept_time, input realtime end_time, input string what);
+    real cycles;
+    cycles = (accept_time - end_time) / (2.0 * clk_period_ns * 1ns);
+    if (accept_time <= end_time || cycles > 4.6) begin
+      fail($sformatf("%s: AXI4-Lite transfer waiting from the end of the reset taken %0.1f reg_clk cycles after it", what,
+                     cycles));
+    end else begin
+      note($sformatf("%s: AXI4-Lite transfer taken %0.1f reg_clk cycles after the reset ended", what, cycles));
+    end
+  endfunction
+
+  // The map's first beat after a reset is offered from the first cycle after it. The input stage's ready rises one
+  // cycle after the BIST hold releases it, and the hold one cycle after the core reset ends.
+  function automatic void check_map_after(input int frame_id, input realtime end_time, input string what);
+    real cycles;
+    if (!u_source.first_accept_time.exists(frame_id)) begin
+      fail($sformatf("%s: the map beat offered from the end of the reset was never taken", what));
+      return;
+    end
+    cycles = (u_source.first_accept_time[frame_id] - end_time) / (clk_period_ns * 1ns);
+    if (cycles < 0.5 || cycles > 4.5) begin
+      fail($sformatf("%s: the map beat waiting from the end of the reset was taken %0.1f clk cycles after it", what,
+                     cycles));
+    end else begin
+      note($sformatf("%s: map beat taken %0.1f clk cycles after the reset ended", what, cycles));
+    end
+  endfunction
+
+  // At every long hold of s_map_tready the block holds 13 beats that it has not written into the band: one in the
+  // input stage, four in the relay and eight in the FIFO. The band guard holds the write slot at the first word of a
+  // row 40 rows past a site row, so each hold of a frame streamed without a break follows the 13th beat of a row
+  // whose number is a multiple of four.
+  localparam int BEATS_IN_FLIGHT = 13;
+
+  task automatic check_holds(input int first_frame, input int last_frame, input bit needed, input string what);
+    int count [int];
+    for (int f = first_frame; f <= last_frame; f++) begin
+      count[f] = 0;
+    end
+    foreach (u_source.holds[h]) begin
+      int frame;
+      int taken;
+      frame = u_source.holds[h].frame;
+      taken = u_source.holds[h].taken;
+      if (frame < first_frame || frame > last_frame) begin
+        continue;
+      end
+      count[frame]++;
+      if (taken % WORDS != BEATS_IN_FLIGHT || ((taken - BEATS_IN_FLIGHT) / WORDS) % 4 != 0) begin
+        fail($sformatf("%s: s_map_tready held low after %0d beats of frame %0d, not %0d beats into a row of a multiple of four",
+                       what, taken, frame, BEATS_IN_FLIGHT));
+      end else if (count[frame] <= 3) begin
+        note($sformatf("%s: frame %0d held at beat %0d, %0d beats into row %0d", what, frame, taken,
+                       BEATS_IN_FLIGHT, (taken - BEATS_IN_FLIGHT) / WORDS));
+      end
+    end
+    for (int f = first_frame; f <= last_frame; f++) begin
+      note($sformatf("%s: frame %0d held %0d times", what, f, count[f]));
+      if (needed && count[f] == 0) begin
+        fail($sformatf("%s: frame %0d was never held, so the count of beats in flight went unchecked", what, f));
+      end
+    end
+  endtask
+
+  // From an empty block a burst's first 13 beats fill its stages one every second cycle.
+  function automatic void check_burst_start(input int frame_id, input string what);
+    if (u_source.early_accept[frame_id].size() < BEATS_IN_FLIGHT) begin
+      fail($sformatf("%s: only %0d beats of frame %0d logged", what, u_source.early_accept[frame_id].size(),
+                     frame_id));
+      return;
+    end
+    for (int n = 1; n < BEATS_IN_FLIGHT; n++) begin
+      if (u_source.early_accept[frame_id][n] - u_source.early_accept[frame_id][n - 1] != 2) begin
+        fail($sformatf("%s: beat %0d of a burst into the empty block taken %0d cycles after beat %0d, not 2", what, n,
+                       u_source.early_accept[frame_id][n] - u_source.early_accept[frame_id][n - 1], n - 1));
+        return;
+      end
+    end
+    note($sformatf("%s: the burst's first %0d beats taken one every second cycle", what, BEATS_IN_FLIGHT));
+  endfunction
+
   // TAP steps
 
   task automatic tap_instruction(input logic [3:0] instruction);
@@ -758,15 +951,17 @@ module hde_tb;
     power_on_reset();
     start_read_count();
     hde_upset_pkg::start_read_log();
+    mark_band_writes();
     check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after reset");
     load_tables(tables);
     set_run(1'b1);
     expect_reads(tables);
     expect_reads(tables);
 
-    // a whole-frame burst, then a frame at twice the map rate, both faster than the lanes consume them
+    // A whole-frame burst, then a frame at twice the map rate, both faster than the lanes consume them. The second
+    // frame offers each beat 8 cycles after the last was taken, so it keeps that pace after every hold.
     send_frame(new_terrain("burst"), tables, 1'b1, 0.0);
-    send_frame(new_terrain("twice the map rate"), tables, 1'b1, 8.0);
+    send_frame(new_terrain("twice the map rate"), tables, 1'b1, 8.0, 0, 0, 4096, 8);
     wait_accepted(next_frame_id - 1, 1);
     stalled_before = u_source.stalled;
     wait_source(300000, "workload");
@@ -776,6 +971,11 @@ module hde_tb;
     wait_results(150000, "workload");
     check_read_count("workload");
     check_disc_slots(tables, "workload");
+
+    // the map path: a burst into the empty block, the beats in flight at each hold, and every beat written once
+    check_burst_start(0, "workload");
+    check_holds(0, 1, 1'b1, "workload");
+    check_band_writes(0, "workload");
 
     // throughput figure
     read_register(ADDR_SITE_CYCLES, value);
@@ -1051,6 +1251,7 @@ module hde_tb;
     tables.clearance_limit = 40;
     power_on_reset();
     start_read_count();
+    mark_band_writes();
     load_tables(tables);
     set_run(1'b1);
     expect_reads(tables);
@@ -1081,6 +1282,8 @@ module hde_tb;
     if (u_sink.frames_received != 2) begin
       fail($sformatf("%0d frames received, expected 2", u_sink.frames_received));
     end
+    check_holds(0, 1, 1'b0, "pace");
+    check_band_writes(0, "pace");
   endtask
 
   // edge sites after reset
@@ -1494,24 +1697,27 @@ module hde_tb;
     end
   endtask
 
-  // A framing error set while a write of 1 to it is cleared. The map receiver classifies a beat in the core cycle
-  // after its handshake, so a stray beat accepted d cycles from the edge at which the write's response is seen sets
-  // the bit at d + 1. The clear acts in the register cycle that ends at that edge: a set at that edge or later must
-  // stay, since a set wins over the clear, and a set two or more core cycles before it must be cleared. A set in the
-  // first core cycle of that register cycle is only reported, because the specification does not say which core
-  // cycle of a register write its rule means.
-  localparam int RACE_TRIALS = 8;
-  localparam int RACE_FIRST = -3;
-  localparam int RACE_LAST = 1;
+  // A framing error set while a write of 1 clears it. A stray beat taken at clk edge E sets the bit at E + 5, since
+  // the input stage and the four relay stages each hold it for a cycle. The write clears the bit in one core cycle,
+  // the one that begins at the reg_clk edge R where s_axil_bvalid rises, and a set in that cycle wins. A set at edge
+  // R + offset falls in the core cycle that ends there: 0 or less is before the clear (cleared, reads 0), 1 the
+  // clear's own cycle, 2 the second core cycle of the write's register cycle, and 3 the cycle after it (all set).
+  localparam int RACE_TRIALS = 12;
+  localparam int RECEIVER_EDGES = 5;
 
   task automatic race_framing_clear();
-    int outcome [int];
+    int hits [4];
+    string places [4];
     int response_delay;
     logic [31:0] value;
+    places = '{"the core cycle before the clear", "the clear's core cycle", "the second core cycle of its register cycle",
+               "the core cycle after its register cycle"};
+    hits = '{0, 0, 0, 0};
     response_delay = u_axil.response_delay;
     u_axil.response_delay = 0;
     for (int k = 0; k < RACE_TRIALS; k++) begin
-      int set_edge;
+      int offset;
+      bit expected;
 
       // set the bit
       u_source.queue_junk(1);
@@ -1519,32 +1725,39 @@ module hde_tb;
       wait_cycles(8);
       check_register_bits(ADDR_STATUS, 32'h2, 32'h2, "framing error before the race");
 
-      // clear it while a stray beat arrives k core cycles into the write
+      // clear it while a stray beat arrives, from two core cycles before the write's edge to eight after
       @(posedge reg_clk);
       fork
-        write_register(ADDR_STATUS, 32'h2);
+        begin
+          repeat (2) begin
+            @(posedge reg_clk);
+          end
+          write_register(ADDR_STATUS, 32'h2);
+        end
         u_source.queue_junk(1, u_source.cycle + k);
       join
       wait_source(2000, "stray beat of the race");
       wait_cycles(8);
       read_register(ADDR_STATUS, value);
-      set_edge = int'((u_source.accept_time - u_axil.write_response_time) / (clk_period_ns * 1ns)) + 1;
-      outcome[set_edge] = int'(value[1]);
-      note($sformatf("  framing error set %0d core cycles from the clear's response edge: bit reads %0d", set_edge,
-                     value[1]));
-      if (set_edge >= 0 && value[1] !== 1'b1) begin
-        fail($sformatf("framing error set %0d cycles after the clear's response edge was lost", set_edge));
+      offset = int'((u_source.accept_time + RECEIVER_EDGES * clk_period_ns * 1ns - bvalid_rise_time)
+                    / (clk_period_ns * 1ns));
+      expected = offset >= 1;
+      if (offset >= 0 && offset <= 3) begin
+        hits[offset]++;
       end
-      if (set_edge <= -2 && value[1] !== 1'b0) begin
-        fail($sformatf("framing error set %0d cycles before the clear's response edge survived the clear", -set_edge));
+      note($sformatf("  framing error set %0d core cycles after the clearing write's edge: bit reads %0d", offset,
+                     value[1]));
+      if (value[1] !== expected) begin
+        fail($sformatf("framing error set %0d core cycles after the clearing write's edge reads %b, expected %0d",
+                       offset, value[1], expected));
       end
     end
 
-    // every set edge around the clear was reached
-    for (int edge_offset = RACE_FIRST; edge_offset <= RACE_LAST; edge_offset++) begin
-      if (!outcome.exists(edge_offset)) begin
-        fail($sformatf("race of a framing error and its clear: no trial set the bit %0d cycles from the response edge",
-                       edge_offset));
+    // every core cycle around the clear was reached
+    for (int place = 0; place < 4; place++) begin
+      note($sformatf("race of a framing error and its clear: %0d sets in %s", hits[place], places[place]));
+      if (hits[place] == 0) begin
+        fail($sformatf("race of a framing error and its clear: no set fell in %s", places[place]));
       end
     end
     u_axil.response_delay = response_delay;
@@ -1573,6 +1786,9 @@ module hde_tb;
     logic [31:0] value;
     logic [63:0] captured;
     int dropped;
+    int first_frame;
+    realtime core_end;
+    realtime register_end;
     watchdog_us = 5000.0;
     tables = new();
     tables.footprint(120, 1'b1);
@@ -1580,6 +1796,7 @@ module hde_tb;
     tables.tilt_limit = 50;
     tables.clearance_limit = 30;
     power_on_reset();
+    mark_band_writes();
     load_tables(tables);
     set_run(1'b1);
 
@@ -1602,32 +1819,45 @@ module hde_tb;
     changed.tilt_limit = 53;
     changed.clearance_limit = 27;
     changed.set_geometry(7, -5, 13);
+
+    // The frame streams in a burst with the FIFO full, so the relay is full too; assert rst_n just after a beat is
+    // taken.
+    wait_for_beat("rst_n");
     fork
       check_register(ADDR_ID, ID_VALUE, "read across rst_n");
       write_register(ADDR_LIMITS, changed.limits_register());
       begin
         align_phase(0);
         rst_n = 1'b0;
-        note("rst_n asserted");
+        check_recent_beat("rst_n asserted");
         wait_cycles(12);
+        note($sformatf("%0d beats taken and not written, lost with the reset", beats_not_written()));
+        if (beats_not_written() <= 8) begin
+          fail($sformatf("rst_n: only %0d beats lost, so none was in the relay", beats_not_written()));
+        end
 
         // a map beat and a register write wait for the first cycle after the reset
         u_source.flush();
         send_frame(new_terrain("offered in reset"), changed, 1'b0, 0.0, 0, 0, 64);
+        first_frame = next_frame_id - 1;
         fork
           write_register(ADDR_GEOMETRY + 4 * 7, changed.geometry_register[7]);
           begin
             wait_cycles(4);
             align_phase(1);
             rst_n = 1'b1;
+            mark_band_writes();
 
             // results not taken by the third clk edge of the reset are cleared with the buffer
             dropped = u_sink.discard_expected();
             note($sformatf("rst_n released, %0d expected words cleared with the buffer", dropped));
+            wait_reset_end(1'b0, core_end);
           end
         join
       end
     join
+    check_access_after(u_axil.write_accept_time, core_end, "after rst_n");
+    check_map_after(first_frame, core_end, "after rst_n");
     tables = changed;
     register_tables = changed.clone();
     check_register(ADDR_CTRL, 32'd0, "CTRL after rst_n");
@@ -1639,6 +1869,10 @@ module hde_tb;
     end
     u_sink.ready_percent = 100;
     wait_source(20000, "after rst_n");
+
+    // no beat held across the reset reaches the receiver
+    check_band_writes(0, "after rst_n");
+    check_register(ADDR_STATUS, 32'd0, "STATUS once the beats after rst_n are written");
 
     // With reg_clk edges at the odd clk edges of the reset, a limits write presented at edge 3 meets the
     // readies at edge 5, the last at which the specification lets them be high, and completes normally.
@@ -1666,9 +1900,12 @@ module hde_tb;
     check_register(ADDR_LIMITS, tables.limits_register(), "limits written at the last edge before the readies fall");
     set_run(1'b1);
 
-    // reg_rst_n alone in mid-frame, with a write under way; the frame finishes with the lanes' tables
+    // reg_rst_n alone in mid-frame, with a write under way and beats in the relay; the frame finishes with the
+    // lanes' tables, and no beat is lost
+    mark_band_writes();
     send_frame(new_terrain("after rst_n, reg_rst_n during"), tables, 1'b1, 0.0);
     wait_accepted(next_frame_id - 1, 1500);
+    wait_for_beat("reg_rst_n");
     fork
       begin
         int response;
@@ -1678,22 +1915,73 @@ module hde_tb;
         wait_cycles(1);
         align_phase(1);
         reg_rst_n = 1'b0;
-        note("reg_rst_n asserted");
+        check_recent_beat("reg_rst_n asserted");
         wait_cycles(20);
         align_phase(0);
         reg_rst_n = 1'b1;
       end
     join
+
+    // a register write waits for the first cycle after the reset, while the map streams on
     cleared = new();
     cleared.tilt_limit = 90;
     cleared.clearance_limit = 70;
-    write_register(ADDR_LIMITS, cleared.limits_register());
+    fork
+      wait_reset_end(1'b1, register_end);
+      write_register(ADDR_LIMITS, cleared.limits_register());
+    join
+    check_access_after(u_axil.write_accept_time, register_end, "after reg_rst_n");
     check_register(ADDR_CTRL, 32'd0, "CTRL after reg_rst_n");
     verify_tables(cleared, "tables after reg_rst_n");
     register_tables = cleared.clone();
     wait_source(200000, "after reg_rst_n");
     wait_results(100000, "after reg_rst_n");
     wait_not_busy(20000, "after reg_rst_n");
+    check_band_writes(0, "frame across reg_rst_n");
+
+    // Both resets together while a burst fills the empty relay, some cycles after a beat was taken, then a map
+    // beat and a register write that wait for the first cycle after them. The map beat starts a frame that is not
+    // evaluated, since the reset clears CTRL.run, and the next frame is checked against the model.
+    send_frame(new_terrain("cut by both resets"), cleared, 1'b0, 0.0, 0, 0, 400);
+    wait_accepted(next_frame_id - 1, random_range(12, 24));
+    wait_for_beat("both resets");
+    wait_cycles(random_range(0, 3));
+    #(clk_period_ns * 0.5 * 1ns);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    check_recent_beat("rst_n and reg_rst_n asserted");
+    wait_cycles(2);
+    #(1ns);
+    u_source.flush();
+    note($sformatf("%0d beats taken and not written, lost with the resets", beats_not_written()));
+    if (beats_not_written() == 0) begin
+      fail("both resets: no beat was in flight");
+    end
+    send_frame(new_terrain("offered in both resets"), cleared, 1'b0, 0.0, 0, 0, 64);
+    first_frame = next_frame_id - 1;
+    fork
+      write_register(ADDR_LIMITS, cleared.limits_register());
+      begin
+        wait_cycles(6);
+        align_phase(1);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        mark_band_writes();
+        fork
+          wait_reset_end(1'b0, core_end);
+          wait_reset_end(1'b1, register_end);
+        join
+      end
+    join
+    check_access_after(u_axil.write_accept_time, (core_end > register_end) ? core_end : register_end,
+                       "after both resets");
+    check_map_after(first_frame, core_end, "after both resets");
+    check_register(ADDR_CTRL, 32'd0, "CTRL after both resets");
+    check_register(ADDR_SITE_CYCLES, 32'd0, "SITE_CYCLES after both resets");
+    verify_tables(cleared, "tables after both resets");
+    wait_source(20000, "after both resets");
+    check_band_writes(0, "after both resets");
+    check_register(ADDR_STATUS, 32'd0, "STATUS once the beats after both resets are written");
 
     // the next evaluated frame gets the cleared tables; trst_n alone in mid-frame and mid-shift
     set_run(1'b1);
@@ -1907,6 +2195,7 @@ module hde_tb;
     logic [19:0] status;
     logic [63:0] captured;
     int dropped;
+    longint since;
     watchdog_us = 2500.0;
     tables = new();
     tables.footprint(116, 1'b1);
@@ -1914,16 +2203,27 @@ module hde_tb;
     tables.tilt_limit = 50;
     tables.clearance_limit = 30;
     power_on_reset();
+    mark_band_writes();
     load_tables(tables);
     set_run(1'b1);
 
-    // BIST entered while a frame streams and its sites run
+    // BIST entered while a frame streams in a burst and its sites run. The FIFO is full, so beats wait in the relay
+    // and the input stage, and the hold must drop them.
     send_frame(new_terrain("cut by BIST"), tables, 1'b1, 0.0);
     wait_accepted(next_frame_id - 1, 2500);
     u_sink.in_reset = 1'b1;
     tap_set_mbist(1'b1);
+    if (u_source.idle()) begin
+      fail("the frame cut by BIST was no longer streaming when mbist_en rose");
+    end
+    since = u_source.cycle - u_source.accept_cycle;
     wait_cycles(12);
     u_monitor.quiet = 1'b1;
+    note($sformatf("mbist_en raised %0d cycles after a map beat was taken; %0d beats taken and not written, lost with the hold",
+                   since, beats_not_written()));
+    if (beats_not_written() <= 8) begin
+      fail($sformatf("BIST: only %0d beats lost, so none was in the relay", beats_not_written()));
+    end
     u_source.flush();
     check_register_bits(ADDR_STATUS, 32'hC, 32'h8, "STATUS in BIST");
     tap_instruction(IR_MBIST_STATUS);
@@ -1953,12 +2253,18 @@ module hde_tb;
       fail($sformatf("IDCODE after trst_n reads %h", captured[31:0]));
     end
 
+    // No beat held across BIST reaches the receiver: one would set the framing error, since no frame is open.
+    wait_cycles(64);
+    check_register(ADDR_STATUS, 32'h0, "STATUS before any beat after BIST");
+
     // beats before the next tuser are dropped; the next frame is evaluated
+    mark_band_writes();
     u_source.queue_junk(7);
     send_frame(new_terrain("after BIST"), tables, 1'b1, 0.0);
     wait_source(200000, "after BIST");
     wait_results(100000, "after BIST");
     check_register(ADDR_STATUS, 32'h2, "framing error of beats after BIST");
+    check_band_writes(7, "after BIST");
   endtask
 
 endmodule

@@ -16,9 +16,18 @@ module hde_tb_map_source (
     logic last;
     logic user;
     longint release_cycle;
+    int spacing;
     int frame;
     int index;
   } beat_t;
+
+  // a long hold of s_map_tready while a beat waits, and the beats of its frame taken before it
+  typedef struct {
+    int frame;
+    int taken;
+    longint start_cycle;
+    longint last_take_cycle;
+  } hold_t;
 
   beat_t pending [$];
   beat_t current;
@@ -29,9 +38,25 @@ module hde_tb_map_source (
   longint stalled = 0;
   longint next_release = 0;
   realtime accept_time = 0;
+  longint accept_cycle = -1;
   longint first_accept [int];
+  realtime first_accept_time [int];
   longint last_accept [int];
   int accepted_in_frame [int];
+
+  // cycles of the first beats taken in each frame
+  localparam int LOGGED_BEATS = 16;
+  longint early_accept [int][$];
+
+  // port checks, on once reset has acted
+  bit check_on = 1'b0;
+
+  // holds of HOLD_CYCLES or more, recorded when they reach that length
+  localparam int HOLD_CYCLES = 64;
+  int waiting_cycles = 0;
+  hold_t holds [$];
+
+  event beat_taken;
 
   clocking cb @(posedge clk);
     default input #1step output #0;
@@ -44,7 +69,7 @@ module hde_tb_map_source (
     s_map_tvalid = 1'b0;
     s_map_tlast = 1'b0;
     s_map_tuser = 1'b0;
-    current = '{data: 64'd0, last: 1'b0, user: 1'b0, release_cycle: 0, frame: -1, index: 0};
+    current = '{data: 64'd0, last: 1'b0, user: 1'b0, release_cycle: 0, spacing: 0, frame: -1, index: 0};
   end
 
   // offer beats in order, each no earlier than its release cycle
@@ -55,22 +80,41 @@ module hde_tb_map_source (
       @(cb);
       cycle++;
 
+      // The input stage's ready is a register that falls with every beat it takes, so no beat is taken in the
+      // cycle after another.
+      if (check_on && accept_cycle == cycle - 1 && cb.s_map_tready === 1'b1) begin
+        fail($sformatf("s_map_tready high in the cycle after a beat was taken (cycle %0d, tvalid %0d)", cycle,
+                       offering));
+      end
+
       // transfer at this edge
       if (offering) begin
         if (cb.s_map_tready) begin
           accepted++;
           accept_time = $realtime;
+          accept_cycle = cycle;
           offering = 1'b0;
+          waiting_cycles = 0;
           if (current.frame >= 0) begin
             if (!accepted_in_frame.exists(current.frame)) begin
               accepted_in_frame[current.frame] = 0;
               first_accept[current.frame] = cycle;
+              first_accept_time[current.frame] = $realtime;
             end
             accepted_in_frame[current.frame]++;
             last_accept[current.frame] = cycle;
+            if (early_accept[current.frame].size() < LOGGED_BEATS) begin
+              early_accept[current.frame].push_back(cycle);
+            end
           end
+          -> beat_taken;
         end else begin
           stalled++;
+          waiting_cycles++;
+          if (waiting_cycles == HOLD_CYCLES) begin
+            holds.push_back('{frame: current.frame, taken: beats_accepted(current.frame),
+                              start_cycle: cycle - HOLD_CYCLES + 1, last_take_cycle: accept_cycle});
+          end
         end
       end
 
@@ -81,11 +125,12 @@ module hde_tb_map_source (
         flush_request = 1'b0;
       end
 
-      // next beat
+      // next beat; a spaced beat waits for its spacing after the last beat taken
       if (!offering && pending.size() > 0) begin
-        if (pending[0].release_cycle <= cycle) begin
+        if (pending[0].release_cycle <= cycle && cycle >= accept_cycle + longint'(pending[0].spacing) - 1) begin
           current = pending.pop_front();
           offering = 1'b1;
+          waiting_cycles = 0;
         end
       end
 
@@ -99,9 +144,11 @@ module hde_tb_map_source (
     end
   end
 
-  // queue one frame: cycles_per_beat sets the pace, gap delays the first beat
+  // queue one frame: cycles_per_beat sets the pace, gap delays the first beat. A frame with a spacing offers each
+  // beat that many cycles after the last one was taken, so that its pace holds after a hold instead of catching up.
   task automatic queue_frame(input hde_frame frame, input int frame_id, input real cycles_per_beat,
-                             input longint gap, input int beats = 4096, input int bad_last_every = 0);
+                             input longint gap, input int beats = 4096, input int bad_last_every = 0,
+                             input int spacing = 0);
     longint start;
     start = ((next_release > cycle) ? next_release : cycle) + gap;
     for (int n = 0; n < beats; n++) begin
@@ -112,7 +159,8 @@ module hde_tb_map_source (
         beat.last = ~beat.last;
       end
       beat.user = (n == 0);
-      beat.release_cycle = start + longint'(real'(n) * cycles_per_beat);
+      beat.release_cycle = (spacing > 0) ? start : start + longint'(real'(n) * cycles_per_beat);
+      beat.spacing = spacing;
       beat.frame = frame_id;
       beat.index = n;
       pending.push_back(beat);
@@ -128,6 +176,7 @@ module hde_tb_map_source (
       beat.last = (n == count - 1);
       beat.user = 1'b0;
       beat.release_cycle = (next_release > cycle) ? next_release : cycle;
+      beat.spacing = 0;
       if (release_at > beat.release_cycle) begin
         beat.release_cycle = release_at;
       end
