@@ -37,7 +37,17 @@ place-top: synth-top
 	$(MAKE) check-placement-top
 	$(TOP) check-constraints CHECK_STAGE=3_place
 	$(TOP) report-timing CHECK_STAGE=3_place
+	$(MAKE) report-relay-top
 	$(TOP) image
+
+# Setup and hold of each hop of the map input path at both corners, and the map pins' budgets, on the placed top
+# (flow/hde_top/relay_timing.tcl)
+RELAY_STAGE ?= 3_place
+.PHONY: report-relay-top
+report-relay-top:
+	$(TOP) run-tcl RUN_TCL=$(PROJECT_ROOT)/flow/hde_top/relay_timing.tcl CHECK_STAGE=$(RELAY_STAGE) \
+	  > build/hde_top/relay_timing_$(RELAY_STAGE).log 2>&1 || { tail -20 build/hde_top/relay_timing_$(RELAY_STAGE).log; exit 1; }
+	grep -E "^(Map relay|Relay hop|Relay path|Relay setup)" build/hde_top/relay_timing_$(RELAY_STAGE).log
 
 # Full flow to GDS at both levels, outside CI: the lane to GDS, with a repair stage on the routed database
 # (flow/lib/eco.tcl) and a fix stage after it that routes only the nets it changes (flow/lib/eco_fix.tcl), and its views from the final database, one corner a session, then the top on those views, with
@@ -178,7 +188,7 @@ views:
 ci:
 	bash scripts/ci.sh
 
-# Floorplan and scan targets on both placed levels, and once on a bad lane floorplan, which must fail
+# Floorplan and scan targets on both placed levels, and once on a bad floorplan of each level, which must fail
 .PHONY: check-floorplan
 check-floorplan:
 	$(LANE) check-floorplan
@@ -190,6 +200,18 @@ check-floorplan:
 	@grep "FAIL:" build/check_floorplan_bad.log
 	@test `grep -c "FAIL:" build/check_floorplan_bad.log` -ge 4 || { echo "FAIL: fewer failures than planted"; exit 1; }
 	@echo "The bad floorplan failed as planted"
+	@echo "Checking that a bad top floorplan fails"
+	@if $(TOP) check-floorplan CHECK_CASE=$(PROJECT_ROOT)/tests/cases/floorplan_top_bad.tcl \
+	    > build/check_floorplan_top_bad.log 2>&1; then \
+	  echo "FAIL: the bad top floorplan passed"; exit 1; fi
+	@grep "FAIL:" build/check_floorplan_top_bad.log
+	@grep -q "FAIL: \([0-9][0-9]*\) of \1 map pins off the west edge" build/check_floorplan_top_bad.log || \
+	  { echo "FAIL: the map pins on the south edge were not found"; exit 1; }
+	@grep -q "FAIL: u_map_relay2: [1-9][0-9]* of [0-9]* cells outside" build/check_floorplan_top_bad.log || \
+	  { echo "FAIL: relay2 out of its region was not found"; exit 1; }
+	@grep -q "FAIL: u_map_relay2 to u_map_relay3 " build/check_floorplan_top_bad.log || \
+	  { echo "FAIL: the long hop from relay2 was not found"; exit 1; }
+	@echo "The bad top floorplan failed as planted"
 
 .PHONY: clean-lane clean-top
 clean-lane:

@@ -396,9 +396,10 @@ foreach bterm [$block getBTerms] {
         set highest [expr {$highest eq "" ? $x2 : max($highest, $x2)}]
       }
     } elseif {[string match s_map_* $name]} {
-      # South edge, east third, beside the scheduler in the east column
-      set good [expr {[side $box] eq "south" && $x1 > [$die xMin] + [$die dx] * 2 / 3}]
-      set planned "south, east third"
+      # West edge, within the south strip under the lanes, where the map input stage stands
+      set strip_top [expr {[dict size $lanes] == 4 ? min($lane2_y1, $lane3_y1) : [$die yMin]}]
+      set good [expr {[side $box] eq "west" && $y2 <= $strip_top}]
+      set planned "west, within the south strip"
     } elseif {[string match m_res_* $name]} {
       set good [expr {[side $box] eq "east" && $y2 <= $keepout_y1}]
       set planned "east, below the keep-out"

@@ -51,10 +51,19 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hde_top/release_hooks.tcl
 # Floorplan, pins and grid
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/hde_top/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/hde_top/pins.tcl
+# Pins on the west and east edges on Metal3, which the map pins need
+export IO_PLACER_H = Metal3
 export PDN_TCL = $(PROJECT_ROOT)/flow/hde_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/hde_top/taps.tcl
 
 # Placement
+# The map input stage and the relay stages stand in their own regions (relay_regions.tcl at the floorplan): held there
+# through global placement, then fenced into them for repair and legalization, with the repair's buffers on their
+# nets adopted and other cells moved out before legalization
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/hde_top/relay_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/hde_top/relay_fences.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hde_top/relay_adopt.tcl
+
 # The legalizer may move a cell up to 600 um: the largest move is about 280 um, of the wire buffers that the repair
 # after global placement puts over lane 2 on the lanes' output nets, which go to the vertical channel.
 export PLACE_DENSITY = 0.55

@@ -98,3 +98,5 @@ $horizontal setSoft
 set vertical [odb::dbBlockage_create $block [$lane2 xMax] [$lane2 yMin] [$lane3 xMin] [$lane1 yMax]]
 $vertical setSoft
 
+# Give the map input stage and each relay stage its own region along the south strip and the east column
+source $::env(PROJECT_ROOT)/flow/hde_top/relay_regions.tcl

@@ -5,7 +5,10 @@
 # overflowed into the lanes. The west lanes' outputs therefore return through the vertical channel's south half
 # and the south strip: each gets a buffer in the south strip below the vertical channel, fixed before global
 # placement, so that the net from the lane's pin runs down the vertical channel and the net from the buffer east
-# along the strip. Repair may still buffer both nets. The buffers are not dont_touch, since the resizer then cannot
+# along the strip. A second buffer at the head of the vertical channel's south half, beside the lanes' pin corners,
+# keeps the long net in the channel: with the lane's pin driving the strip buffer directly, the repair after global
+# placement put its buffers on the straight line between them, over lane 2, and legalization moved seven of them by
+# up to 279.9 um (release 1.0). Repair may still buffer every net. The buffers are not dont_touch, since the resizer then cannot
 # buffer their input nets (RSZ-3006 in timing-driven global placement).
 # Sourced by taps.tcl after the grid, spares and decap, so the buffers take free sites only.
 
@@ -32,13 +35,13 @@ if {[llength $strip_rows] < 4} {
   error "the south strip has [llength $strip_rows] rows"
 }
 
-# Spans already taken in those rows
+# Spans already taken in the rows, the spares and decap among them
 array unset ::hde_return_taken
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box yMax] > [$lane2 yMin] || [[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set box [$inst getBBox]
   lappend ::hde_return_taken([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 proc ::hde_return_free {y x width} {
@@ -74,7 +77,47 @@ foreach row [lrange $strip_rows 4 end-4] {
   }
 }
 
-# One buffer for each output of the west lanes but the scan outputs, which stay on the scan ports' own path
+# Free sites in the vertical channel's south half, from its head down, between the lanes' edges
+set channel_spots {}
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$lane2 yMin] && [$box yMax] <= [$lane2 yMax]} {
+    lappend channel_rows [list [$box yMin] $row]
+  }
+}
+foreach pair [lsort -integer -decreasing -index 0 $channel_rows] {
+  set row [lindex $pair 1]
+  set y [lindex $pair 0]
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + (([$lane2 xMax] - $origin + $site_width - 1) / $site_width) * $site_width}]
+  while {$x + $width <= [$lane3 xMin]} {
+    if {[::hde_return_free $y $x $width]} {
+      lappend channel_spots [list $row $x]
+      lappend ::hde_return_taken($y) [list $x [expr {$x + $width}]]
+    }
+    incr x [expr {$width + $gap}]
+  }
+}
+
+# A fixed buffer with its supplies, the grid being built already
+proc ::hde_return_buffer {block master name row x} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
+  foreach supply_iterm [$buffer getITerms] {
+    set type [[$supply_iterm getMTerm] getSigType]
+    if {$type eq "POWER"} {
+      $supply_iterm connect [$block findNet VDD]
+    } elseif {$type eq "GROUND"} {
+      $supply_iterm connect [$block findNet VSS]
+    }
+  }
+  return $buffer
+}
+
+# Two buffers for each output of the west lanes but the scan outputs, which stay on the scan ports' own path
 set buffers 0
 foreach lane {u_lane0 u_lane2} {
   set inst [$block findInst $lane]
@@ -84,33 +127,27 @@ foreach lane {u_lane0 u_lane2} {
     if {$net eq "NULL" || ![$iterm isOutputSignal] || [string match scan_out* $pin]} {
       continue
     }
-    if {$buffers >= [llength $spots]} {
-      error "no free site for the return buffer of $lane/$pin"
+    if {$buffers >= [llength $spots] || $buffers >= [llength $channel_spots]} {
+      error "no free site for the return buffers of $lane/$pin"
     }
-    lassign [lindex $spots $buffers] row x
     set name [string map {[ _ ] _} "return_${lane}_$pin"]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    lassign [lindex $channel_spots $buffers] row x
+    set head [::hde_return_buffer $block $buffer_master "${name}_head" $row $x]
+    lassign [lindex $spots $buffers] row x
+    set buffer [::hde_return_buffer $block $buffer_master $name $row $x]
     set lane_net [odb::dbNet_create $block "${name}_in"]
+    set channel_net [odb::dbNet_create $block "${name}_channel"]
     $iterm disconnect
     $iterm connect $lane_net
-    [$buffer findITerm A] connect $lane_net
+    [$head findITerm A] connect $lane_net
+    [$head findITerm X] connect $channel_net
+    [$buffer findITerm A] connect $channel_net
     [$buffer findITerm X] connect $net
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation $x [[$row getBBox] yMin]
-    $buffer setPlacementStatus FIRM
-    # The supplies are connected here, as the grid is already built
-    foreach supply_iterm [$buffer getITerms] {
-      set type [[$supply_iterm getMTerm] getSigType]
-      if {$type eq "POWER"} {
-        $supply_iterm connect [$block findNet VDD]
-      } elseif {$type eq "GROUND"} {
-        $supply_iterm connect [$block findNet VSS]
-      }
-    }
     incr buffers
   }
 }
 if {$buffers == 0} {
   error "no west lane output found"
 }
-puts "Lane returns: $buffers buffers in the south strip below the vertical channel"
+puts "Lane returns: $buffers buffers at the head of the vertical channel's south half and $buffers in the south strip\
+  below it"

@@ -28,17 +28,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Map stream on the south edge west of the result banks, under the east column, so that the map receiver stands
-# beside the scheduler that it feeds. With the pins on the west edge, as first planned, the receiver sat in the
-# south-west corner, its FIFO read reached the scheduler's broadcast registers across the die, and setup missed by
-# 2.07 ns after the clock tree.
-set map_x1 [expr {int($die_width) - 1200}]
-set map_x2 [expr {int($die_width) - 480}]
-set_io_pin_constraint -pin_names $map_pins -region bottom:$map_x1-$map_x2
+# Map stream on the west edge at its south end, within the height of the south strip, where the map receiver's input
+# stage stands. The strip is the 37 rows under the south lanes (floorplan.tcl); the lanes are not placed yet, so it
+# is found from the core's south edge and the rows. West-edge pins go on the horizontal pin layer, Metal3
+# (IO_PLACER_H in config.mk).
+set core [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set strip_bottom [expr {[$core yMin] / double($dbu)}]
+set strip_top [expr {$strip_bottom + 37 * $row_height}]
+set_io_pin_constraint -pin_names $map_pins -region left:$strip_bottom-$strip_top
 
-# Core clock on the south edge just west of the map pins, the nearest free edge to the top's registers, where the
-# roots of its two trees (clock_roots.tcl) stand
-set clock_x [expr {$map_x1 - 60}]
+# Core clock on the south edge 1,260 um west of the die's east edge, where release 1.0 put it: the roots of its trees
+# (clock_roots.tcl) stand there, east of the register interface's pins and near the east column's registers
+set clock_x [expr {int($die_width) - 1260}]
 set_io_pin_constraint -pin_names clk -region bottom:$clock_x-[expr {$clock_x + 40}]
 
 # Result stream on the east edge below the keep-out, beside the output registers
@@ -47,7 +49,7 @@ set_io_pin_constraint -pin_names $result_pins -region right:20-600
 # Core reset and test controls, which every lane takes, on the south edge below the vertical channel
 # The lanes are not placed yet, so the channel is found from the core's west edge and a lane's width.
 set lane_width [[[ord::get_db] findMaster hde_lane] getWidth]
-set channel_x [expr {([[$block getCoreArea] xMin] + $lane_width) / double($dbu)}]
+set channel_x [expr {([$core xMin] + $lane_width) / double($dbu)}]
 set_io_pin_constraint -pin_names $lane_pins -region bottom:[expr {$channel_x - 40}]-[expr {$channel_x + 80}]
 
 # Register interface, TAP, scan chains and the other clocks and resets on the south edge, east of those

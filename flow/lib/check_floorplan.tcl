@@ -328,21 +328,28 @@ if {$design eq "hde_top"} {
       "[$inst getName] in the south-east corner below the keep-out"
   }
 
-  # Signal pins: results east below the keep-out, the rest, map stream included, south
+  # Signal pins: map stream west within the south strip's height on Metal3, results east below the keep-out, the rest
+  # south
+  set strip_top [expr {[dict exists $boxes u_lane2] ? [[dict get $boxes u_lane2] yMin] : [$core yMin]}]
   set signal_pins 0
   set misplaced 0
+  set map_pins 0
+  set map_misplaced 0
   set taps {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     foreach bpin [$bterm getBPins] {
       set box [$bpin getBBox]
+      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
       if {[$bterm getSigType] in {POWER GROUND}} {
-        dict lappend taps $name [side $box]:[[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+        dict lappend taps $name [side $box]:$layer
         continue
       }
       if {[string match s_map_* $name]} {
-        set good [expr {[side $box] eq "south" && [$box xMin] > [$die xMin] + [$die dx] * 2 / 3}]
-        set planned "south, east third"
+        set good [expr {[side $box] eq "west" && [$box yMax] <= $strip_top && $layer eq "Metal3"}]
+        set planned "west within the south strip, Metal3"
+        incr map_pins
+        incr map_misplaced [expr {!$good}]
       } elseif {[string match m_res_* $name]} {
         set good [expr {[side $box] eq "east" && ($keepout eq "" || [$box yMax] <= [$keepout yMin])}]
         set planned "east, below the keep-out"
@@ -352,12 +359,97 @@ if {$design eq "hde_top"} {
       }
       incr signal_pins
       if {!$good} {
-        puts "  pin $name on the [side $box] edge, planned $planned"
+        puts "  pin $name on the [side $box] edge on $layer at ([um [$box xMin]], [um [$box yMin]]), planned $planned"
         incr misplaced
       }
     }
   }
   expect {$signal_pins > 0 && $misplaced == 0} "$misplaced of $signal_pins signal pins off their planned edge"
+  expect {$map_pins > 0 && $map_misplaced == 0} [format "%d of %d map pins off the west edge below y %.2f um or off Metal3" \
+    $map_misplaced $map_pins [um $strip_top]]
+
+  # Map input stage and relay: each stage in its own region, clear of the lanes, channels, keep-out and result banks,
+  # the input stage at the pins, the last relay stage in the east column, east of the lanes, and at most 1,250 um
+  # between the stages' registers and on to the FIFO's
+  set stages {u_map_input u_map_relay0 u_map_relay1 u_map_relay2 u_map_relay3}
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend obstacles [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend obstacles [list [expr {[$blockage isSoft] ? "a channel" : "the keep-out"}] [$blockage getBBox]]
+  }
+  set centres [dict create]
+  foreach stage [concat $stages u_map_rx] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match "$stage.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+    }
+    expect {$count > 0} "$count registers of $stage"
+    if {$count > 0} {
+      dict set centres $stage [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  foreach stage $stages {
+    set region [$block findRegion ${stage}_region]
+    set group [$block findGroup ${stage}_cells]
+    expect {$region ne "NULL" && $group ne "NULL" && [$group getRegion] eq $region} "$stage has a region with its group"
+    if {$region eq "NULL" || $group eq "NULL"} {
+      continue
+    }
+    set area [lindex [$region getBoundaries] 0]
+    set outside 0
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] < [$area xMin] || [$box xMax] > [$area xMax] || [$box yMin] < [$area yMin] || [$box yMax] > [$area yMax]} {
+        incr outside
+      }
+    }
+    set loose 0
+    foreach inst [$block getInsts] {
+      if {[string match "$stage.*" [$inst getName]] && [[$inst getMaster] isSequential] && [$inst getGroup] ne $group} {
+        incr loose
+      }
+    }
+    expect {$outside == 0 && $loose == 0} [format "%s: %d of %d cells outside (%.1f, %.1f) to (%.1f, %.1f) um, %d registers not fenced" \
+      $stage $outside [llength [$group getInsts]] [um [$area xMin]] [um [$area yMin]] [um [$area xMax]] [um [$area yMax]] $loose]
+    set hits {}
+    foreach obstacle $obstacles {
+      lassign $obstacle name box
+      if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+        lappend hits $name
+      }
+    }
+    expect {[llength $hits] == 0} "$stage region clear of lanes, channels, keep-out and result banks [join $hits {, }]"
+  }
+  if {[dict size $centres] == [llength $stages] + 1 && [dict exists $boxes u_lane3]} {
+    lassign [dict get $centres u_map_input] x y
+    expect {$y <= $strip_top && [um [expr {$x - [$die xMin]}]] <= 400.0} \
+      [format "input stage at (%.0f, %.0f) um, within 400 um of the west edge in the south strip" [um $x] [um $y]]
+    lassign [dict get $centres u_map_relay3] x y
+    set column_x [[dict get $boxes u_lane3] xMax]
+    expect {$x >= $column_x} \
+      [format "last relay stage at (%.0f, %.0f) um, in the east column east of x %.0f um" [um $x] [um $y] [um $column_x]]
+    set previous ""
+    foreach stage [concat $stages u_map_rx] {
+      if {$previous ne ""} {
+        lassign [dict get $centres $previous] x0 y0
+        lassign [dict get $centres $stage] x1 y1
+        set hop [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+        expect {$hop <= 1250.0} [format "%s to %s %.0f um" $previous $stage $hop]
+      }
+      set previous $stage
+    }
+  }
 
   # Supply taps: five on TopMetal2 for each rail, two north, two south, one west
   foreach net {VDD VSS} {
