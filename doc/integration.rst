@@ -77,15 +77,16 @@ Outline and pins
 
 The outline is 4,283.04 by 2,672.46 um, a 1.6:1 rectangle. The abstract obstructs every layer from Metal1 to
 TopMetal2 over the whole outline, so no chip wiring may cross the block. Signal pins are 0.2 um wide on Metal2 on the
-south edge and on Metal3 on the east edge. The positions below are pin centres along the edge, read from the abstract
-written by ``make views`` on the fifth pass database.
+south edge and on Metal3 on the west and east edges. The positions below are pin centres along the edge, read from
+the abstract written by ``make views`` on the fifth pass database, except the map pins and ``clk``, read from release
+1.1's placed top.
 
 ==============================================  =====  ======  ====================  ==========================
 Pins                                            Edge   Layer   Position (um)         Note
 ==============================================  =====  ======  ====================  ==========================
-``s_map_*`` (68)                                south  Metal2  x 3,083 to 3,802      map input and its ready
+``s_map_*`` (68)                                west   Metal3  y 20.5 to 150.9       map input and its ready
 ``m_res_*`` (35)                                east   Metal3  y 20.6 to 93.7        below the keep-out
-``clk``                                         south  Metal2  x 3,023.52            just west of the map pins
+``clk``                                         south  Metal2  x 3,023.42            below the east column
 ``s_axil_*`` (106)                              south  Metal2  x 1,966 to 3,002
 ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  south  Metal2  x 2,771 to 2,889
 ``reg_clk``, ``reg_rst_n``                      south  Metal2  x 2,952.48, 2,943.84
@@ -93,9 +94,9 @@ Pins                                            Edge   Layer   Position (um)    
 ``scan_in[9:0]``, ``scan_out[9:0]``             south  Metal2  x 1,966 to 3,000
 ==============================================  =====  ======  ====================  ==========================
 
-The map pins sit on the south edge below the east column, not on the west edge, so that the map receiver stands beside
-the scheduler that it feeds. The specification (Floorplan changes after the first full pass) gives the reason. Keep
-the map builder's output registers near them, since the budget leaves 3.1 ns outside the block. The result pins face
+The map pins sit on the west edge at its south end, within the south strip, next to the map builder, and the map
+input stage's registers stand within about 120 um of them. Release 1.0 had them on the south edge below the east
+column. Keep the map builder's output registers near them, since the budget leaves 3.1 ns outside the block. The result pins face
 east toward the guidance bridge, which has 4.8 ns.
 
 Keep-out
@@ -189,6 +190,7 @@ Ports                                Clock    Input delay (max)  Output delay (m
 ``m_res_*``                          clk      4.8 ns             4.8 ns
 ``s_axil_*``                         reg_clk  7.8 ns             7.8 ns
 ``tms``, ``tdi``, ``tdo``            tck      20 ns              20 ns
+``tms``, ``tdi``, ``tdo`` in shift   tck      10 ns              10 ns
 ``test_mode``, ``scan_en``           clk      3.478 ns
 ``scan_in[9:0]``, ``scan_out[9:0]``  clk      4.348 ns           4.348 ns
 ===================================  =======  =================  ==================
@@ -237,8 +239,10 @@ Chain    Ports                Flops                     Clocks, in chain order
 Hold ``test_mode`` at 1 for the whole test. It opens every clock gate and bypasses the reset synchronizers, so that
 shifting cannot reset the design. Set ``scan_en`` to 1 while you shift. Pulse ``clk``, ``reg_clk`` and ``tck`` from
 one tester clock with their rising edges together, as the project's scan shift simulation does, since the lockup
-latches in chain 9 rely on it. The shift mode is timed with ``clk`` and ``reg_clk`` at 40 ns and ``tck`` at 50 ns, so
-a common shift clock of 20 MHz is timed on every chain. The ``tdo`` flop, which captures on the falling edge of
+latches in chain 9 rely on it. The shift mode is timed with all three clocks at 40 ns as one synchronous group, so a
+common shift clock of 25 MHz is timed on every chain and across every change of clock. The TAP takes no transfer
+while ``scan_en`` is 1, so its 20 ns budgets apply out of the shift mode. In shift its ports have the project's own
+budget of 10 ns, and ``scan_out[9]``, which chain 9 drives from a TAP flop, counts from ``tck``'s arrival. The ``tdo`` flop, which captures on the falling edge of
 ``tck``, sits in chain 9, so that chain shifts in one cycle less than its length.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE, BYPASS and two memory BIST data registers, and

@@ -326,8 +326,14 @@ each lane without a pin register, so that shifting cannot reset the design or sw
 The flow's own script (``flow/lib/scan_stitch.tcl``) orders each level's scan flops along a serpentine of 60 um
 stripes, clock domain by clock domain (``clk``, then ``reg_clk``, then ``tck``), and cuts the list into that level's
 chains of equal length: lane chains 0 and 1 of 1,950 and 1,949 flops, top chains 8 and 9 of 1,106 and 1,105 flops.
-Chains 0 to 7 pass through the lanes, two a lane. Where chain 9 passes from one domain to the next, a lockup latch
-(``sg13g2_dllrq_1``, transparent while the earlier clock is low) holds the shifted bit for half a cycle. The
+Chains 0 to 7 pass through the lanes, two a lane. Wherever a chain passes from one domain to the next, a lockup latch
+(``sg13g2_dllrq_1``, transparent while the earlier clock is low) holds the shifted bit for half a cycle, so the next
+domain's first flop takes it at its rising edge however late its clock arrives. The ``tck`` flops come last: their
+tree reaches only the TAP and arrives 2 to 4 ns before ``clk``'s, so a ``tck`` flop ahead of a ``clk`` flop would lose
+the bit at every shift. The scan shift check fails on a change of clock without a latch. In shift the three clocks
+run at 40 ns as one synchronous group, and every link between them is timed for hold at both corners. The BIST hold
+joins the map path's resets ahead of the ``test_mode`` bypass, since a shifted 1 in the TAP's BIST enable would
+otherwise reset the input stage and the relay mid-shift. The
 stitching writes each chain's order to ``scan_chains.txt`` beside the level's results, for the scan shift simulation.
 The ``tck`` flop that drives ``tdo`` on the falling edge sits in chain 9 among rising-edge flops, so that chain shifts
 in one cycle less than its flop count.
@@ -422,9 +428,22 @@ blockages on Metal1 to Metal5. Its rows end at its west side. Global placement e
 that the placer's spreading leaves over its edges are moved just outside before the repair that follows, and a check
 on the placed top fails on any cell of the global placement inside it. The strip shape keeps every 800 um density
 window at most 35% keep-out, because the kit's density rules need 25% of each of Metal1 to Metal5 in every window.
-The result banks lie below the strip in the south-east corner, next to the result pins. The map pins lie on the
-south edge west of the result banks, so that the map receiver stands in the east column beside the scheduler that it
-feeds.
+The result banks lie below the strip in the south-east corner, next to the result pins.
+
+The map pins lie on the west edge within the south strip's height, on Metal3, next to the map builder. The map input
+stage stands at the pins and its words travel east along the strip and north in the east column to the receiver's
+FIFO, which stands beside the scheduler west of the keep-out's south end. The path's length follows from where the
+FIFO is placed. In release 1.1's placed top it runs about 4,560 um: from the pins at (0, 88) um through the input
+stage's registers at (101, 72) um to the FIFO at (3,961, 656) um. With at most about 1,250 um between register
+stages, since a 1,250 um hop of buffered wire takes well under half a core period at the slow corner, the path needs
+four relay stages. They stand at (256, 77), (1,487, 80), (2,718, 80) and (3,802, 221) um, which gives hops of about
+160, 1,230, 1,230, 1,230 and 460 um between the regions' centres. Relay stage 0 stands right beside the input stage,
+because the residue encoders take most of a core period and leave little for wire. Relay stage 3 stands in the gap
+between the south-east lane and the result banks, north of the strip, so that the result buffer's logic at the
+column's foot keeps its place. Each stage has a placement region of its own, computed from the lanes, the strip, the
+banks and the keep-out (``flow/hde_top/relay_regions.tcl``). The placer of this OpenROAD diverges on a group whose
+region is smaller than half the core, so the stages' cells are held in their regions through global placement and
+fenced into them only for the repair and legalization after it.
 
 Floorplan changes after the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,8 +456,10 @@ the map pins on the top's west edge, as the first floorplan planned. Two results
   pins face the horizontal channel and leave it upright on Metal2.
 * The map receiver sat at the west end of the south strip and its FIFO read reached the scheduler's broadcast
   registers across the die. Setup missed by 2.07 ns after the clock tree, on a path that also held 3 ns of hold
-  buffers, since the receiver's and the scheduler's registers were clocked 1.44 ns apart at the fast corner. The
-  map pins now lie on the south edge below the east column, and no register stage was added.
+  buffers, since the receiver's and the scheduler's registers were clocked 1.44 ns apart at the fast corner. Release
+  1.0 moved the map pins to the south edge below the east column, away from the map builder. Release 1.1 puts them
+  back on the west edge and splits the receiver instead: the FIFO and the counters stay beside the scheduler, and an
+  input stage at the pins reaches them through four relay stages (the top, above).
 * The broadcast bus alone fills most of the horizontal channel: a trial global routing of the placed top found 110
   nets across the channel's middle and 133 at its east end, on about 111 tracks after the kit-wide reserve. The
   top keeps a smaller reserve on Metal3 and Metal5 (``flow/hde_top/fastroute.tcl``), and the west lanes' results
@@ -448,7 +469,8 @@ the map pins on the top's west edge, as the first floorplan planned. Two results
 * One clock tree for the lanes' clock pins, the top's registers and the spare flops, which stand every 180 um over
   the whole die, put the top's registers 3.9 to 5.9 ns after the port and needed 1,594 hold buffers. The lanes'
   clock pins, the registers with the result banks, and the spare flops now have roots of their own at the clock
-  port (``flow/hde_top/clock_roots.tcl``), and the clock port stands on the south edge next to the map pins. After
+  port (``flow/hde_top/clock_roots.tcl``), and the clock port stands on the south edge at x = 3,024 um, below the
+  east column's registers. After
   the tree, ``flow/hde_top/balance_clocks.tcl`` evens the lanes' pins among themselves, the result banks' clock
   pins against the registers and the first branches of the registers' tree, and then brings the registers and
   ``reg_clk`` to the mean arrival at the lanes' registers with delay chains at their roots. The spare flops lie on
