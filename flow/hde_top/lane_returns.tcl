@@ -89,9 +89,13 @@ foreach row [$block getRows] {
 foreach pair [lsort -integer -decreasing -index 0 $channel_rows] {
   set row [lindex $pair 1]
   set y [lindex $pair 0]
-  set origin [[$row getBBox] xMin]
-  set x [expr {$origin + (([$lane2 xMax] - $origin + $site_width - 1) / $site_width) * $site_width}]
-  while {$x + $width <= [$lane3 xMin]} {
+  set box [$row getBBox]
+  if {[$box xMax] <= [$lane2 xMax] || [$box xMin] >= [$lane3 xMin]} {
+    continue
+  }
+  set origin [$box xMin]
+  set x [expr {max($origin, $origin + (([$lane2 xMax] - $origin + $site_width - 1) / $site_width) * $site_width)}]
+  while {$x + $width <= min([$box xMax], [$lane3 xMin])} {
     if {[::hde_return_free $y $x $width]} {
       lappend channel_spots [list $row $x]
       lappend ::hde_return_taken($y) [list $x [expr {$x + $width}]]

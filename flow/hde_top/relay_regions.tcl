@@ -260,8 +260,14 @@ foreach stage [concat $stages fifo] {
 # core (GPL-0302) and diverges (GPL-0304), so the groups get their regions only after global placement
 # (relay_fences.tcl). Until then the placer counts each region as full, and relay_place.tcl holds the stage's cells
 # in it.
+# Each box is snapped inward to the site and row grid, so that the legalizer never puts a cell across its edge.
 foreach stage $stages {
   lassign [dict get $rects $stage] x1 y1 x2 y2
+  set x1 [expr {[$core xMin] + (($x1 - [$core xMin] + $site_pitch - 1) / $site_pitch) * $site_pitch}]
+  set x2 [expr {[$core xMin] + (($x2 - [$core xMin]) / $site_pitch) * $site_pitch}]
+  set y1 [expr {[$core yMin] + (($y1 - [$core yMin] + $row_pitch - 1) / $row_pitch) * $row_pitch}]
+  set y2 [expr {[$core yMin] + (($y2 - [$core yMin]) / $row_pitch) * $row_pitch}]
+  dict set rects $stage [list $x1 $y1 $x2 $y2]
   set region [odb::dbRegion_create $block "${stage}_region"]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x1 $y1 $x2 $y2
