@@ -109,34 +109,34 @@ run that covers each finding and whether it has been run. Bench runs are named b
      - The map pins stand on the south edge about 3 mm from the west edge, where the requirements put the adjacent map builder with 3.1 ns outside the block. At the chip the map interface cannot meet its budget.
      - serious
      - The map pins move to the west edge at its south end, in the south strip's height, on Metal3. An input stage at the pins and a relay of four register stages carry the words to the receiver beside the scheduler.
-     - The floorplan check (map pins on the west edge within the strip, and its bad case with the pins on the south edge), and the sign-off ``ports`` and ``timing`` checks on the map ports. Not run yet.
+     - The floorplan check (map pins on the west edge within the strip, and its bad case with the pins on the south edge): run in CI on the placed top, the bad case failing as planted. The map ports' budgets from the west edge at placement: +2.858 ns into the input stage, +4.789 ns out of ``s_map_tready`` (``runs/release11_placement.rst``). Sign-off ``ports`` and ``timing`` on the routed top: not run yet.
    * - S5
      - Scan shift timed ``tck`` at 50 ns, while the tester shifts every chain at 25 MHz and chain 9 holds the TAP's flops, and the ``tck``-to-``clk`` exceptions applied in shift too, so chain 9's links between clocks had no hold check.
      - serious
      - In ``shift`` all three clocks run at 40 ns as one synchronous group and the exceptions between ``tck`` and ``clk`` apply in ``func`` and ``mbist`` only.
-     - Sign-off ``timing`` in ``shift`` at both corners. Not run yet.
+     - Sign-off ``timing`` in ``shift`` at both corners: run on release 1.0's routed top with the new constraints, one miss (the BIST enable's synchronizer, -3.879 ns hold slow), which the flow now repairs; on release 1.1's routed top not run yet.
    * - S6
      - A set of ``framing_error`` (and of ``res_overflow`` after the ECO) in the first core cycle of a clearing write's register cycle was cleared again in the second core cycle, so software could miss an error that came with its own acknowledge.
      - moderate
      - The clear lasts the first core cycle of the write's register cycle only, from a ``clk``-domain pulse that each write makes once, and a set in that cycle wins.
-     - The bench's race case on both bits, which fails on a patch that restores the two-cycle clear. Not run yet.
+     - ``test=registers``: each set classed by its core cycle against the clear's register cycle, run and passing; it fails on ``tests/cases/status_clear_two_cycles.patch`` (a ``[[fault]]`` of the top). The ECO's ``test=backpressure`` reads again after each first-cycle drop, and the ECO's ``rtl`` proof must fail on the same patch (a ``[[fault]]`` of the ECO, not run yet).
    * - R16
      - Chain 9 holds ``tck``, ``reg_clk`` and ``clk`` flops. A ``tck`` flop whose clock arrives about 1.2 ns before the next ``clk`` flop's loses a bit on every shift at the fast corner, and no check reported it.
      - serious
      - All three clocks run at 40 ns as one synchronous group in ``shift``, every change of clock along a chain has a lockup latch, and the chains are ordered so that shift hold is met at the fast corner.
-     - Sign-off ``timing`` in ``shift`` at the fast corner with no exception between the clocks, and the scan shift simulation through every chain on the final netlist. Not run yet.
+     - Sign-off ``timing`` in ``shift`` at the fast corner with no exception between the clocks, and the scan shift simulation through every chain on the final netlist, which now fails on a change of clock without a lockup latch (bad case run). On release 1.0's top: latches at both changes of clock in chain 9, shift hold +0.275 ns across ``clk`` to ``reg_clk``; on release 1.1 not run yet.
    * - R17
      - ``tdo`` changes on ``tck``'s falling edge (20 ns) and would have to reach the pin by 19.75 ns in ``shift`` at 40 ns under the TAP's 20 ns budget, about -1 ns of slack.
      - moderate
      - The TAP's port budgets apply in ``func`` and ``mbist``, since the TAP carries no transfer while ``scan_en`` is high.
-     - Sign-off ``ports`` and ``timing`` in every mode. Not run yet.
+     - Sign-off ``timing`` (``sdc``, ``constrained``, ``exceptions``) on release 1.0's top with the new constraints: passing. Sign-off ``ports`` in every mode on release 1.1: not run yet.
    * - R18
      - ``mbist_en`` comes from a TAP register in chain 9, so a pattern with a 1 in it raises the BIST hold two cycles later and would clear the relay's and input stage's flops mid-shift.
      - serious
      - The BIST hold joins the stages' reset ahead of the ``test_mode`` bypass, as for the receiver: they take ``hold_rst_n``.
-     - The scan shift simulation with random data through every chain on the final netlist, with a bad case in which the hold bypasses ``test_mode``. Not run yet.
+     - The scan shift simulation with random data through every chain on the final netlist, with a bad case in which the hold bypasses ``test_mode`` (``tests/cases/scan_bist_hold_bypass.py``): run on release 1.0's netlist with the receiver's pin registers standing in, failing as planted; on release 1.1's netlist not run yet.
    * - R19
      - The FIFO stands beside the scheduler in the east column, so the map path is about 3,800 um east and up to 1,300 um north. Two stages in the strip would leave a last hop of about 2,650 um.
      - minor
      - The length is taken from the placed FIFO, and four relay stages stand at most about 1,250 um apart along it, the last in the east column.
-     - The placed top's timing report on the relay's hops at the slow and fast corners, recorded in runs/. Not run yet.
+     - ``make report-relay-top`` on the placed top at ``c51c396``: every hop meets setup and hold at both corners, hops of 118 to 1,233 um (``runs/release11_placement.rst``). Run.

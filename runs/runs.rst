@@ -65,6 +65,8 @@ pass 9 build, hde_top      ``ddbfed2``   filled GDS        +0.008   n/a       +0
 pass 9 sign-off, hde_top   ``ddbfed2``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
 pass 9 ECO, hde_top        ``ddbfed2``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
 ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
+1.1 trial, hde_top         ``cfd640e``   global routing    -0.075   -0.075    -0.335  115       n/a  see record
+1.1 placement, hde_top     ``c51c396``   placement         -0.156   -0.156    -0.419  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records
@@ -96,3 +98,6 @@ Records
   folder on a clean clone, which gave the same databases and SIGNOFF PASS for the lane, the top and the ECO
 * ECO bench race (``eco_bench_race.rst``): the ECO's bench reads the bit in the second core cycle of each clear and
   fails when the clear wins over a drop in its first; the ECO signed off again with it on the ninth pass's databases
+* Release 1.1 placement (``release11_placement.rst``): the map pins on the west edge and the relay's regions, judged
+  hop by hop on the placed top, the lane-output buffers kept off lane 2, and the shift mode's new constraints timed
+  on release 1.0's top

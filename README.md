@@ -13,27 +13,28 @@ The picture shows the routed top of the eighth pass, whose netlist and DEF file 
 the four lanes (two of them mirrored) with the channels between them, the top's own logic in the south strip and the
 east column, the keep-out in the north-east, and the two result bank SRAMs in the south-east corner.
 
-**Both levels and the metal-only ECO are signed off at their targets, from one uninterrupted `make signoff`:
-SIGNOFF PASS for `hde_lane` (29 checks), `hde_top` (30 checks) and the ECO configuration `hde_top_eco` (32 checks),
-with `signoff/pending` empty and every own check passing (19 of 19), in the ninth pass.** That run started on a
-clean clone of `ddbfed2` with an empty build folder and ran without a stop: both levels to filled GDS, the ECO on the
-rebuilt top, the sign-off command on all three, the own checks and the views (`runs/ninth_pass.rst`). Global
-placement at the top now ends with no cell in the keep-out, and the ECO's sign-off proves the order of a drop and a
-clear that meet in one cycle; the databases equal the eighth and seventh passes', the latter the release 1.0 run's.
-`signoff run --release` gives SIGNOFF PASS on all three databases (lane 29 checks, top 30, ECO 32). Since then the
-ECO's bench reads the bit back in the second core cycle of each clear, fails when the clear wins over a drop in the
-same core cycle, and the ECO was signed off again with it on the ninth pass's databases, SIGNOFF PASS with 32 checks
-(`runs/eco_bench_race.rst`). The RTL is frozen at `c806e56`; one change since, with its reason, is named in
-`doc/plan.rst` (RTL freeze).
+**Release 1.0 (`8be9a39`, tag `v1.0`) is signed off at its targets: SIGNOFF PASS for `hde_lane` (29 checks),
+`hde_top` (30 checks) and the ECO configuration `hde_top_eco` (32 checks), with every own check passing, from one
+uninterrupted `make signoff` (ninth pass, `runs/ninth_pass.rst`). Release 1.1 is not signed off yet.** A reading of
+release 1.0 against the requirements found three faults: the map pins stood on the south edge, 3 mm from the map
+builder that the requirements put by the west edge; scan shift timed `tck` at 50 ns, not at the tester's 25 MHz, and
+kept the exceptions between `tck` and `clk` in shift; and a set of a write-one-to-clear bit in the first core cycle of
+its clearing write's register cycle was cleared again. Release 1.1's RTL, bench, constraints, floorplan and documents
+have landed on main: the map pins on the west edge with an input stage and four relay stages to the receiver beside
+the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its placed top meets setup
+and hold on every relay hop (`runs/release11_placement.rst`). Its one uninterrupted `make signoff` was started at
+`c51c396`; its results, and the recording of the new figures that the sign-off `record` check needs, come next.
+The figures below are release 1.0's.
 
 ## Targets
 
-Figures come from the ninth pass (`runs/ninth_pass.rst`): one `make signoff NUM_CORES=8` on a clean clone of
+These are release 1.0's figures, which release 1.1 does not have yet. They come from the ninth pass
+(`runs/ninth_pass.rst`): one `make signoff NUM_CORES=8` on a clean clone of
 `ddbfed2` from an empty build folder, with its sign-off runs in `build/signoff/hde_lane`, `build/signoff/hde_top` and
 `build/signoff/hde_top_eco` of that folder and its own checks in `build/own_checks`. Every figure equals the eighth
-and seventh passes'. Later commits change documents, the picture script and the sign-off record (`runs/signoff.csv`),
-none of which the build reads, and the ECO's bench patch and sign-off configuration, whose sign-off ran again at
-`2a06d08` on the ninth pass's databases (`runs/eco_bench_race.rst`).
+and seventh passes'. The ECO's sign-off ran again at `2a06d08` on the ninth pass's databases with a new bench
+(`runs/eco_bench_race.rst`). Commits after `98178d1` belong to release 1.1 and change the design: no row below
+comes from them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -101,7 +102,7 @@ shape moved as its bad input); then the hand-off views of both levels and the EC
 `doc/integration.rst`). It runs outside CI. Both levels run a repair stage on their routed wires (`flow/lib/eco.tcl`)
 and then a fix stage that clears antenna, load and latch-enable clock slew misses as sign-off reads them, rerouting
 only the nets it changes (`flow/lib/eco_fix.tcl`). Other targets: `make place-lane`, `make abstract-lane`,
-`make place-top`, `make check-placement-top`, `make grt-top`, `make check-floorplan`, `make fill-lane`,
+`make place-top`, `make report-relay-top` (each map relay hop's slack on the placed top), `make check-placement-top`, `make grt-top`, `make check-floorplan`, `make fill-lane`,
 `make fill-top`, `make eco-src`, `make eco-synth`, `make eco-top`, `make fill-eco`. Build results go to `build/`.
 
 ## Layout of the repository
@@ -121,55 +122,56 @@ only the nets it changes (`flow/lib/eco_fix.tcl`). Other targets: `make place-la
 
 ## Status
 
-Closed: the specification and reference model; the full RTL at both levels, frozen at `c806e56` with one change
-since, for a report (`doc/plan.rst`, RTL freeze); the bench, passing on the RTL and, from random starts, at gate level,
-with a race case for the framing error's clear and a reset-state check after each of its 32 reset trials; coverage
-and mutants at both levels; constraints by mode; both levels and the ECO rebuilt by one uninterrupted `make signoff`
-from an empty build folder on a clean clone and signed off in the eighth pass (lane, top and ECO SIGNOFF PASS, every
-own check passing), and again in the ninth pass from `ddbfed2`; the keep-out at global placement (no cell in it,
-checked on the placed top); the top's grid, antenna repair on its global routes with the level's
-congestion allowance, and the fix stage's clock buffer for latch enables; flat timing across the hierarchy; the strict
-antenna deck; the metal-only ECO for `STATUS.res_overflow` (`eco/`, `flow/hde_top/eco_overflow.tcl`,
-`signoff/hde_top_eco.toml`: SIGNOFF PASS, base layers XOR-clean), with the order of a drop and a clear in one
-core cycle proved on its netlist and tested by its bench, which reads the bit in each clear's second core cycle and
-fails when the clear wins; the hand-off views (`make views`, written for both levels and the ECO).
+Closed for release 1.0: the specification and reference model; the full RTL at both levels; the bench, passing on
+the RTL and, from random starts, at gate level; coverage and mutants at both levels; constraints by mode; both levels
+and the ECO rebuilt by one uninterrupted `make signoff` from an empty build folder on a clean clone and signed off in
+the eighth and ninth passes (lane, top and ECO SIGNOFF PASS, every own check passing); the keep-out at global
+placement; the top's grid and antenna repair; flat timing across the hierarchy; the strict antenna deck; the
+metal-only ECO for `STATUS.res_overflow` (SIGNOFF PASS, base layers XOR-clean); the hand-off views.
 
 Release 1.0: the release bars passed on the seventh pass databases (`hde_lane` 29 checks, `hde_top` 30,
-`hde_top_eco` 32). **Release 1.0 is commit `8be9a39`** (tag `v1.0`). The eighth pass then ran one uninterrupted
-`make signoff` at `31e9ecf`, which differs from `8be9a39` only in the README and in `scripts/signoff.sh` running the
-top's and the ECO's sign-off side by side; it gave the same databases and figures, and the release bars again
-(`signoff run --release`: SIGNOFF PASS on all three, with 29, 30 and 32 checks). The ninth pass, at `ddbfed2`, adds
-the keep-out's end of global placement and the ECO's clear-wins fault; it gave the same databases and figures, and
-the release bars passed once more on all three (29, 30 and 32 checks). At `2a06d08` the ECO's bench and its
-clear-wins fault changed; its sign-off ran again on the ninth pass's databases, SIGNOFF PASS with 32 checks, and its
-release bars passed again (`--release`, SIGNOFF PASS, 32 checks) (`runs/eco_bench_race.rst`).
+`hde_top_eco` 32). **Release 1.0 is commit `8be9a39`** (tag `v1.0`). The eighth and ninth passes rebuilt it with the
+same databases and figures, and the release bars passed again on all three (`runs/ninth_pass.rst`).
+
+Release 1.1, landed on main:
+
+- RTL: `hde_map_input` at the west pins (pin registers, residue encoders, the register that drives `s_map_tready`),
+  four `hde_map_relay` stages with registered readies, and `hde_map_rx` (FIFO, counters, framing checks) beside the
+  scheduler; the stages reset with the receiver and the BIST hold, ahead of the `test_mode` bypass. `STATUS`'s
+  write-one-to-clear bits clear in the first core cycle of the write's register cycle only, from `status_clear_pulse`,
+  which the ECO's `res_overflow` takes as well. The lanes' RTL is unchanged.
+- Bench: the relay's flow control against the model (13 beats into an empty block before a held write slot stops
+  it, every taken beat written once into every lane), each reset and BIST with beats in the relay, and the sticky
+  bit's race classed by the core cycle of each set. A patch that restores the two-cycle clear fails the bench (a
+  `[[fault]]` of the top) and the ECO's `rtl` proof; the ECO's bench reads again after each first-cycle drop. Base and
+  ECO benches pass, 17 of 17 items each; coverage and mutants pass.
+- Constraints: in `shift` all three clocks at 40 ns as one group, the `tck` exceptions in `func` and `mbist` only, the
+  TAP's ports on the project's own 10 ns in `shift`, and the flow repairing `tck`-to-`clk` hold as `shift` times it.
+  The scan shift check walks every chain link and fails on a change of clock without a lockup latch, with a bad case
+  for that and one for the BIST hold bypassing `test_mode` on the map stages.
+- Floorplan: the map pins on the west edge within the south strip on Metal3, each stage in a region of its own, the
+  floorplan check and its bad top case (pins on the south edge, a stage moved), and a second return buffer at the head
+  of the vertical channel, so that no repair buffer stands over lane 2 at placement.
 
 Open:
 
-- Thin margins: top setup +0.0080 ns (lane +0.067 ns, top hold +0.088 ns). The top's fix stage ends at +0.008 ns
-  at its own reading; the seventh pass's first top, whose fix stage did not yet buffer the lockup latch's enable and
-  reroute its clock trunk net and 18 others, ended at +0.097 ns. After the ECO, the clock slew at `spare_17_flop0` is
-  148.28 ps against 150 ps: the ECO took the bit's flop off that spare clock branch, and the router's new wiring of
-  the branch is longer.
-- Legalization at the top still moves seven lane-output buffers, which the repair after global placement puts over
-  lane 2, by up to 279.9 um to the vertical channel (`make check-placement-top`, ninth pass). Not changed.
-- The ECO's bench cannot tell when a drop falls, so it tests the order of a drop and a clear in one core cycle by
-  count: of 400 reads in a clear's second core cycle, 11 find the bit set by a drop in the clear's first core cycle
-  (0 when the clear wins). It would fail, although the order held, on a design whose drops never met a clear's first
-  core cycle, and it does not see a drop in the first core cycle being cleared in the second; the `rtl` proof of the
-  order stands beside it (`runs/eco_bench_race.rst`).
-- The drop net's antenna gate area comes from the spare XOR's two inputs, whose output stays unconnected.
-- Mutant survivors: lost resets that no port can show, an inverted clock at one table register's gate that a table
-  write reaches only between frames, reloads of unchanged values, and a shorter BIST settle time that the
-  specification does not fix; each listed with its reason in `runs/sixth_pass.rst`.
-- Specification: a framing error, or after the ECO a dropped result, in the first core cycle of the clear's register
-  cycle is cleared by it; the interface says so (`doc/interface.rst`).
-- The locked limits time `tck` at 50 ns (20 MHz) in the shift mode, while the requirements shift scan at 25 MHz; chain
-  9 holds the TAP's `tck` flops.
+- Release 1.1 is not signed off. Its `make signoff` started at `c51c396`; until it ends, nothing of release 1.1 is
+  routed or signed off. The sign-off `record` check compares against release 1.0's figures in `runs/signoff.csv`, so
+  it will fail on the new figures until they are recorded, and a second uninterrupted run must then pass.
+- At placement the top's worst setup path is -0.156 ns (the FIFO read into the scheduler, release 1.0: -0.004 ns),
+  since the FIFO stands lower in the east column; the hop from the residue encoders to relay 0 has +0.976 ns before
+  the clock tree.
+- A global routing of the last trial placement overflowed by 115, all at the east column's foot beside relay 3,
+  where release 1.0 had none (`runs/release11_placement.rst`).
+- Cells at lane 3's east edge beside relay 3 are legalized by up to 170.4 um at placement.
+- The shift mode's one miss on release 1.0's top, the BIST enable's synchronizer (-3.879 ns hold slow, -1.784 ns
+  fast), is left to the flow's hold repair; it was shown only in a repair session on release 1.0's database.
+- The scan check's bad case for the BIST hold was run only on release 1.0's netlist, with stand-in registers.
+- The ECO's bench sees a two-cycle clear only when a drop falls in a clear's first core cycle, a few times a run; the
+  `rtl` proof stands beside it.
+- Release 1.0's open items stand for it: top setup +0.0080 ns; the ECO's clock slew of 148.28 ps against 150 ps at
+  `spare_17_flop0`; the drop net's antenna gate area from the spare XOR's two inputs.
+- Mutant survivors, each listed with its reason in `runs/sixth_pass.rst`; the bench's latest run leaves six, all
+  outside the map path.
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
-  lanes of about 32,100 logic cells and the top's 13,700.
-- The ninth pass's sign-off runs compared the lane against the sixth pass's recorded figures, within tolerance; a
-  recording run on the eighth pass's lane (SIGNOFF PASS, 29 checks) has since renewed them in `runs/signoff.csv`.
-
-CI passed on a clean clone of `cfa5971`, 24 of 24 steps, in about 16 minutes with an empty HOME; the commit after
-it changes this line only.
+  lanes of about 32,100 logic cells and the top's 13,700 (release 1.0).
