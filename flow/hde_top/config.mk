@@ -92,10 +92,11 @@ export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/hde_lane/results/ihp-sg13g2/hde_l
 # east end keeps about 20 overflowing gcells after 30 iterations, which detailed routing clears
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
-# Clock trees: the lanes' clock pins, the top's registers and the spare flops get roots of their own before the
-# tree (clock_roots.tcl, which also names the nets to build); after it the lanes are balanced among themselves, and
-# the registers' root and reg_clk are brought to the lanes' registers by delay chains (balance_clocks.tcl)
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hde_top/clock_roots.tcl
+# Clock trees: the map relay's regions are released (relay_release.tcl), and the lanes' clock pins, the top's
+# registers and the spare flops get roots of their own before the tree (clock_roots.tcl, which also names the nets
+# to build); after it the lanes are balanced among themselves, and the registers' root and reg_clk are brought to the
+# lanes' registers by delay chains (balance_clocks.tcl)
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hde_top/pre_cts.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/hde_top/balance_clocks.tcl
 
 # Global routing resources, with less reserve in the horizontal channel
