@@ -19,7 +19,7 @@ A frame is 128 rows by 128 columns of 12-bit unsigned elevations. One beat carri
 sample ``i`` in bits ``16*i+11`` to ``16*i``, the leftmost sample in field 0. A row is 32 beats and a frame is 4,096
 beats. ``s_map_tuser`` marks the first beat of a frame and ``s_map_tlast`` the last beat of each row.
 
-The map receiver replaces bits ``16*i+15`` to ``16*i+12`` of every field with the residue check of its sample::
+The map input stage replaces bits ``16*i+15`` to ``16*i+12`` of every field with the residue check of its sample::
 
     check = (1*b0 + 2*b1 + 3*b2 + ... + 12*b11) mod 13
 
@@ -443,7 +443,8 @@ between the south-east lane and the result banks, north of the strip, so that th
 column's foot keeps its place. Each stage has a placement region of its own, computed from the lanes, the strip, the
 banks and the keep-out (``flow/hde_top/relay_regions.tcl``). The placer of this OpenROAD diverges on a group whose
 region is smaller than half the core, so the stages' cells are held in their regions through global placement and
-fenced into them only for the repair and legalization after it.
+fenced into them only for the repair and legalization after it. The regions are released before the clock tree, so
+that hold cells and later repair cells on the stages' nets find free sites beside them.
 
 Floorplan changes after the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,42 +54,44 @@ grid.
 Result at ``c51c396``
 ---------------------
 
-``make place-top NUM_CORES=8`` on a clean clone, the same placement that ``make signoff`` builds from that commit::
+The placement that the full flow builds from ``c51c396`` (the top's flow on the final lane's views, 8 threads, in
+the trial build of the next section)::
 
     Relay regions: hops of 159, 1230, 1230, 1231, 463 um from the input stage to a FIFO beside the keep-out's south end
-    Relay adopt: 398 buffers on the stages' nets joined their regions, 793 other cells moved out, the farthest by 96.7 um, 1 left to the legalizer
-    Relay path: 4561 um through pins (0, 88), u_map_input (102, 72), u_map_relay0 (256, 77), u_map_relay1 (1486, 80), u_map_relay2 (2718, 80), u_map_relay3 (3802, 221), u_map_rx (3960, 656)
+    Relay adopt: 404 buffers on the stages' nets joined their regions, 725 other cells moved out, the farthest by 97.9 um, 2 left to the legalizer
+    Relay path: 4558 um through pins (0, 88), u_map_input (101, 72), u_map_relay0 (256, 77), u_map_relay1 (1487, 80), u_map_relay2 (2718, 80), u_map_relay3 (3801, 221), u_map_rx (3962, 652)
     Relay setup met on every hop at both corners
 
 =====================================  =======  ===========  ===========  ==========  ==========
 Hop                                    Length   Setup slow   Setup fast   Hold slow   Hold fast
 =====================================  =======  ===========  ===========  ==========  ==========
-``s_map_*`` to the input stage         118 um   +2.858       +4.324       +0.459      +0.159
-input stage to relay 0                 160 um   +0.976       +5.374       +0.629      +0.225
-relay 0 to relay 1                     1,233    +4.536       +6.712       +1.345      +0.627
-relay 1 to relay 2                     1,232    +4.528       +6.700       +1.390      +0.633
-relay 2 to relay 3                     1,225    +4.844       +6.880       +1.334      +0.608
-relay 3 to the receiver                593      +1.767       +5.711       +0.748      +0.271
-readies back, worst hop                         +5.383       +7.186       +0.632      +0.227
-input stage to ``s_map_tready``        118 um   +4.789       +5.113       +0.443      +0.156
+``s_map_*`` to the input stage         117 um   +3.316       +4.521       +0.455      +0.158
+input stage to relay 0                 161 um   +0.840       +5.322       +0.626      +0.225
+relay 0 to relay 1                     1,233    +4.639       +6.765       +1.351      +0.626
+relay 1 to relay 2                     1,231    +5.073       +6.946       +1.406      +0.641
+relay 2 to relay 3                     1,224    +4.759       +6.829       +1.345      +0.610
+relay 3 to the receiver                591      +1.652       +5.631       +0.771      +0.280
+readies back, worst hop                         +5.458       +7.207       +0.598      +0.214
+input stage to ``s_map_tready``        117 um   +4.800       +5.117       +0.434      +0.153
 =====================================  =======  ===========  ===========  ==========  ==========
 
-Slacks are in ns with ideal clocks. The map ports meet their 3.1 ns budgets from the west edge with at least 2.86 ns to spare.
-The worst setup path of the placed top is the receiver's FIFO read into the scheduler's broadcast registers, as in
-release 1.0, at -0.156 ns (release 1.0's placed top: -0.004 ns on the same path), since the FIFO stands lower, at
-(3,960, 656) um against (3,925, 824) um. The path is left to the repair stages after the clock tree and after
-routing, whose setup margin is 0.6 ns.
+Slacks are in ns with ideal clocks. The map ports meet their 3.1 ns budgets from the west edge with at least 3.3 ns
+to spare on the inputs and 4.8 ns on ``s_map_tready``. The placed top's worst setup path in ``func`` reads -0.003 ns
+(release 1.0's placed top: -0.004 ns). ``make place-top``, which CI runs, places the top on the placed lane's views
+instead, and there every hop also met (the residue hop +0.976 ns), with the top's worst path at -0.156 ns, the FIFO
+read into the scheduler.
 
 The legalization moves change as planned. Release 1.0 legalized seven lane-output buffers, which the repair had put
 over lane 2 on the straight line from the west lanes' pins to their return buffers in the strip, by up to 279.9 um.
 With a second return buffer at the head of the vertical channel's south half (``flow/hde_top/lane_returns.tcl``) the
-long nets run down the channel, and no repair buffer stands over lane 2. The largest moves are now cells at lane 3's
-east edge beside relay 3::
+long nets run down the channel, and no repair buffer stands over lane 2. The largest moves are now an output buffer
+of the result stream and cells at lane 3's east edge beside relay 3 (full flow; ``make place-top``: 170.4 um, a
+buffer at lane 3's edge)::
 
     Largest legalization moves (Manhattan, um):
-      170.4  place7050 (sg13g2_buf_1) from (3693.0, 217.8) to (3766.6, 121.0)
-      167.7  place8289 (sg13g2_buf_2) from (3677.1, 228.2) to (3752.6, 136.1)
-      165.6  output1666 (sg13g2_buf_1) from (4263.9, 47.5) to (4269.1, 207.9)
+      162.6  output1666 (sg13g2_buf_1) from (4263.7, 47.4) to (4265.8, 207.9)
+      146.4  u_result_buffer.word_q\[3\]\[6\]$_DFFE_PP__1491 (sg13g2_tiehi) from (3758.4, 244.7) to (3779.0, 370.4)
+      141.5  u_result_buffer.word_q\[3\]\[28\]$_DFFE_PP__1483 (sg13g2_tiehi) from (3758.4, 236.3) to (3803.5, 139.9)
     PASS: no cell overlaps the keep-out after global placement
 
 The last trial placement ran at ``cfd640e`` with the floorplan scripts that then landed in ``3f8fa38``, less the head

@@ -66,7 +66,7 @@ pass 9 sign-off, hde_top   ``ddbfed2``   sign-off          +0.008   n/a       +0
 pass 9 ECO, hde_top        ``ddbfed2``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
 ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
 1.1 trial, hde_top         ``cfd640e``   global routing    -0.075   -0.075    -0.335  115       n/a  see record
-1.1 placement, hde_top     ``c51c396``   placement         -0.156   -0.156    -0.419  n/a       n/a  see record
+1.1 placement, hde_top     ``c51c396``   placement         -0.003   -0.003    -0.474  n/a       n/a  see record
 =========================  ============  ================  =======  ========  ======  ========  ===  ==========
 
 Records

@@ -158,9 +158,8 @@ Open:
 - Release 1.1 is not signed off. Its `make signoff` started at `c51c396`; until it ends, nothing of release 1.1 is
   routed or signed off. The sign-off `record` check compares against release 1.0's figures in `runs/signoff.csv`, so
   it will fail on the new figures until they are recorded, and a second uninterrupted run must then pass.
-- At placement the top's worst setup path is -0.156 ns (the FIFO read into the scheduler, release 1.0: -0.004 ns),
-  since the FIFO stands lower in the east column; the hop from the residue encoders to relay 0 has +0.976 ns before
-  the clock tree.
+- At placement the top's worst setup path is -0.003 ns (release 1.0: -0.004 ns), and the hop from the residue
+  encoders to relay 0 has +0.840 ns before the clock tree.
 - A global routing of the last trial placement overflowed by 115, all at the east column's foot beside relay 3,
   where release 1.0 had none (`runs/release11_placement.rst`).
 - Cells at lane 3's east edge beside relay 3 are legalized by up to 170.4 um at placement.
