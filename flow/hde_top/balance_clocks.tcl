@@ -24,8 +24,10 @@ proc ::hde_mean_latency {clock} {
   set sum 0.0
   set count 0
   dict for {pin corners} [dict get $latencies $clock] {
-    # The spare flops lie on no timing path and have a tree of their own
-    if {[string match spare_* [get_full_name [$pin instance]]]} {
+    # The spare flops lie on no timing path and have a tree of their own, and the map relay's tree is balanced to
+    # the others' mean after them
+    if {[string match spare_* [get_full_name [$pin instance]]] ||
+        [regexp {^u_map_(input|relay[0-3])\.} [get_full_name [$pin instance]]]} {
       continue
     }
     if {[dict exists $corners slow]} {
@@ -316,6 +318,22 @@ if {$registers < $target} {
   puts [format "Clock balance: %d delay cells at the lanes' root, lanes' registers now at %.3f ns" $cells \
     [expr {$target * 1e9}]]
   set target $registers
+}
+
+# The map relay's tree to the same target, at its root's input
+set relay_root [$block findInst clk_relay_root]
+if {$relay_root eq "NULL"} {
+  error "clock_roots.tcl made no map relay root"
+}
+set ::hde_relay_pins [::hde_sinks_below [$relay_root findITerm X]]
+set now [::hde_pins_mean $::hde_relay_pins]
+puts [format "Clock balance: map relay registers at %.3f ns" [expr {$now * 1e9}]]
+if {$now < $target} {
+  lassign [::hde_root_input $relay_root] root_net others
+  lassign [::hde_chain $block clk_relay_balance $root_net $others [list ::hde_pins_mean $::hde_relay_pins] $target] \
+    cells now
+  puts [format "Clock balance: %d delay cells at the map relay's root, its registers now at %.3f ns" $cells \
+    [expr {$now * 1e9}]]
 }
 
 # reg_clk to the same target

@@ -38,13 +38,15 @@ proc ::hde_root {block master name input x y} {
 set lane_net [::hde_root $block $root_master clk_lanes_root $port_net $x $y]
 set register_net [::hde_root $block $root_master clk_registers_root $port_net $x $y]
 set spare_net [::hde_root $block $root_master clk_spares_root $port_net $x $y]
+set relay_net [::hde_root $block $root_master clk_relay_root $port_net $x $y]
 
 set lanes 0
 set registers 0
 set spares 0
+set relay 0
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
-  if {[$inst getName] in {clk_lanes_root clk_registers_root clk_spares_root}} {
+  if {[$inst getName] in {clk_lanes_root clk_registers_root clk_spares_root clk_relay_root}} {
     continue
   }
   $iterm disconnect
@@ -56,6 +58,13 @@ foreach iterm [$port_net getITerms] {
     # die to 5 ns of insertion and 2 ns of spread. They lie on no timing path, so their own tree need not match.
     $iterm connect $spare_net
     incr spares
+  } elseif {[regexp {^u_map_(input|relay[0-3])\.} [$inst getName]]} {
+    # The map input stage and the relay stand along the south strip from the west edge. On the registers' tree they
+    # stretched it across the die: its trunk ran through the horizontal channel, the broadcast bus detoured, and
+    # global routing overflowed by 407 where release 1.0 had none. balance_clocks.tcl brings this tree to the
+    # registers' mean arrival.
+    $iterm connect $relay_net
+    incr relay
   } else {
     $iterm connect $register_net
     incr registers
@@ -67,13 +76,17 @@ if {$lanes != 4} {
 if {$spares == 0} {
   error "no spare flop found on clk"
 }
+if {$relay == 0} {
+  error "no map input or relay register found on clk"
+}
 global_connect
-puts "Clock roots: 4 lane clock pins, $registers register clock pins and $spares spare flops behind their own root buffers"
+puts "Clock roots: 4 lane clock pins, $registers register clock pins, $relay map relay clock pins and $spares spare flops\
+  behind their own root buffers"
 
 # The tree builder, left to find the clock nets itself, built a tree on the port's net with the two roots as its
 # sinks, and left the registers' root unconnected. So it gets the nets to build: the two roots' nets, the other
 # clocks' port nets, and every clock gate's output net, which is built only when named.
-set clock_nets [list clk_lanes_root_net clk_registers_root_net clk_spares_root_net]
+set clock_nets [list clk_lanes_root_net clk_registers_root_net clk_spares_root_net clk_relay_root_net]
 foreach name {reg_clk tck} {
   lappend clock_nets [[[$block findBTerm $name] getNet] getName]
 }
