@@ -466,16 +466,18 @@ the map pins on the top's west edge, as the first floorplan planned. Two results
   top keeps a smaller reserve on Metal3 and Metal5 (``flow/hde_top/fastroute.tcl``), and the west lanes' results
   and BIST flags return through the vertical channel's south half and the south strip, as the first floorplan
   planned: each gets a buffer fixed in the south strip below the vertical channel before global placement
-  (``flow/hde_top/lane_returns.tcl``).
+  (``flow/hde_top/lane_returns.tcl``). Release 1.1 adds a second buffer at the head of the vertical channel's south
+  half, so that the repair's buffers on these nets stand in the channel and not over lane 2.
 * One clock tree for the lanes' clock pins, the top's registers and the spare flops, which stand every 180 um over
   the whole die, put the top's registers 3.9 to 5.9 ns after the port and needed 1,594 hold buffers. The lanes'
-  clock pins, the registers with the result banks, and the spare flops now have roots of their own at the clock
-  port (``flow/hde_top/clock_roots.tcl``), and the clock port stands on the south edge at x = 3,024 um, below the
-  east column's registers. After
-  the tree, ``flow/hde_top/balance_clocks.tcl`` evens the lanes' pins among themselves, the result banks' clock
-  pins against the registers and the first branches of the registers' tree, and then brings the registers and
+  clock pins, the registers with the result banks, the spare flops and, since release 1.1, the map input stage with
+  the relay now have roots of their own at the clock port (``flow/hde_top/clock_roots.tcl``), and the clock port
+  stands on the south edge at x = 3,024 um, below the east column's registers. After the tree,
+  ``flow/hde_top/balance_clocks.tcl`` evens the lanes' pins among themselves, the result banks' clock pins against
+  the registers and the first branches of the registers' tree, and then brings the registers, the relay's tree and
   ``reg_clk`` to the mean arrival at the lanes' registers with delay chains at their roots. The spare flops lie on
-  no timing path and are not balanced.
+  no timing path and are not balanced. On the registers' tree the relay stretched that tree along the whole strip,
+  its trunk ran through the horizontal channel, and global routing overflowed by 407.
 
 Signals route up to TopMetal1. The grid has TopMetal2 and TopMetal1 straps, drops onto the lanes' TopMetal1 pins and
 onto Metal1 rails in the top's own regions, and Metal5 straps over the result banks. Five TopMetal2 taps feed each

@@ -1,5 +1,5 @@
-Release 1.1 placement: the map relay judged at placement
-========================================================
+Release 1.1 placement and first top builds: the map relay
+=========================================================
 
 Release 1.1 moves the map pins back to the west edge and carries the map words to the receiver beside the scheduler
 through an input stage at the pins and four relay stages (specification, Floorplan, The top). Before routing, the
@@ -101,6 +101,63 @@ lane 3's south-east edge and the strip's east end, with overflow 1 in each conge
 overall. Nothing there lies along the relay's regions. It was not repeated at ``c51c396``, and detailed routing is
 left to ``make signoff``.
 
+First top builds
+----------------
+
+The top was then built on release 1.0's lane (the ninth pass's lane build, whose RTL, constraints and flow release
+1.1 leaves alone), in a build folder of its own, from ``c818adf`` on: ``make -o lane top NUM_CORES=8``.
+
+The clock tree stage stopped in legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 32 instances:
+    [INFO DPL-0035]  hold9246
+    [ERROR DPL-0036] Detailed placement failed.
+
+All 32 were hold delay cells on the map inputs, between the ports' buffers and the input stage. The input stage's
+exclusive region kept them out, and the strip left no free site within the legalizer's reach. ``4e2403f`` releases
+the regions before the clock tree (``flow/hde_top/relay_release.tcl``): they have placed the stages by then. The stage
+then passed, with 300 hold cells.
+
+Global routing after the clock tree overflowed where release 1.0's had not:
+
+=========================================  ========  ================  ====================================
+Top                                        Overflow  Wire length (um)  Where
+=========================================  ========  ================  ====================================
+release 1.0 (ninth pass)                   0         1,727,791
+release 1.1, first build (``4e2403f``)     407       3,063,722         east column's foot, channel junction
+relay 3 above the banks' channel           1,011     2,895,004         east column's foot and gap
+relay on a clock root of its own           153       2,573,863         east column's foot and gap
+=========================================  ========  ================  ====================================
+
+Detailed routing of the first build was stopped after ten iterations, since it was not converging as release 1.0's
+had::
+
+    release 1.0:  8,302  1,788  1,702  129  7  ...  0
+    release 1.1: 17,213  5,819  5,585  ...  1,417  1,262
+
+Of the 1,262 violations (840 shorts, 342 metal spacing, 78 cut spacing), 1,203 lay at x 3,500 to 4,250 um and y 0 to
+500 um, on Metal4 and Metal5 over the result banks, mostly signal nets of the result buffer against the banks' supply.
+The first idea, relay 3 in the gap above the mouth of the banks' channel rather than across it (with relay 0 moved
+east to keep the hops at 1,240 um), made the overflow worse and cut the residue hop's slack to +0.308 ns, so it was
+taken back.
+
+Route guides by net class then showed the cause. Buffered nets carried 913,000 um more than release 1.0's and clock
+nets 124,000 um more, and the broadcast nets ran up to 8.8 mm. The registers' clock tree now reached the input stage
+and relay at the west end of the strip, so its trunk ran through the horizontal channel (a tree buffer at
+(2,873, 1,395) um drove leaves at (3,792, 348) um) and the broadcast bus detoured around it. ``b50cd11`` gives the map
+input stage and relay a clock root of their own at the port, brought after the tree to the other registers' mean
+arrival with delay cells, as reg_clk's is::
+
+    Clock balance: 5 delay cells at the clk registers' root, clk registers now at 4.202 ns
+    Clock balance: map relay registers at 2.942 ns
+    Clock balance: 4 delay cells at the map relay's root, its registers now at 4.131 ns
+
+The overflow fell to 153 and the clock nets' guides to 31,000 um above release 1.0's. What remains lies at the east
+column's foot and in the gap between the south-east lane and the banks, vertical congestion mostly, on the result
+buffer's nets, the receiver's and the relay's words into it: relay 3's cells fill the gap's width there. The flow's
+worst slacks on the global routes read -4.756 ns (setup) and -6.058 ns (hold) against release 1.0's -0.547 and
+-0.182 ns. ``flow/hde_top/global_route.tcl`` now reports those paths.
+
 Shift mode on release 1.0's top
 -------------------------------
 
@@ -121,7 +178,7 @@ met their shift budget of 10 ns, and ``sdc``, ``constrained`` and ``exceptions``
 Not run
 -------
 
-Clock tree, routing and sign-off of release 1.1 wait for ``make signoff`` at ``c51c396``. The scan shift check's
+Detailed routing with the relay's own clock root, the repair stages and sign-off of release 1.1. The scan shift check's
 bad case with the BIST hold bypassing ``test_mode`` was run on release 1.0's netlist with the receiver's pin
 registers standing in for the map stages, which that netlist lacks, and failed as planted (511 mismatches in
 chain 8).

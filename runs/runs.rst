@@ -7,67 +7,71 @@ GDS. Hold is the worst of the slow and fast corners. Area is standard-cell area 
 spares. A commit marked with a trailing ``-`` names the first commit that holds the run's fix: the run itself used
 the scripts before it, as its record says.
 
-=========================  ============  ================  =======  ========  ======  ========  ===  ==========
-Run                        Commit        Stage reached     WNS      TNS       Hold    Overflow  DRC  Area (um2)
-=========================  ============  ================  =======  ========  ======  ========  ===  ==========
-trial placement, hde_lane  ``e9e75da``   global placement  +0.188   0.000     -0.502  n/a       n/a  466,243
-trial placement, hde_top   ``e9e75da``   global placement  +0.043   0.000     -0.525  n/a       n/a  see record
-placement, hde_lane        ``5cb2797``   global placement  +0.188   0.000     -0.502  n/a       n/a  466,243
-placement, hde_top         ``5cb2797``   global placement  -0.009   -0.014    -0.303  n/a       n/a  see record
-route 1, hde_lane          ``d063a28``-  global routing    n/a      n/a       n/a     3,323     n/a  see record
-route 2, hde_lane          ``d063a28``-  placement         -3.659   -43.838   -0.208  n/a       n/a  see record
-route 3, hde_lane          ``c806e56``   filled GDS        +0.258   0.000     +0.021  0         0    556,959
-clock tree 1, hde_top      ``8900646``-  clock tree        -2.288   n/a       -2.204  n/a       n/a  see record
-clock tree 2, hde_top      ``8900646``-  clock tree        stopped  n/a       n/a     n/a       n/a  see record
-clock tree 3, hde_top      ``c806e56``   global routing    -3.522   -103.283  +0.030  2,828     n/a  see record
-pass 2 route 1, hde_lane   ``903dddc``   filled GDS        -0.111   -0.111    +0.007  0         0    see record
-pass 2 route 2, hde_lane   ``a8232a8``-  filled GDS        +0.212   0.000     +0.011  0         0    559,020
-pass 2 sign-off, hde_lane  ``f08b6c8``   sign-off          -0.057   -0.057    +0.016  n/a       n/a  559,020
-pass 2 route, hde_top      ``cdffd25``   filled GDS        -0.813   -2.244    -0.155  34        0    284,783
-pass 2 sign-off, hde_top   ``f08b6c8``   sign-off          -1.588   n/a       -0.167  n/a       n/a  284,783
-pass 2 rebuild, hde_top    ``f6b5829``   filled GDS        -0.589   -1.771    -0.100  18        0    282,364
-pass 2 sign-off2, hde_top  ``1e5747e``   sign-off          -1.231   n/a       -0.106  n/a       n/a  282,364
-pass 3 repair, hde_lane    ``bab8882``   filled GDS        +0.265   0.000     -0.014  0         0    see record
-pass 3 sign-off, hde_lane  ``874c40e``   sign-off          -0.009   -0.009    +0.007  n/a       n/a  see record
-pass 3 rebuild, hde_top    ``874c40e``   filled GDS        -0.689   n/a       -0.019  12        0    see record
-pass 3 sign-off, hde_top   ``874c40e``   sign-off          -1.055   n/a       -0.008  n/a       n/a  see record
-pass 4 build, hde_lane     ``84b5b7f``   filled GDS        +0.323   n/a       +0.045  0         0    see record
-pass 4 sign-off, hde_lane  ``ef28535``   sign-off          +0.020   n/a       +0.027  n/a       n/a  see record
-pass 4 build, hde_top      ``84b5b7f``   filled GDS        -0.431   n/a       -0.002  0         0    see record
-pass 4 sign-off, hde_top   ``ef28535``   sign-off          -0.430   n/a       -0.013  n/a       n/a  see record
-pass 5 build A, hde_top    ``83dfd45``   filled GDS        -0.386   n/a       -0.018  0         0    see record
-pass 5 build B, hde_top    ``e7fc87f``   filled GDS        -0.350   n/a       +0.024  0         0    see record
-pass 5 sign-off, hde_lane  ``e7fc87f``   sign-off          +0.020   n/a       +0.027  n/a       n/a  see record
-pass 5 sign-off, hde_top   ``e7fc87f``   sign-off          -0.199   n/a       +0.130  n/a       n/a  see record
-pass 6 fix, hde_lane       ``ecb37f5``   filled GDS        +0.002   n/a       +0.028  0         0    see record
-pass 6 build, hde_top      ``ecb37f5``   filled GDS        -0.533   n/a       +0.011  0         0    see record
-pass 6 sign-off, hde_lane  ``ecb37f5``   sign-off          +0.002   n/a       +0.028  n/a       n/a  see record
-pass 6 sign-off, hde_top   ``ecb37f5``   sign-off          -0.552   n/a       +0.011  n/a       n/a  see record
-pass 6 fix 2, hde_top      ``ceaa126``   filled GDS        +0.050   n/a       +0.005  0         0    see record
-pass 6 sign-off2, hde_top  ``ceaa126``   sign-off          +0.001   n/a       +0.005  n/a       n/a  see record
-pass 7 build, hde_lane     ``9c78bc5``   filled GDS        +0.059   n/a       +0.053  0         0    576,698
-pass 7 sign-off, hde_lane  ``9c78bc5``   sign-off          +0.067   n/a       +0.054  n/a       n/a  576,698
-pass 7 build A, hde_top    ``9c78bc5``   repair stage      n/a      n/a       n/a     0         n/a  see record
-pass 7 build B, hde_top    ``db0fcbb``   filled GDS        +0.095   n/a       +0.062  0         0    see record
-pass 7 sign-off2, hde_top  ``db0fcbb``   sign-off          n/a      n/a       n/a     n/a       n/a  see record
-pass 7 fix C, hde_top      ``a7efca4``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
-pass 7 sign-off3, hde_top  ``a7efca4``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
-pass 7 ECO B, hde_top      ``db0fcbb``   sign-off          n/a      n/a       n/a     n/a       n/a  see record
-pass 7 ECO C, hde_top      ``23ada5c``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
-pass 8 build, hde_lane     ``31e9ecf``   filled GDS        +0.059   n/a       +0.053  0         0    576,698
-pass 8 sign-off, hde_lane  ``31e9ecf``   sign-off          +0.067   n/a       +0.054  n/a       n/a  576,698
-pass 8 build, hde_top      ``31e9ecf``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
-pass 8 sign-off, hde_top   ``31e9ecf``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
-pass 8 ECO, hde_top        ``31e9ecf``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
-pass 9 build, hde_lane     ``ddbfed2``   filled GDS        +0.059   n/a       +0.053  0         0    576,698
-pass 9 sign-off, hde_lane  ``ddbfed2``   sign-off          +0.067   n/a       +0.054  n/a       n/a  576,698
-pass 9 build, hde_top      ``ddbfed2``   filled GDS        +0.008   n/a       +0.065  0         0    316,656
-pass 9 sign-off, hde_top   ``ddbfed2``   sign-off          +0.008   n/a       +0.088  n/a       n/a  316,656
-pass 9 ECO, hde_top        ``ddbfed2``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
-ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0.084  n/a       n/a  see record
-1.1 trial, hde_top         ``cfd640e``   global routing    -0.075   -0.075    -0.335  115       n/a  see record
-1.1 placement, hde_top     ``c51c396``   placement         -0.003   -0.003    -0.474  n/a       n/a  see record
-=========================  ============  ================  =======  ========  ======  ========  ===  ==========
+=========================  ============  ================  =======  ========  ======  ========  ======  ==========
+Run                        Commit        Stage reached     WNS      TNS       Hold    Overflow  DRC     Area (um2)
+=========================  ============  ================  =======  ========  ======  ========  ======  ==========
+trial placement, hde_lane  ``e9e75da``   global placement  +0.188   0.000     -0.502  n/a       n/a     466,243
+trial placement, hde_top   ``e9e75da``   global placement  +0.043   0.000     -0.525  n/a       n/a     see record
+placement, hde_lane        ``5cb2797``   global placement  +0.188   0.000     -0.502  n/a       n/a     466,243
+placement, hde_top         ``5cb2797``   global placement  -0.009   -0.014    -0.303  n/a       n/a     see record
+route 1, hde_lane          ``d063a28``-  global routing    n/a      n/a       n/a     3,323     n/a     see record
+route 2, hde_lane          ``d063a28``-  placement         -3.659   -43.838   -0.208  n/a       n/a     see record
+route 3, hde_lane          ``c806e56``   filled GDS        +0.258   0.000     +0.021  0         0       556,959
+clock tree 1, hde_top      ``8900646``-  clock tree        -2.288   n/a       -2.204  n/a       n/a     see record
+clock tree 2, hde_top      ``8900646``-  clock tree        stopped  n/a       n/a     n/a       n/a     see record
+clock tree 3, hde_top      ``c806e56``   global routing    -3.522   -103.283  +0.030  2,828     n/a     see record
+pass 2 route 1, hde_lane   ``903dddc``   filled GDS        -0.111   -0.111    +0.007  0         0       see record
+pass 2 route 2, hde_lane   ``a8232a8``-  filled GDS        +0.212   0.000     +0.011  0         0       559,020
+pass 2 sign-off, hde_lane  ``f08b6c8``   sign-off          -0.057   -0.057    +0.016  n/a       n/a     559,020
+pass 2 route, hde_top      ``cdffd25``   filled GDS        -0.813   -2.244    -0.155  34        0       284,783
+pass 2 sign-off, hde_top   ``f08b6c8``   sign-off          -1.588   n/a       -0.167  n/a       n/a     284,783
+pass 2 rebuild, hde_top    ``f6b5829``   filled GDS        -0.589   -1.771    -0.100  18        0       282,364
+pass 2 sign-off2, hde_top  ``1e5747e``   sign-off          -1.231   n/a       -0.106  n/a       n/a     282,364
+pass 3 repair, hde_lane    ``bab8882``   filled GDS        +0.265   0.000     -0.014  0         0       see record
+pass 3 sign-off, hde_lane  ``874c40e``   sign-off          -0.009   -0.009    +0.007  n/a       n/a     see record
+pass 3 rebuild, hde_top    ``874c40e``   filled GDS        -0.689   n/a       -0.019  12        0       see record
+pass 3 sign-off, hde_top   ``874c40e``   sign-off          -1.055   n/a       -0.008  n/a       n/a     see record
+pass 4 build, hde_lane     ``84b5b7f``   filled GDS        +0.323   n/a       +0.045  0         0       see record
+pass 4 sign-off, hde_lane  ``ef28535``   sign-off          +0.020   n/a       +0.027  n/a       n/a     see record
+pass 4 build, hde_top      ``84b5b7f``   filled GDS        -0.431   n/a       -0.002  0         0       see record
+pass 4 sign-off, hde_top   ``ef28535``   sign-off          -0.430   n/a       -0.013  n/a       n/a     see record
+pass 5 build A, hde_top    ``83dfd45``   filled GDS        -0.386   n/a       -0.018  0         0       see record
+pass 5 build B, hde_top    ``e7fc87f``   filled GDS        -0.350   n/a       +0.024  0         0       see record
+pass 5 sign-off, hde_lane  ``e7fc87f``   sign-off          +0.020   n/a       +0.027  n/a       n/a     see record
+pass 5 sign-off, hde_top   ``e7fc87f``   sign-off          -0.199   n/a       +0.130  n/a       n/a     see record
+pass 6 fix, hde_lane       ``ecb37f5``   filled GDS        +0.002   n/a       +0.028  0         0       see record
+pass 6 build, hde_top      ``ecb37f5``   filled GDS        -0.533   n/a       +0.011  0         0       see record
+pass 6 sign-off, hde_lane  ``ecb37f5``   sign-off          +0.002   n/a       +0.028  n/a       n/a     see record
+pass 6 sign-off, hde_top   ``ecb37f5``   sign-off          -0.552   n/a       +0.011  n/a       n/a     see record
+pass 6 fix 2, hde_top      ``ceaa126``   filled GDS        +0.050   n/a       +0.005  0         0       see record
+pass 6 sign-off2, hde_top  ``ceaa126``   sign-off          +0.001   n/a       +0.005  n/a       n/a     see record
+pass 7 build, hde_lane     ``9c78bc5``   filled GDS        +0.059   n/a       +0.053  0         0       576,698
+pass 7 sign-off, hde_lane  ``9c78bc5``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
+pass 7 build A, hde_top    ``9c78bc5``   repair stage      n/a      n/a       n/a     0         n/a     see record
+pass 7 build B, hde_top    ``db0fcbb``   filled GDS        +0.095   n/a       +0.062  0         0       see record
+pass 7 sign-off2, hde_top  ``db0fcbb``   sign-off          n/a      n/a       n/a     n/a       n/a     see record
+pass 7 fix C, hde_top      ``a7efca4``   filled GDS        +0.008   n/a       +0.065  0         0       316,656
+pass 7 sign-off3, hde_top  ``a7efca4``   sign-off          +0.008   n/a       +0.088  n/a       n/a     316,656
+pass 7 ECO B, hde_top      ``db0fcbb``   sign-off          n/a      n/a       n/a     n/a       n/a     see record
+pass 7 ECO C, hde_top      ``23ada5c``   sign-off          +0.012   n/a       +0.084  n/a       n/a     see record
+pass 8 build, hde_lane     ``31e9ecf``   filled GDS        +0.059   n/a       +0.053  0         0       576,698
+pass 8 sign-off, hde_lane  ``31e9ecf``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
+pass 8 build, hde_top      ``31e9ecf``   filled GDS        +0.008   n/a       +0.065  0         0       316,656
+pass 8 sign-off, hde_top   ``31e9ecf``   sign-off          +0.008   n/a       +0.088  n/a       n/a     316,656
+pass 8 ECO, hde_top        ``31e9ecf``   sign-off          +0.012   n/a       +0.084  n/a       n/a     see record
+pass 9 build, hde_lane     ``ddbfed2``   filled GDS        +0.059   n/a       +0.053  0         0       576,698
+pass 9 sign-off, hde_lane  ``ddbfed2``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
+pass 9 build, hde_top      ``ddbfed2``   filled GDS        +0.008   n/a       +0.065  0         0       316,656
+pass 9 sign-off, hde_top   ``ddbfed2``   sign-off          +0.008   n/a       +0.088  n/a       n/a     316,656
+pass 9 ECO, hde_top        ``ddbfed2``   sign-off          +0.012   n/a       +0.084  n/a       n/a     see record
+ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0.084  n/a       n/a     see record
+1.1 trial, hde_top         ``cfd640e``   global routing    -0.075   -0.075    -0.335  115       n/a     see record
+1.1 placement, hde_top     ``c51c396``   placement         -0.003   -0.003    -0.474  n/a       n/a     see record
+1.1 clock tree, hde_top    ``4e2403f``-  clock tree        stopped  n/a       n/a     n/a       n/a     see record
+1.1 build 1, hde_top       ``4e2403f``   detailed routing  -9.738   n/a       -5.444  407       1,262     see record
+1.1 relay 3 up, hde_top    ``4e2403f``   global routing    -5.360   n/a       -4.908  1,011     n/a     see record
+1.1 relay root, hde_top    ``b50cd11``   global routing    -4.756   n/a       -6.058  153       n/a     see record
+=========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
 -------
@@ -98,6 +102,7 @@ Records
   folder on a clean clone, which gave the same databases and SIGNOFF PASS for the lane, the top and the ECO
 * ECO bench race (``eco_bench_race.rst``): the ECO's bench reads the bit in the second core cycle of each clear and
   fails when the clear wins over a drop in its first; the ECO signed off again with it on the ninth pass's databases
-* Release 1.1 placement (``release11_placement.rst``): the map pins on the west edge and the relay's regions, judged
-  hop by hop on the placed top, the lane-output buffers kept off lane 2, and the shift mode's new constraints timed
-  on release 1.0's top
+* Release 1.1 placement and first top builds (``release11_placement.rst``): the map pins on the west edge and the
+  relay's regions, judged hop by hop on the placed top, the lane-output buffers kept off lane 2, the shift mode's new
+  constraints timed on release 1.0's top, and the first top builds: the regions released before the clock tree, and
+  the relay's own clock root against the congestion that the registers' tree caused

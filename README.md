@@ -22,9 +22,10 @@ kept the exceptions between `tck` and `clk` in shift; and a set of a write-one-t
 its clearing write's register cycle was cleared again. Release 1.1's RTL, bench, constraints, floorplan and documents
 have landed on main: the map pins on the west edge with an input stage and four relay stages to the receiver beside
 the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its placed top meets setup
-and hold on every relay hop (`runs/release11_placement.rst`). Its one uninterrupted `make signoff` was started at
-`c51c396`; its results, and the recording of the new figures that the sign-off `record` check needs, come next.
-The figures below are release 1.0's.
+and hold on every relay hop. Its first top builds (on release 1.0's lane) showed congestion at the east column's
+foot: the regions now release before the clock tree, and the relay has a clock root of its own, which took global
+routing's overflow from 407 to 153, where release 1.0 had none (`runs/release11_placement.rst`). Release 1.1 is not
+routed clean, nor signed off, yet. The figures below are release 1.0's.
 
 ## Targets
 
@@ -155,9 +156,13 @@ Release 1.1, landed on main:
 
 Open:
 
-- Release 1.1 is not signed off. Its `make signoff` started at `c51c396`; until it ends, nothing of release 1.1 is
-  routed or signed off. The sign-off `record` check compares against release 1.0's figures in `runs/signoff.csv`, so
-  it will fail on the new figures until they are recorded, and a second uninterrupted run must then pass.
+- Release 1.1 is not routed or signed off. Global routing of the top after the clock tree overflows by 153, all at
+  the east column's foot and in the gap between the south-east lane and the result banks, where relay 3's cells fill
+  the gap's width; the first build's detailed routing, with 407 overflow, kept 1,262 violations after ten iterations
+  and was stopped. The flow's slacks on the global routes read -4.756 ns (setup) and -6.058 ns (hold) against
+  release 1.0's -0.547 and -0.182 ns, not yet traced to their paths. One uninterrupted `make signoff` then has to
+  pass, after the new figures are recorded for the sign-off `record` check, which compares against release 1.0's in
+  `runs/signoff.csv`.
 - At placement the top's worst setup path is -0.003 ns (release 1.0: -0.004 ns), and the hop from the residue
   encoders to relay 0 has +0.840 ns before the clock tree.
 - A global routing of the last trial placement overflowed by 115, all at the east column's foot beside relay 3,
