@@ -8,6 +8,14 @@ the placement (``make report-relay-top``, run by ``make place-top``), the legali
 the placed top. The shift mode's new constraints were first timed on release 1.0's routed top. All placement runs
 used 8 threads but the trials, which used 4.
 
+.. image:: release11_placement_hde_top.png
+   :width: 100%
+
+The placed top as the full flow builds it from ``c51c396`` (the trial build below), written by
+``flow/lib/save_image.tcl``: the input stage and relay 0
+at the west end of the strip, relays 1 and 2 along it, relay 3 in the gap between the south-east lane and the result
+banks, and the receiver above the banks.
+
 Floorplan trials
 ----------------
 
@@ -127,6 +135,7 @@ release 1.0 (ninth pass)                   0         1,727,791
 release 1.1, first build (``4e2403f``)     407       3,063,722         east column's foot, channel junction
 relay 3 above the banks' channel           1,011     2,895,004         east column's foot and gap
 relay on a clock root of its own           153       2,573,863         east column's foot and gap
+the same files again                       455       2,757,110         east column's foot and gap
 =========================================  ========  ================  ====================================
 
 Detailed routing of the first build was stopped after ten iterations, since it was not converging as release 1.0's
@@ -156,7 +165,19 @@ The overflow fell to 153 and the clock nets' guides to 31,000 um above release 1
 column's foot and in the gap between the south-east lane and the banks, vertical congestion mostly, on the result
 buffer's nets, the receiver's and the relay's words into it: relay 3's cells fill the gap's width there. The flow's
 worst slacks on the global routes read -4.756 ns (setup) and -6.058 ns (hold) against release 1.0's -0.547 and
--0.182 ns. ``flow/hde_top/global_route.tcl`` now reports those paths.
+-0.182 ns.
+
+The same files built a second time, with ``flow/hde_top/global_route.tcl`` now reporting the worst paths, gave the
+same placement but a slightly different clock tree (the relay's registers at 2.956 ns before their chain, against
+2.942 ns), and global routing overflowed by 455 at the same place. The congestion there is marginal, so a small
+change swings it. Its worst paths are long nets whose drivers were sized for the placed estimate and now drive the
+detoured routes::
+
+    u_map_rx.framing_error$_DFFE_PN0P_ to u_regs.rdata_q[1]$_DFFE_PN0P_   -4.832 ns   place8341 (sg13g2_buf_1) drives 1.086 pF
+    u_scheduler.bc_data[36]$_DFF_PN0_ to u_lane0                           -2.070 ns   place8045 (sg13g2_buf_2) drives 1.203 pF
+    u_mbist.hold_n_q$_DFF_PN0_ to u_map_relay3.in_ready$_DFF_PN0_ (recovery)  -1.664 ns   place7783 (sg13g2_buf_2) drives 0.755 pF
+
+The last is the BIST hold's reset, which now also reaches the input stage and the relay along the whole strip.
 
 Shift mode on release 1.0's top
 -------------------------------

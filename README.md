@@ -159,8 +159,10 @@ Open:
 - Release 1.1 is not routed or signed off. Global routing of the top after the clock tree overflows by 153, all at
   the east column's foot and in the gap between the south-east lane and the result banks, where relay 3's cells fill
   the gap's width; the first build's detailed routing, with 407 overflow, kept 1,262 violations after ten iterations
-  and was stopped. The flow's slacks on the global routes read -4.756 ns (setup) and -6.058 ns (hold) against
-  release 1.0's -0.547 and -0.182 ns, not yet traced to their paths. One uninterrupted `make signoff` then has to
+  and was stopped. A second build of the same files overflowed by 455, after a slightly different clock tree, so the
+  congestion there is marginal. The flow's worst slacks on the global routes (-4.832 ns) are long nets whose drivers
+  were sized on the placed estimate: `framing_error` into the register block's read data, a broadcast bit, and the
+  BIST hold's reset, which now reaches the relay along the whole strip (recovery -1.664 ns). One uninterrupted `make signoff` then has to
   pass, after the new figures are recorded for the sign-off `record` check, which compares against release 1.0's in
   `runs/signoff.csv`.
 - At placement the top's worst setup path is -0.003 ns (release 1.0: -0.004 ns), and the hop from the residue
