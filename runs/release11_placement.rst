@@ -12,9 +12,8 @@ used 8 threads but the trials, which used 4.
    :width: 100%
 
 The placed top as the full flow builds it from ``c51c396`` (the trial build below), written by
-``flow/lib/save_image.tcl``: the input stage and relay 0
-at the west end of the strip, relays 1 and 2 along it, relay 3 in the gap between the south-east lane and the result
-banks, and the receiver above the banks.
+``flow/lib/save_image.tcl``: the input stage and relay 0 at the west end of the strip, relays 1 and 2 along it, relay
+3 in the gap between the south-east lane and the result banks, and the receiver above the banks.
 
 Floorplan trials
 ----------------
