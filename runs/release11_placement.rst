@@ -135,6 +135,7 @@ release 1.1, first build (``4e2403f``)     407       3,063,722         east colu
 relay 3 above the banks' channel           1,011     2,895,004         east column's foot and gap
 relay on a clock root of its own           153       2,573,863         east column's foot and gap
 the same files again                       455       2,757,110         east column's foot and gap
+relay 3 in half the gap's width, 60% full  348       2,715,631         east column's foot and gap
 =========================================  ========  ================  ====================================
 
 Detailed routing of the first build was stopped after ten iterations, since it was not converging as release 1.0's
@@ -177,6 +178,12 @@ detoured routes::
     u_mbist.hold_n_q$_DFF_PN0_ to u_map_relay3.in_ready$_DFF_PN0_ (recovery)  -1.664 ns   place7783 (sg13g2_buf_2) drives 0.755 pF
 
 The last is the BIST hold's reset, which now also reaches the input stage and the relay along the whole strip.
+
+A last trial, with ``flow/hde_top/relay_regions.tcl`` changed in its build folder only, gave relay 3 a region of half
+the gap's width against the lane, 60% full, so that the gap's east half stayed free beside the banks. Global routing
+overflowed by 348, within the spread of the two builds before it, so it was not taken into the flow. The overflow does
+not follow relay 3's cells alone: the routing through the gap carries the receiver's words north and the result
+buffer's nets into the banks' channel, and both are needed there.
 
 Shift mode on release 1.0's top
 -------------------------------

@@ -72,6 +72,7 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 relay 3 up, hde_top    ``4e2403f``   global routing    -5.360   n/a       -4.908  1,011     n/a     see record
 1.1 relay root, hde_top    ``b50cd11``   global routing    -4.756   n/a       -6.058  153       n/a     see record
 1.1 relay root 2, hde_top  ``16427f5``   global routing    -4.832   n/a       -0.572  455       n/a     see record
+1.1 relay 3 narrow trial   ``92e4d9f``   global routing    -7.959   n/a       -6.769  348       n/a     see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
