@@ -185,6 +185,12 @@ overflowed by 348, within the spread of the two builds before it, so it was not 
 not follow relay 3's cells alone: the routing through the gap carries the receiver's words north and the result
 buffer's nets into the banks' channel, and both are needed there.
 
+The route guides of that trial inside the gap (x 3,758 to 3,856 um, y 151 to 475 um) add up to about 280,000 um,
+against 185,000 um in release 1.0's top. New there are the receiver's own nets (18,000 um), since the receiver now
+spreads down towards relay 3 instead of standing at the scheduler's height, and the relay's words into it (10,000 um).
+Buffered and internal nets add 82,000 um. Where the receiver stands is therefore the next thing to fix; it is not
+fixed yet.
+
 Shift mode on release 1.0's top
 -------------------------------
 

@@ -160,7 +160,9 @@ Open:
   the east column's foot and in the gap between the south-east lane and the result banks, where relay 3's cells fill
   the gap's width; the first build's detailed routing, with 407 overflow, kept 1,262 violations after ten iterations
   and was stopped. A second build of the same files overflowed by 455, after a slightly different clock tree, so the
-  congestion there is marginal; a trial with relay 3 in half the gap's width gave 348 and was not taken. The flow's worst slacks on the global routes (-4.832 ns) are long nets whose drivers
+  congestion there is marginal; a trial with relay 3 in half the gap's width gave 348 and was not taken. The route
+  guides through the gap show the receiver's own nets and the relay's words into it as new there, since the receiver
+  now spreads down towards relay 3; where it stands is not fixed yet. The flow's worst slacks on the global routes (-4.832 ns) are long nets whose drivers
   were sized on the placed estimate: `framing_error` into the register block's read data, a broadcast bit, and the
   BIST hold's reset, which now reaches the relay along the whole strip (recovery -1.664 ns). One uninterrupted `make signoff` then has to
   pass, after the new figures are recorded for the sign-off `record` check, which compares against release 1.0's in
