@@ -109,7 +109,7 @@ run that covers each finding and whether it has been run. Bench runs are named b
      - The map pins stand on the south edge about 3 mm from the west edge, where the requirements put the adjacent map builder with 3.1 ns outside the block. At the chip the map interface cannot meet its budget.
      - serious
      - The map pins move to the west edge at its south end, in the south strip's height, on Metal3. An input stage at the pins and a relay of four register stages carry the words to the receiver beside the scheduler.
-     - The floorplan check (map pins on the west edge within the strip, and its bad case with the pins on the south edge): run in CI on the placed top, the bad case failing as planted. The map ports' budgets from the west edge at placement: +2.858 ns into the input stage, +4.789 ns out of ``s_map_tready`` (``runs/release11_placement.rst``). Sign-off ``ports`` and ``timing`` on the routed top: not run yet.
+     - The floorplan check (map pins on the west edge within the strip, and its bad case with the pins on the south edge): run in CI on the placed top, the bad case failing as planted. The map ports' budgets from the west edge on the full flow's placed top: +3.316 ns into the input stage, +4.800 ns out of ``s_map_tready`` (``runs/release11_placement.rst``). Sign-off ``ports`` and ``timing`` on the routed top: not run yet.
    * - S5
      - Scan shift timed ``tck`` at 50 ns, while the tester shifts every chain at 25 MHz and chain 9 holds the TAP's flops, and the ``tck``-to-``clk`` exceptions applied in shift too, so chain 9's links between clocks had no hold check.
      - serious
@@ -139,4 +139,4 @@ run that covers each finding and whether it has been run. Bench runs are named b
      - The FIFO stands beside the scheduler in the east column, so the map path is about 3,800 um east and up to 1,300 um north. Two stages in the strip would leave a last hop of about 2,650 um.
      - minor
      - The length is taken from the placed FIFO, and four relay stages stand at most about 1,250 um apart along it, the last in the east column.
-     - ``make report-relay-top`` on the placed top at ``c51c396``: every hop meets setup and hold at both corners, hops of 118 to 1,233 um (``runs/release11_placement.rst``). Run.
+     - ``make report-relay-top`` on the placed top at ``c51c396``: every hop meets setup and hold at both corners, hops of 117 to 1,233 um (``runs/release11_placement.rst``). Run.
