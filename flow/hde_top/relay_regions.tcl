@@ -283,3 +283,18 @@ foreach stage $stages {
     [expr {$y2 / double($dbu)}] [expr {100.0 * $area / $box_area}]]
 }
 puts "Relay regions: hops of [join $hops {, }] um from the input stage to a FIFO beside the keep-out's south end"
+
+# Keep the placer's cells out of the gap above relay3, up to the banks' top, with a soft blockage
+# The gap carries the receiver's words north and the result buffer's nets into the banks' channel. With the receiver
+# spreading down into it, global routing after the clock tree overflowed by 153 to 455 there; kept out, by 100.
+set relay3_box [lindex [[$block findRegion u_map_relay3_region] getBoundaries] 0]
+set bank_top [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+    set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+  }
+}
+set gap_blockage [odb::dbBlockage_create $block [$relay3_box xMin] [$relay3_box yMax] [$relay3_box xMax] $bank_top]
+$gap_blockage setSoft
+puts [format "Relay regions: soft blockage over the gap from %.1f to %.1f um" [expr {[$relay3_box yMax] / double($dbu)}] \
+  [expr {$bank_top / double($dbu)}]]
