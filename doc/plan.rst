@@ -444,7 +444,10 @@ column's foot keeps its place. Each stage has a placement region of its own, com
 banks and the keep-out (``flow/hde_top/relay_regions.tcl``). The placer of this OpenROAD diverges on a group whose
 region is smaller than half the core, so the stages' cells are held in their regions through global placement and
 fenced into them only for the repair and legalization after it. The regions are released before the clock tree, so
-that hold cells and later repair cells on the stages' nets find free sites beside them.
+that hold cells and later repair cells on the stages' nets find free sites beside them. A soft placement blockage
+over the gap above relay stage 3, up to the banks' top, keeps other cells out of it: the gap carries the receiver's
+words north and the result buffer's nets into the banks' channel, and with the receiver spreading into it global
+routing overflowed there.
 
 Floorplan changes after the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

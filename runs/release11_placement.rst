@@ -136,6 +136,7 @@ relay 3 above the banks' channel           1,011     2,895,004         east colu
 relay on a clock root of its own           153       2,573,863         east column's foot and gap
 the same files again                       455       2,757,110         east column's foot and gap
 relay 3 in half the gap's width, 60% full  348       2,715,631         east column's foot and gap
+the gap above relay 3 blocked for cells    100       2,365,610         east column's foot and gap
 =========================================  ========  ================  ====================================
 
 Detailed routing of the first build was stopped after ten iterations, since it was not converging as release 1.0's
@@ -188,8 +189,14 @@ buffer's nets into the banks' channel, and both are needed there.
 The route guides of that trial inside the gap (x 3,758 to 3,856 um, y 151 to 475 um) add up to about 280,000 um,
 against 185,000 um in release 1.0's top. New there are the receiver's own nets (18,000 um), since the receiver now
 spreads down towards relay 3 instead of standing at the scheduler's height, and the relay's words into it (10,000 um).
-Buffered and internal nets add 82,000 um. Where the receiver stands is therefore the next thing to fix; it is not
-fixed yet.
+Buffered and internal nets add 82,000 um.
+
+``baedf04`` therefore puts a soft placement blockage over the gap above relay 3, up to the banks' top, so that the
+placer keeps cells out of it and the gap carries routing. The receiver then stood higher, at (3,967, 715) um, the
+placed top's worst setup path read +0.101 ns, and global routing after the clock tree overflowed by 100 with
+2,365,610 um of wire, the least of these builds, with worst slacks of -3.593 ns (setup) and -0.457 ns (hold) on the
+global routes. That is one build, and the two builds of the same files before it differed by 300, so it is a step, not
+a result; detailed routing of it has not been run.
 
 Shift mode on release 1.0's top
 -------------------------------

@@ -73,6 +73,7 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 relay root, hde_top    ``b50cd11``   global routing    -4.756   n/a       -6.058  153       n/a     see record
 1.1 relay root 2, hde_top  ``16427f5``   global routing    -4.832   n/a       -0.572  455       n/a     see record
 1.1 relay 3 narrow trial   ``92e4d9f``   global routing    -7.959   n/a       -6.769  348       n/a     see record
+1.1 gap blockage, hde_top  ``baedf04``   global routing    -3.593   n/a       -0.457  100       n/a     see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records

@@ -23,8 +23,9 @@ its clearing write's register cycle was cleared again. Release 1.1's RTL, bench,
 have landed on main: the map pins on the west edge with an input stage and four relay stages to the receiver beside
 the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its placed top meets setup
 and hold on every relay hop. Its first top builds (on release 1.0's lane) showed congestion at the east column's
-foot: the regions now release before the clock tree, and the relay has a clock root of its own, which took global
-routing's overflow from 407 to 153, where release 1.0 had none (`runs/release11_placement.rst`). Release 1.1 is not
+foot: the regions now release before the clock tree, the relay has a clock root of its own, and a soft blockage keeps
+cells out of the gap beside the result banks, which took global routing's overflow from 407 to 100, where release
+1.0 had none (`runs/release11_placement.rst`). Release 1.1 is not
 routed clean, nor signed off, yet. The figures below are release 1.0's.
 
 ## Targets
@@ -162,7 +163,8 @@ Open:
   and was stopped. A second build of the same files overflowed by 455, after a slightly different clock tree, so the
   congestion there is marginal; a trial with relay 3 in half the gap's width gave 348 and was not taken. The route
   guides through the gap show the receiver's own nets and the relay's words into it as new there, since the receiver
-  now spreads down towards relay 3; where it stands is not fixed yet. The flow's worst slacks on the global routes (-4.832 ns) are long nets whose drivers
+  now spreads down towards relay 3. A soft placement blockage over the gap above relay 3 (`baedf04`) lifted the
+  receiver and took the overflow to 100, in one build; detailed routing of it has not been run. The flow's worst slacks on the global routes (-4.832 ns) are long nets whose drivers
   were sized on the placed estimate: `framing_error` into the register block's read data, a broadcast bit, and the
   BIST hold's reset, which now reaches the relay along the whole strip (recovery -1.664 ns). One uninterrupted `make signoff` then has to
   pass, after the new figures are recorded for the sign-off `record` check, which compares against release 1.0's in
