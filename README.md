@@ -186,5 +186,5 @@ Open:
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700 (release 1.0).
 
-CI passed on a clean clone of `16427f5`, 24 of 24 steps, in about 17 minutes with an empty HOME, beside a trial build
-of the top on the same machine; the commits after it change the run record, its picture and this file only.
+CI passed on a clean clone of `baedf04`, 24 of 24 steps, in about 21 minutes with an empty HOME; the commits after it
+change documents, the run record and this file only.
