@@ -25,8 +25,8 @@ the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group
 and hold on every relay hop. Its first top builds (on release 1.0's lane) showed congestion at the east column's
 foot: the regions now release before the clock tree, the relay has a clock root of its own, and a soft blockage keeps
 cells out of the gap beside the result banks, which took global routing's overflow from 407 to 100, where release
-1.0 had none (`runs/release11_placement.rst`). Release 1.1 is not
-routed clean, nor signed off, yet. The figures below are release 1.0's.
+1.0 had none (`runs/release11_placement.rst`). Release 1.1 is not routed clean, nor signed off, yet. The figures
+below are release 1.0's.
 
 ## Targets
 
