@@ -13,6 +13,12 @@ mkdir -p "$OUT"
 LANE_RESULTS=build/hde_lane/results/ihp-sg13g2/hde_lane/base
 TOP_RESULTS=build/hde_top/results/ihp-sg13g2/hde_top/base
 JOBS=${SIGNOFF_JOBS:-6}
+# SIGNOFF_RELEASE=1 runs the sign-off command with --release on all three: every check and the release bars, with
+# nothing open, so that one 'make signoff' also gives the release verdict
+RELEASE=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  RELEASE=(--release)
+fi
 results=()
 failed=0
 
@@ -33,13 +39,13 @@ step() {
 # The sign-off command, every check, at both levels and on the ECO; OWN_ONLY=1 runs only the own checks below, beside sign-off
 # runs started by hand (flat timing then reads their parasitics through FLAT_SIGNOFF_LANE and FLAT_SIGNOFF_TOP)
 if [ "${OWN_ONLY:-0}" != 1 ]; then
-  step signoff_lane signoff run signoff/hde_lane.toml -j "$JOBS" --out build/signoff/hde_lane
+  step signoff_lane signoff run signoff/hde_lane.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_lane
   # The top and the ECO read the lane's verdict (levels), and run side by side after it
   echo "=== signoff_top and signoff_eco, side by side"
   start=$SECONDS
-  signoff run signoff/hde_top.toml -j "$JOBS" --out build/signoff/hde_top >"$OUT/signoff_top.log" 2>&1 &
+  signoff run signoff/hde_top.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_top >"$OUT/signoff_top.log" 2>&1 &
   top_pid=$!
-  signoff run signoff/hde_top_eco.toml -j "$JOBS" --out build/signoff/hde_top_eco >"$OUT/signoff_eco.log" 2>&1 &
+  signoff run signoff/hde_top_eco.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_top_eco >"$OUT/signoff_eco.log" 2>&1 &
   eco_pid=$!
   for pair in "signoff_top $top_pid" "signoff_eco $eco_pid"; do
     set -- $pair

@@ -162,17 +162,20 @@ set fifo_y [$keepout yMin]
 set along [expr {$gap_x - [$core xMin]}]
 set length [expr {$along + ($fifo_y - $strip_y) + abs($fifo_x - $gap_x)}]
 
-# Region sizes: full strip height less two rows each side, or the gap's width less 2 um each side in the column. The
-# relays' cells fill 40% of their regions, and the input stage's half of its own, which keeps its residue encoders
-# short: at 40% their hop to relay0 had 0.44 ns of setup slack at placement, at half 0.80 ns. The input stage leaves
-# 10 um at the west edge for the port buffers.
-set utilization [dict create u_map_input 0.50 u_map_relay0 0.40 u_map_relay1 0.40 u_map_relay2 0.40 u_map_relay3 0.40]
+# Region sizes: full strip height less two rows each side, or in the column the west half of the gap, against the
+# lane, less 2 um at the lane's side. The relays in the strip fill 40% of their regions, and the input stage half of
+# its own, which keeps its residue encoders short: at 40% their hop to relay0 had 0.44 ns of setup slack at
+# placement, at half 0.80 ns. Relay3 fills 60% of its region, so that the gap's east half stays free at the mouth of
+# the banks' channel: across the gap's whole width, relay3 sent the result buffer's nets between the strip and the
+# banks' channel over the north edge of the lower bank, where detailed routing needed 64 iterations and kept three
+# shorts against the bank's supply straps. The input stage leaves 10 um at the west edge for the port buffers.
+set utilization [dict create u_map_input 0.50 u_map_relay0 0.40 u_map_relay1 0.40 u_map_relay2 0.40 u_map_relay3 0.60]
 set port_room [expr {round(10.0 * $dbu)}]
 set spacing [expr {round(4.0 * $dbu)}]
 set edge_rows 2
 set strip_rows [expr {($strip_y2 - $strip_y1) / $row_pitch}]
 set region_height [expr {($strip_rows - 2 * $edge_rows) * $row_pitch}]
-set column_width [expr {($bank_x - $column_x) - round(4.0 * $dbu)}]
+set column_width [expr {(($bank_x - $column_x) / 2 / $site_pitch) * $site_pitch - round(2.0 * $dbu)}]
 set clearance [expr {round(40.0 * $dbu)}]
 
 proc ::relay_area {insts} {
@@ -284,9 +287,10 @@ foreach stage $stages {
 }
 puts "Relay regions: hops of [join $hops {, }] um from the input stage to a FIFO beside the keep-out's south end"
 
-# Keep the placer's cells out of the gap above relay3, up to the banks' top, with a soft blockage
-# The gap carries the receiver's words north and the result buffer's nets into the banks' channel. With the receiver
-# spreading down into it, global routing after the clock tree overflowed by 153 to 455 there; kept out, by 100.
+# Keep the placer's cells out of the rest of the gap with soft blockages: above relay3 up to the banks' top, and the
+# gap's east half beside relay3 from the strip's top up to the banks' top. The gap carries the receiver's words north
+# and the result buffer's nets into the banks' channel. With the receiver spreading down into it, global routing after
+# the clock tree overflowed by 153 to 455 there; with the gap above relay3 kept free, by 100.
 set relay3_box [lindex [[$block findRegion u_map_relay3_region] getBoundaries] 0]
 set bank_top [$core yMin]
 foreach inst [$block getInsts] {
@@ -296,5 +300,8 @@ foreach inst [$block getInsts] {
 }
 set gap_blockage [odb::dbBlockage_create $block [$relay3_box xMin] [$relay3_box yMax] [$relay3_box xMax] $bank_top]
 $gap_blockage setSoft
-puts [format "Relay regions: soft blockage over the gap from %.1f to %.1f um" [expr {[$relay3_box yMax] / double($dbu)}] \
+set mouth_blockage [odb::dbBlockage_create $block [$relay3_box xMax] $strip_y2 $bank_x $bank_top]
+$mouth_blockage setSoft
+puts [format "Relay regions: soft blockages over the gap from %.1f to %.1f um above relay3, and from %.1f to %.1f um east of it" \
+  [expr {[$relay3_box yMax] / double($dbu)}] [expr {$bank_top / double($dbu)}] [expr {$strip_y2 / double($dbu)}] \
   [expr {$bank_top / double($dbu)}]]
