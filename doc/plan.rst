@@ -433,21 +433,25 @@ The result banks lie below the strip in the south-east corner, next to the resul
 The map pins lie on the west edge within the south strip's height, on Metal3, next to the map builder. The map input
 stage stands at the pins and its words travel east along the strip and north in the east column to the receiver's
 FIFO, which stands beside the scheduler west of the keep-out's south end. The path's length follows from where the
-FIFO is placed. In release 1.1's placed top it runs about 4,560 um: from the pins at (0, 88) um through the input
-stage's registers at (101, 72) um to the FIFO at (3,961, 656) um. With at most about 1,250 um between register
-stages, since a 1,250 um hop of buffered wire takes well under half a core period at the slow corner, the path needs
-four relay stages. They stand at (256, 77), (1,487, 80), (2,718, 80) and (3,802, 221) um, which gives hops of about
-160, 1,230, 1,230, 1,230 and 460 um between the regions' centres. Relay stage 0 stands right beside the input stage,
-because the residue encoders take most of a core period and leave little for wire. Relay stage 3 stands in the gap
-between the south-east lane and the result banks, north of the strip, so that the result buffer's logic at the
-column's foot keeps its place. Each stage has a placement region of its own, computed from the lanes, the strip, the
+FIFO is placed. In release 1.1's placed top (``9510502``, 8 threads) it runs about 4,600 um: from the pins at (0, 88)
+um through the input stage's registers at (102, 72) um to the FIFO's at (3,962, 691) um. With at most about 1,250 um
+between register stages, since a 1,250 um hop of buffered wire takes well under half a core period at the slow
+corner, the path needs four relay stages. Their registers stand at (256, 77), (1,503, 77), (2,753, 80) and (3,785,
+285) um, and their regions' centres are 159, 1,248, 1,247, 1,224 and 436 um apart from the input stage's to a point
+beside the keep-out's south end. Relay stage 0 stands right beside the input stage,
+because the residue encoders take most of a core period and leave little for wire. Relay stage 3 stands in the west
+half of the gap between the south-east lane and the result banks, against the lane and north of the strip, so that
+the result buffer's logic at the column's foot keeps its place and the gap's east half stays free at the mouth of the
+banks' channel. Each stage has a placement region of its own, computed from the lanes, the strip, the
 banks and the keep-out (``flow/hde_top/relay_regions.tcl``). The placer of this OpenROAD diverges on a group whose
 region is smaller than half the core, so the stages' cells are held in their regions through global placement and
 fenced into them only for the repair and legalization after it. The regions are released before the clock tree, so
-that hold cells and later repair cells on the stages' nets find free sites beside them. A soft placement blockage
-over the gap above relay stage 3, up to the banks' top, keeps other cells out of it: the gap carries the receiver's
-words north and the result buffer's nets into the banks' channel, and with the receiver spreading into it global
-routing overflowed there.
+that hold cells and later repair cells on the stages' nets find free sites beside them. Soft placement blockages
+over the rest of the gap, above relay stage 3 and east of it up to the banks' top, keep other cells out of it: the
+gap carries the receiver's words north and the result buffer's nets between the strip and the banks' channel. With
+the receiver spreading into the gap, global routing overflowed there; with relay stage 3 across the gap's whole
+width, those result-buffer nets crossed the lower bank's pin edge instead, where detailed routing converged slowly
+against the bank's supply straps.
 
 Floorplan changes after the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,10 +14,14 @@ LANE_RESULTS=build/hde_lane/results/ihp-sg13g2/hde_lane/base
 TOP_RESULTS=build/hde_top/results/ihp-sg13g2/hde_top/base
 JOBS=${SIGNOFF_JOBS:-6}
 # SIGNOFF_RELEASE=1 runs the sign-off command with --release on all three: every check and the release bars, with
-# nothing open, so that one 'make signoff' also gives the release verdict
+# nothing open, so that one 'make signoff' also gives the release verdict. SIGNOFF_RECORD=1 adds --record, which
+# writes each run's main figures into runs/signoff.csv for the record check of later runs.
 RELEASE=()
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  RELEASE=(--release)
+  RELEASE+=(--release)
+fi
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  RELEASE+=(--record)
 fi
 results=()
 failed=0
@@ -36,27 +40,39 @@ step() {
   tail -n 4 "$OUT/$name.log"
 }
 
-# The sign-off command, every check, at both levels and on the ECO; OWN_ONLY=1 runs only the own checks below, beside sign-off
-# runs started by hand (flat timing then reads their parasitics through FLAT_SIGNOFF_LANE and FLAT_SIGNOFF_TOP)
-if [ "${OWN_ONLY:-0}" != 1 ]; then
-  step signoff_lane signoff run signoff/hde_lane.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_lane
+# The sign-off command, every check, at both levels and on the ECO, in the background beside the own checks below;
+# OWN_ONLY=1 runs only the own checks, beside sign-off runs started by hand (flat timing then reads their parasitics
+# through FLAT_SIGNOFF_LANE and FLAT_SIGNOFF_TOP). Each sign-off run takes JOBS threads, and the own checks
+# OWN_JOBS (default 3) while the sign-off runs, so that the machine's 15 cores are not oversubscribed.
+signoff_runs() {
+  local start=$SECONDS
+  if signoff run signoff/hde_lane.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_lane >"$OUT/signoff_lane.log" 2>&1; then
+    echo "pass  signoff_lane ($((SECONDS - start)) s)" >>"$OUT/signoff_results.txt"
+  else
+    echo "FAIL  signoff_lane ($((SECONDS - start)) s)" >>"$OUT/signoff_results.txt"
+  fi
   # The top and the ECO read the lane's verdict (levels), and run side by side after it
-  echo "=== signoff_top and signoff_eco, side by side"
   start=$SECONDS
   signoff run signoff/hde_top.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_top >"$OUT/signoff_top.log" 2>&1 &
-  top_pid=$!
+  local top_pid=$!
   signoff run signoff/hde_top_eco.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_top_eco >"$OUT/signoff_eco.log" 2>&1 &
-  eco_pid=$!
+  local eco_pid=$!
   for pair in "signoff_top $top_pid" "signoff_eco $eco_pid"; do
     set -- $pair
     if wait "$2"; then
-      results+=("pass  $1 ($((SECONDS - start)) s)")
+      echo "pass  $1 ($((SECONDS - start)) s)" >>"$OUT/signoff_results.txt"
     else
-      results+=("FAIL  $1 ($((SECONDS - start)) s)")
-      failed=$((failed + 1))
+      echo "FAIL  $1 ($((SECONDS - start)) s)" >>"$OUT/signoff_results.txt"
     fi
-    tail -n 4 "$OUT/$1.log"
   done
+}
+OWN=$JOBS
+if [ "${OWN_ONLY:-0}" != 1 ]; then
+  echo "=== sign-off of the lane, then the top and the ECO side by side, in the background"
+  : >"$OUT/signoff_results.txt"
+  signoff_runs &
+  signoff_pid=$!
+  OWN=${OWN_JOBS:-3}
 fi
 
 # Floorplan, utilization, keep-out, channels, pins, macros, decap and spares on the final databases
@@ -87,13 +103,9 @@ step scan_in_top scan_in $TOP_RESULTS/6_final.odb
 step scan_in_lane_bad must_fail "not a scan flop's SCD" scan_in $LANE_RESULTS/6_final.odb tests/cases/scan_in_to_logic.tcl
 step scan_in_top_bad must_fail "not scan_en" scan_in $TOP_RESULTS/6_final.odb tests/cases/scan_en_lane_cut.tcl
 
-# Flat timing across the hierarchy, every mode, slow and fast, on the sign-off's extracted parasitics
-step flat_timing bash scripts/flat_timing.sh
-step flat_timing_bad_inputs bash scripts/test_flat_timing.sh
-
 # The strict antenna deck on the top's GDS, and the fill and antenna checks on their bad inputs
 step strict_antenna bash scripts/strict_antenna.sh build/hde_top/fill/hde_top_filled.gds hde_top \
-  "$OUT/strict_antenna.lyrdb" "$JOBS" 120
+  "$OUT/strict_antenna.lyrdb" "$OWN" 120
 step fill_antenna_bad_inputs bash scripts/test_fill_antenna.sh
 
 # Pin shapes on the grid at the top, outside the kit's SRAM cells, which the top's DRC checks inside the lanes only
@@ -102,9 +114,28 @@ step pin_grid_top python3 scripts/pin_grid.py build/hde_top/fill/hde_top_filled.
 # The ECO's base layers against the frozen top's, and the XOR once more with one base-layer shape of the ECO moved
 ECO_GDS=build/hde_top/fill_eco/hde_top_filled.gds
 step base_xor_eco klayout -b -r scripts/base_xor.py -rd frozen=build/hde_top/fill/hde_top_filled.gds -rd eco=$ECO_GDS \
-  -rd topcell=hde_top -rd threads="$JOBS"
-step base_xor_eco_bad_input env BASE_XOR_WORK=build/own_checks/base_xor BASE_XOR_THREADS="$JOBS" \
+  -rd topcell=hde_top -rd threads="$OWN"
+step base_xor_eco_bad_input env BASE_XOR_WORK=build/own_checks/base_xor BASE_XOR_THREADS="$OWN" \
   bash scripts/test_base_xor.sh build/hde_top/fill/hde_top_filled.gds $ECO_GDS hde_top
+
+# Wait for the sign-off runs, whose verdicts count as steps, and whose parasitics flat timing reads
+if [ "${OWN_ONLY:-0}" != 1 ]; then
+  echo "=== waiting for the sign-off runs"
+  wait "$signoff_pid"
+  for name in signoff_lane signoff_top signoff_eco; do
+    line=$(grep " $name (" "$OUT/signoff_results.txt")
+    if [ -z "$line" ]; then
+      line="FAIL  $name (no result)"
+    fi
+    results+=("$line")
+    case $line in FAIL*) failed=$((failed + 1)) ;; esac
+    tail -n 4 "$OUT/$name.log"
+  done
+fi
+
+# Flat timing across the hierarchy, every mode, slow and fast, on the sign-off's extracted parasitics
+step flat_timing bash scripts/flat_timing.sh
+step flat_timing_bad_inputs bash scripts/test_flat_timing.sh
 
 echo "=== summary"
 printf '%s\n' "${results[@]}"
