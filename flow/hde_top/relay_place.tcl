@@ -125,3 +125,62 @@ foreach inst [array names ::relay_stage] {
   incr held
 }
 puts "Relay place: $held cells held in their stages' regions for global placement"
+
+# Decap in relay 3's region: one sg13g2_decap_8 in every row, held there outside the stage's group, as the other fixed
+# decap is (relay_fences.tcl)
+# Relay 3's registers, the logic before them and the repair's buffers on their nets fill the region's lower rows: at
+# 60% the routed top of c4e508d kept a 50 um square there 94% full with 1.66% decap, and the repair stage's decap
+# found no free site. One decap_8 a row gives the region about 8% of its area in decap before the cells are placed.
+set decap_master [[ord::get_db] findMaster sg13g2_decap_8]
+if {$decap_master eq "NULL"} {
+  error "relay place: no sg13g2_decap_8 master"
+}
+set decap_width [$decap_master getWidth]
+lassign $::relay_box(u_map_relay3) x1 y1 x2 y2
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[info exists ::relay_stage($inst)] || ![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+    continue
+  }
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_pitch} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+set decaps 0
+set row 0
+for {set y $y1} {$y + $row_pitch <= $y2} {incr y $row_pitch} {
+  # Alternate between the region's west and east ends, and step along past any fixed cell
+  set x [expr {$row % 2 == 0 ? $x1 + $site_pitch : $x2 - $decap_width - $site_pitch}]
+  set step [expr {$row % 2 == 0 ? $site_pitch : -$site_pitch}]
+  set placed 0
+  while {$x >= $x1 && $x + $decap_width <= $x2} {
+    set free 1
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {$x < [lindex $span 1] && $x + $decap_width > [lindex $span 0]} {
+          set free 0
+        }
+      }
+    }
+    if {$free} {
+      set decap [odb::dbInst_create $block $decap_master "relay3_decap_$row"]
+      $decap setOrient [dict get $row_orient $y]
+      $decap setLocation $x $y
+      $decap setPlacementStatus FIRM
+      incr decaps
+      set placed 1
+      break
+    }
+    incr x $step
+  }
+  if {!$placed} {
+    error "relay place: no free site for a decap in relay 3's row at [expr {$y / 1000.0}] um"
+  }
+  incr row
+}
+global_connect
+puts "Relay place: $decaps sg13g2_decap_8 held in relay 3's region, one a row"

@@ -168,10 +168,11 @@ set length [expr {$along + ($fifo_y - $strip_y) + abs($fifo_x - $gap_x)}]
 # placement, at half 0.80 ns. Relay3 stands in the gap's west half, so that its east half stays free at the mouth of
 # the banks' channel: across the gap's whole width, relay3 sent the result buffer's nets between the strip and the
 # banks' channel over the north edge of the lower bank, where detailed routing needed 64 iterations and kept three
-# shorts against the bank's supply straps. Relay3 fills half of its region: at 60%, with the hold and repair cells
-# around it, one 50 um square of its rows ended 94% full with 1.66% decap, and the repair stage's decap found no
-# site there. The input stage leaves 10 um at the west edge for the port buffers.
-set utilization [dict create u_map_input 0.50 u_map_relay0 0.40 u_map_relay1 0.40 u_map_relay2 0.40 u_map_relay3 0.50]
+# shorts against the bank's supply straps. Relay3 fills 60% of its region, and a decap cell in each of its rows holds
+# room for decap (relay_place.tcl): at half full, one build's receiver spread into the banks' channel and its nets
+# crossed the upper bank, where detailed routing converged as slowly as before. The input stage leaves 10 um at the
+# west edge for the port buffers.
+set utilization [dict create u_map_input 0.50 u_map_relay0 0.40 u_map_relay1 0.40 u_map_relay2 0.40 u_map_relay3 0.60]
 set port_room [expr {round(10.0 * $dbu)}]
 set spacing [expr {round(4.0 * $dbu)}]
 set edge_rows 2
