@@ -38,7 +38,8 @@ proc is_diode {master} {
   return [string match sg13g2_antenna* [$master getName]]
 }
 
-# The source port of a net, through buffers only (inverters would change the held value)
+# The source port of a net, through buffers and the hold repair's delay cells only (inverters would change the held
+# value)
 proc buffered_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -50,7 +51,7 @@ proc buffered_source {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set master [[$iterm getInst] getMaster]
-        if {[regexp {^sg13g2_buf_[0-9]+$} [$master getName]]} {
+        if {[regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1)$} [$master getName]]} {
           set next [[[$iterm getInst] findITerm A] getNet]
         }
       }
