@@ -1317,6 +1317,204 @@ module hde_tb;
     check_read_count("edges");
   endtask
 
+  // disc rows told apart
+
+  // A table write that lands in another disc entry leaves that row with the other entry's half-width. The two tables
+  // of disc_rows_tables give every pair of rows a different half-width in at least one of them (i mod 7, then i div 7).
+  // The ground is flat in the columns that the pads read, so every plane is level and a site's clearance code is the
+  // height of the tallest spike inside its disc. A spike is kept only where some interior site's code then shows a
+  // change of one row to another half-width of the table that no code showed before, and no earlier one is lost.
+  localparam int GROUND = 1000;
+  localparam int WIDTH_VALUES = 7;
+  localparam int INTERIOR_ROWS = 20;
+  localparam int INTERIOR_COLUMNS = 10;
+  localparam int SPIKE_ATTEMPTS = 20000;
+
+  typedef struct {
+    int entry;
+    int offset;
+    int height;
+  } spike_t;
+
+  typedef spike_t spike_list_t [$];
+  typedef logic [DISC_ENTRIES * WIDTH_VALUES - 1:0] width_changes_t;
+
+  int spike [ROWS][COLUMNS];
+
+  function automatic int interior_row(input int site);
+    return 24 + 4 * (site / INTERIOR_COLUMNS);
+  endfunction
+
+  function automatic int interior_column(input int site);
+    return 24 + 8 * (site % INTERIOR_COLUMNS);
+  endfunction
+
+  // spikes within reach of a site's disc, whose half-widths are below 7
+  function automatic spike_list_t spikes_near(input int site);
+    spike_list_t near;
+    int row;
+    int column;
+    row = interior_row(site);
+    column = interior_column(site);
+    for (int i = 0; i < DISC_ENTRIES; i++) begin
+      for (int x = -WIDTH_VALUES + 1; x < WIDTH_VALUES - 1; x++) begin
+        if (spike[row + i - 24][column + x] != 0) begin
+          near.push_back('{entry: i, offset: x, height: spike[row + i - 24][column + x]});
+        end
+      end
+    end
+    return near;
+  endfunction
+
+  // tallest spike inside the disc, with one row at another half-width
+  function automatic int tallest_spike(input spike_list_t near, input hde_tables tables, input int entry,
+                                       input int width);
+    int tallest;
+    tallest = 0;
+    foreach (near[k]) begin
+      int half;
+      half = (near[k].entry == entry) ? width : tables.half_width[near[k].entry];
+      if (near[k].offset >= -half && near[k].offset < half && near[k].height > tallest) begin
+        tallest = near[k].height;
+      end
+    end
+    return tallest;
+  endfunction
+
+  // changes of one row's half-width that show in a site's clearance code
+  function automatic width_changes_t changes_shown(input hde_tables tables, input int site);
+    spike_list_t near;
+    width_changes_t shown;
+    int tallest;
+    near = spikes_near(site);
+    tallest = tallest_spike(near, tables, -1, 0);
+    shown = '0;
+    foreach (near[k]) begin
+      for (int width = 0; width < WIDTH_VALUES; width++) begin
+        if (width != tables.half_width[near[k].entry]
+            && tallest_spike(near, tables, near[k].entry, width) != tallest) begin
+          shown[near[k].entry * WIDTH_VALUES + width] = 1'b1;
+        end
+      end
+    end
+    return shown;
+  endfunction
+
+  // Place spikes, tallest first, at random samples of the columns that no pad reads. Returns the number of changes
+  // that no clearance code shows.
+  function automatic int place_spikes(input hde_tables tables, output int placed, output int attempts);
+    width_changes_t shown [INTERIOR_ROWS * INTERIOR_COLUMNS];
+    width_changes_t wanted;
+    width_changes_t all_shown;
+    int height;
+    wanted = '0;
+    for (int i = 0; i < DISC_ENTRIES; i++) begin
+      for (int width = 0; width < WIDTH_VALUES; width++) begin
+        wanted[i * WIDTH_VALUES + width] = (width != tables.half_width[i]);
+      end
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        spike[r][c] = 0;
+      end
+    end
+    foreach (shown[site]) begin
+      shown[site] = '0;
+    end
+    all_shown = '0;
+    height = 250;
+    placed = 0;
+    attempts = 0;
+    while (attempts < SPIKE_ATTEMPTS && height > 0 && all_shown != wanted) begin
+      int row;
+      int column;
+      width_changes_t trial [INTERIOR_ROWS * INTERIOR_COLUMNS];
+      width_changes_t trial_shown;
+      attempts++;
+
+      // pads read columns 0 to 3 of every 8, since their column offsets are multiples of 8
+      row = random_range(0, ROWS - 1);
+      column = 8 * random_range(0, COLUMNS / 8 - 1) + random_range(4, 7);
+      if (spike[row][column] != 0) begin
+        continue;
+      end
+      spike[row][column] = height;
+      trial = shown;
+      trial_shown = '0;
+      foreach (trial[site]) begin
+        if (row >= interior_row(site) - 24 && row < interior_row(site) + 24
+            && column > interior_column(site) - WIDTH_VALUES && column < interior_column(site) + WIDTH_VALUES - 1) begin
+          trial[site] = changes_shown(tables, site);
+        end
+        trial_shown |= trial[site];
+      end
+
+      // keep a spike that adds a change and hides none
+      if ((trial_shown & ~all_shown) != '0 && (all_shown & ~trial_shown) == '0) begin
+        shown = trial;
+        all_shown = trial_shown;
+        height--;
+        placed++;
+      end else begin
+        spike[row][column] = 0;
+      end
+    end
+    return $countones(wanted & ~all_shown);
+  endfunction
+
+  // flat ground with the spikes, checked against the model: level planes, and codes that are the tallest spike
+  task automatic disc_rows_frame(input hde_tables tables, input string label, output hde_frame frame);
+    hde_model model;
+    int unseen;
+    int placed;
+    int attempts;
+    int errors_before;
+    unseen = place_spikes(tables, placed, attempts);
+    note($sformatf("%s: %0d spikes from %0d tries, %0d changes of one row's half-width shown by no site", label,
+                   placed, attempts, unseen));
+    if (unseen != 0) begin
+      fail($sformatf("%s: %0d changes of one disc row's half-width would leave every result as it is", label, unseen));
+    end
+    frame = new(label);
+    for (int r = 0; r < ROWS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        frame.sample[r][c] = 12'(GROUND + spike[r][c]);
+      end
+    end
+    model = predict(frame, tables, frame_upsets);
+    errors_before = error_count;
+    for (int site = 0; site < INTERIOR_ROWS * INTERIOR_COLUMNS && error_count - errors_before < 4; site++) begin
+      int index;
+      logic [31:0] word;
+      index = 16 * (interior_row(site) / 4) + interior_column(site) / 8;
+      word = model.result[index];
+      if (word[11:10] != 2'b00 || word[22:15] != 8'd0
+          || int'(word[30:23]) != tallest_spike(spikes_near(site), tables, -1, 0)) begin
+        fail($sformatf("%s: the model's result for site %0d does not show the tallest spike: %s", label, index,
+                       hde_model::describe(word)));
+      end
+    end
+  endtask
+
+  // two tables with every row's half-width below 7, and pads on columns that are multiples of 8
+  function automatic hde_tables disc_rows_tables(input bit by_remainder);
+    hde_tables tables;
+    int pad_rows [4] = '{-24, -24, 20, 20};
+    int pad_columns [4] = '{-24, 16, 16, -24};
+    tables = new();
+    for (int h = 0; h < 8; h++) begin
+      for (int l = 0; l < 4; l++) begin
+        tables.set_geometry(4 * h + l, pad_rows[l], pad_columns[l]);
+      end
+    end
+    for (int i = 0; i < DISC_ENTRIES; i++) begin
+      tables.set_half_width(i, by_remainder ? i % WIDTH_VALUES : i / WIDTH_VALUES);
+    end
+    tables.tilt_limit = 8;
+    tables.clearance_limit = 120;
+    return tables;
+  endfunction
+
   // smallest disc
 
   task automatic test_small_disc();
@@ -1359,6 +1557,20 @@ module hde_tb;
     wait_source(200000, "small disc");
     wait_results(100000, "small disc");
     check_read_count("small disc");
+
+    // two more tables that tell every disc row from every other, each on a map of its own
+    start_read_count();
+    for (int pass = 0; pass < 2; pass++) begin
+      hde_frame frame;
+      tables = disc_rows_tables(pass == 0);
+      disc_rows_frame(tables, (pass == 0) ? "disc rows, i mod 7" : "disc rows, i div 7", frame);
+      change_tables(tables, "disc rows");
+      expect_reads(tables);
+      send_frame(frame, tables, 1'b1, 0.0);
+    end
+    wait_source(200000, "disc rows");
+    wait_results(100000, "disc rows");
+    check_read_count("disc rows");
   endtask
 
   // memory BIST
