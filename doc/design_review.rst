@@ -124,7 +124,7 @@ run that covers each finding and whether it has been run. Bench runs are named b
      - Chain 9 holds ``tck``, ``reg_clk`` and ``clk`` flops. A ``tck`` flop whose clock arrives about 1.2 ns before the next ``clk`` flop's loses a bit on every shift at the fast corner, and no check reported it.
      - serious
      - All three clocks run at 40 ns as one synchronous group in ``shift``, every change of clock along a chain has a lockup latch, and the chains are ordered so that shift hold is met at the fast corner.
-     - Sign-off ``timing`` in ``shift`` at the fast corner with no exception between the clocks, and the scan shift simulation through every chain on the final netlist, which now fails on a change of clock without a lockup latch (bad case run). On release 1.0's top: latches at both changes of clock in chain 9, shift hold +0.275 ns across ``clk`` to ``reg_clk``; on release 1.1 not run yet.
+     - Sign-off ``timing`` in ``shift`` at the fast corner with no exception between the clocks, and the scan shift simulation through every chain on the final netlist, which now fails on a change of clock without a lockup latch (bad case run). On release 1.0's top: latches at both changes of clock in chain 9, shift hold +0.275 ns across ``clk`` to ``reg_clk``. On release 1.1's first routed top (``c4e508d``, ``runs/release11_route.rst``) the scan shift simulation passed through all 10 chains (18,169 elements); sign-off ``timing`` in ``shift`` on release 1.1 not run yet.
    * - R17
      - ``tdo`` changes on ``tck``'s falling edge (20 ns) and would have to reach the pin by 19.75 ns in ``shift`` at 40 ns under the TAP's 20 ns budget, about -1 ns of slack.
      - moderate
@@ -134,9 +134,9 @@ run that covers each finding and whether it has been run. Bench runs are named b
      - ``mbist_en`` comes from a TAP register in chain 9, so a pattern with a 1 in it raises the BIST hold two cycles later and would clear the relay's and input stage's flops mid-shift.
      - serious
      - The BIST hold joins the stages' reset ahead of the ``test_mode`` bypass, as for the receiver: they take ``hold_rst_n``.
-     - The scan shift simulation with random data through every chain on the final netlist, with a bad case in which the hold bypasses ``test_mode`` (``tests/cases/scan_bist_hold_bypass.py``): run on release 1.0's netlist with the receiver's pin registers standing in, failing as planted; on release 1.1's netlist not run yet.
+     - The scan shift simulation with random data through every chain on the final netlist, with a bad case in which the hold bypasses ``test_mode`` (``tests/cases/scan_bist_hold_bypass.py``): run on release 1.0's netlist with the receiver's pin registers standing in, failing as planted, and on release 1.1's first routed top (``c4e508d``) with the real input stage and relay, failing as planted (the stages' reset pins unknown while shifting), while the true netlist shifted clean.
    * - R19
      - The FIFO stands beside the scheduler in the east column, so the map path is about 3,800 um east and up to 1,300 um north. Two stages in the strip would leave a last hop of about 2,650 um.
      - minor
      - The length is taken from the placed FIFO, and four relay stages stand at most about 1,250 um apart along it, the last in the east column.
-     - ``make report-relay-top`` on the placed top at ``c51c396``: every hop meets setup and hold at both corners, hops of 117 to 1,233 um (``runs/release11_placement.rst``). Run.
+     - ``make report-relay-top`` on the placed top at ``c51c396``: every hop meets setup and hold at both corners, hops of 117 to 1,233 um (``runs/release11_placement.rst``). Run. On the routed top of ``c4e508d`` with extracted wires: every hop met setup and hold at both corners, the least +0.349 ns setup (residue encoders into relay 0) and +0.078 ns hold (relay 3 into the receiver), ``runs/release11_route.rst``. Run.

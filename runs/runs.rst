@@ -74,6 +74,12 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 relay root 2, hde_top  ``16427f5``   global routing    -4.832   n/a       -0.572  455       n/a     see record
 1.1 relay 3 narrow trial   ``92e4d9f``   global routing    -7.959   n/a       -6.769  348       n/a     see record
 1.1 gap blockage, hde_top  ``baedf04``   global routing    -3.593   n/a       -0.457  100       n/a     see record
+1.1 gap blockage route     ``baedf04``   detailed routing  n/a      n/a       n/a     100       3       see record
+1.1 relay 3 west, trial    ``c4e508d``-  detailed routing  -1.897   n/a       -0.262  140       37      see record
+1.1 route, hde_top         ``c4e508d``   filled GDS        +0.026   n/a       +0.071  81        0       see record
+1.1 sign-off, hde_lane     ``c4e508d``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
+1.1 flat timing, hde_top   ``c4e508d``   own checks        -0.350   -0.350    -0.004  n/a       n/a     see record
+1.1 relay 3 half, hde_top  ``9510502``   detailed routing  -0.782   n/a       -0.720  0         169     see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
@@ -109,3 +115,6 @@ Records
   relay's regions, judged hop by hop on the placed top, the lane-output buffers kept off lane 2, the shift mode's new
   constraints timed on release 1.0's top, and the first top builds: the regions released before the clock tree, and
   the relay's own clock root against the congestion that the registers' tree caused
+* Release 1.1 routed top (``release11_route.rst``): relay 3 in the gap's west half beside the banks' channel, the
+  first routed top of release 1.1 with its repair and fix stages and the relay's routed hop slacks, the lane's
+  sign-off and the own checks on it, and the decap in relay 3's rows

@@ -21,12 +21,12 @@ builder that the requirements put by the west edge; scan shift timed `tck` at 50
 kept the exceptions between `tck` and `clk` in shift; and a set of a write-one-to-clear bit in the first core cycle of
 its clearing write's register cycle was cleared again. Release 1.1's RTL, bench, constraints, floorplan and documents
 have landed on main: the map pins on the west edge with an input stage and four relay stages to the receiver beside
-the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its placed top meets setup
-and hold on every relay hop. Its first top builds (on release 1.0's lane) showed congestion at the east column's
-foot: the regions now release before the clock tree, the relay has a clock root of its own, and a soft blockage keeps
-cells out of the gap beside the result banks, which took global routing's overflow from 407 to 100, where release
-1.0 had none (`runs/release11_placement.rst`). Release 1.1 is not routed clean, nor signed off, yet. The figures
-below are release 1.0's.
+the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its top has been routed
+(`runs/release11_route.rst`): with relay 3 in the west half of the gap beside the result banks, detailed routing
+converged in ten iterations, every relay hop meets setup and hold on the routed top, and the lane's sign-off and most
+own checks ran on it. That build still misses three targets: decap in one square of relay 3's rows, the lane's mutant
+score after the bench's change (since mended by a test), and two port paths under sign-off's extraction. Release 1.1 is not signed off; the
+figures below are release 1.0's.
 
 ## Targets
 
@@ -151,32 +151,40 @@ Release 1.1, landed on main:
   TAP's ports on the project's own 10 ns in `shift`, and the flow repairing `tck`-to-`clk` hold as `shift` times it.
   The scan shift check walks every chain link and fails on a change of clock without a lockup latch, with a bad case
   for that and one for the BIST hold bypassing `test_mode` on the map stages.
-- Floorplan: the map pins on the west edge within the south strip on Metal3, each stage in a region of its own, the
-  floorplan check and its bad top case (pins on the south edge, a stage moved), and a second return buffer at the head
-  of the vertical channel, so that no repair buffer stands over lane 2 at placement.
+- Floorplan: the map pins on the west edge within the south strip on Metal3, each stage in a region of its own
+  (relay 3 in the west half of the gap beside the result banks, with decap held in its rows, and the rest of the gap
+  kept free of cells), the floorplan check and its bad top case (pins on the south edge, a stage moved), and a second
+  return buffer at the head of the vertical channel, so that no repair buffer stands over lane 2 at placement.
 
 Open:
 
-- Release 1.1 is not routed or signed off. Global routing of the top after the clock tree overflows by 153, all at
-  the east column's foot and in the gap between the south-east lane and the result banks, where relay 3's cells fill
-  the gap's width; the first build's detailed routing, with 407 overflow, kept 1,262 violations after ten iterations
-  and was stopped. A second build of the same files overflowed by 455, after a slightly different clock tree, so the
-  congestion there is marginal; a trial with relay 3 in half the gap's width gave 348 and was not taken. The route
-  guides through the gap show the receiver's own nets and the relay's words into it as new there, since the receiver
-  now spreads down towards relay 3. A soft placement blockage over the gap above relay 3 (`baedf04`) lifted the
-  receiver and took the overflow to 100, in one build; detailed routing of it has not been run. The flow's worst slacks on the global routes (-4.832 ns) are long nets whose drivers
-  were sized on the placed estimate: `framing_error` into the register block's read data, a broadcast bit, and the
-  BIST hold's reset, which now reaches the relay along the whole strip (recovery -1.664 ns). One uninterrupted `make signoff` then has to
-  pass, after the new figures are recorded for the sign-off `record` check, which compares against release 1.0's in
-  `runs/signoff.csv`.
-- At placement the top's worst setup path is -0.003 ns (release 1.0: -0.004 ns), and the hop from the residue
-  encoders to relay 0 has +0.840 ns before the clock tree.
-- A global routing of the last trial placement overflowed by 115, all at the east column's foot beside relay 3,
-  where release 1.0 had none (`runs/release11_placement.rst`).
-- Cells at lane 3's east edge beside relay 3 are legalized by up to 170.4 um at placement.
+- Release 1.1 is not signed off, and no release 1.1 figure is recorded for the sign-off `record` check. Its top was
+  routed twice (`runs/release11_route.rst`). The routed top of `c4e508d` passed the fix stage (+0.026 ns setup, +0.071
+  ns hold in `func` on the flow's extraction), and every relay hop met setup and hold on its extracted wires (the
+  residue encoders into relay 0 +0.349 ns slow). On it:
+  - one 50 um square of relay 3's rows held 1.66% decap, against 3%: relay 3's cells and the buffers on their nets
+    filled 94% of it. `893c640` holds one decap cell in each of relay 3's rows before placement; its build had not
+    ended when this was written.
+  - the lane's sign-off failed `mutants`, 25 of 30 caught against 26 needed: the top bench's random test, changed
+    with release 1.1, no longer caught a disc entry that loads on another entry's write. `d587d6d` adds frames to
+    `test=small_disc` that tell every disc row from every other; with it the lane's `mutants` passed at 26 of 30 in
+    a run of the lane's `design`, `bench` and `mutants` checks.
+  - flat timing on the top's sign-off extraction missed setup by 0.350 ns at the `scan_out[6]` port (a long wire from
+    above the banks to the port at x 2,924 um) and hold by 0.004 ns at `m_res_tdata[2]`, where the fix stage, on the
+    flow's extraction, saw none.
+  - the top's and the ECO's sign-off, the strict antenna deck, the pin grid and the base-layer XOR were not run to
+    the end.
+- Relay 3 at half its region (`9510502`) left room for decap, but in that build the receiver spread below the upper
+  bank and detailed routing stood at 169 violations after eleven iterations; it was stopped, and `893c640` went back
+  to 60% with decap held in relay 3's rows.
+- The top's detailed routing of `baedf04` (relay 3 across the gap) needed 64 iterations and kept three shorts over
+  the lower bank; relay 3 now keeps to the gap's west half.
+- `make signoff` now runs the own checks beside the sign-off runs (`scripts/signoff.sh`); that order has not yet run
+  end to end. `SIGNOFF_RELEASE=1` gives the release verdict in the same run.
 - The shift mode's one miss on release 1.0's top, the BIST enable's synchronizer (-3.879 ns hold slow, -1.784 ns
   fast), is left to the flow's hold repair; it was shown only in a repair session on release 1.0's database.
-- The scan check's bad case for the BIST hold was run only on release 1.0's netlist, with stand-in registers.
+- The scan check's bad case for the BIST hold has run on release 1.1's first routed top (`c4e508d`), failing as
+  planted, but not yet on a signed-off release 1.1 netlist.
 - The ECO's bench sees a two-cycle clear only when a drop falls in a clear's first core cycle, a few times a run; the
   `rtl` proof stands beside it.
 - Release 1.0's open items stand for it: top setup +0.0080 ns; the ECO's clock slew of 148.28 ps against 150 ps at
@@ -186,5 +194,5 @@ Open:
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700 (release 1.0).
 
-CI passed on a clean clone of `baedf04`, 24 of 24 steps, in about 21 minutes with an empty HOME; the commits after it
+CI passed on a clean clone of `893c640`, 24 of 24 steps, in about 26 minutes with an empty HOME; the commits after it
 change documents, the run record and this file only.
