@@ -146,7 +146,9 @@ What ran on it, and what it found:
   - ``flat_timing`` on the top's sign-off extraction: setup -0.350 ns in ``func`` and ``mbist`` at the slow corner,
     from lane 3's scan output to the ``scan_out[6]`` port (a buffer above the banks drives 2.5 ns of wire to the
     port at (2,924, 0) um, where the fix stage, on the flow's extraction, had left +0.026 ns), and hold -0.004 ns at
-    the fast corner into the ``m_res_tdata[2]`` port.
+    the fast corner into the ``m_res_tdata[2]`` port. Lane 3's scan output leaves it at its north edge, in the
+    horizontal channel; the route runs down the east column and the gap and west along the strip, and with the gap
+    kept free of cells the path has no buffer between (3,763, 488) um, just above the blockage, and the port.
 
   The strict antenna deck, the pin grid and the base-layer XOR were not run: they were stopped for cores.
 
