@@ -25,8 +25,8 @@ the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group
 (`runs/release11_route.rst`): with relay 3 in the west half of the gap beside the result banks, detailed routing
 converged in ten iterations, every relay hop meets setup and hold on the routed top, and the lane's sign-off and most
 own checks ran on it. That build still misses three targets: decap in one square of relay 3's rows, the lane's mutant
-score after the bench's change (since mended by a test), and two port paths under sign-off's extraction. Release 1.1 is not signed off; the
-figures below are release 1.0's.
+score after the bench's change (since mended by a test), and two port paths under sign-off's extraction. Release 1.1
+is not signed off; the figures below are release 1.0's.
 
 ## Targets
 
