@@ -188,8 +188,10 @@ whose results the build reused up to the floorplan stage. Its build, from 12:55 
       violations by iteration:  7,758  2,839  2,317  314  118  65  10  4  4  0
 
 * The repair stage read -0.351 ns setup and -0.362 ns hold in the flow mode before its repair (``c4e508d``: -1.264
-  and -0.263 ns) and changed 1,552 nets. The build was still in the repair stage's routing when this record was
-  written; its later stages, the layout check of the decap and its sign-off are not in this record.
+  and -0.263 ns), changed 1,552 nets and routed them again, clean after eight iterations (11,585 2,579 2,145 240 45 7
+  7 0). After its first round of antenna diodes (29 gate pins) the routing stood at 83 violations after nine
+  iterations (12,692 2,754 2,656 294 132 125 86 83 83) when this record was written, at 14:17. Its later stages, the
+  layout check of the decap and its sign-off are not in this record.
 
 Not run
 -------
