@@ -77,7 +77,8 @@ top: lane
 	$(TOP) route
 	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
 	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
-	$(TOP) eco-fix ECO_FIX_SDC="constraints/hde_top/func.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc" \
+	$(TOP) eco-fix ECO_FIX_SDC="constraints/hde_top/func.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc \
+	  constraints/hde_top/fix_margins.sdc" \
 	  ECO_FIX_SETUP_FLOOR=0
 	$(TOP) do-finish
 	$(TOP) do-gds

@@ -155,3 +155,86 @@ if {$buffers == 0} {
 }
 puts "Lane returns: $buffers buffers at the head of the vertical channel's south half and $buffers in the south strip\
   below it"
+
+# Free sites in the horizontal channel's rows, walking west from a point
+set lane0 [[$block findInst u_lane0] getBBox]
+set horizontal_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$lane2 yMax] && [$box yMax] <= [$lane0 yMin]} {
+    lappend horizontal_rows [list [$box yMin] $row]
+  }
+}
+set horizontal_rows [lmap pair [lsort -integer -index 0 $horizontal_rows] {lindex $pair 1}]
+if {[llength $horizontal_rows] < 4} {
+  error "the horizontal channel has [llength $horizontal_rows] rows"
+}
+proc ::hde_channel_spot {rows x_start width gap site_width} {
+  for {set step 0} {$step < 200} {incr step} {
+    foreach row $rows {
+      set box [$row getBBox]
+      set origin [$box xMin]
+      set x [expr {$x_start - $step * ($width + $gap)}]
+      set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+        continue
+      }
+      set y [$box yMin]
+      if {[::hde_return_free $y $x $width]} {
+        lappend ::hde_return_taken($y) [list $x [expr {$x + $width}]]
+        return [list $row $x]
+      }
+    }
+  }
+  error "no free site in the horizontal channel west of [expr {$x_start / 1000.0}] um"
+}
+
+# The east lanes' scan outputs also return west along the horizontal channel and down the vertical channel
+# Their pins stand at the lanes' east ends, and the short way down the east column crosses the banks' pin channel
+# at the gap's foot, where global routing runs out of vertical tracks. On the c4e508d top the router took the four
+# nets round by the horizontal and vertical channels anyway, about 4.5 mm of wire behind one buffer, and sign-off's
+# extraction read scan_out[6] 0.350 ns short in func. Four fixed buffers a net hold that route with repeaters:
+# beside the lane's pin, halfway along the horizontal channel, at the head of the vertical channel's south half and
+# in the strip below it.
+set scan_buffers 0
+foreach lane {u_lane1 u_lane3} {
+  set inst [$block findInst $lane]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![string match scan_out* $pin]} {
+      continue
+    }
+    if {$buffers >= [llength $spots] || $buffers >= [llength $channel_spots]} {
+      error "no free site for the return buffers of $lane/$pin"
+    }
+    set pin_x [[$iterm getBBox] xMin]
+    set name [string map {[ _ ] _} "return_${lane}_$pin"]
+    lassign [::hde_channel_spot $horizontal_rows [expr {$pin_x - $width}] $width $gap $site_width] row x
+    set pin_buffer [::hde_return_buffer $block $buffer_master "${name}_pin" $row $x]
+    lassign [::hde_channel_spot $horizontal_rows [expr {($pin_x + $channel_x) / 2}] $width $gap $site_width] row x
+    set middle [::hde_return_buffer $block $buffer_master "${name}_middle" $row $x]
+    lassign [lindex $channel_spots $buffers] row x
+    set head [::hde_return_buffer $block $buffer_master "${name}_head" $row $x]
+    lassign [lindex $spots $buffers] row x
+    set buffer [::hde_return_buffer $block $buffer_master $name $row $x]
+    set chain [list $pin_buffer $middle $head $buffer]
+    set input_net [odb::dbNet_create $block "${name}_in"]
+    $iterm disconnect
+    $iterm connect $input_net
+    [[lindex $chain 0] findITerm A] connect $input_net
+    foreach driver [lrange $chain 0 end-1] load [lrange $chain 1 end] suffix {horizontal channel vertical} {
+      set link [odb::dbNet_create $block "${name}_$suffix"]
+      [$driver findITerm X] connect $link
+      [$load findITerm A] connect $link
+    }
+    [[lindex $chain end] findITerm X] connect $net
+    incr buffers
+    incr scan_buffers
+  }
+}
+if {$scan_buffers != 4} {
+  error "found $scan_buffers scan outputs of the east lanes, not 4"
+}
+puts "Lane returns: the east lanes' $scan_buffers scan outputs each through four buffers along the horizontal and\
+  vertical channels"
