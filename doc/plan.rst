@@ -474,12 +474,7 @@ the map pins on the top's west edge, as the first floorplan planned. Two results
   and BIST flags return through the vertical channel's south half and the south strip, as the first floorplan
   planned: each gets a buffer fixed in the south strip below the vertical channel before global placement
   (``flow/hde_top/lane_returns.tcl``). Release 1.1 adds a second buffer at the head of the vertical channel's south
-  half, so that the repair's buffers on these nets stand in the channel and not over lane 2. The east lanes' scan
-  outputs take the same way down, from their pins at the east end of the horizontal channel through four fixed
-  buffers each: beside the pin, halfway along the horizontal channel, at the head of the vertical channel's south half
-  and in the strip below it. The short way down the east column crosses the foot of the gap, where the banks' nets
-  use every vertical track, and the router then took these nets round both channels anyway, 4.5 mm behind one
-  buffer.
+  half, so that the repair's buffers on these nets stand in the channel and not over lane 2.
 * One clock tree for the lanes' clock pins, the top's registers and the spare flops, which stand every 180 um over
   the whole die, put the top's registers 3.9 to 5.9 ns after the port and needed 1,594 hold buffers. The lanes'
   clock pins, the registers with the result banks, the spare flops and, since release 1.1, the map input stage with
