@@ -195,7 +195,9 @@ Ports                                Clock    Input delay (max)  Output delay (m
 ``scan_in[9:0]``, ``scan_out[9:0]``  clk      4.348 ns           4.348 ns
 ===================================  =======  =================  ==================
 
-Minimum delays are 0 ns. Sign-off drives every input with ``sg13g2_buf_2`` and loads every output with 10 fF. The
+Minimum delays are 0 ns. ``scan_out`` is sampled only while ``scan_en`` is 1, so its setup is timed in the shift
+mode alone, and its hold in every mode. Sign-off drives every input with ``sg13g2_buf_2`` and loads every output with
+10 fF. The
 seventh pass sign-off of the top meets every budget. Its worst setup path is inside the block (+0.0080 ns, from the
 map receiver's read pointer into the scheduler); deliver every input no later than its budget.
 

@@ -48,7 +48,7 @@ Port                        Dir  Clock    Use
 ``test_mode``               in   static   1 in scan test: reset bypass and clock gates open
 ``scan_en``                 in   static   1 while shifting
 ``scan_in[9:0]``            in   clk      chains 0 to 7 in the lanes (lane ``k``: 2k, 2k+1), 8 and 9 at the top
-``scan_out[9:0]``           out  clk      as ``scan_in``
+``scan_out[9:0]``           out  clk      as ``scan_in``, valid only while ``scan_en`` is 1
 ==========================  ===  =======  =====================================================================
 
 AXI4-Stream map input

@@ -18,3 +18,9 @@ set_case_analysis 1 [get_pins {u_mbist.bist_mode*/Q}]
 # final ones): every load of the lane's scan_in ports is an SCD pin whose SCE comes from scan_en through buffers, and
 # each lane's scan_en pin comes from the top's scan_en port through buffers.
 set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_lane*/scan_in[*]}]
+
+# scan_out carries chain data only while scan_en is 1, and the tester samples it only then (Interface, Top-level ports).
+# Out of the shift mode each port shows the register that ends its chain, which no interface defines, so its setup is
+# not timed here; its hold stays, and the shift mode times it in full. The scan shift simulation
+# (scripts/scan_shift.py) shows each port to be its chain's end on the final netlists.
+set_false_path -setup -to [get_ports {scan_out[*]}]
