@@ -58,7 +58,8 @@ report-relay-top:
 # met 0.08 ns in flow mode, and the routing after it left -0.018 ns. The top repairs antennas on its global routes
 # with a 30% margin, as the lane does. The top's fix stage times the func mode and holds setup at 0 there: its flow
 # mode's worst path is a scan_en path that no sign-off mode times, and the sixth pass's first top kept two func paths
-# short (-0.552 ns).
+# short (-0.552 ns). Its hold floor is 0 too: by default the stage takes its input's worst hold as the floor, and a
+# release 1.1 top whose clock net had been routed round both channels came to it at -1.290 ns.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -79,7 +80,7 @@ top: lane
 	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
 	$(TOP) eco-fix ECO_FIX_SDC="constraints/hde_top/func.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc \
 	  constraints/hde_top/fix_margins.sdc" \
-	  ECO_FIX_SETUP_FLOOR=0
+	  ECO_FIX_SETUP_FLOOR=0 ECO_FIX_HOLD_FLOOR=0
 	$(TOP) do-finish
 	$(TOP) do-gds
 	$(TOP) check-floorplan

@@ -470,7 +470,7 @@ the map pins on the top's west edge, as the first floorplan planned. Two results
   input stage at the pins reaches them through four relay stages (the top, above).
 * The broadcast bus alone fills most of the horizontal channel: a trial global routing of the placed top found 110
   nets across the channel's middle and 133 at its east end, on about 111 tracks after the kit-wide reserve. The
-  top keeps a smaller reserve on Metal3 and Metal5 (``flow/hde_top/fastroute.tcl``), and the west lanes' results
+  top keeps a smaller reserve on Metal3 to TopMetal1 (``flow/hde_top/fastroute.tcl``), and the west lanes' results
   and BIST flags return through the vertical channel's south half and the south strip, as the first floorplan
   planned: each gets a buffer fixed in the south strip below the vertical channel before global placement
   (``flow/hde_top/lane_returns.tcl``). Release 1.1 adds a second buffer at the head of the vertical channel's south
