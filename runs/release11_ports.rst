@@ -79,8 +79,42 @@ For the hold at the result ports, the fix stage now repairs the functional outpu
 mean clock arrival over every register, the lanes' included, and sign-off from the registers that the lanes' views
 show, so the two differ on the ports by up to the 0.075 ns seen at ``m_res_tdata[2]``.
 
+The gap's foot: routing resources (``936e7bc``)
+-----------------------------------------------
+
+``893c640``'s build, resumed at its repair stage, showed what the foot costs beyond the scan outputs. After the repair
+stage had routed every net again, the flow mode read +0.052 ns setup and -1.316 ns hold, and the fix stage's first
+check in ``func`` read hold -1.290 ns: the registers' tree net ``clknet_5_24_0_clk_registers_root_net_regs``, from a
+buffer in the strip at (2,961, 128) um to eight leaf buffers in the gap and above it, ran 5.3 mm round both channels,
+so that ``u_result_buffer.bank_state_q[3]`` was clocked 1.86 ns after the register that launches into it at the fast
+corner. The fix stage, which takes its input's worst hold as its floor by default, would have left that miss. The
+build was stopped.
+
+The foot's vertical tracks are Metal2, Metal4 and TopMetal1 in the gap, and TopMetal1 over the banks, whose SRAMs
+block Metal1 to Metal4 only. TopMetal1's pitch is 2.28 um, about three tracks in a 7.2 um gcell, and the kit-wide 15%
+reserve rounds that down to two. Global routing alone, on ``893c640``'s clock-tree database (4 threads):
+
+==============================  ==========  ============  ============  ============
+Reserve                         Overflow    Nets over     Clock net     Worst setup,
+                                            3 mm          above (um)    hold (ns)
+==============================  ==========  ============  ============  ============
+Metal4 15%, TopMetal1 15%       105         14            2,433         -2.435, -1.808
+Metal4 5%                       12          12            2,095         -1.723, -1.048
+TopMetal1 0%                    0           2             2,779         -0.575, -0.364
+Metal4 5%, TopMetal1 0%         0           1             1,735         -0.586, -0.264
+==============================  ==========  ============  ============  ============
+
+The lengths are those of the nets' route guides; the first row is the build's own global routing (8 threads). The
+last row routes ``scan_out[6]`` in 1,548 um, against 6,386 um. ``936e7bc`` sets that reserve in
+``flow/hde_top/fastroute.tcl``, which the placer reads too, and holds the fix stage's hold floor at 0. The top placed
+and routed with it (synthesis reused from ``893c640``'s build, 8 threads):
+
+* Placement: largest legalization move 145.5 um (``input1527``, a result-port buffer, beside the lower bank).
+* Global routing after the clock tree: no overflow, 2,139,156 um (against 2,244,038 um), three nets with guides over
+  3 mm, ``scan_out[6]`` 1,627 um and the clock net above 1,015 um; flow mode -0.453 ns setup and -0.672 ns hold.
+
 Not done
 --------
 
-* The east lanes' scan outputs still run 5.2 to 5.5 mm behind one buffer. The cause, the gap's foot without a vertical
-  track, is not mended: it needs the result buffer's bank nets or relay 3's input moved off the foot.
+* The change of the scan outputs' constraint stays: with ``936e7bc`` their routes are short again, but the ports
+  still need only the shift mode's setup.

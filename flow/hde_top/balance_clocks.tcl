@@ -15,6 +15,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ::hde_macros [::clock_arrival::macros]
 
+# Estimate clock wires as the router builds them
+# The platform's clock wire, 2.49 ohm/um, is Metal2's, while the trees' long nets route on Metal3 to Metal5. With it
+# the map relay's registers, whose tree runs the length of the strip, read 4.27 ns here and 3.61 ns on the routed
+# wires of 936e7bc's top, and sign-off found the input stage's port registers 0.63 ns before the mean arrival (at
+# most 0.5). The mean of Metal3, Metal4 and Metal5 put the same tree at 3.67 ns, and the registers' root within 0.09 ns
+# of its routed arrival.
+set_wire_rc -clock -resistance 9.5E-04 -capacitance 1.45E-04
+
 # Mean slow-corner latency of a clock's registers, the lanes, the SRAMs and the spare flops left out
 proc ::hde_mean_latency {clock} {
   set latencies [::clock_arrival::latencies $::hde_macros]
