@@ -175,9 +175,10 @@ fill-eco:
 	tail -3 build/hde_top/fill_eco/fill.log
 
 # Sign-off of both levels and of the ECO, and the project's own checks of what the command does not measure, then
-# the hand-off views. The own checks run beside the sign-off runs, and flat timing after them. With SIGNOFF_RELEASE=1
-# the sign-off command runs with --release (scripts/signoff.sh), so that one run gives both the sign-off and the
-# release verdict; SIGNOFF_RECORD=1 records the runs' figures in runs/signoff.csv.
+# the hand-off views. The own checks on databases and netlists run beside the sign-off runs, and those on whole GDS
+# files and flat timing after them. With SIGNOFF_RELEASE=1 the sign-off command runs with --release
+# (scripts/signoff.sh), so that one run gives both the sign-off and the release verdict; SIGNOFF_RECORD=1 records the
+# runs' figures in runs/signoff.csv.
 signoff: top
 	status=0; $(MAKE) eco || status=1; bash scripts/signoff.sh || status=1; $(MAKE) views || status=1; exit $$status
 

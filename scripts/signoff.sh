@@ -40,10 +40,10 @@ step() {
   tail -n 4 "$OUT/$name.log"
 }
 
-# The sign-off command, every check, at both levels and on the ECO, in the background beside the own checks below;
-# OWN_ONLY=1 runs only the own checks, beside sign-off runs started by hand (flat timing then reads their parasitics
-# through FLAT_SIGNOFF_LANE and FLAT_SIGNOFF_TOP). Each sign-off run takes JOBS threads, and the own checks
-# OWN_JOBS (default 3) while the sign-off runs, so that the machine's 15 cores are not oversubscribed.
+# The sign-off command, every check, at both levels and on the ECO, each run on JOBS threads, in the background beside
+# the own checks on databases and netlists below; the own checks that read whole GDS files and flat timing follow the
+# sign-off runs. OWN_ONLY=1 runs only the own checks, after sign-off runs made by hand (flat timing then reads their
+# parasitics through FLAT_SIGNOFF_LANE and FLAT_SIGNOFF_TOP).
 signoff_runs() {
   local start=$SECONDS
   if signoff run signoff/hde_lane.toml "${RELEASE[@]}" -j "$JOBS" --out build/signoff/hde_lane >"$OUT/signoff_lane.log" 2>&1; then
@@ -66,13 +66,11 @@ signoff_runs() {
     fi
   done
 }
-OWN=$JOBS
 if [ "${OWN_ONLY:-0}" != 1 ]; then
   echo "=== sign-off of the lane, then the top and the ECO side by side, in the background"
   : >"$OUT/signoff_results.txt"
   signoff_runs &
   signoff_pid=$!
-  OWN=${OWN_JOBS:-3}
 fi
 
 # Floorplan, utilization, keep-out, channels, pins, macros, decap and spares on the final databases
@@ -103,21 +101,6 @@ step scan_in_top scan_in $TOP_RESULTS/6_final.odb
 step scan_in_lane_bad must_fail "not a scan flop's SCD" scan_in $LANE_RESULTS/6_final.odb tests/cases/scan_in_to_logic.tcl
 step scan_in_top_bad must_fail "not scan_en" scan_in $TOP_RESULTS/6_final.odb tests/cases/scan_en_lane_cut.tcl
 
-# The strict antenna deck on the top's GDS, and the fill and antenna checks on their bad inputs
-step strict_antenna bash scripts/strict_antenna.sh build/hde_top/fill/hde_top_filled.gds hde_top \
-  "$OUT/strict_antenna.lyrdb" "$OWN" 120
-step fill_antenna_bad_inputs bash scripts/test_fill_antenna.sh
-
-# Pin shapes on the grid at the top, outside the kit's SRAM cells, which the top's DRC checks inside the lanes only
-step pin_grid_top python3 scripts/pin_grid.py build/hde_top/fill/hde_top_filled.gds hde_top
-
-# The ECO's base layers against the frozen top's, and the XOR once more with one base-layer shape of the ECO moved
-ECO_GDS=build/hde_top/fill_eco/hde_top_filled.gds
-step base_xor_eco klayout -b -r scripts/base_xor.py -rd frozen=build/hde_top/fill/hde_top_filled.gds -rd eco=$ECO_GDS \
-  -rd topcell=hde_top -rd threads="$OWN"
-step base_xor_eco_bad_input env BASE_XOR_WORK=build/own_checks/base_xor BASE_XOR_THREADS="$OWN" \
-  bash scripts/test_base_xor.sh build/hde_top/fill/hde_top_filled.gds $ECO_GDS hde_top
-
 # Wait for the sign-off runs, whose verdicts count as steps, and whose parasitics flat timing reads
 if [ "${OWN_ONLY:-0}" != 1 ]; then
   echo "=== waiting for the sign-off runs"
@@ -132,6 +115,23 @@ if [ "${OWN_ONLY:-0}" != 1 ]; then
     tail -n 4 "$OUT/$name.log"
   done
 fi
+
+# The strict antenna deck on the top's GDS, and the fill and antenna checks on their bad inputs
+# The checks that read whole GDS files run after the sign-off runs: beside the top's and the ECO's DRC (17.5 and
+# about 10 GB) the strict antenna deck ran the machine's 48 GB out, and the kernel stopped the ECO's DRC.
+step strict_antenna bash scripts/strict_antenna.sh build/hde_top/fill/hde_top_filled.gds hde_top \
+  "$OUT/strict_antenna.lyrdb" "$JOBS" 120
+step fill_antenna_bad_inputs bash scripts/test_fill_antenna.sh
+
+# Pin shapes on the grid at the top, outside the kit's SRAM cells, which the top's DRC checks inside the lanes only
+step pin_grid_top python3 scripts/pin_grid.py build/hde_top/fill/hde_top_filled.gds hde_top
+
+# The ECO's base layers against the frozen top's, and the XOR once more with one base-layer shape of the ECO moved
+ECO_GDS=build/hde_top/fill_eco/hde_top_filled.gds
+step base_xor_eco klayout -b -r scripts/base_xor.py -rd frozen=build/hde_top/fill/hde_top_filled.gds -rd eco=$ECO_GDS \
+  -rd topcell=hde_top -rd threads="$JOBS"
+step base_xor_eco_bad_input env BASE_XOR_WORK=build/own_checks/base_xor BASE_XOR_THREADS="$JOBS" \
+  bash scripts/test_base_xor.sh build/hde_top/fill/hde_top_filled.gds $ECO_GDS hde_top
 
 # Flat timing across the hierarchy, every mode, slow and fast, on the sign-off's extracted parasitics
 step flat_timing bash scripts/flat_timing.sh
