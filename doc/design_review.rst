@@ -3,8 +3,9 @@ Design review
 
 The findings of the plan's design review are below, each with its failing case and the change to the plan. A second
 reading of the plan against the requirements gave the cases S1 to S3. A reading of release 1.0 against the
-requirements gave S4 to S6, and the review of the release 1.1 change gave R16 to R19. The last column names the test or
-run that covers each finding and whether it has been run. Bench runs are named by their plusargs.
+requirements gave S4 to S6, the review of the release 1.1 change gave R16 to R19, and release 1.1's routed tops
+gave S7 to S9. The last column names the test or run that covers each finding and whether it has been run. Bench
+runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -109,27 +110,27 @@ run that covers each finding and whether it has been run. Bench runs are named b
      - The map pins stand on the south edge about 3 mm from the west edge, where the requirements put the adjacent map builder with 3.1 ns outside the block. At the chip the map interface cannot meet its budget.
      - serious
      - The map pins move to the west edge at its south end, in the south strip's height, on Metal3. An input stage at the pins and a relay of four register stages carry the words to the receiver beside the scheduler.
-     - The floorplan check (map pins on the west edge within the strip, and its bad case with the pins on the south edge): run in CI on the placed top, the bad case failing as planted. The map ports' budgets from the west edge on the full flow's placed top: +3.316 ns into the input stage, +4.800 ns out of ``s_map_tready`` (``runs/release11_placement.rst``). Sign-off ``ports`` and ``timing`` on the routed top: not run yet.
+     - The floorplan check (map pins on the west edge within the strip, and its bad case with the pins on the south edge): run in CI on the placed top, the bad case failing as planted. The map ports' budgets from the west edge on the full flow's placed top: +3.316 ns into the input stage, +4.800 ns out of ``s_map_tready`` (``runs/release11_placement.rst``). Sign-off on ``936e7bc``'s routed top (``runs/release11_ports.rst``): ``slack`` passing in every mode at both corners, the map ports' budgets met; ``clocks`` failing ``port_skew`` at the input stage (0.628 ns against 0.5 in ``func`` and ``mbist``, slow), mended in ``82ac798``, whose sign-off has not run yet.
    * - S5
      - Scan shift timed ``tck`` at 50 ns, while the tester shifts every chain at 25 MHz and chain 9 holds the TAP's flops, and the ``tck``-to-``clk`` exceptions applied in shift too, so chain 9's links between clocks had no hold check.
      - serious
      - In ``shift`` all three clocks run at 40 ns as one synchronous group and the exceptions between ``tck`` and ``clk`` apply in ``func`` and ``mbist`` only.
-     - Sign-off ``timing`` in ``shift`` at both corners: run on release 1.0's routed top with the new constraints, one miss (the BIST enable's synchronizer, -3.879 ns hold slow), which the flow now repairs; on release 1.1's routed top not run yet.
+     - Sign-off ``timing`` in ``shift`` at both corners: run on release 1.0's routed top with the new constraints, one miss (the BIST enable's synchronizer, -3.879 ns hold slow), which the flow now repairs. On release 1.1's routed top (``936e7bc``): ``slack`` passing in ``shift`` at both corners.
    * - S6
      - A set of ``framing_error`` (and of ``res_overflow`` after the ECO) in the first core cycle of a clearing write's register cycle was cleared again in the second core cycle, so software could miss an error that came with its own acknowledge.
      - moderate
      - The clear lasts the first core cycle of the write's register cycle only, from a ``clk``-domain pulse that each write makes once, and a set in that cycle wins.
-     - ``test=registers``: each set classed by its core cycle against the clear's register cycle, run and passing; it fails on ``tests/cases/status_clear_two_cycles.patch`` (a ``[[fault]]`` of the top). The ECO's ``test=backpressure`` reads again after each first-cycle drop, and the ECO's ``rtl`` proof must fail on the same patch (a ``[[fault]]`` of the ECO, not run yet).
+     - ``test=registers``: each set classed by its core cycle against the clear's register cycle, run and passing; it fails on ``tests/cases/status_clear_two_cycles.patch`` (a ``[[fault]]`` of the top). The ECO's ``test=backpressure`` reads again after each first-cycle drop, and the ECO's ``rtl`` proof must fail on the same patch (a ``[[fault]]`` of the ECO): run on ``936e7bc``'s ECO, failing in ``rtl``'s ``clocks`` item, which the entry now names.
    * - R16
      - Chain 9 holds ``tck``, ``reg_clk`` and ``clk`` flops. A ``tck`` flop whose clock arrives about 1.2 ns before the next ``clk`` flop's loses a bit on every shift at the fast corner, and no check reported it.
      - serious
      - All three clocks run at 40 ns as one synchronous group in ``shift``, every change of clock along a chain has a lockup latch, and the chains are ordered so that shift hold is met at the fast corner.
-     - Sign-off ``timing`` in ``shift`` at the fast corner with no exception between the clocks, and the scan shift simulation through every chain on the final netlist, which now fails on a change of clock without a lockup latch (bad case run). On release 1.0's top: latches at both changes of clock in chain 9, shift hold +0.275 ns across ``clk`` to ``reg_clk``. On release 1.1's first routed top (``c4e508d``, ``runs/release11_route.rst``) the scan shift simulation passed through all 10 chains (18,169 elements); sign-off ``timing`` in ``shift`` on release 1.1 not run yet.
+     - Sign-off ``timing`` in ``shift`` at the fast corner with no exception between the clocks, and the scan shift simulation through every chain on the final netlist, which now fails on a change of clock without a lockup latch (bad case run). On release 1.0's top: latches at both changes of clock in chain 9, shift hold +0.275 ns across ``clk`` to ``reg_clk``. On release 1.1's first routed top (``c4e508d``, ``runs/release11_route.rst``) the scan shift simulation passed through all 10 chains (18,169 elements); on ``936e7bc``'s top the scan shift simulation passed through all 10 chains again and sign-off ``slack`` passed in ``shift`` at both corners.
    * - R17
      - ``tdo`` changes on ``tck``'s falling edge (20 ns) and would have to reach the pin by 19.75 ns in ``shift`` at 40 ns under the TAP's 20 ns budget, about -1 ns of slack.
      - moderate
      - The TAP's port budgets apply in ``func`` and ``mbist``, since the TAP carries no transfer while ``scan_en`` is high.
-     - Sign-off ``timing`` (``sdc``, ``constrained``, ``exceptions``) on release 1.0's top with the new constraints: passing. Sign-off ``ports`` in every mode on release 1.1: not run yet.
+     - Sign-off ``timing`` (``sdc``, ``constrained``, ``exceptions``) on release 1.0's top with the new constraints: passing. On release 1.1's routed top (``936e7bc``): ``sdc``, ``constrained``, ``exceptions`` and ``slack`` passing in every mode, the TAP's ports included.
    * - R18
      - ``mbist_en`` comes from a TAP register in chain 9, so a pattern with a 1 in it raises the BIST hold two cycles later and would clear the relay's and input stage's flops mid-shift.
      - serious
@@ -140,3 +141,18 @@ run that covers each finding and whether it has been run. Bench runs are named b
      - minor
      - The length is taken from the placed FIFO, and four relay stages stand at most about 1,250 um apart along it, the last in the east column.
      - ``make report-relay-top`` on the placed top at ``c51c396``: every hop meets setup and hold at both corners, hops of 117 to 1,233 um (``runs/release11_placement.rst``). Run. On the routed top of ``c4e508d`` with extracted wires: every hop met setup and hold at both corners, the least +0.349 ns setup (residue encoders into relay 0) and +0.078 ns hold (relay 3 into the receiver), ``runs/release11_route.rst``. Run.
+   * - S7
+     - The strip reaches the east column only through the 98 um gap beside the result banks and over the banks on TopMetal1, and global routing ran out of vertical tracks at the gap's foot. It took nets between the strip and the east column round both channels: a net of the registers' clock tree 5.3 mm long, clocking a result-buffer register 1.86 ns late (hold -1.290 ns in ``func``), and the east lanes' scan outputs 5.2 to 5.5 mm long behind one buffer.
+     - serious
+     - The top reserves 5% of Metal4 and none of TopMetal1 for global routing, whose 2.28 um pitch the kit-wide 15% rounded from three tracks a gcell to two (``936e7bc``).
+     - Global routing of ``893c640``'s clock-tree database: 105 overflow and 14 nets over 3 mm before, none and one after (run). ``936e7bc``'s top routed with no overflow, and its sign-off ``slack`` passed in every mode at both corners (run, ``runs/release11_ports.rst``).
+   * - S8
+     - ``scan_out`` was timed in ``func`` and ``mbist`` at half the core period, although it carries chain data only while ``scan_en`` is 1 and the tester samples it only then.
+     - minor
+     - Setup into ``scan_out`` is not timed in ``func`` and ``mbist``; its hold stays in every mode and ``shift`` times it in full (``137dc96``). The interface says the port is valid only while ``scan_en`` is 1.
+     - Sign-off ``exceptions``, ``constrained`` and ``slack`` on ``936e7bc``'s top (run, passing); the scan shift simulation, which shows each port to be its chain's end (run, passing).
+   * - S9
+     - The map relay's clock tree, which runs the length of the strip, was balanced on the platform's clock wire estimate (Metal2's resistance) and came out 0.66 ns early on its routed wires, so that the input stage's port registers stood 0.63 ns before the mean arrival, against 0.5 ns allowed.
+     - serious
+     - Clock wires are estimated at the mean of Metal3 to Metal5 for the balance (``82ac798``).
+     - On ``936e7bc``'s clock-tree database the new estimate came within 0.06 to 0.12 ns of the routed arrivals (run). Sign-off ``clocks`` on ``82ac798``'s top: not run yet.

@@ -26,16 +26,15 @@ router had taken (beside the lane's pin, halfway along the horizontal channel, a
 south half and in the strip below it), and let the pin placer move the four ports west beside them. The build reused
 ``893c640``'s synthesis and floorplan up to macro placement. Global routing on the clock tree then went wrong:
 
-=========================================  ================  ================
-Global routes after the clock tree         ``893c640``       ``31b572e``
-=========================================  ================  ================
-Overflow                                   105               104
-Wire length                                2,244,038 um      2,648,815 um
-Nets whose guides exceed 5 mm              12                86
-Nets across the horizontal channel's       85                105
-middle (x 2,800 um)
-Flow mode, worst setup and hold            -2.435, -1.808 ns -6.249, -1.079 ns
-=========================================  ================  ================
+=============================================  ===================  ===================
+Global routes after the clock tree             ``893c640``          ``31b572e``
+=============================================  ===================  ===================
+Overflow                                       105                  104
+Wire length                                    2,244,038 um         2,648,815 um
+Nets whose guides exceed 5 mm                  12                   86
+Nets across the horizontal channel's middle    85                   105
+Flow mode, worst setup and hold                -2.435, -1.808 ns    -6.249, -1.079 ns
+=============================================  ===================  ===================
 
 The long nets were relay 2's words into relay 3, whose pins lie 1.1 mm apart, routed round by both channels, and
 broadcast nets from the east column that went round lane 1 by the die's north edge, since the horizontal channel was
@@ -63,7 +62,7 @@ Round  Worst setup, ``func``, flow extraction               Change
 
 The repeaters mended the four nets at once, but the second round's diodes sent the net between two of them to the
 router again, and the new route made that stage 1.86 ns long. The rounds after it moved the residue encoders' paths
-by 0.1 ns each way, and the stage failed after six rounds. The idea was dropped.
+by 0.1 ns each way, and the stage failed after six rounds. The idea was dropped, and its code was not committed.
 
 The change that stands (``137dc96``)
 ------------------------------------
@@ -113,8 +112,81 @@ and routed with it (synthesis reused from ``893c640``'s build, 8 threads):
 * Global routing after the clock tree: no overflow, 2,139,156 um (against 2,244,038 um), three nets with guides over
   3 mm, ``scan_out[6]`` 1,627 um and the clock net above 1,015 um; flow mode -0.453 ns setup and -0.672 ns hold.
 
+The top built on it (``936e7bc``)
+---------------------------------
+
+The top of ``936e7bc`` ran to GDS with the ECO after it, in a build folder of its own on a clean clone, on release 1.0's
+lane build (the lane's RTL, constraints and flow are unchanged), with synthesis reused from ``893c640``'s build and
+the steps of ``make top`` from the clock tree on (8 threads).
+
+.. image:: release11_ports_hde_top.png
+   :width: 100%
+
+The routed top of ``936e7bc`` (``flow/lib/save_image.tcl`` on ``6_final.odb``).
+
+* Detailed routing converged in 14 iterations and its antenna rounds in 35 minutes::
+
+      violations by iteration:  10,517  2,686  2,394  267  68  16  8  8  7  7  7  3  3  0
+
+* The repair stage read -0.481 ns setup and -0.508 ns hold in the flow mode, changed 1,350 nets and routed them
+  again (clean after eight iterations), added 37 antenna diodes (clean after twelve more) and left -0.418 ns and
+  -0.325 ns in the flow mode.
+* The fix stage, in ``func`` with both floors at 0, was clean after one round: 9 antenna nets and 2 loads mended,
+  setup -0.110 to +0.068 ns and hold -0.313 to +0.033 ns on the flow's extraction.
+* The metal-only ECO built on it.
+
+Sign-off of the lane, on the same lane GDS as release 1.0's: **SIGNOFF PASS**, 29 checks, ``mutants`` among them with
+the bench of ``d587d6d``. The top's and the ECO's sign-off ran side by side, beside the own checks and beside the next
+build, and found:
+
+* ``slack`` passing in every mode at both corners (60 items), with ``electrical``, ``routing``, ``grid``, ``ir``,
+  ``equiv``, ``crossings``, ``constrained``, ``exceptions``, ``bench``, ``coverage``, ``power`` and ``macros``.
+* ``clocks`` failing at the map input stage: ``port_skew`` in ``func`` and ``mbist`` at the slow corner, 0.628 ns
+  (at most 0.5), the 52 input-stage registers at 3.44 to 3.56 ns against the mean of 4.07 ns. The whole map relay's
+  tree was 0.7 ns early (relay 0 to 3 at 3.39 to 3.62 ns, the receiver at 4.02 to 4.40 ns).
+* ``lvs`` and ``levels``: no run of the lane had judged the lane's GDS that they read. The lane's sign-off had run on a
+  copy of release 1.0's filled GDS, and the build's own fill then wrote the lane's GDS again, equal in every shape but
+  with new dates in its cell records. ``make signoff`` fills the lane before its sign-off, so this is the trial's own
+  order, not the design's.
+* The top's ``drc``: ``metal1_pin_Offgrid`` inside lane 1 (16,384 shapes reported, the first at (2,692.61, 2,365.86)
+  um). Release 1.0's top DRC held the signed-off lane as a black box; with ``levels`` failing as above, this run
+  checked inside it. Whether a lane judged on its own GDS is held as a black box again is for the next run to show.
+* The ECO's ``faults``: the planted release 1.0 clear (``tests/cases/status_clear_two_cycles.patch``) failed the
+  ECO's ``rtl`` proof in its ``clocks`` item (the clear's register ``u_regs.status_write_seen_q`` on ``reg_clk``
+  where the netlist has it on ``clk``), not in ``registers``, which the entry named. The entry now names
+  ``rtl:clocks``; ``faults`` alone then passed, 4 of 4, on this build.
+* The ECO's ``drc``: the kernel stopped its KLayout run when the machine's 48 GB ran out, with the top's DRC
+  (17.5 GB), the strict antenna deck and the next build beside it. ``a2b50cf`` runs the own checks that read whole GDS
+  files after the sign-off runs.
+
+The port skew comes from the clock tree's balance. ``flow/hde_top/balance_clocks.tcl`` brings each tree to the lanes'
+registers on placement estimates, and the platform estimates every clock wire at Metal2's 2.49 ohm/um, while the
+trees' long nets route on Metal3 to Metal5 (0.63 to 1.54 ohm/um). The relay's tree runs the length of the strip. On
+this build's clock-tree database the estimate read the input stage at 4.27 ns, where its routed wires read 3.61 ns
+(without sign-off's derates); the short registers' tree was within 0.08 ns. At the slow corner, without derates:
+
+==============================  ============  ===========  ===========  ===========
+Clock arrival (ns)              Metal2 (the   Mean of M3,  Mean of M4,  Routed
+                                platform's)   M4, M5       M5
+==============================  ============  ===========  ===========  ===========
+Map relay root, input           2.367         1.971        1.840        1.947
+Input stage register            4.268         3.671        3.479        3.610
+Relay 1 register                4.359         3.738        3.533        3.752
+Relay 3 register                4.228         3.675        3.489        3.791
+Registers' root, output         2.478         2.476        2.450        2.562
+==============================  ============  ===========  ===========  ===========
+
+``82ac798`` sets the clock wire to the mean of Metal3 to Metal5 before the balance. Its top, from the clock tree on and
+with the same placement, balanced the relay's tree with five delay cells where ``936e7bc`` had two, and global routing
+had no overflow (flow mode -0.430 ns setup, -0.374 ns hold). That build and its sign-off had not ended when this record
+was written.
+
 Not done
 --------
 
-* The change of the scan outputs' constraint stays: with ``936e7bc`` their routes are short again, but the ports
-  still need only the shift mode's setup.
+* The release run (one uninterrupted ``make signoff`` on a clean clone from an empty build folder, with
+  ``SIGNOFF_RELEASE=1``), the recorded figures, and the views of release 1.1.
+* The strict antenna deck, the pin grid, the base-layer XOR and flat timing on a release 1.1 top: ``936e7bc``'s own
+  checks ran only up to the strict antenna deck in this record.
+* The scan outputs' constraint stays as ``137dc96`` set it: with ``936e7bc`` their routes are short again, but their
+  ports need only the shift mode's setup.

@@ -80,6 +80,14 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 sign-off, hde_lane     ``c4e508d``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
 1.1 flat timing, hde_top   ``c4e508d``   own checks        -0.350   -0.350    -0.004  n/a       n/a     see record
 1.1 relay 3 half, hde_top  ``9510502``   detailed routing  -0.782   n/a       -0.720  0         169     see record
+1.1 decap rows, hde_top    ``893c640``   repair stage      -0.446   n/a       -1.290  105       0       see record
+1.1 scan buffers, hde_top  ``31b572e``   global routing    -6.249   n/a       -1.079  104       n/a     see record
+1.1 repeaters, trial       ``c4e508d``   fix stage         -0.177   n/a       -0.007  n/a       0       see record
+1.1 reserve, trial         ``936e7bc``-  global routing    -0.586   n/a       -0.264  0         n/a     see record
+1.1 route, hde_top         ``936e7bc``   filled GDS        +0.068   n/a       +0.033  0         0       see record
+1.1 sign-off, hde_lane     ``936e7bc``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
+1.1 sign-off, ECO          ``936e7bc``   sign-off          +0.068   n/a       +0.033  n/a       n/a     see record
+1.1 clock estimate         ``82ac798``   global routing    -0.430   n/a       -0.374  0         n/a     see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
@@ -118,3 +126,7 @@ Records
 * Release 1.1 routed top (``release11_route.rst``): relay 3 in the gap's west half beside the banks' channel, the
   first routed top of release 1.1 with its repair and fix stages and the relay's routed hop slacks, the lane's
   sign-off and the own checks on it, and the decap in relay 3's rows
+* Release 1.1 port paths and the candidate top (``release11_ports.rst``): the scan outputs' long routes and a port's
+  hold at sign-off's extraction, fixed buffers and fix-stage repeaters tried and dropped, the routing reserve of
+  Metal4 and TopMetal1 at the gap's foot, the top built on it and its trial sign-off, and the clock wire estimate of
+  the balance

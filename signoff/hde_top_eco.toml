@@ -222,8 +222,9 @@ fails = "bench"
 
 # The one-cycle clear of both sticky bits, against a copy of the patched RTL with the release 1.0 clear, which lasts
 # the write's whole register cycle: the RTL proof of the ECO's netlist must fail. The bench sees it only when a drop
-# falls in a clear's first core cycle, a few times a run, so the proof stands beside it.
+# falls in a clear's first core cycle, a few times a run, so the proof stands beside it. The release 1.0 clear comes
+# from a register on reg_clk where the netlist's is on clk, so the proof fails on that register's clock.
 [[fault]]
 name = "overflow_clear_two_cycles"
 build = "make eco-src && patch -s -p1 -d build/hde_top_eco/src < tests/cases/status_clear_two_cycles.patch"
-fails = "rtl:registers"
+fails = "rtl:clocks"

@@ -21,12 +21,11 @@ builder that the requirements put by the west edge; scan shift timed `tck` at 50
 kept the exceptions between `tck` and `clk` in shift; and a set of a write-one-to-clear bit in the first core cycle of
 its clearing write's register cycle was cleared again. Release 1.1's RTL, bench, constraints, floorplan and documents
 have landed on main: the map pins on the west edge with an input stage and four relay stages to the receiver beside
-the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its top has been routed
-(`runs/release11_route.rst`): with relay 3 in the west half of the gap beside the result banks, detailed routing
-converged in ten iterations, every relay hop meets setup and hold on the routed top, and the lane's sign-off and most
-own checks ran on it. That build still misses three targets: decap in one square of relay 3's rows, the lane's mutant
-score after the bench's change (since mended by a test), and two port paths under sign-off's extraction. Release 1.1
-is not signed off; the figures below are release 1.0's.
+the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its top of `936e7bc` has
+been built to GDS with the ECO and run through sign-off as a trial (`runs/release11_ports.rst`): the lane passes, and the top's
+`slack` passes in every mode at both corners, but the top misses port skew at the map input stage (0.628 ns against
+0.5), which `82ac798` mends, and the strict antenna deck finds a gate inside lane 1 on a broadcast net at a ratio of 440.3 on Metal3. The figures
+below are release 1.0's.
 
 ## Targets
 
@@ -156,33 +155,35 @@ Release 1.1, landed on main:
   kept free of cells), the floorplan check and its bad top case (pins on the south edge, a stage moved), and a second
   return buffer at the head of the vertical channel, so that no repair buffer stands over lane 2 at placement.
 
+Also landed for release 1.1 since its first routed top (`runs/release11_ports.rst`): the top reserves 5% of Metal4
+and none of TopMetal1 for global routing, so that nets between the strip and the east column no longer go round both
+channels (`936e7bc`; on one clock-tree database 105 overflow became none); `scan_out`'s setup is timed in `shift`
+only (`137dc96`); the fix stage repairs the functional outputs' hold 0.10 ns beyond their budget and holds both floors
+at 0; the clock balance estimates clock wires at the mean of Metal3 to Metal5 (`82ac798`); and `make signoff` runs the
+own checks that read whole GDS files after the sign-off runs (`a2b50cf`).
+
 Open:
 
-- Release 1.1 is not signed off, and no release 1.1 figure is recorded for the sign-off `record` check. Its top was
-  routed twice (`runs/release11_route.rst`). The routed top of `c4e508d` passed the fix stage (+0.026 ns setup, +0.071
-  ns hold in `func` on the flow's extraction), and every relay hop met setup and hold on its extracted wires (the
-  residue encoders into relay 0 +0.349 ns slow). On it:
-  - one 50 um square of relay 3's rows held 1.66% decap, against 3%: relay 3's cells and the buffers on their nets
-    filled 94% of it. `893c640` holds one decap cell in each of relay 3's rows before placement; its build had not
-    ended when this was written.
-  - the lane's sign-off failed `mutants`, 25 of 30 caught against 26 needed: the top bench's random test, changed
-    with release 1.1, no longer caught a disc entry that loads on another entry's write. `d587d6d` adds frames to
-    `test=small_disc` that tell every disc row from every other; with it the lane's `mutants` passed at 26 of 30 in
-    a run of the lane's `design`, `bench` and `mutants` checks.
-  - flat timing on the top's sign-off extraction missed setup by 0.350 ns at the `scan_out[6]` port (a long wire from
-    above the banks to the port at x 2,924 um) and hold by 0.004 ns at `m_res_tdata[2]`, where the fix stage, on the
-    flow's extraction, saw none.
-  - the top's and the ECO's sign-off, the strict antenna deck, the pin grid and the base-layer XOR were not run to
-    the end.
-- Relay 3 at half its region (`9510502`) left room for decap, but in that build the receiver spread below the upper
-  bank and detailed routing stood at 169 violations after eleven iterations; it was stopped, and `893c640` went back
-  to 60% with decap held in relay 3's rows.
-- The top's detailed routing of `baedf04` (relay 3 across the gap) needed 64 iterations and kept three shorts over
-  the lower bank; relay 3 now keeps to the gap's west half.
-- `make signoff` now runs the own checks beside the sign-off runs (`scripts/signoff.sh`); that order has not yet run
-  end to end. `SIGNOFF_RELEASE=1` gives the release verdict in the same run.
+- Release 1.1 is not signed off, and no release 1.1 figure is recorded for the sign-off `record` check. The trial
+  build of `936e7bc` (`runs/release11_ports.rst`, 8 threads, synthesis reused, release 1.0's lane build):
+  - the lane: SIGNOFF PASS (29 checks), `mutants` passing with the bench of `d587d6d`.
+  - the top: its fix stage clean after one round (+0.068 ns setup, +0.033 ns hold in `func` on the flow's extraction);
+    sign-off `slack` passing in every mode at both corners, and `clocks` failing `port_skew` at the map input stage in
+    `func` and `mbist` (0.628 ns against 0.5). `82ac798` balances the relay's tree on better wire estimates; its top
+    was building when this was written, and its sign-off has not run.
+  - the strict antenna deck on the top's GDS: 2 items over 220, a gate inside lane 1 on a broadcast net, ratio 440.3
+    on Metal3. Not yet diagnosed.
+  - `lvs` and `levels` failed because the trial ran the lane's sign-off before its own fill wrote the lane's GDS
+    again (new dates in the cell records); with the lane not held as judged, the top's `drc` checked inside it and
+    found its Metal1 pin shapes off the 5 nm grid. The ECO's `drc` was stopped by the kernel when memory ran out. The
+    ECO's planted release 1.0 clear failed its `rtl` proof in `clocks`, not in the `registers` item that its entry
+    named; the entry now names `clocks`, and `faults` passed with it. The pin grid, the base-layer XOR and flat timing
+    had not run on this build when this was written.
+- The east lanes' scan outputs no longer need the fix of `137dc96`, since their routes are short again, but it stays:
+  the ports carry data only in shift.
+- `make signoff` with its new order of own checks has not yet run end to end.
 - The shift mode's one miss on release 1.0's top, the BIST enable's synchronizer (-3.879 ns hold slow, -1.784 ns
-  fast), is left to the flow's hold repair; it was shown only in a repair session on release 1.0's database.
+  fast), is left to the flow's hold repair; on `936e7bc`'s top `shift` met hold at both corners.
 - The scan check's bad case for the BIST hold has run on release 1.1's first routed top (`c4e508d`), failing as
   planted, but not yet on a signed-off release 1.1 netlist.
 - The ECO's bench sees a two-cycle clear only when a drop falls in a clear's first core cycle, a few times a run; the
