@@ -139,8 +139,14 @@ Sign-off of the lane, on the same lane GDS as release 1.0's: **SIGNOFF PASS**, 2
 the bench of ``d587d6d``. The top's and the ECO's sign-off ran side by side, beside the own checks and beside the next
 build, and found:
 
-* ``slack`` passing in every mode at both corners (60 items), with ``electrical``, ``routing``, ``grid``, ``ir``,
-  ``equiv``, ``crossings``, ``constrained``, ``exceptions``, ``bench``, ``coverage``, ``power`` and ``macros``.
+* The top: **SIGNOFF FAIL**, 26 checks passing, ``drc``, ``lvs``, ``clocks`` and ``levels`` failing. ``slack``
+  passed in every mode at both corners (60 items; worst setup +0.0676 ns, hold +0.0326 ns), with ``electrical``,
+  ``routing``, ``grid``, ``equiv``, ``rtl``, ``crossings``, ``constrained``, ``exceptions``, ``bench``, ``gatesim``,
+  ``coverage``, ``mutants`` (27 of 30 and 17 of 20), ``power``, ``ir`` and ``macros``. Its power (26.84 mW) and IR
+  drop (VDD 0.331%, VSS 0.210%) leave the lanes out, since ``levels`` failed (below): release 1.0's top, with each lane
+  at its own run's 53.00 mW, read 238.47 mW and 0.795%.
+* The ECO: **SIGNOFF FAIL**, 26 checks passing, ``drc``, ``lvs``, ``clocks``, ``levels`` and ``faults`` failing;
+  ``frozen`` passing, worst setup +0.0676 ns, hold +0.0327 ns, 195 nets rerouted.
 * ``clocks`` failing at the map input stage: ``port_skew`` in ``func`` and ``mbist`` at the slow corner, 0.628 ns
   (at most 0.5), the 52 input-stage registers at 3.44 to 3.56 ns against the mean of 4.07 ns. The whole map relay's
   tree was 0.7 ns early (relay 0 to 3 at 3.39 to 3.62 ns, the receiver at 4.02 to 4.40 ns).
@@ -158,6 +164,14 @@ build, and found:
 * The ECO's ``drc``: the kernel stopped its KLayout run when the machine's 48 GB ran out, with the top's DRC
   (17.5 GB), the strict antenna deck and the next build beside it. ``a2b50cf`` runs the own checks that read whole GDS
   files after the sign-off runs.
+
+The own checks on this build (``scripts/signoff.sh`` with ``OWN_ONLY=1``, beside the sign-off runs): 18 of 19 passed.
+The layout targets (decap in every 50 um square included), the scan shift through every chain (10 chains, 18,169
+elements), the four-state reset, the proof of the ``scan_in`` exception, the pin grid, the base-layer XOR of the ECO
+and every bad input passed. Flat timing passed in every mode at both corners: setup +0.068 ns and hold +0.181 ns at
+the slow corner, hold +0.031 ns at the fast. The strict antenna deck failed: 26 items, 2 over 220, both on one gate
+inside lane 1 at (3,424, 1,449) um, beside the lane's broadcast pins, at a ratio of 440.3 on Metal3; four others lie
+at 200.5 to 200.8 on Metal4. That gate's net has not been traced yet.
 
 The port skew comes from the clock tree's balance. ``flow/hde_top/balance_clocks.tcl`` brings each tree to the lanes'
 registers on placement estimates, and the platform estimates every clock wire at Metal2's 2.49 ohm/um, while the
@@ -186,7 +200,7 @@ Not done
 
 * The release run (one uninterrupted ``make signoff`` on a clean clone from an empty build folder, with
   ``SIGNOFF_RELEASE=1``), the recorded figures, and the views of release 1.1.
-* The strict antenna deck, the pin grid, the base-layer XOR and flat timing on a release 1.1 top: ``936e7bc``'s own
-  checks ran only up to the strict antenna deck in this record.
+* The strict antenna deck's gate in lane 1 at a ratio of 440.3.
+* The top's ``drc`` with the lane judged on its own GDS, and IR drop with the lanes' power.
 * The scan outputs' constraint stays as ``137dc96`` set it: with ``936e7bc`` their routes are short again, but their
   ports need only the shift mode's setup.
