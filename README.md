@@ -196,5 +196,5 @@ Open:
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700 (release 1.0).
 
-CI passed on a clean clone of `d587d6d`, 24 of 24 steps, in about 16 minutes with an empty HOME; the commits after it
-change documents, the run record and this file only.
+CI passed on a clean clone of `817d0a5`, 24 of 24 steps, in about 31 minutes with an empty HOME, beside a build on
+the other cores; the commits after it change documents, the run record and this file only.
