@@ -87,7 +87,7 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 route, hde_top         ``936e7bc``   filled GDS        +0.068   n/a       +0.033  0         0       see record
 1.1 sign-off, hde_lane     ``936e7bc``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
 1.1 sign-off, ECO          ``936e7bc``   sign-off          +0.068   n/a       +0.033  n/a       n/a     see record
-1.1 clock estimate         ``82ac798``   global routing    -0.430   n/a       -0.374  0         n/a     see record
+1.1 clock estimate         ``82ac798``   detailed routing  -0.430   n/a       -0.374  0         82      see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records

@@ -170,7 +170,8 @@ Open:
   - the top: its fix stage clean after one round (+0.068 ns setup, +0.033 ns hold in `func` on the flow's extraction);
     sign-off `slack` passing in every mode at both corners, and `clocks` failing `port_skew` at the map input stage in
     `func` and `mbist` (0.628 ns against 0.5). `82ac798` balances the relay's tree on better wire estimates; its top
-    was building when this was written, and its sign-off has not run.
+    reached detailed routing, whose antenna rounds stood at 82 violations with one router thread working alone for
+    over 50 minutes when this was written. Its sign-off has not run.
   - the strict antenna deck on the top's GDS: 2 items over 220, a gate inside lane 1 on a broadcast net, ratio 440.3
     on Metal3. Not yet diagnosed.
   - `lvs` and `levels` failed because the trial ran the lane's sign-off before its own fill wrote the lane's GDS
