@@ -195,8 +195,7 @@ with the same placement, balanced the relay's tree with five delay cells where `
 had no overflow (flow mode -0.430 ns setup, -0.374 ns hold). Its detailed routing needed 27 iterations to reach no
 violation (11,203 2,885 2,487 266 91 77 77 29 ... 1 0), where ``936e7bc``'s needed 14, and the antenna rounds after it
 then stood at 82 violations: from 18:32 one thread of the router worked alone on one net (``FlexDRWorker::routeNet``)
-and wrote nothing for more than 50 minutes. The build had not ended when this record was written, and its sign-off
-has not run.
+and wrote nothing for more than 50 minutes. The build was stopped then, and its sign-off has not run.
 
 Not done
 --------

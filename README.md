@@ -171,7 +171,7 @@ Open:
     sign-off `slack` passing in every mode at both corners, and `clocks` failing `port_skew` at the map input stage in
     `func` and `mbist` (0.628 ns against 0.5). `82ac798` balances the relay's tree on better wire estimates; its top
     reached detailed routing, whose antenna rounds stood at 82 violations with one router thread working alone for
-    over 50 minutes when this was written. Its sign-off has not run.
+    over 50 minutes; it was stopped there, and its sign-off has not run.
   - the strict antenna deck on the top's GDS: 2 items over 220, a gate inside lane 1 on a broadcast net, ratio 440.3
     on Metal3. Not yet diagnosed.
   - `lvs` and `levels` failed because the trial ran the lane's sign-off before its own fill wrote the lane's GDS
