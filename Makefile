@@ -59,7 +59,10 @@ report-relay-top:
 # with a 30% margin, as the lane does. The top's fix stage times the func mode and holds setup at 0 there: its flow
 # mode's worst path is a scan_en path that no sign-off mode times, and the sixth pass's first top kept two func paths
 # short (-0.552 ns). Its hold floor is 0 too: by default the stage takes its input's worst hold as the floor, and a
-# release 1.1 top whose clock net had been routed round both channels came to it at -1.290 ns.
+# release 1.1 top whose clock net had been routed round both channels came to it at -1.290 ns. The top's detailed
+# routing repairs no antennas itself (SKIP_ANTENNA_REPAIR_POST_DRT): the repair stage takes every wire off and routes
+# the level again with its own antenna repair, so those rounds' wires were thrown away, and on 82ac798's top the
+# first of them ran over 50 minutes on one router thread, 82 violations left, without ending.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -75,7 +78,7 @@ top: lane
 	$(TOP) cts
 	$(MAKE) check-placement-top
 	$(MAKE) grt-top
-	$(TOP) route
+	$(TOP) route SKIP_ANTENNA_REPAIR_POST_DRT=1
 	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
 	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
 	$(TOP) eco-fix ECO_FIX_SDC="constraints/hde_top/func.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc \

@@ -24,9 +24,12 @@
 # - adds decap where a 50 um square holds less than ECO_DECAP_PCT percent (default 3.5) of its cells' area in decap;
 # - after detailed routing, puts an antenna diode beside every gate pin that the antenna check still finds and routes
 #   the level once more (ECO_ANTENNA_ROUNDS, default 1), since a repair of the detailed routes stopped the next
-#   detailed routing in pin access.
+#   detailed routing in pin access;
+# - after the repairs, gives every lane input pin and every gate that a lane output drives a diode of its own again
+#   where a repair left its net without one (flow/lib/edge_diodes.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/lib/edge_diodes.tcl
 set results $::env(RESULTS_DIR)
 load_design 5_route_pre_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -741,6 +744,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   repair_timing_helper -setup
   repair_timing_helper -hold
   puts "ECO: $upsized new buffers made sg13g2_buf_8"
+  # The repairs split nets at the lanes' edges away from the diodes that the top put there before routing
+  ::hde_edge_diodes $block eco_edge_diode
 
   ::hde_top_up_decap $block $::hde_decap_pct
 

@@ -1,6 +1,7 @@
 # Antenna and load fixes on the routed lane
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/lib/edge_diodes.tcl
 set results $::env(RESULTS_DIR)
 set objects $::env(OBJECTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -470,6 +471,8 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   if {$hold_short} {
     repair_timing -hold -hold_margin [expr {$hold_floor + $margin}] -allow_setup_violations
   }
+  # A buffer at a lane's edge leaves the lane pin or gate on a net without the diode that the top put there
+  ::hde_edge_diodes $block eco_fix_edge_diode
   set resized 0
   dict for {name master} $held {
     set inst [$block findInst $name]
