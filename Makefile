@@ -62,7 +62,9 @@ report-relay-top:
 # release 1.1 top whose clock net had been routed round both channels came to it at -1.290 ns. The top's detailed
 # routing repairs no antennas itself (SKIP_ANTENNA_REPAIR_POST_DRT): the repair stage takes every wire off and routes
 # the level again with its own antenna repair, so those rounds' wires were thrown away, and on 82ac798's top the
-# first of them ran over 50 minutes on one router thread, 82 violations left, without ending.
+# first of them ran over 50 minutes on one router thread, 82 violations left, without ending. The lane's flow
+# writes the gate area behind each of its input pins beside its views (pin-antenna), and the top's repair and fix
+# stages give it to the lane's master, so that their antenna checks see the gates inside the lanes.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
@@ -71,6 +73,7 @@ lane: synth-lane
 	$(LANE) finish
 	$(LANE) check-floorplan
 	$(LANE) abstract ABSTRACT_STAGE=6_final
+	$(LANE) pin-antenna ABSTRACT_STAGE=6_final
 
 top: lane
 	$(TOP) synth

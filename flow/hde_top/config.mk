@@ -21,6 +21,8 @@ export SDC_mbist = constraints/hde_top/mbist.sdc constraints/hde_top/clocks.sdc 
 LANE_VIEWS = $(PROJECT_ROOT)/build/hde_lane/abstract
 RESULT_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(RESULT_SRAM).lef $(LANE_VIEWS)/hde_lane.lef
+# Gate and diode areas behind the lane's input pins, for the repair and fix stages' antenna checks
+export LANE_ANTENNA = $(LANE_VIEWS)/hde_lane.antenna
 export ADDITIONAL_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/hde_lane_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/hde_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/hde_lane_fast.lib

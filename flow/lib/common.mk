@@ -91,6 +91,15 @@ abstract:
 	  tail -1 $(LOG_DIR)/abstract_$$corner.log; \
 	done
 
+# Gate and diode areas behind the block's input pins, for the antenna checks of the level above
+# (flow/lib/pin_antenna.tcl)
+.PHONY: pin-antenna
+pin-antenna:
+	mkdir -p $(ABSTRACT_DIR)
+	$(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/flow/lib/pin_antenna.tcl > $(LOG_DIR)/pin_antenna.log 2>&1 || \
+	  { tail -20 $(LOG_DIR)/pin_antenna.log; exit 1; }
+	tail -1 $(LOG_DIR)/pin_antenna.log
+
 # Floorplan and scan targets on the placed database, with an optional test case
 .PHONY: check-floorplan
 check-floorplan:

@@ -35,6 +35,7 @@ load_design 5_route_pre_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+::hde_lane_pin_antennas [expr {[info exists ::env(LANE_ANTENNA)] ? $::env(LANE_ANTENNA) : ""}]
 
 # Parasitics of the routed wires, as the final stage extracts them
 proc ::hde_extract {} {

@@ -33,6 +33,7 @@ if {[info exists ::env(ECO_FIX_SDC)] && $::env(ECO_FIX_SDC) ne ""} {
 }
 load_design $input $sdc
 puts "ECO fix: timed with $sdc"
+::hde_lane_pin_antennas [expr {[info exists ::env(LANE_ANTENNA)] ? $::env(LANE_ANTENNA) : ""}]
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   error "ECO fix: $results/$input holds no block"

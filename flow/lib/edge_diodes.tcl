@@ -94,3 +94,61 @@ proc ::hde_edge_diodes {block prefix {reach 20} {report 0}} {
   return $added
 }
 set ::hde_edge_diode_count 0
+
+# Gate and diode areas behind the lanes' input pins, from the lane's flow (flow/lib/pin_antenna.tcl, written beside
+# its abstract view), given to the lane's master in the top's database, so that the top's antenna check and repair
+# count the gates inside the lanes: without them a net into a lane had no gate at all for the router's check, and
+# the candidate top of 9b0a67b left two lane inputs at ratios of 3,501 and 848.5 on Metal3 in the strict antenna
+# deck, whose diodes beside the pins joined only on Metal4. Stops if the file is missing, names a pin that the
+# master lacks, or leaves an input pin without an entry. The areas are kept in the database with the master, and a
+# property marks them, so that a later stage does not add them twice.
+proc ::hde_lane_pin_antennas {file} {
+  set master [[ord::get_db] findMaster hde_lane]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  if {[odb::dbIntProperty_find $master hde_pin_antennas] ne "NULL"} {
+    puts "lane pin antennas: already given to the lane's master"
+    return 0
+  }
+  if {$file eq "" || ![file exists $file]} {
+    error "lane pin antennas: no file '$file'"
+  }
+  set fh [open $file]
+  set entries 0
+  set named [dict create]
+  foreach line [split [read $fh] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^PIN (\S+) GATEAREA ([0-9.]+) DIFFAREA ([0-9.]+)$} $line -> pin gate diff]} {
+      close $fh
+      error "lane pin antennas: unread line in $file: $line"
+    }
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      close $fh
+      error "lane pin antennas: the lane's master has no pin $pin"
+    }
+    if {[$mterm getDefaultAntennaModel] eq "NULL"} {
+      $mterm createDefaultAntennaModel
+    }
+    if {$gate > 0} {
+      [$mterm getDefaultAntennaModel] addGateAreaEntry $gate
+    }
+    if {$diff > 0} {
+      $mterm addDiffAreaEntry $diff
+    }
+    dict set named $pin 1
+    incr entries
+  }
+  close $fh
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && ![dict exists $named [$mterm getName]]} {
+      error "lane pin antennas: input [$mterm getName] has no entry in $file"
+    }
+  }
+  odb::dbIntProperty_create $master hde_pin_antennas $entries
+  puts "lane pin antennas: gate and diode areas of $entries lane input pins from $file"
+  return $entries
+}
