@@ -606,7 +606,17 @@ proc ::hde_add_diodes {block pins} {
     set diode [odb::dbInst_create $block $master "eco_diode_[incr ::hde_eco_buffers]"]
     [$diode findITerm A] connect [$iterm getNet]
     set box [$inst getBBox]
-    $diode setLocation [$box xMax] [$box yMin]
+    if {[[$inst getMaster] getName] eq "hde_lane"} {
+      # A lane's pin: at the pin on the lane's edge, for the legalizer to take out of the lane (beside the lane's
+      # lower right corner, as for other cells, it would stand far from the pin)
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no place for the pin $name in the antenna report"
+      }
+      $diode setLocation $x $y
+    } else {
+      $diode setLocation [$box xMax] [$box yMin]
+    }
     $diode setPlacementStatus PLACED
     incr added
   }

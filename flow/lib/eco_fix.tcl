@@ -236,7 +236,11 @@ proc ::fix_diode {block iterm} {
   set pin [$iterm getBBox]
   set box [$inst getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] eq "hde_lane"} {
+    # A lane's pins face the horizontal channel, from above or from below: at the pin, for the legalizer to take
+    # out of the lane
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  } elseif {[[$inst getMaster] isBlock]} {
     # The SRAM pins face down into the pin channel
     set y [expr {[$box yMin] - [$master getHeight]}]
   } else {
