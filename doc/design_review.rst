@@ -4,7 +4,7 @@ Design review
 The findings of the plan's design review are below, each with its failing case and the change to the plan. A second
 reading of the plan against the requirements gave the cases S1 to S3. A reading of release 1.0 against the
 requirements gave S4 to S6, the review of the release 1.1 change gave R16 to R19, and release 1.1's routed tops
-gave S7 to S9. The last column names the test or run that covers each finding and whether it has been run. Bench
+gave S7 to S11. The last column names the test or run that covers each finding and whether it has been run. Bench
 runs are named by their plusargs.
 
 .. list-table::
@@ -155,4 +155,14 @@ runs are named by their plusargs.
      - The map relay's clock tree, which runs the length of the strip, was balanced on the platform's clock wire estimate (Metal2's resistance) and came out 0.66 ns early on its routed wires, so that the input stage's port registers stood 0.63 ns before the mean arrival, against 0.5 ns allowed.
      - serious
      - Clock wires are estimated at the mean of Metal3 to Metal5 for the balance (``82ac798``).
-     - On ``936e7bc``'s clock-tree database the new estimate came within 0.06 to 0.12 ns of the routed arrivals (run). Sign-off ``clocks`` on ``82ac798``'s top: not run yet.
+     - On ``936e7bc``'s clock-tree database the new estimate came within 0.06 to 0.12 ns of the routed arrivals (run). Sign-off ``clocks`` on the candidate top of ``9b0a67b``, which carries ``82ac798``'s clock tree: 33 of 33 items passing, port skew included (run, ``runs/release11_candidate.rst``).
+   * - S10
+     - The top's repair stage buffered the reset net into lanes 1 and 3 for fanout, and the diodes that the top had put beside the lanes' pins stayed on the driver's side: lane 1's reset input buffer was charged by 390 um of the top's Metal3 (strict antenna deck 440.3, limit 200). On the next candidate the deck found two of lane 2's input delay cells at 3,501 and 848.5, where a diode beside the pin joined the channel's Metal3 only through Metal4: the top's antenna check saw no gate behind a lane pin at all.
+     - serious
+     - The repair and fix stages give every lane pin, and every gate that a lane output drives, a diode again where a repair split its net (``9b0a67b``); the lane's flow writes the gate area behind each input pin, which the top's repair and fix stages give to the lane's master, so that their antenna checks and repairs count the gates inside the lanes (``6b25c99``), and a diode for a lane pin goes at the pin (``faf712b``).
+     - The strict antenna deck on the top's GDS (own check): on ``9b0a67b``'s candidate lane 1's reset input was clean, and lane 2's two inputs failed (run). On that candidate's final database the top's antenna check with the lane's gate areas found lane 2's two inputs, which it had passed without them (run). The deck on ``faf712b``'s candidate: see ``runs/release11_candidate.rst``.
+   * - S11
+     - The flow's antenna rounds after the top's detailed routing on ``82ac798``'s top (112 nets over a ratio, 203 diodes) stalled on one router thread for over 50 minutes, and their wires would have been discarded by the repair stage, which routes every net again.
+     - moderate
+     - The top's detailed routing runs without antenna rounds (``SKIP_ANTENNA_REPAIR_POST_DRT=1``, ``9b0a67b``); the repair stage repairs antennas on its own routes.
+     - The top of ``9b0a67b``'s candidate: detailed routing in 27 iterations and 18 minutes, the repair stage's two routings clean, the fix stage clean after two rounds, and sign-off ``antenna`` and ``drc`` passing (run).

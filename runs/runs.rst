@@ -130,3 +130,7 @@ Records
   hold at sign-off's extraction, fixed buffers and fix-stage repeaters tried and dropped, the routing reserve of
   Metal4 and TopMetal1 at the gap's foot, the top built on it and its trial sign-off, and the clock wire estimate of
   the balance
+* Release 1.1 candidate builds (``release11_candidate.rst``): the strict antenna deck's gate in lane 1 traced to a
+  reset buffer that left the lane pins without their diodes, the top's stalled antenna rounds, the candidate of
+  ``9b0a67b`` (SIGNOFF PASS on the lane, the top and the ECO; the strict deck failing on two lane 2 inputs), the lane
+  pins' gate areas for the top's antenna checks, and the candidate of ``faf712b``

@@ -162,6 +162,15 @@ only (`137dc96`); the fix stage repairs the functional outputs' hold 0.10 ns bey
 at 0; the clock balance estimates clock wires at the mean of Metal3 to Metal5 (`82ac798`); and `make signoff` runs the
 own checks that read whole GDS files after the sign-off runs (`a2b50cf`).
 
+Landed since (`runs/release11_candidate.rst`): the repair and fix stages give a lane input pin, or a gate that a lane
+output drives, its diode again when a repair has split its net (`9b0a67b`; the strict antenna deck's 440.3 on lane
+1's reset input came from a fanout buffer that left the diodes on the driver's side); the top's detailed routing
+leaves antennas to the repair stage, which routes every net again, since its own rounds' wires were discarded and
+on `82ac798`'s top the first of them did not end (`9b0a67b`); the lane's flow writes the gate area behind each of
+its input pins beside its views, and the top's repair and fix stages give it to the lane's master, so that their
+antenna checks count the gates inside the lanes (`6b25c99`); and their diodes for a lane pin go at the pin
+(`faf712b`).
+
 Open:
 
 - Release 1.1 is not signed off, and no release 1.1 figure is recorded for the sign-off `record` check. The trial
