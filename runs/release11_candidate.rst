@@ -170,4 +170,6 @@ from adding them twice.
 The candidate build of ``6b25c99``
 ----------------------------------
 
-CANDIDATE2
+``faf712b``'s candidate is built as ``9b0a67b``'s was, from the repair stage on, on the same detailed routes (the
+inputs before the repair stage are unchanged), with the lane's pin antenna file written by ``make lane``'s new step
+on release 1.0's lane database. Its results follow below when it has run.
