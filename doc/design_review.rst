@@ -160,7 +160,7 @@ runs are named by their plusargs.
      - The top's repair stage buffered the reset net into lanes 1 and 3 for fanout, and the diodes that the top had put beside the lanes' pins stayed on the driver's side: lane 1's reset input buffer was charged by 390 um of the top's Metal3 (strict antenna deck 440.3, limit 200). On the next candidate the deck found two of lane 2's input delay cells at 3,501 and 848.5, where a diode beside the pin joined the channel's Metal3 only through Metal4: the top's antenna check saw no gate behind a lane pin at all.
      - serious
      - The repair and fix stages give every lane pin, and every gate that a lane output drives, a diode again where a repair split its net (``9b0a67b``); the lane's flow writes the gate area behind each input pin, which the top's repair and fix stages give to the lane's master, so that their antenna checks and repairs count the gates inside the lanes (``6b25c99``), and a diode for a lane pin goes at the pin (``faf712b``).
-     - The strict antenna deck on the top's GDS (own check): on ``9b0a67b``'s candidate lane 1's reset input was clean, and lane 2's two inputs failed (run). On that candidate's final database the top's antenna check with the lane's gate areas found lane 2's two inputs, which it had passed without them (run). The deck on ``faf712b``'s candidate: see ``runs/release11_candidate.rst``.
+     - The strict antenna deck on the top's GDS (own check): on ``9b0a67b``'s candidate lane 1's reset input was clean, and lane 2's two inputs failed (run). On that candidate's final database the top's antenna check with the lane's gate areas found lane 2's two inputs, which it had passed without them (run). On ``faf712b``'s candidate the fix stage's check found lane 2's three inputs and mended them, and the deck passed, none over 220 (run, ``runs/release11_candidate.rst``).
    * - S11
      - The flow's antenna rounds after the top's detailed routing on ``82ac798``'s top (112 nets over a ratio, 203 diodes) stalled on one router thread for over 50 minutes, and their wires would have been discarded by the repair stage, which routes every net again.
      - moderate

@@ -71,11 +71,6 @@ build (the lane's RTL, constraints and flow are unchanged since ``8be9a39``), th
 routing on as ``9b0a67b``'s ``make top`` runs it; then ``make eco``, ``scripts/signoff.sh`` with ``SIGNOFF_RECORD=1``
 and ``make views``, as ``make signoff`` runs them.
 
-.. image:: release11_candidate_hde_top.png
-   :width: 100%
-
-The candidate's routed top (``flow/lib/save_image.tcl`` on ``6_final.odb``).
-
 * Clock tree: the relay's root took five delay cells and the registers' root four, which brought the relay's
   registers to 3.650 ns and the registers to 3.653 ns on the wire estimate of ``82ac798``. Global routing had no
   overflow (flow mode -0.430 ns setup, -0.374 ns hold).
@@ -89,22 +84,8 @@ The candidate's routed top (``flow/lib/save_image.tcl`` on ``6_final.odb``).
 * The fix stage (``func``, both floors at 0): clean after two rounds, antenna nets 34 to 1 to 0, five loads mended,
   setup +0.070 ns, hold +0.035 to +0.033 ns on the flow's extraction.
 
-The map relay on the routed top, extracted wires (``make report-relay-top RELAY_STAGE=6_final``)::
-
-    Relay hop s_map inputs  -> u_map_input     117 um: setup slow +1.646 fast +3.935, hold slow +1.016 fast +0.302 (52 endpoints)
-    Relay hop u_map_input   -> u_map_relay0    160 um: setup slow +0.484 fast +5.323, hold slow +0.495 fast +0.168 (69 endpoints)
-    Relay hop u_map_relay0  -> u_map_relay1   1244 um: setup slow +4.576 fast +6.882, hold slow +0.814 fast +0.285 (69 endpoints)
-    Relay hop u_map_relay1  -> u_map_relay2   1240 um: setup slow +4.746 fast +6.972, hold slow +0.979 fast +0.384 (68 endpoints)
-    Relay hop u_map_relay2  -> u_map_relay3   1210 um: setup slow +4.169 fast +6.803, hold slow +1.089 fast +0.363 (68 endpoints)
-    Relay hop u_map_relay3  -> u_map_rx        630 um: setup slow +2.014 fast +5.810, hold slow +0.338 fast +0.179 (663 endpoints)
-    Relay hop u_map_relay0  -> u_map_input     160 um: setup slow +7.014 fast +7.882, hold slow +0.486 fast +0.166 (4 endpoints)
-    Relay hop u_map_relay1  -> u_map_relay0   1244 um: setup slow +5.557 fast +7.365, hold slow +1.024 fast +0.372 (4 endpoints)
-    Relay hop u_map_relay2  -> u_map_relay1   1240 um: setup slow +6.325 fast +7.594, hold slow +1.463 fast +0.561 (2 endpoints)
-    Relay hop u_map_relay3  -> u_map_relay2   1210 um: setup slow +5.698 fast +7.303, hold slow +2.100 fast +0.832 (2 endpoints)
-    Relay hop u_map_rx      -> u_map_relay3    630 um: setup slow +5.478 fast +7.323, hold slow +0.749 fast +0.155 (9 endpoints)
-    Relay hop u_map_input   -> s_map_tready    117 um: setup slow +4.243 fast +4.816, hold slow +0.933 fast +0.428 (1 endpoints)
-    Relay path: 4602 um through pins (0, 88), u_map_input (101, 72), u_map_relay0 (256, 77), u_map_relay1 (1498, 80), u_map_relay2 (2738, 80), u_map_relay3 (3776, 251), u_map_rx (3959, 699)
-    Relay setup met on every hop at both corners
+The map relay on its routed top met setup and hold on every hop at both corners (``make report-relay-top
+RELAY_STAGE=6_final``), within 0.03 ns of the second candidate's figures below.
 
 Its sign-off (``scripts/signoff.sh`` with ``SIGNOFF_RECORD=1``; the lane first, then the top and the ECO side by side
 on 6 threads each):
@@ -170,6 +151,70 @@ from adding them twice.
 The candidate build of ``6b25c99``
 ----------------------------------
 
-``faf712b``'s candidate is built as ``9b0a67b``'s was, from the repair stage on, on the same detailed routes (the
-inputs before the repair stage are unchanged), with the lane's pin antenna file written by ``make lane``'s new step
-on release 1.0's lane database. Its results follow below when it has run.
+``faf712b``'s candidate was built as ``9b0a67b``'s was, in a folder of its own on a clean clone (8 threads), from the
+repair stage on, on the same detailed routes (the inputs before the repair stage are unchanged), with the lane's pin
+antenna file written by ``make lane``'s new step (``pin-antenna``) on release 1.0's lane database; then ``make eco``,
+``scripts/signoff.sh`` with ``SIGNOFF_RECORD=1`` and ``make views``. Its recorded figures are those in
+``signoff.csv``.
+
+.. image:: release11_candidate_hde_top.png
+   :width: 100%
+
+The routed top of ``faf712b``'s candidate (``flow/lib/save_image.tcl`` on ``6_final.odb``).
+
+* The repair stage gave the lane's master the areas of 87 input pins and ran as on ``9b0a67b``'s candidate, with
+  the same result (flow mode +0.162 ns setup, +0.071 ns hold). Its antenna check after detailed routing found no
+  lane pin: the routes that the strict deck failed came later, from the fix stage's routing.
+* The fix stage, clean after three rounds (``func``, both floors at 0)::
+
+      round  antenna    load       setup              hold
+      1      34 -> 1    5 -> 0     0.070 -> 0.070     0.035 -> 0.033
+      2      1 -> 3     0 -> 0     0.070 -> 0.070     0.033 -> 0.033
+      3      3 -> 0     0 -> 0     0.070 -> 0.070     0.033 -> 0.032
+
+  Round 2's routing left three lane 2 inputs over a ratio, ``bc_addr[0]``, ``bc_addr[9]`` and ``bc_data[19]``, the
+  nets that the strict deck had failed on ``9b0a67b``'s candidate; round 3 gave each a diode at its pin, and the
+  check then found none.
+* A weakness of the edge-diode pass: in each of the fix stage's rounds it found 23 to 25 lane pins without a diode
+  within 20 um and gave each one, 71 in all, since the legalizer had put the earlier ones farther than 20 um from
+  their pins in the crowded channel. The extra diodes load those nets by a diode's input each; the pass should
+  measure a diode's place after legalization. It is left as it is for this release, since the figures below were
+  recorded with it.
+
+The map relay on the routed top, extracted wires (``make report-relay-top RELAY_STAGE=6_final``)::
+
+    Relay hop s_map inputs  -> u_map_input     117 um: setup slow +1.625 fast +3.914, hold slow +1.035 fast +0.321 (52 endpoints)
+    Relay hop u_map_input   -> u_map_relay0    160 um: setup slow +0.484 fast +5.323, hold slow +0.495 fast +0.168 (69 endpoints)
+    Relay hop u_map_relay0  -> u_map_relay1   1244 um: setup slow +4.576 fast +6.882, hold slow +0.814 fast +0.285 (69 endpoints)
+    Relay hop u_map_relay1  -> u_map_relay2   1240 um: setup slow +4.747 fast +6.973, hold slow +0.978 fast +0.383 (68 endpoints)
+    Relay hop u_map_relay2  -> u_map_relay3   1210 um: setup slow +4.169 fast +6.803, hold slow +1.089 fast +0.363 (68 endpoints)
+    Relay hop u_map_relay3  -> u_map_rx        630 um: setup slow +2.031 fast +5.829, hold slow +0.317 fast +0.157 (663 endpoints)
+    Relay hop u_map_relay0  -> u_map_input     160 um: setup slow +7.014 fast +7.882, hold slow +0.486 fast +0.166 (4 endpoints)
+    Relay hop u_map_relay1  -> u_map_relay0   1244 um: setup slow +5.557 fast +7.365, hold slow +1.024 fast +0.372 (4 endpoints)
+    Relay hop u_map_relay2  -> u_map_relay1   1240 um: setup slow +6.325 fast +7.594, hold slow +1.463 fast +0.561 (2 endpoints)
+    Relay hop u_map_relay3  -> u_map_relay2   1210 um: setup slow +5.697 fast +7.302, hold slow +2.101 fast +0.833 (2 endpoints)
+    Relay hop u_map_rx      -> u_map_relay3    630 um: setup slow +5.458 fast +7.302, hold slow +0.769 fast +0.174 (9 endpoints)
+    Relay hop u_map_input   -> s_map_tready    117 um: setup slow +4.264 fast +4.838, hold slow +0.914 fast +0.408 (1 endpoints)
+    Relay path: 4602 um through pins (0, 88), u_map_input (101, 72), u_map_relay0 (256, 77), u_map_relay1 (1498, 80), u_map_relay2 (2738, 80), u_map_relay3 (3776, 251), u_map_rx (3959, 699)
+    Relay setup met on every hop at both corners
+
+The strict antenna deck on its filled top GDS (``scripts/strict_antenna.sh``, 3 threads, 1,268 s, run beside the
+sign-off): **passing**, 16 items, 4 over 200 and within 220 (the same Metal4 items at 200.5 and 200.8 at (450, 641)
+um), none over 220. Lane 1's reset input and lane 2's three inputs are clean.
+
+Its sign-off (``scripts/signoff.sh`` with ``SIGNOFF_RECORD=1``; the lane first, then the top and the ECO side by side
+on 6 threads each), which wrote the figures now in ``signoff.csv``:
+
+* ``hde_lane``: **SIGNOFF PASS**, 28 checks passing, the same figures as on ``9b0a67b``'s candidate.
+* ``hde_top``: **SIGNOFF PASS**, 30 checks passing (``lock``, ``frozen``, ``rebuilt`` and ``record`` not applicable),
+  ``clocks`` 33 of 33, ``slack`` 60 of 60 (worst setup +0.0697 ns, hold +0.0724 ns), ``drc``, ``lvs``, ``levels``,
+  ``ir``, ``power`` (238.78 mW) and ``mutants`` among them.
+* ``hde_top_eco``: **SIGNOFF PASS**, 31 checks passing, ``frozen`` and ``faults`` (4 of 4) among them.
+
+Against ``9b0a67b``'s candidate its top has 141 um2 more cell area (the fix stage's diodes), 335 um more wire, one more
+timed endpoint and 0.009 mW more power; both slacks are the same.
+
+Not done on this candidate before the record landed: the own checks that ``scripts/signoff.sh`` runs after the
+sign-off runs (the strict antenna deck again, the pin grid, the base-layer XOR and flat timing) and ``make views``
+were still running; the strict antenna deck's run beside the sign-off, above, passed, and ``9b0a67b``'s candidate,
+whose repair stage is the same, passed the rest.

@@ -21,11 +21,11 @@ builder that the requirements put by the west edge; scan shift timed `tck` at 50
 kept the exceptions between `tck` and `clk` in shift; and a set of a write-one-to-clear bit in the first core cycle of
 its clearing write's register cycle was cleared again. Release 1.1's RTL, bench, constraints, floorplan and documents
 have landed on main: the map pins on the west edge with an input stage and four relay stages to the receiver beside
-the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its top of `936e7bc` has
-been built to GDS with the ECO and run through sign-off as a trial (`runs/release11_ports.rst`): the lane passes, and the top's
-`slack` passes in every mode at both corners, but the top misses port skew at the map input stage (0.628 ns against
-0.5), which `82ac798` mends, and the strict antenna deck finds a gate inside lane 1 on a broadcast net at a ratio of 440.3 on Metal3. The figures
-below are release 1.0's.
+the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its candidate build of
+`faf712b` (`runs/release11_candidate.rst`, release 1.0's lane, the top from its repair stage on the routes of
+`9b0a67b`'s candidate) gave SIGNOFF PASS for `hde_lane` (28 checks), `hde_top` (30) and `hde_top_eco` (31), and the
+strict antenna deck passed on its top; its figures are recorded in `runs/signoff.csv` for the release run, which has
+not run yet. The figures below are release 1.0's.
 
 ## Targets
 
@@ -173,30 +173,24 @@ antenna checks count the gates inside the lanes (`6b25c99`); and their diodes fo
 
 Open:
 
-- Release 1.1 is not signed off, and no release 1.1 figure is recorded for the sign-off `record` check. The trial
-  build of `936e7bc` (`runs/release11_ports.rst`, 8 threads, synthesis reused, release 1.0's lane build):
-  - the lane: SIGNOFF PASS (29 checks), `mutants` passing with the bench of `d587d6d`.
-  - the top: its fix stage clean after one round (+0.068 ns setup, +0.033 ns hold in `func` on the flow's extraction);
-    sign-off `slack` passing in every mode at both corners, and `clocks` failing `port_skew` at the map input stage in
-    `func` and `mbist` (0.628 ns against 0.5). `82ac798` balances the relay's tree on better wire estimates; its top
-    reached detailed routing, whose antenna rounds stood at 82 violations with one router thread working alone for
-    over 50 minutes; it was stopped there, and its sign-off has not run.
-  - the strict antenna deck on the top's GDS: 2 items over 220, a gate inside lane 1 on a broadcast net, ratio 440.3
-    on Metal3. Not yet diagnosed.
-  - `lvs` and `levels` failed because the trial ran the lane's sign-off before its own fill wrote the lane's GDS
-    again (new dates in the cell records); with the lane not held as judged, the top's `drc` checked inside it and
-    found its Metal1 pin shapes off the 5 nm grid. The ECO's `drc` was stopped by the kernel when memory ran out. The
-    ECO's planted release 1.0 clear failed its `rtl` proof in `clocks`, not in the `registers` item that its entry
-    named; the entry now names `clocks`, and `faults` passed with it. The own checks passed but the strict antenna deck:
-    flat timing in every mode at both corners (setup +0.068 ns, hold +0.031 ns), scan shift through all 10 chains,
-    the layout targets (decap included), the pin grid and the base-layer XOR.
+- Release 1.1 is not signed off: its release run (one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a
+  clean clone from an empty build folder), its views and its run record have not run. `runs/signoff.csv` holds the
+  figures of `faf712b`'s candidate (`runs/release11_candidate.rst`), against which that run's `record` check compares;
+  the candidate's inputs before the repair stage were built in earlier folders (release 1.0's lane, `936e7bc`'s
+  placement, `82ac798`'s clock tree and routes), which the release run builds again from nothing.
+- On `faf712b`'s candidate the own checks after the sign-off runs (the strict antenna deck's second run, the pin
+  grid, the base-layer XOR and flat timing) and `make views` had not ended when this landed; the deck's run beside
+  the sign-off passed, and `9b0a67b`'s candidate passed the others (flat timing +0.070 ns setup, +0.068 ns hold).
+- The edge-diode pass of the fix stage adds 23 to 25 diodes in each of its rounds, 71 on the candidate, since it
+  measures a new diode's distance before legalization moves it more than 20 um from its pin.
 - The east lanes' scan outputs no longer need the fix of `137dc96`, since their routes are short again, but it stays:
   the ports carry data only in shift.
-- `make signoff` with its new order of own checks has not yet run end to end.
+- `make signoff` as a whole, with its new order of own checks, has not run end to end; its `scripts/signoff.sh` and
+  `make views` ran in full on `9b0a67b`'s candidate.
 - The shift mode's one miss on release 1.0's top, the BIST enable's synchronizer (-3.879 ns hold slow, -1.784 ns
-  fast), is left to the flow's hold repair; on `936e7bc`'s top `shift` met hold at both corners.
-- The scan check's bad case for the BIST hold has run on release 1.1's first routed top (`c4e508d`), failing as
-  planted, but not yet on a signed-off release 1.1 netlist.
+  fast), is left to the flow's hold repair; on both candidates `shift` met hold at both corners.
+- The scan check's bad case for the BIST hold ran on `9b0a67b`'s candidate, failing as planted, within the scan
+  shift check's bad inputs; it has not run on a released release 1.1 netlist.
 - The ECO's bench sees a two-cycle clear only when a drop falls in a clear's first core cycle, a few times a run; the
   `rtl` proof stands beside it.
 - Release 1.0's open items stand for it: top setup +0.0080 ns; the ECO's clock slew of 148.28 ps against 150 ps at
@@ -206,5 +200,6 @@ Open:
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700 (release 1.0).
 
-CI passed on a clean clone of `817d0a5`, 24 of 24 steps, in about 31 minutes with an empty HOME, beside a build on
-the other cores; the commits after it change documents, the run record and this file only.
+CI (`.ci/run`) passed on a clean clone of `faf712b`, 24 of 24 steps, in about 20 minutes with an empty HOME, beside a
+build on the other cores; the commits after it change documents, the run record, `runs/signoff.csv` and this file
+only.
