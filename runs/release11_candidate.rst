@@ -214,7 +214,7 @@ on 6 threads each), which wrote the figures now in ``signoff.csv``:
 Against ``9b0a67b``'s candidate its top has 141 um2 more cell area (the fix stage's diodes), 335 um more wire, one more
 timed endpoint and 0.009 mW more power; both slacks are the same.
 
-Not done on this candidate before the record landed: the own checks that ``scripts/signoff.sh`` runs after the
-sign-off runs (the strict antenna deck again, the pin grid, the base-layer XOR and flat timing) and ``make views``
-were still running; the strict antenna deck's run beside the sign-off, above, passed, and ``9b0a67b``'s candidate,
-whose repair stage is the same, passed the rest.
+The own checks of ``scripts/signoff.sh`` on it, as far as they had run when the record landed: the layout targets,
+the scan shift of both levels and its bad inputs, the four-state reset, the ``scan_in`` proof, the strict antenna deck
+again (16 items, none over 220), the pin grid and the base-layer XOR of the ECO passed. Flat timing and ``make views``
+had not ended; ``9b0a67b``'s candidate, whose repair stage is the same, passed both.

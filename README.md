@@ -178,9 +178,9 @@ Open:
   figures of `faf712b`'s candidate (`runs/release11_candidate.rst`), against which that run's `record` check compares;
   the candidate's inputs before the repair stage were built in earlier folders (release 1.0's lane, `936e7bc`'s
   placement, `82ac798`'s clock tree and routes), which the release run builds again from nothing.
-- On `faf712b`'s candidate the own checks after the sign-off runs (the strict antenna deck's second run, the pin
-  grid, the base-layer XOR and flat timing) and `make views` had not ended when this landed; the deck's run beside
-  the sign-off passed, and `9b0a67b`'s candidate passed the others (flat timing +0.070 ns setup, +0.068 ns hold).
+- On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
+  runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
+  when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
 - The edge-diode pass of the fix stage adds 23 to 25 diodes in each of its rounds, 71 on the candidate, since it
   measures a new diode's distance before legalization moves it more than 20 um from its pin.
 - The east lanes' scan outputs no longer need the fix of `137dc96`, since their routes are short again, but it stays:
