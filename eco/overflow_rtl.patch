@@ -1,9 +1,9 @@
 Result-overflow ECO: the sticky bit in the register block, set by the result buffer's res_overflow pulses
 
 diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
---- src_orig/rtl/top/hde_regs.sv
-+++ src/rtl/top/hde_regs.sv
-@@ -35,6 +35,7 @@
+--- src_orig/rtl/top/hde_regs.sv	2026-12-27 10:40:37.666989172 +0000
++++ src/rtl/top/hde_regs.sv	2026-12-27 10:40:37.863319445 +0000
+@@ -36,6 +36,7 @@
    input  logic        framing_error,
    input  logic        mbist_active,
    input  logic [9:0]  site_cycles,
@@ -11,7 +11,7 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
    output logic        framing_error_clear
  );
  
-@@ -158,9 +159,7 @@
+@@ -176,9 +177,7 @@
    // STATUS write toggle and data bits
    logic status_write_toggle_q;
    logic status_write_bit1;
@@ -21,7 +21,7 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
  
    always_ff @(posedge reg_clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -174,7 +173,7 @@
+@@ -192,7 +191,7 @@
      end
    end
  
@@ -30,7 +30,7 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
    // The pulse lasts the first core cycle of the write's register cycle only, so that a set in the second core
    // cycle is not cleared. It follows a toggle rather than the write strobe, so that back-to-back writes each clear.
    logic status_write_seen_q;
-@@ -191,6 +190,21 @@
+@@ -209,6 +208,21 @@
    assign status_clear_pulse = status_write_toggle_q != status_write_seen_q;
    assign framing_error_clear = status_clear_pulse && status_write_bit1;
  
@@ -52,7 +52,7 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
    // table shadows, one clock gate per entry
    logic [OFFSET_BITS-1:0]     geometry_row_q [GEOMETRY_ENTRIES];
    logic [OFFSET_BITS-1:0]     geometry_column_q [GEOMETRY_ENTRIES];
-@@ -363,30 +377,24 @@
+@@ -388,24 +402,18 @@
      end
    end
  
@@ -71,8 +71,8 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
 -    .tie(status_reserved_tie)
 -  );
 -
-   always_ff @(posedge reg_clk or negedge rst_n) begin
-     if (!rst_n) begin
+   always_ff @(posedge reg_clk) begin
+     if (channel_clear) begin
        status_reserved_rdata_q <= 1'b0;
      end else if (ar_full_q) begin
 -      status_reserved_rdata_q <= status_reserved_tie;
@@ -80,16 +80,10 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
      end
    end
  
-   assign s_axil_arready = arready_q;
-   assign s_axil_rvalid = rvalid_q;
-   assign s_axil_rresp = rresp_q;
-   assign s_axil_rdata = {rdata_q[31:3], rdata_q[2] | status_reserved_rdata_q, rdata_q[1:0]};
- 
-   // every write writes the whole register
 diff -ruN src_orig/rtl/top/hde_top.sv src/rtl/top/hde_top.sv
---- src_orig/rtl/top/hde_top.sv
-+++ src/rtl/top/hde_top.sv
-@@ -312,9 +312,7 @@
+--- src_orig/rtl/top/hde_top.sv	2026-12-27 10:40:37.667239327 +0000
++++ src/rtl/top/hde_top.sv	2026-12-27 10:40:37.676130921 +0000
+@@ -315,9 +315,7 @@
    assign scan_out[9:8] = 2'd0;
  
    // result buffer
@@ -99,7 +93,7 @@ diff -ruN src_orig/rtl/top/hde_top.sv src/rtl/top/hde_top.sv
    logic [9:0]  site_cycles;
    logic        bank_memory_enable;
    logic        bank_write_enable;
-@@ -381,6 +379,7 @@
+@@ -385,6 +383,7 @@
      .framing_error(framing_error),
      .mbist_active(mbist_active),
      .site_cycles(site_cycles),

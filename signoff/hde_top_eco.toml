@@ -101,14 +101,14 @@ reason = "the register reset is asserted and released by a two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_mbist.running", "u_tap.mbist_enable"]
-reason = "BIST enable from the TAP (tck) into clk, and BIST done and running from clk into tck, each through a two-flop synchronizer"
+from = ["u_mbist.done", "u_mbist.running", "u_tap.mbist_enable", "u_tap.status_done"]
+reason = "BIST enable and the TAP's synchronized done from tck into clk, and BIST done and running from clk into tck, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.bank_fail_q", "u_mbist.lane_fail_q"]
 to = ["u_tap.data_shift_q"]
-reason = "the fail flags hold still once BIST is done, and the TAP captures them only while the synchronized done is high"
+reason = "the fail flags change only in a March C- run, which clears them only once the TAP's synchronized done, brought back into clk, reads 0; rst_n leaves them. So they hold still while the TAP can see done high, and the TAP captures them only while its synchronized done is high"
 
 [[crossing]]
 scheme = "other"

@@ -30,7 +30,7 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(RESULT_SRAM)_typ_1p20V_25C.lib $
 export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(RESULT_SRAM).gds
 
 # Synchronizer flops stay plain, out of the scan chains
-export SCAN_EXCLUDE = u_core_reset.* u_register_reset.* *u_enable_sync.* *u_done_sync.* *u_running_sync.*
+export SCAN_EXCLUDE = u_core_reset.* u_register_reset.* *u_enable_sync.* *u_done_sync.* *u_running_sync.* *u_tap_done_sync.*
 
 # Routing up to TopMetal1; TopMetal2 carries power only
 export MIN_ROUTING_LAYER = Metal2

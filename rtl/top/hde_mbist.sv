@@ -6,6 +6,7 @@ module hde_mbist (
   input  logic        test_mode,
 
   input  logic        tap_mbist_enable,
+  input  logic        tap_done,
   output logic        mbist_active,
   output logic        hold_rst_n,
   output logic        bist_mode,
@@ -46,14 +47,26 @@ module hde_mbist (
     EXIT
   } state_t;
 
-  // enable from the TAP
+  // Enable from the TAP. The core reset leaves the synchronizer, which would otherwise read 0 for two cycles after
+  // rst_n while mbist_en stays 1 and let the hold go.
   logic enable_sync;
 
   hde_sync u_enable_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .data_in(tap_mbist_enable),
     .data_out(enable_sync)
+  );
+
+  // The TAP's synchronized done, back on clk. A run clears the fail flags only once the TAP has seen done fall, so that
+  // a capture with done at 1 always holds the flags of the run that set it.
+  logic tap_done_sync;
+
+  hde_sync u_tap_done_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .data_in(tap_done),
+    .data_out(tap_done_sync)
   );
 
   assign mbist_active = enable_sync;
@@ -101,7 +114,10 @@ module hde_mbist (
 
         SETTLE: begin
           if (timer_q == SETTLE_CYCLES) begin
-            state_q <= CLEAR;
+            timer_q <= SETTLE_CYCLES;
+            if (!tap_done_sync) begin
+              state_q <= CLEAR;
+            end
           end
         end
 
@@ -247,16 +263,25 @@ module hde_mbist (
     if (!rst_n) begin
       check_valid_q <= 2'd0;
       check_data_q <= 2'd0;
-      bank_fail_q <= 2'd0;
-      lane_fail_q <= 16'd0;
     end else begin
       check_valid_q <= {check_valid_q[0], bank_enable_q && bank_read_q};
       check_data_q <= {check_data_q[0], bank_data_q};
-      lane_fail_q <= lane_fail;
-      if (clear_now) begin
-        bank_fail_q <= 2'd0;
-      end else begin
-        bank_fail_q <= bank_fail_q | bank_mismatch;
+    end
+  end
+
+  // Fail flags keep their run's result through rst_n, and follow the lanes only while a run compares.
+  logic compare_window;
+
+  assign compare_window = (state_q == MARCH) || (state_q == DRAIN);
+
+  always_ff @(posedge clk) begin
+    if (clear_now) begin
+      bank_fail_q <= 2'd0;
+      lane_fail_q <= 16'd0;
+    end else begin
+      bank_fail_q <= bank_fail_q | bank_mismatch;
+      if (compare_window) begin
+        lane_fail_q <= lane_fail;
       end
     end
   end

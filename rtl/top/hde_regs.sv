@@ -28,6 +28,7 @@ module hde_regs
   input  logic        s_axil_rready,
 
   output logic        run,
+  input  logic        table_forward,
   input  logic [6:0]  table_index,
   output logic [15:0] table_data,
 
@@ -73,6 +74,7 @@ module hde_regs
   logic [1:0]  bresp_q;
   logic        accept_aw;
   logic        accept_w;
+  logic        write_held;
   logic        write_execute;
   logic        aw_full_next;
   logic        w_full_next;
@@ -80,7 +82,7 @@ module hde_regs
 
   assign accept_aw = s_axil_awvalid && s_axil_awready;
   assign accept_w = s_axil_wvalid && s_axil_wready;
-  assign write_execute = aw_full_q && w_full_q && !bvalid_q;
+  assign write_execute = aw_full_q && w_full_q && !bvalid_q && !write_held;
   assign aw_full_next = accept_aw || (aw_full_q && !write_execute);
   assign w_full_next = accept_w || (w_full_q && !write_execute);
   assign bvalid_next = write_execute || (bvalid_q && !s_axil_bready);
@@ -109,22 +111,27 @@ module hde_regs
                        || ((write_is_limits || write_is_geometry || write_is_disc) && run_q);
   assign write_commit = write_execute && !write_error;
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A table or limits write waits for the end of a table forward, so that a frame gets one whole table set.
+  assign write_held = table_forward && (write_is_limits || write_is_geometry || write_is_disc);
+
+  // The register reset leaves the channels, so that a transfer accepted before the readies fall is answered. Only
+  // both resets together, as at power-up, clear them.
+  logic channel_clear;
+
+  assign channel_clear = !rst_n && !core_rst_n;
+
+  always_ff @(posedge reg_clk) begin
+    if (channel_clear) begin
       aw_full_q <= 1'b0;
       aw_address_q <= 12'd0;
       w_full_q <= 1'b0;
       w_data_q <= 16'd0;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
       bvalid_q <= 1'b0;
       bresp_q <= RESP_OKAY;
     end else begin
       aw_full_q <= aw_full_next;
       w_full_q <= w_full_next;
       bvalid_q <= bvalid_next;
-      awready_q <= interface_ready && !aw_full_next && !bvalid_next;
-      wready_q <= interface_ready && !w_full_next && !bvalid_next;
       if (accept_aw) begin
         aw_address_q <= s_axil_awaddr;
       end
@@ -134,6 +141,17 @@ module hde_regs
       if (write_execute) begin
         bresp_q <= write_error ? RESP_SLVERR : RESP_OKAY;
       end
+    end
+  end
+
+  // write readies
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+    end else begin
+      awready_q <= interface_ready && !aw_full_next && !bvalid_next;
+      wready_q <= interface_ready && !w_full_next && !bvalid_next;
     end
   end
 
@@ -341,17 +359,15 @@ module hde_regs
     end
   end
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge reg_clk) begin
+    if (channel_clear) begin
       ar_full_q <= 1'b0;
       ar_address_q <= 12'd0;
-      arready_q <= 1'b0;
       rvalid_q <= 1'b0;
       rresp_q <= RESP_OKAY;
       rdata_q <= 32'd0;
     end else begin
       ar_full_q <= accept_ar;
-      arready_q <= interface_ready && !accept_ar && !rvalid_next;
       rvalid_q <= rvalid_next;
       if (accept_ar) begin
         ar_address_q <= s_axil_araddr;
@@ -360,6 +376,15 @@ module hde_regs
         rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
         rdata_q <= read_data;
       end
+    end
+  end
+
+  // read ready
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arready_q <= 1'b0;
+    end else begin
+      arready_q <= interface_ready && !accept_ar && !rvalid_next;
     end
   end
 
@@ -376,8 +401,8 @@ module hde_regs
     .tie(status_reserved_tie)
   );
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge reg_clk) begin
+    if (channel_clear) begin
       status_reserved_rdata_q <= 1'b0;
     end else if (ar_full_q) begin
       status_reserved_rdata_q <= status_reserved_tie;

@@ -8,6 +8,7 @@ module hde_scheduler
   input  logic        hold_rst_n,
 
   input  logic        run,
+  input  logic        register_rst_n,
 
   input  logic        head_valid,
   input  logic [63:0] head_word,
@@ -17,6 +18,7 @@ module hde_scheduler
 
   output logic [6:0]  table_index,
   input  logic [15:0] table_data,
+  output logic        table_forward,
 
   input  logic        bist_select,
   input  logic        bist_command_valid,
@@ -96,11 +98,12 @@ module hde_scheduler
   logic frame_finish;
 
   assign start_now = (state_q == SITE) && (slot_next == 3'(SLOT_SITE)) && row_ready;
-  assign forward_now = (state_q == FORWARD) && (slot_next >= 3'd2);
+  assign forward_now = (state_q == FORWARD) && (slot_next >= 3'd2) && register_rst_n;
   assign last_group = (site_row_q == 5'(SITE_ROWS - 1)) && (site_group_q == 2'd3);
   assign frame_finish = (state_q == WAIT) && group_done && last_group;
 
   assign table_index = entry_q;
+  assign table_forward = state_q == FORWARD;
 
   // slot counter and write permission
   always_ff @(posedge clk or negedge hold_rst_n) begin
@@ -143,8 +146,11 @@ module hde_scheduler
           end
         end
 
+        // A register reset clears the tables mid-forward, so the forward starts again with the cleared set.
         FORWARD: begin
-          if (forward_now) begin
+          if (!register_rst_n) begin
+            entry_q <= 7'd0;
+          end else if (forward_now) begin
             entry_q <= entry_q + 7'd1;
             if (entry_q == 7'(LAST_ENTRY)) begin
               state_q <= SITE;

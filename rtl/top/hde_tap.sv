@@ -9,6 +9,7 @@ module hde_tap (
 
   output logic        mbist_enable,
   input  logic        mbist_done,
+  output logic        status_done,
   input  logic        mbist_running,
   input  logic [17:0] mbist_fail
 );
@@ -79,6 +80,8 @@ module hde_tap (
     .data_in(mbist_done),
     .data_out(done_sync)
   );
+
+  assign status_done = done_sync;
 
   hde_sync u_running_sync (
     .clk(tck),

@@ -190,6 +190,7 @@ module hde_top (
   logic        run;
   logic [6:0]  table_index;
   logic [15:0] table_data;
+  logic        table_forward;
   logic        bist_mode;
   logic        command_valid;
   logic [8:0]  command_address;
@@ -209,6 +210,7 @@ module hde_top (
     .rst_n(core_rst_n),
     .hold_rst_n(hold_rst_n),
     .run(run),
+    .register_rst_n(register_rst_n),
     .head_valid(head_valid),
     .head_word(head_word),
     .head_row(head_row),
@@ -216,6 +218,7 @@ module hde_top (
     .head_pop(head_pop),
     .table_index(table_index),
     .table_data(table_data),
+    .table_forward(table_forward),
     .bist_select(bist_mode),
     .bist_command_valid(command_valid),
     .bist_command_address(command_address),
@@ -375,6 +378,7 @@ module hde_top (
     .s_axil_rvalid(s_axil_rvalid),
     .s_axil_rready(s_axil_rready),
     .run(run),
+    .table_forward(table_forward),
     .table_index(table_index),
     .table_data(table_data),
     .busy(busy),
@@ -387,6 +391,7 @@ module hde_top (
   // memory BIST and TAP
   logic        tap_mbist_enable;
   logic        mbist_done;
+  logic        tap_done;
   logic        mbist_running;
   logic [17:0] mbist_fail;
 
@@ -395,6 +400,7 @@ module hde_top (
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .tap_mbist_enable(tap_mbist_enable),
+    .tap_done(tap_done),
     .mbist_active(mbist_active),
     .hold_rst_n(hold_rst_n),
     .bist_mode(bist_mode),
@@ -421,6 +427,7 @@ module hde_top (
     .tdo(tdo),
     .mbist_enable(tap_mbist_enable),
     .mbist_done(mbist_done),
+    .status_done(tap_done),
     .mbist_running(mbist_running),
     .mbist_fail(mbist_fail)
   );
