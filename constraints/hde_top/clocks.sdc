@@ -26,10 +26,11 @@ set_timing_derate -late 1.05 -net_delay
 # The exceptions between tck and clk apply out of the shift mode only. In shift the three clocks are one group, and
 # every path between them, the synchronizers' first stages included, is timed as it stands.
 if {!$scan_shift} {
-  # tck is asynchronous to clk: the BIST enable crosses by a two-flop synchronizer, so bound it to one core period
+  # tck is asynchronous to clk: the BIST enable and the TAP's synchronized done cross by two-flop synchronizers, so
+  # bound them to one core period
   set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
 
-  # No hold relation exists between tck and clk, and the synchronizer takes any arrival
+  # No hold relation exists between tck and clk, and the synchronizers take any arrival
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
   # BIST status reaches tck by synchronizers, and the fail flags are read only while the synchronized done is high
