@@ -55,28 +55,40 @@ echo "=== flow: lane and top synthesis to global placement in the background"
 ( make place-top NUM_CORES=8 >"$OUT/flow_lane.log" 2>&1; echo $? >"$OUT/flow_lane.rc" ) &
 flow_pid=$!
 
-# judge the locked limits, the design files, the bench and the mutants
+# judge the locked limits, the design files, the bench, coverage and the mutants; the lane's runs take longest, on
+# their own cores in the background
 step lock signoff lock
-step top_function signoff_partial signoff/hde_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top
-step lane_function signoff_partial signoff/hde_lane.toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci_lane
+echo "=== lane_function: the lane's bench, coverage and mutants in the background"
+( signoff_partial signoff/hde_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane \
+    >"$OUT/lane_function.log" 2>&1; echo $? >"$OUT/lane_function.rc" ) &
+lane_pid=$!
+step top_function signoff_partial signoff/hde_top.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top
 
 # the ECO's patched copy of the RTL and the bench, its design files and its bench
 step eco_src make eco-src
 step eco_function signoff_partial signoff/hde_top_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci_eco
 
-# synthesize the top and hold its constraints to the limits
-# wait for the lane's placement
-wait $flow_pid
-rc=$(cat "$OUT/flow_lane.rc" 2>/dev/null || echo 1)
-if [ "$rc" = 0 ]; then
-  passed=$((passed + 1))
-  echo "=== flow_lane: pass"
-else
-  failed=$((failed + 1))
-  failures+=(flow_lane)
-  echo "=== flow_lane: FAIL, last lines of $OUT/flow_lane.log:"
-  tail -n 40 "$OUT/flow_lane.log"
-fi
+# collect a background step's verdict
+collect() {
+  local name=$1 pid=$2
+  wait "$pid"
+  local rc
+  rc=$(cat "$OUT/$name.rc" 2>/dev/null || echo 1)
+  if [ "$rc" = 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL, last lines of $OUT/$name.log:"
+    tail -n 40 "$OUT/$name.log"
+  fi
+}
+
+# wait for the lane's placement and the lane's function runs
+collect flow_lane $flow_pid
+collect lane_function $lane_pid
+grep -E "^(PASS|FAIL|SIGNOFF)" "$OUT/lane_function.log"
 
 # judge the placed lane and the synthesized top
 LANE_RESULTS=build/hde_lane/results/ihp-sg13g2/hde_lane/base
