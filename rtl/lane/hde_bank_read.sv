@@ -151,12 +151,15 @@ module hde_bank_read (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable_q <= 1'b0;
       check_fail <= 1'b0;
     end else begin
-      bist_enable_q <= bist_enable_next;
       check_fail <= check_valid && (field_fail != 16'd0);
     end
+  end
+
+  // A_BIST_EN follows the mode history through a reset too
+  always_ff @(posedge clk) begin
+    bist_enable_q <= bist_enable_next;
   end
 
   // sample heights of tile reads

@@ -21,13 +21,10 @@ module hde_lane_bist (
   logic [3:0] mismatch;
   logic       clear;
 
-  // mode history for the enable windows
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mode_history <= '0;
-    end else begin
-      mode_history <= {mode_history[3:1], bist_mode};
-    end
+  // Mode history for the enable windows. A reset clears the mode but not its history, so A_BIST_EN falls three cycles
+  // after the enables when rst_n stops a March C- run.
+  always_ff @(posedge clk) begin
+    mode_history <= {mode_history[3:1], bist_mode};
   end
 
   // A_BIST_EN is the mode delayed by three cycles. An enable is allowed only while the mode has been steady for the

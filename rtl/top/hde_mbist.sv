@@ -90,7 +90,6 @@ module hde_mbist (
     if (!rst_n) begin
       state_q <= IDLE;
       timer_q <= 5'd0;
-      bist_mode_q <= 1'b0;
       element_q <= 3'd0;
       address_q <= 9'd0;
       second_q <= 1'b0;
@@ -106,7 +105,6 @@ module hde_mbist (
 
         ENTER: begin
           if (timer_q == ENTER_CYCLES) begin
-            bist_mode_q <= 1'b1;
             timer_q <= 5'd0;
             state_q <= SETTLE;
           end
@@ -155,9 +153,6 @@ module hde_mbist (
         end
 
         EXIT: begin
-          if (timer_q == EXIT_CYCLES) begin
-            bist_mode_q <= 1'b0;
-          end
           if (timer_q == EXIT_CYCLES + EXIT_CYCLES) begin
             state_q <= IDLE;
           end
@@ -169,6 +164,24 @@ module hde_mbist (
         state_q <= EXIT;
         timer_q <= 5'd0;
       end
+    end
+  end
+
+  // BIST mode, the result banks' A_BIST_EN. A core reset drops the BIST enables at once but the mode only two cycles
+  // later, so that a reset in mid-March keeps the SRAMs' enable windows.
+  logic [2:1] reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= {reset_seen_q[1], !rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q[2]) begin
+      bist_mode_q <= 1'b0;
+    end else if (state_q == ENTER && timer_q == ENTER_CYCLES) begin
+      bist_mode_q <= 1'b1;
+    end else if (state_q == EXIT && timer_q == EXIT_CYCLES) begin
+      bist_mode_q <= 1'b0;
     end
   end
 
