@@ -47,11 +47,11 @@
       "+test=pace",
       "+test=edges",
       "+test=small_disc",
-      "+test=mbist",
-      "+test=registers",
-      "+test=resets",
+      "+test=mbist,bist_status_reset",
+      "+test=registers,table_forward",
+      "+test=resets,register_reset_transfer",
       "+test=reset_lengths",
-      "+test=bist_midframe"
+      "+test=bist_midframe,bist_reset_hold"
     ]
   },
   "spec": "doc/plan.rst",

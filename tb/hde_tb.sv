@@ -56,6 +56,7 @@ module hde_tb;
 
   string test_name = "";
   int seed = 1;
+  real watchdog_start_us = 0.0;
   int next_frame_id = 0;
   real watchdog_us = 4000.0;
   hde_tables register_tables;
@@ -223,7 +224,7 @@ module hde_tb;
   initial begin
     forever begin
       #(20us);
-      if ($realtime / 1.0us > watchdog_us) begin
+      if ($realtime / 1.0us - watchdog_start_us > watchdog_us) begin
         $display("BENCH FAIL: watchdog expired at %0.1f us in test %s", $realtime / 1.0us, test_name);
         $finish;
       end
@@ -234,36 +235,79 @@ module hde_tb;
     end
   end
 
-  // test selection
+  // test selection: one test, or several in turn from one run, named with commas between them
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    string list;
+    string names [$];
+    int start;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
     void'($value$plusargs("seed=%d", seed));
-    seed_random(seed * 7919 + test_name.len() * 104729 + int'(test_name.getc(0)));
-    register_tables = new();
-    hde_upset_pkg::clear_all();
-    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "upset": test_upset();
-      "backpressure": test_backpressure();
-      "pace": test_pace();
-      "edges": test_edges();
-      "small_disc": test_small_disc();
-      "mbist": test_mbist();
-      "registers": test_registers();
-      "resets": test_resets();
-      "reset_lengths": test_reset_lengths();
-      "bist_midframe": test_bist_midframe();
-      default: begin
-        $display("BENCH FAIL: unknown test %s", test_name);
-        $finish;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
       end
-    endcase
+    end
+    foreach (names[n]) begin
+      test_name = names[n];
+      if (n > 0) begin
+        next_test();
+      end
+
+      // each test draws from its own seed, as in a run of its own
+      seed_random(seed * 7919 + test_name.len() * 104729 + int'(test_name.getc(0)));
+      if (n == 0) begin
+        register_tables = new();
+        hde_upset_pkg::clear_all();
+      end
+      note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "upset": test_upset();
+        "backpressure": test_backpressure();
+        "pace": test_pace();
+        "edges": test_edges();
+        "small_disc": test_small_disc();
+        "mbist": test_mbist();
+        "registers": test_registers();
+        "resets": test_resets();
+        "reset_lengths": test_reset_lengths();
+        "bist_midframe": test_bist_midframe();
+        "table_forward": test_table_forward();
+        "register_reset_transfer": test_register_reset_transfer();
+        "bist_reset_hold": test_bist_reset_hold();
+        "bist_status_reset": test_bist_status_reset();
+        default: begin
+          $display("BENCH FAIL: unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+    end
     finish_test();
   end
+
+  // Between two tests of one run, finish the last one's traffic and put the bench's settings back to their
+  // defaults. The next test starts with its own power-on reset.
+  task automatic next_test();
+    if (!u_sink.done()) begin
+      fail($sformatf("%0d expected result words never arrived", u_sink.expected.size()));
+      void'(u_sink.discard_expected());
+    end
+    u_source.flush();
+    u_sink.ready_percent = 100;
+    u_sink.hold = 1'b0;
+    u_sink.in_reset = 1'b0;
+    u_axil.response_delay = 0;
+    u_monitor.quiet = 1'b0;
+    hde_upset_pkg::clear_all();
+    frame_upsets.delete();
+    watchdog_start_us = $realtime / 1.0us;
+    note($sformatf("%0d errors so far; next test from here", error_count));
+  endtask
 
   // common steps
 
@@ -1665,7 +1709,7 @@ module hde_tb;
       fail("MBIST_CTRL captures 1 after reset");
     end
 
-    // the first rows of a frame that is not evaluated name each lane SRAM's bank
+    // name each lane SRAM's bank from the first rows of a frame that is not evaluated
     frame = new_terrain("before BIST", 1'b0, 6);
     for (int b = 0; b < 4; b++) begin
       hde_upset_pkg::signature[b] = frame.stored_word(b, 0);
@@ -2477,6 +2521,782 @@ module hde_tb;
     wait_results(100000, "after BIST");
     check_register(ADDR_STATUS, 32'h2, "framing error of beats after BIST");
     check_band_writes(7, "after BIST");
+  endtask
+
+  // tables forwarded while software writes them
+
+  // Each frame's forward sends the tables as they stand when it begins, so a frame is scored on one whole set. The
+  // forward of frame B begins once frame A's last site has finished, and A's first result word leaves right after
+  // that, so from that word GEOMETRY[0] and LIMITS are written in turn, each write issued as soon as the last one
+  // has been answered. Frame B's results must be those of a set that stood within a few cycles of that word. In the
+  // forward of frame C the register reset acts instead, and C must get either the whole set of its start or the
+  // whole cleared set.
+  //
+  // A write that the forward holds back is answered only once the forward has ended, so when one response takes far
+  // longer than the others, the set that stood just before that write is also taken as the set of the forward's start.
+  localparam int FORWARD_WRITES = 40;
+  localparam int FORWARD_START_BEFORE = 64;
+  localparam int FORWARD_START_AFTER = 2;
+  localparam int HELD_WRITE_CYCLES = 16;
+  localparam int FORWARD_RESET_DELAY = 30;
+
+  // queue a frame whose results the sink keeps for the test to judge
+  task automatic send_recorded_frame(input hde_frame frame, output int id);
+    id = next_frame_id;
+    next_frame_id++;
+    u_sink.record_frame(id);
+    note($sformatf("frame %0d (%s): results recorded", id, frame.label));
+    u_source.queue_frame(frame, id, 0.0, 0, 4096, 0, 0);
+  endtask
+
+  // wait for the next result word and return the time of the clk edge that took it
+  task automatic wait_next_word(input longint timeout_cycles, input string what, output realtime taken);
+    int words;
+    longint start;
+    words = u_sink.words_received;
+    start = clk_cycle;
+    taken = 0;
+    while (u_sink.words_received == words) begin
+      if (clk_cycle - start > timeout_cycles) begin
+        fail($sformatf("%s: no result word after %0d cycles", what, timeout_cycles));
+        return;
+      end
+      @(u_sink.word_taken or posedge clk);
+    end
+    taken = $realtime;
+  endtask
+
+  function automatic int count_differences(input logic [31:0] words [$], input hde_model model);
+    int differences;
+    differences = 0;
+    for (int i = 0; i < SITES; i++) begin
+      if (words[i] !== model.result[i]) begin
+        differences++;
+      end
+    end
+    return differences;
+  endfunction
+
+  function automatic int model_differences(input hde_model first, input hde_model second);
+    int differences;
+    differences = 0;
+    for (int i = 0; i < SITES; i++) begin
+      if (first.result[i] !== second.result[i]) begin
+        differences++;
+      end
+    end
+    return differences;
+  endfunction
+
+  // A frame's recorded results against the sets that may stand at its forward's start. Others are counted too, to
+  // say which set the results came closest to.
+  function automatic void judge_frame(input int frame_id, input hde_frame frame, input hde_tables candidates [$],
+                                      input string candidate_names [$], input hde_tables others [$],
+                                      input string other_names [$], input string what);
+    logic [31:0] words [$];
+    bit lasts [$];
+    int matched;
+    int best;
+    int best_differences;
+    int errors_before;
+    hde_model models [$];
+    upset_t no_upsets [$];
+    u_sink.recorded_words(frame_id, words, lasts);
+    if (words.size() != SITES) begin
+      fail($sformatf("%s: %0d result words recorded, expected %0d", what, words.size(), SITES));
+      return;
+    end
+    for (int i = 0; i < SITES; i++) begin
+      if (lasts[i] !== (i == SITES - 1)) begin
+        fail($sformatf("%s: m_res_tlast %b on word %0d", what, lasts[i], i));
+      end
+    end
+
+    // check that the other sets' limits give other results
+    foreach (candidates[c]) begin
+      models.push_back(predict(frame, candidates[c], no_upsets));
+    end
+    foreach (others[o]) begin
+      hde_model model;
+      model = predict(frame, others[o], no_upsets);
+      foreach (models[c]) begin
+        if (model_differences(model, models[c]) != 0) begin
+          continue;
+        end
+        if (others[o].limits_register() != candidates[c].limits_register()) begin
+          fail($sformatf("%s: set %s and set %s give the same results, so the frame cannot tell their limits apart",
+                         what, other_names[o], candidate_names[c]));
+        end else begin
+          note($sformatf("%s: set %s gives the same results as set %s", what, other_names[o], candidate_names[c]));
+        end
+      end
+      note($sformatf("%s: %0d of %0d words differ from the results of set %s", what,
+                     count_differences(words, model), SITES, other_names[o]));
+    end
+
+    // find the candidate that the results match
+    matched = -1;
+    best = 0;
+    best_differences = SITES + 1;
+    foreach (models[c]) begin
+      int differences;
+      differences = count_differences(words, models[c]);
+      note($sformatf("%s: %0d of %0d words differ from the results of set %s", what, differences, SITES,
+                     candidate_names[c]));
+      if (differences == 0 && matched < 0) begin
+        matched = c;
+      end
+      if (differences < best_differences) begin
+        best = c;
+        best_differences = differences;
+      end
+    end
+    if (matched >= 0) begin
+      note($sformatf("%s: all %0d results are those of set %s", what, SITES, candidate_names[matched]));
+      return;
+    end
+    fail($sformatf("%s: the results are those of no whole table set that the forward may send; nearest is set %s, %0d words differ",
+                   what, candidate_names[best], best_differences));
+    errors_before = error_count;
+    for (int i = 0; i < SITES && error_count - errors_before < 4; i++) begin
+      if (words[i] !== models[best].result[i]) begin
+        fail($sformatf("%s: site %0d\n  got      %s\n  expected %s\n  model    %s", what, i,
+                       hde_model::describe(words[i]), hde_model::describe(models[best].result[i]),
+                       models[best].explain(i)));
+      end
+    end
+  endfunction
+
+  function automatic string set_name(input hde_tables tables, input hde_tables original, input int index);
+    string geometry;
+    geometry = "changed";
+    if (tables.geometry_register[0] == original.geometry_register[0]) begin
+      geometry = "as loaded";
+    end
+    return $sformatf("%0d (GEOMETRY[0] %s, LIMITS %h)", index, geometry, tables.limits_register());
+  endfunction
+
+  function automatic string stood_text(input realtime set_time [$], input int index, input realtime reference);
+    if (index == 0) begin
+      return ", loaded before the frames";
+    end
+    return $sformatf(", first held %0.1f clk cycles after frame A's first result word",
+                     (set_time[index] - reference) / (clk_period_ns * 1ns));
+  endfunction
+
+  task automatic test_table_forward();
+    hde_tables tables;
+    hde_tables changed;
+    hde_tables cleared;
+    hde_tables sets [$];
+    realtime set_time [$];
+    hde_tables candidates [$];
+    string candidate_names [$];
+    hde_tables others [$];
+    string other_names [$];
+    hde_frame frame_b;
+    hde_frame frame_c;
+    int frame_b_id;
+    int frame_c_id;
+    int words_of_a;
+    realtime first_word_a;
+    realtime first_word_b;
+    realtime longest_wait;
+    int longest_write;
+    realtime reset_time;
+    watchdog_us = 2000.0;
+
+    tables = new();
+    tables.footprint(120, 1'b1);
+    tables.disc_with_tiles(16);
+    tables.tilt_limit = 60;
+    tables.clearance_limit = 20;
+    changed = tables.clone();
+    changed.set_geometry(0, clip(tables.dr[0] - 7, -24, 24), clip(tables.dc[0] + 6, -24, 24));
+    power_on_reset();
+    load_tables(tables);
+    set_run(1'b1);
+
+    // check frame A as usual, record frame B, and clear run once B's first word is in the band
+    words_of_a = u_sink.words_received;
+    send_frame(new_terrain("A"), tables, 1'b1, 0.0);
+    frame_b = new_terrain("B, table writes in its forward");
+    send_recorded_frame(frame_b, frame_b_id);
+    wait_accepted(frame_b_id, 20);
+    set_run(1'b0);
+    note($sformatf("run cleared after %0d beats of frame B", u_source.beats_accepted(frame_b_id)));
+    if (u_source.beats_accepted(frame_b_id) < BEATS_IN_FLIGHT + 1) begin
+      fail("run cleared before frame B's first word can have been written");
+    end
+
+    // write GEOMETRY[0] and LIMITS in turn from A's first result word
+    if (u_sink.words_received != words_of_a) begin
+      fail("frame A's results began before the table writes could start");
+    end
+    wait_next_word(200000, "frame A", first_word_a);
+    note("frame A's first result word taken; table writes begin");
+    sets.push_back(tables.clone());
+    set_time.push_back(0);
+    longest_wait = 0;
+    longest_write = -1;
+    for (int w = 0; w < 2 * FORWARD_WRITES; w++) begin
+      hde_tables next;
+      next = sets[sets.size() - 1].clone();
+      if (w % 2 == 0) begin
+        if ((w / 2) % 2 == 0) begin
+          next.set_geometry(0, changed.dr[0], changed.dc[0]);
+        end else begin
+          next.set_geometry(0, tables.dr[0], tables.dc[0]);
+        end
+        write_register(ADDR_GEOMETRY, next.geometry_register[0]);
+      end else begin
+        next.tilt_limit = ((w / 2) % 2 == 0) ? 0 : 255;
+        next.clearance_limit = next.tilt_limit;
+        write_register(ADDR_LIMITS, next.limits_register());
+      end
+
+      // date the write from the edge where bvalid rose, one register cycle before the response was taken
+      sets.push_back(next);
+      set_time.push_back(u_axil.write_response_time - 2.0 * clk_period_ns * 1ns);
+      if (u_axil.write_response_time - u_axil.write_accept_time > longest_wait) begin
+        longest_wait = u_axil.write_response_time - u_axil.write_accept_time;
+        longest_write = w;
+      end
+    end
+    note($sformatf("%0d table writes from %0.1f to %0.1f clk cycles after frame A's first word; the longest response, %0.1f clk cycles after its handshake, was write %0d",
+                   2 * FORWARD_WRITES, (set_time[1] - first_word_a) / (clk_period_ns * 1ns),
+                   (set_time[set_time.size() - 1] - first_word_a) / (clk_period_ns * 1ns),
+                   longest_wait / (clk_period_ns * 1ns), longest_write + 1));
+
+    // sort the sets into those that stood around the forward's start and the others
+    for (int k = 0; k < sets.size(); k++) begin
+      realtime stood_until;
+      bit known;
+      stood_until = (k + 1 < sets.size()) ? set_time[k + 1] : $realtime;
+      if ((stood_until > first_word_a - FORWARD_START_BEFORE * clk_period_ns * 1ns
+           && set_time[k] <= first_word_a + FORWARD_START_AFTER * clk_period_ns * 1ns)
+          || (k == longest_write && longest_wait > HELD_WRITE_CYCLES * clk_period_ns * 1ns)) begin
+        candidates.push_back(sets[k]);
+        candidate_names.push_back({set_name(sets[k], tables, k), stood_text(set_time, k, first_word_a)});
+        continue;
+      end
+      known = 1'b0;
+      foreach (candidates[c]) begin
+        known |= candidates[c].geometry_register[0] == sets[k].geometry_register[0]
+                 && candidates[c].limits_register() == sets[k].limits_register();
+      end
+      foreach (others[o]) begin
+        known |= others[o].geometry_register[0] == sets[k].geometry_register[0]
+                 && others[o].limits_register() == sets[k].limits_register();
+      end
+      if (!known) begin
+        others.push_back(sets[k]);
+        other_names.push_back({set_name(sets[k], tables, k), stood_text(set_time, k, first_word_a)});
+      end
+    end
+
+    // evaluate frame C with the loaded set, and let the register reset act in its forward
+    write_register(ADDR_GEOMETRY, tables.geometry_register[0]);
+    write_register(ADDR_LIMITS, tables.limits_register());
+    set_run(1'b1);
+    frame_c = new_terrain("C, register reset in its forward");
+    send_recorded_frame(frame_c, frame_c_id);
+    wait_accepted(frame_c_id, 20);
+    set_run(1'b0);
+    while (u_sink.words_received < words_of_a + SITES) begin
+      wait_cycles(64);
+    end
+    wait_next_word(200000, "frame B", first_word_b);
+    wait_cycles(FORWARD_RESET_DELAY);
+    #(clk_period_ns * 0.5 * 1ns);
+    reset_time = $realtime;
+    pulse_resets(1'b0, 1'b1, 1'b0, 8);
+    note($sformatf("reg_rst_n asserted %0.1f clk cycles after frame B's first result word, for 4 reg_clk cycles",
+                   (reset_time - first_word_b) / (clk_period_ns * 1ns)));
+    cleared = new();
+    wait_cycles(8);
+    verify_tables(cleared, "tables after reg_rst_n");
+    check_register(ADDR_CTRL, 32'd0, "CTRL after reg_rst_n");
+    register_tables = cleared.clone();
+
+    wait_source(200000, "table forward");
+    wait_results(100000, "table forward");
+
+    // judge frame B against the sets of its forward's start
+    judge_frame(frame_b_id, frame_b, candidates, candidate_names, others, other_names, "frame B");
+
+    // judge frame C against the loaded set and the cleared one
+    candidates.delete();
+    candidate_names.delete();
+    others.delete();
+    other_names.delete();
+    candidates.push_back(tables);
+    candidate_names.push_back("as loaded");
+    candidates.push_back(cleared);
+    candidate_names.push_back("cleared by reg_rst_n");
+    judge_frame(frame_c_id, frame_c, candidates, candidate_names, others, other_names, "frame C");
+  endtask
+
+  // transfers around a reset of the register interface
+
+  // A master that the block's resets do not reach raises valid at a reg_clk edge and keeps it up until the
+  // handshake. The reset port falls between clk edges, from 8 clk cycles before that edge to 8 after it, so that the
+  // request meets every edge of the reset's way through its synchronizer. Every transfer that is accepted must be
+  // answered, whenever the reset acts. A write taken before the register reset ends leaves the limits cleared, and
+  // one taken after it leaves them written. A read returns the register as it stood just before the edge at which
+  // rvalid rose, and the register reset clears the limits at its third reg_clk edge. rst_n keeps the limits.
+  localparam int TRANSFER_KINDS = 3;
+  localparam int FALL_RANGE = 8;
+
+  task automatic transfer_across_reset(input bit core, input int kind, input int ready_lag, input int offset,
+                                       inout int accepted_at [4], inout int accepted_after);
+    string names [TRANSFER_KINDS] = '{"read of ID", "write of LIMITS", "read of LIMITS"};
+    string reset_name;
+    string ready_text;
+    string what;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int response;
+    bit accepted;
+    realtime accept_time;
+    realtime valid_seen_time;
+    realtime response_time;
+    realtime edge_time;
+    realtime fall_time;
+    realtime release_time;
+    realtime reg_period;
+    int first_edge;
+    int accept_edge;
+    int edge_after_fall;
+    reset_name = "reg_rst_n";
+    if (core) begin
+      reset_name = "rst_n";
+    end
+    ready_text = "with valid";
+    if (ready_lag != 0) begin
+      ready_text = "one cycle later";
+    end
+    what = $sformatf("%s falling %0.1f clk cycles after valid rose, %s, ready %s", reset_name, real'(offset) + 0.5,
+                     names[kind], ready_text);
+    reg_period = 2.0 * clk_period_ns * 1ns;
+
+    // give the limits a known value before the transfer
+    previous = {16'd0, 16'(random_range(1, 16'hFFFF))};
+    value = {16'd0, 16'(random_range(1, 16'hFFFF))};
+    while (value == previous) begin
+      value = {16'd0, 16'(random_range(1, 16'hFFFF))};
+    end
+    write_register(ADDR_LIMITS, previous);
+    wait_cycles(4);
+    #(1ns);
+
+    // raise the request at the fourth reg_clk edge after a reference edge, and drop the reset port between clk
+    // edges from the reference edge on
+    edge_time = 0;
+    fall_time = 0;
+    release_time = 0;
+    fork
+      begin
+        repeat (FALL_RANGE / 2) begin
+          @(posedge reg_clk);
+        end
+        #(1ns);
+        u_axil.transfer_through_reset(kind == 1, 12'(kind == 0 ? ADDR_ID : ADDR_LIMITS), value, ready_lag,
+                                      response, data, accepted, accept_time, valid_seen_time, response_time);
+      end
+      begin
+        @(posedge reg_clk);
+        edge_time = $realtime + FALL_RANGE * clk_period_ns * 1ns;
+        #((real'(offset + FALL_RANGE) + 0.5) * clk_period_ns * 1ns);
+        fall_time = $realtime;
+        if (core) begin
+          rst_n = 1'b0;
+        end else begin
+          reg_rst_n = 1'b0;
+        end
+        #(8.0 * clk_period_ns * 1ns);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    // count reg_clk edges from the request's edge; the reset acts at the third after the fall
+    first_edge = $floor((fall_time - edge_time) / reg_period) + 1;
+    if (!accepted) begin
+      fail($sformatf("%s: the request was never accepted", what));
+      return;
+    end
+    accept_edge = int'((accept_time - edge_time) / reg_period);
+    edge_after_fall = accept_edge - first_edge + 1;
+    if (accept_time > release_time) begin
+      accepted_after++;
+    end else if (edge_after_fall >= 1 && edge_after_fall <= 3) begin
+      accepted_at[edge_after_fall]++;
+    end
+    if (response == RESP_ABORTED) begin
+      fail($sformatf("%s: accepted at reg_clk edge %0d after the fall, no response in %0d reg_clk cycles", what,
+                     edge_after_fall, u_axil.timeout_cycles));
+      return;
+    end
+    if (accept_time < release_time && edge_after_fall >= 1) begin
+      note($sformatf("  %s: accepted at reg_clk edge %0d after the fall, response %0d after %0d reg_clk cycles",
+                     what, edge_after_fall, response, int'((response_time - accept_time) / reg_period)));
+    end
+    if (response != RESP_OKAY) begin
+      fail($sformatf("%s: response %0d, expected OKAY", what, response));
+    end
+    case (kind)
+      0: begin
+        if (data !== ID_VALUE) begin
+          fail($sformatf("%s: data %h, expected %h", what, data, ID_VALUE));
+        end
+      end
+      1: begin
+        expected = (!core && accept_time < release_time) ? 32'd0 : value;
+        check_register(ADDR_LIMITS, expected, $sformatf("%s: LIMITS after the transfer", what));
+      end
+      default: begin
+        int rise_edge;
+        rise_edge = int'((valid_seen_time - edge_time) / reg_period) - 1;
+        expected = (!core && rise_edge > first_edge + 2) ? 32'd0 : previous;
+        if (data !== expected) begin
+          fail($sformatf("%s: rvalid rose at reg_clk edge %0d after the fall and the read returned %h, expected %h",
+                         what, rise_edge - first_edge + 1, data, expected));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic test_register_reset_transfer();
+    int accepted_at [4];
+    int accepted_after;
+    watchdog_us = 1000.0;
+    power_on_reset();
+    for (int core = 0; core < 2; core++) begin
+      string reset_name;
+      string kinds [TRANSFER_KINDS] = '{"ID read", "LIMITS write", "LIMITS read"};
+      reset_name = "reg_rst_n";
+      if (core == 1) begin
+        reset_name = "rst_n";
+      end
+      accepted_at = '{0, 0, 0, 0};
+      accepted_after = 0;
+      for (int kind = 0; kind < TRANSFER_KINDS; kind++) begin
+        for (int ready_lag = 0; ready_lag < 2; ready_lag++) begin
+          for (int offset = -FALL_RANGE; offset <= FALL_RANGE; offset++) begin
+            transfer_across_reset(core == 1, kind, ready_lag, offset, accepted_at, accepted_after);
+          end
+        end
+        note($sformatf("%s: %0d transfers of the %s sweep done", reset_name, 2 * (2 * FALL_RANGE + 1),
+                       kinds[kind]));
+      end
+      note($sformatf("%s: accepted at reg_clk edges 1, 2 and 3 after the fall: %0d, %0d and %0d; after the reset: %0d",
+                     reset_name, accepted_at[1], accepted_at[2], accepted_at[3], accepted_after));
+      if (accepted_after == 0 || accepted_at[1] == 0 || accepted_at[2] == 0 || (!core && accepted_at[3] == 0)) begin
+        fail($sformatf("%s: the sweep did not reach every edge between the fall and the reset", reset_name));
+      end
+    end
+    check_register(ADDR_ID, ID_VALUE, "ID after the sweep");
+  endtask
+
+  // BIST hold across rst_n
+
+  // While mbist_en is 1 the map input stays in reset, whatever rst_n does, so a frame offered from its first beat
+  // waits through BIST and every reset in it, and is taken whole afterwards.
+  bit map_hold_check = 1'b0;
+  string map_hold_phase = "";
+
+  clocking map_cb @(posedge clk);
+    default input #1step;
+    input rst_n, s_map_tready;
+  endclocking
+
+  initial begin
+    longint edges_since_release;
+    edges_since_release = 0;
+    forever begin
+      @(map_cb);
+      edges_since_release = (map_cb.rst_n === 1'b1) ? edges_since_release + 1 : 0;
+      if (map_hold_check && map_cb.s_map_tready !== 1'b0) begin
+        fail($sformatf("%s: s_map_tready %b while mbist_en is 1, at clk edge %0d after rst_n rose", map_hold_phase,
+                       map_cb.s_map_tready, edges_since_release));
+      end
+    end
+  end
+
+  // restart the March model's check, and its counts, at the first operation after the core reset
+  function automatic void restart_march_check();
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      hde_upset_pkg::march_begin(i);
+      hde_upset_pkg::bist_reads[i] = 0;
+      hde_upset_pkg::bist_writes[i] = 0;
+    end
+  endfunction
+
+  // poll MBIST_STATUS until done, then check that a whole clean March C- ran
+  task automatic wait_clean_mbist(input string what);
+    logic [19:0] status;
+    status = 20'd0;
+    tap_instruction(IR_MBIST_STATUS);
+    for (int poll = 0; poll < 200 && !status[0]; poll++) begin
+      tap_read_status(status);
+    end
+    if (!status[0]) begin
+      fail($sformatf("%s: MBIST_STATUS.done never rose", what));
+      return;
+    end
+    if (status[19:2] !== 18'd0) begin
+      fail($sformatf("%s: fail flags %b", what, status[19:2]));
+    end
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      if (hde_upset_pkg::bist_writes[i] != 2560 || hde_upset_pkg::bist_reads[i] != 2560) begin
+        fail($sformatf("%s: %s had %0d BIST writes and %0d reads after the reset, expected 2,560 each", what,
+                       hde_upset_pkg::instance_name[i], hde_upset_pkg::bist_writes[i], hde_upset_pkg::bist_reads[i]));
+      end
+    end
+    note($sformatf("%s: March C- ran whole again and ended clean", what));
+  endtask
+
+  task automatic test_bist_reset_hold();
+    hde_tables tables;
+    longint taken;
+    int frame_id;
+    watchdog_us = 1500.0;
+    tables = new();
+    power_on_reset();
+
+    // enter BIST and offer a frame from its first beat
+    tap_set_mbist(1'b1);
+    wait_cycles(12);
+    u_monitor.quiet = 1'b1;
+    map_hold_phase = "BIST running";
+    map_hold_check = 1'b1;
+    check_register(ADDR_STATUS, 32'h8, "STATUS in BIST");
+    send_frame(new_terrain("offered in BIST"), tables, 1'b0, 0.0, 0, 0, 64);
+    frame_id = next_frame_id - 1;
+    taken = u_source.accepted;
+    wait_cycles(200);
+
+    // pulse rst_n alone for 8 clk cycles, leaving mbist_en at 1
+    map_hold_phase = "rst_n pulsed in BIST";
+    align_phase(0);
+    rst_n = 1'b0;
+    note("rst_n asserted in BIST");
+    wait_cycles(4);
+    restart_march_check();
+    wait_cycles(4);
+    #(clk_period_ns * 0.5 * 1ns);
+    rst_n = 1'b1;
+    wait_clean_mbist("rst_n pulsed in BIST");
+
+    // hold rst_n while mbist_en is cleared and set again, then release it
+    map_hold_phase = "mbist_en set in rst_n";
+    align_phase(1);
+    rst_n = 1'b0;
+    note("rst_n asserted in BIST; mbist_en cleared and set while it is held");
+    wait_cycles(8);
+    tap_set_mbist(1'b0);
+    tap_set_mbist(1'b1);
+    restart_march_check();
+    wait_cycles(8);
+    #(clk_period_ns * 0.5 * 1ns);
+    rst_n = 1'b1;
+    wait_clean_mbist("mbist_en set in rst_n");
+    if (u_source.accepted != taken) begin
+      fail($sformatf("%0d map beats taken while mbist_en was 1", u_source.accepted - taken));
+    end
+
+    // leave BIST; the frame must be taken from its first beat and written whole
+    map_hold_check = 1'b0;
+    u_monitor.quiet = 1'b0;
+    mark_band_writes();
+    tap_set_mbist(1'b0);
+    wait_source(20000, "frame offered in BIST");
+    check_band_writes(0, "frame offered in BIST");
+    if (u_source.beats_accepted(frame_id) != 64) begin
+      fail($sformatf("%0d beats of the frame offered in BIST taken after it, expected 64",
+                     u_source.beats_accepted(frame_id)));
+    end
+    check_register(ADDR_STATUS, 32'h0, "STATUS after the frame offered in BIST");
+  endtask
+
+  // BIST status across rst_n
+
+  // A capture of MBIST_STATUS that shows done shows the fail flags of the run that set it, and one that does not
+  // shows no flags. rst_n alone falls in one of the four tck cycles before a capture, in the first or second half of
+  // the cycle, while mbist_en stays 1, so March C- runs again from the start with a stuck bit in another bank. Every
+  // capture is checked: the run before the reset owns done until a capture shows it low.
+  localparam int STATUS_TRIALS = 7;
+  localparam int STATUS_IDLE_STEPS = 6;
+
+  function automatic void check_status_capture(input logic [19:0] status, input logic [17:0] last_flags,
+                                               input logic [17:0] new_flags, inout bit done_fell, input string what);
+    if (status[0] === 1'b1) begin
+      if (!done_fell && status[19:2] !== last_flags) begin
+        fail($sformatf("%s: MBIST_STATUS shows done with fail flags %b, expected %b of the last run", what,
+                       status[19:2], last_flags));
+      end
+      if (done_fell && status[19:2] !== new_flags) begin
+        fail($sformatf("%s: MBIST_STATUS shows done with fail flags %b, expected %b of the new run", what,
+                       status[19:2], new_flags));
+      end
+    end else if (status[0] === 1'b0) begin
+      done_fell = 1'b1;
+      if (status[19:2] !== 18'd0) begin
+        fail($sformatf("%s: MBIST_STATUS shows fail flags %b while done is 0", what, status[19:2]));
+      end
+    end else begin
+      fail($sformatf("%s: MBIST_STATUS.done is %b", what, status[0]));
+    end
+  endfunction
+
+  // arm stuck bits in one lane bank and one result bank, and return the flags they must raise
+  function automatic logic [17:0] arm_bist_faults(input int lane, input int bank, input int result_index,
+                                                  input int result_flag [2]);
+    int lane_instance;
+    int result_instance;
+    int seen;
+    logic [17:0] flags;
+    hde_upset_pkg::clear_all();
+    lane_instance = hde_upset_pkg::find_lane_bank(lane, bank);
+    result_instance = -1;
+    seen = 0;
+    for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+      if (hde_upset_pkg::instance_width[i] == 32) begin
+        if (seen == result_index) begin
+          result_instance = i;
+        end
+        seen++;
+      end
+    end
+    if (lane_instance < 0 || result_instance < 0) begin
+      fail($sformatf("no SRAM instance for lane %0d bank %0d or result bank %0d", lane, bank, result_index));
+      return 18'd0;
+    end
+    hde_upset_pkg::arm_fault(0, lane_instance, random_range(0, 511), random_range(0, 63), random_chance(50));
+    hde_upset_pkg::arm_fault(1, result_instance, random_range(0, 511), random_range(0, 31), random_chance(50));
+    flags = 18'd0;
+    flags[4 * lane + bank] = 1'b1;
+    if (result_flag[result_index] >= 0) begin
+      flags[16 + result_flag[result_index]] = 1'b1;
+    end
+    return flags;
+  endfunction
+
+  task automatic test_bist_status_reset();
+    hde_tables tables;
+    hde_frame frame;
+    logic [19:0] status;
+    logic [17:0] last_flags;
+    logic [17:0] new_flags;
+    int result_flag [2];
+    bit done_fell;
+    watchdog_us = 1500.0;
+    tables = new();
+    power_on_reset();
+
+    // name each lane SRAM's bank from the first rows of a frame that is not evaluated
+    frame = new_terrain("bank names", 1'b0, 6);
+    for (int b = 0; b < 4; b++) begin
+      hde_upset_pkg::signature[b] = frame.stored_word(b, 0);
+    end
+    hde_upset_pkg::signature_valid = 1'b1;
+    send_frame(frame, tables, 1'b0, 0.0, 0, 0, 128);
+    wait_source(20000, "bank names");
+    wait_cycles(64);
+
+    // run BIST once, which also shows which result bank raises which flag
+    result_flag = '{-1, -1};
+    last_flags = arm_bist_faults(0, 1, 0, result_flag);
+    tap_set_mbist(1'b1);
+    wait_cycles(12);
+    u_monitor.quiet = 1'b1;
+    tap_instruction(IR_MBIST_STATUS);
+    status = 20'd0;
+    for (int poll = 0; poll < 200 && !status[0]; poll++) begin
+      tap_read_status(status);
+      if (!status[0] && status[19:2] !== 18'd0) begin
+        fail($sformatf("first BIST: fail flags %b while done is 0", status[19:2]));
+      end
+    end
+    if (!status[0]) begin
+      fail("first BIST: MBIST_STATUS.done never rose");
+      return;
+    end
+    case (status[19:18])
+      2'b01: result_flag = '{0, 1};
+      2'b10: result_flag = '{1, 0};
+      default: fail($sformatf("first BIST: result bank fail flags %b, expected exactly one", status[19:18]));
+    endcase
+    if (status[17:2] !== last_flags[15:0]) begin
+      fail($sformatf("first BIST: lane fail flags %b, expected %b", status[17:2], last_flags[15:0]));
+    end
+    last_flags = status[19:2];
+    note($sformatf("first BIST done, fail flags %b", last_flags));
+    u_monitor.quiet = 1'b0;
+
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      realtime capture_time;
+      realtime fall_time;
+      int lane;
+      int bank;
+      int cycles_before;
+      int phase_ns;
+      lane = (trial + 1) % 4;
+      bank = (3 * trial + 2) % 4;
+      cycles_before = trial / 2;
+      phase_ns = (trial % 2 == 0) ? random_range(3, 24) : random_range(26, 47);
+      done_fell = 1'b0;
+
+      // capture at the third tck edge of a shift that starts after some idle cycles, and drop rst_n before it
+      @(posedge tck);
+      #(1ns);
+      capture_time = $realtime - 1ns + real'(STATUS_IDLE_STEPS + 3) * 50ns;
+      fall_time = capture_time - real'(cycles_before) * 50ns - real'(phase_ns) * 1ns;
+      fork
+        begin
+          logic [63:0] value;
+          u_jtag.idle(STATUS_IDLE_STEPS);
+          u_jtag.shift_dr(20, 64'd0, value);
+          status = value[19:0];
+        end
+        begin
+          #(fall_time - $realtime);
+          rst_n = 1'b0;
+          new_flags = arm_bist_faults(lane, bank, trial % 2, result_flag);
+          #(4.0 * clk_period_ns * 1ns);
+          restart_march_check();
+          #(4.5 * clk_period_ns * 1ns);
+          rst_n = 1'b1;
+        end
+      join
+      note($sformatf("trial %0d: rst_n fell %0.1f ns before the capture; capture shows done %b, fail flags %b",
+                     trial, (capture_time - fall_time) / 1ns, status[0], status[19:2]));
+      check_status_capture(status, last_flags, new_flags, done_fell,
+                           $sformatf("capture %0.1f ns after rst_n fell", (capture_time - fall_time) / 1ns));
+
+      // check every capture until the new run is done
+      for (int poll = 0; poll < 200 && !(done_fell && status[0] === 1'b1); poll++) begin
+        tap_read_status(status);
+        check_status_capture(status, last_flags, new_flags, done_fell, $sformatf("trial %0d, poll %0d", trial, poll));
+      end
+      if (!done_fell || status[0] !== 1'b1) begin
+        fail($sformatf("trial %0d: BIST did not run again after rst_n", trial));
+        return;
+      end
+      for (int i = 0; i < hde_upset_pkg::instance_count; i++) begin
+        if (hde_upset_pkg::bist_writes[i] != 2560 || hde_upset_pkg::bist_reads[i] != 2560) begin
+          fail($sformatf("trial %0d: %s had %0d BIST writes and %0d reads after rst_n, expected 2,560 each", trial,
+                         hde_upset_pkg::instance_name[i], hde_upset_pkg::bist_writes[i], hde_upset_pkg::bist_reads[i]));
+        end
+      end
+      last_flags = new_flags;
+    end
+    hde_upset_pkg::clear_all();
+    leave_mbist("BIST status across rst_n");
   endtask
 
 endmodule

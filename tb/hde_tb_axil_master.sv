@@ -247,4 +247,98 @@ module hde_tb_axil_master (
     cb.s_axil_rready <= 1'b0;
   endtask
 
+  // One transfer from a master that is not reset with the block: valid rises at the next reg_clk edge and stays up
+  // until the handshake, through any reset, and the response ready rises with it or one cycle later. A write shows
+  // address and data together. The task returns once the response is taken, or after timeout_cycles without one
+  // (response RESP_ABORTED), with the times of the handshake and of the first edge that saw the response valid.
+  task automatic transfer_through_reset(input bit is_write, input logic [11:0] address, input logic [31:0] data,
+                                        input int ready_lag, output int response, output logic [31:0] read_data,
+                                        output bit accepted, output realtime accept_time,
+                                        output realtime valid_seen_time, output realtime response_time);
+    bit address_done;
+    bit data_done;
+    int waited;
+    response = RESP_ABORTED;
+    read_data = 32'd0;
+    accepted = 1'b0;
+    accept_time = 0;
+    valid_seen_time = 0;
+    response_time = 0;
+    address_done = 1'b0;
+    data_done = !is_write;
+    waited = 0;
+
+    // request, and the response ready with it when there is no lag
+    @(cb);
+    if (is_write) begin
+      cb.s_axil_awvalid <= 1'b1;
+      cb.s_axil_awaddr <= address;
+      cb.s_axil_wvalid <= 1'b1;
+      cb.s_axil_wdata <= data;
+      cb.s_axil_wstrb <= 4'hF;
+      cb.s_axil_bready <= (ready_lag == 0);
+    end else begin
+      cb.s_axil_arvalid <= 1'b1;
+      cb.s_axil_araddr <= address;
+      cb.s_axil_rready <= (ready_lag == 0);
+    end
+
+    forever begin
+      @(cb);
+      waited++;
+
+      // raise the response ready after its lag
+      if (waited == ready_lag) begin
+        if (is_write) begin
+          cb.s_axil_bready <= 1'b1;
+        end else begin
+          cb.s_axil_rready <= 1'b1;
+        end
+      end
+
+      // take the request handshakes at this edge
+      if (is_write) begin
+        if (!address_done && cb.s_axil_awready) begin
+          address_done = 1'b1;
+          cb.s_axil_awvalid <= 1'b0;
+        end
+        if (!data_done && cb.s_axil_wready) begin
+          data_done = 1'b1;
+          cb.s_axil_wvalid <= 1'b0;
+        end
+      end else if (!address_done && cb.s_axil_arready) begin
+        address_done = 1'b1;
+        cb.s_axil_arvalid <= 1'b0;
+      end
+      if (!accepted && address_done && data_done) begin
+        accepted = 1'b1;
+        accept_time = $realtime;
+      end
+
+      // take the response at an edge where valid and ready are both high
+      if (is_write ? cb.s_axil_bvalid : cb.s_axil_rvalid) begin
+        if (!accepted) begin
+          fail($sformatf("%s of %h: response valid before the request was accepted", is_write ? "write" : "read",
+                         address));
+        end
+        if (valid_seen_time == 0) begin
+          valid_seen_time = $realtime;
+        end
+        if (waited > ready_lag) begin
+          response = int'(is_write ? cb.s_axil_bresp : cb.s_axil_rresp);
+          read_data = cb.s_axil_rdata;
+          response_time = $realtime;
+          abandon_write();
+          abandon_read();
+          return;
+        end
+      end
+      if (waited > timeout_cycles) begin
+        abandon_write();
+        abandon_read();
+        return;
+      end
+    end
+  endtask
+
 endmodule

@@ -16,6 +16,7 @@ module hde_tb_result_sink (
     logic [31:0] word;
     bit last;
     int frame;
+    bit recorded;
   } expect_t;
 
   expect_t expected [$];
@@ -26,6 +27,13 @@ module hde_tb_result_sink (
   int mismatches = 0;
   longint cycle = 0;
   longint tlast_cycle [$];
+
+  // words of recorded frames, kept for the test to judge, in three queues of one length
+  logic [31:0] recorded_word [$];
+  bit recorded_last [$];
+  int recorded_frame [$];
+
+  event word_taken;
 
   // ready control: percent of cycles ready, or held low
   int ready_percent = 100;
@@ -104,6 +112,18 @@ module hde_tb_result_sink (
       return;
     end
     item = expected.pop_front();
+    -> word_taken;
+    if (item.recorded) begin
+      recorded_word.push_back(word);
+      recorded_last.push_back(last);
+      recorded_frame.push_back(item.frame);
+      if (last) begin
+        frames_received++;
+        tlast_cycle.push_back(cycle);
+        note($sformatf("results of frame %0d recorded, m_res_tlast at cycle %0d", item.frame, cycle));
+      end
+      return;
+    end
     if (word !== item.word || last !== item.last) begin
       mismatches++;
       if (mismatches <= 12) begin
@@ -129,9 +149,35 @@ module hde_tb_result_sink (
       item.word = model.result[i];
       item.last = (i == SITES - 1);
       item.frame = frame_id;
+      item.recorded = 1'b0;
       expected.push_back(item);
     end
     frames_expected++;
+  endfunction
+
+  // take the 512 results of a frame without judging them
+  function automatic void record_frame(input int frame_id);
+    for (int i = 0; i < SITES; i++) begin
+      expect_t item;
+      item.word = 32'd0;
+      item.last = 1'b0;
+      item.frame = frame_id;
+      item.recorded = 1'b1;
+      expected.push_back(item);
+    end
+    frames_expected++;
+  endfunction
+
+  // words recorded for one frame, in the order taken
+  function automatic void recorded_words(input int frame_id, output logic [31:0] words [$], output bit lasts [$]);
+    words.delete();
+    lasts.delete();
+    foreach (recorded_word[i]) begin
+      if (recorded_frame[i] == frame_id) begin
+        words.push_back(recorded_word[i]);
+        lasts.push_back(recorded_last[i]);
+      end
+    end
   endfunction
 
   // drop what a reset or BIST cleared
