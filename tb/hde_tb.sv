@@ -3005,7 +3005,8 @@ module hde_tb;
   // BIST hold across rst_n
 
   // While mbist_en is 1 the map input stays in reset, whatever rst_n does, so a frame offered from its first beat
-  // waits through BIST and every reset in it, and is taken whole afterwards.
+  // waits through BIST and every reset in it, and is taken whole afterwards. A core reset in mid-March must also keep
+  // both enables of every SRAM low for two cycles around each edge of its A_BIST_EN, which the SRAM models check.
   bit map_hold_check = 1'b0;
   string map_hold_phase = "";
 
@@ -3060,10 +3061,18 @@ module hde_tb;
     note($sformatf("%s: March C- ran whole again and ended clean", what));
   endtask
 
+  function automatic void check_bist_enable_edges(input int violations_before, input string what);
+    if (hde_upset_pkg::enable_violations != violations_before) begin
+      fail($sformatf("%s: %0d SRAMs saw A_BIST_EN switch within two cycles of an active enable", what,
+                     hde_upset_pkg::enable_violations - violations_before));
+    end
+  endfunction
+
   task automatic test_bist_reset_hold();
     hde_tables tables;
     longint taken;
     int frame_id;
+    int violations;
     watchdog_us = 1500.0;
     tables = new();
     power_on_reset();
@@ -3082,6 +3091,7 @@ module hde_tb;
 
     // pulse rst_n alone for 8 clk cycles, leaving mbist_en at 1
     map_hold_phase = "rst_n pulsed in BIST";
+    violations = hde_upset_pkg::enable_violations;
     align_phase(0);
     rst_n = 1'b0;
     note("rst_n asserted in BIST");
@@ -3090,10 +3100,13 @@ module hde_tb;
     wait_cycles(4);
     #(clk_period_ns * 0.5 * 1ns);
     rst_n = 1'b1;
+    wait_cycles(8);
+    check_bist_enable_edges(violations, "rst_n pulsed in mid-March");
     wait_clean_mbist("rst_n pulsed in BIST");
 
     // hold rst_n while mbist_en is cleared and set again, then release it
     map_hold_phase = "mbist_en set in rst_n";
+    violations = hde_upset_pkg::enable_violations;
     align_phase(1);
     rst_n = 1'b0;
     note("rst_n asserted in BIST; mbist_en cleared and set while it is held");
@@ -3104,6 +3117,8 @@ module hde_tb;
     wait_cycles(8);
     #(clk_period_ns * 0.5 * 1ns);
     rst_n = 1'b1;
+    wait_cycles(8);
+    check_bist_enable_edges(violations, "mbist_en set in rst_n");
     wait_clean_mbist("mbist_en set in rst_n");
     if (u_source.accepted != taken) begin
       fail($sformatf("%0d map beats taken while mbist_en was 1", u_source.accepted - taken));
