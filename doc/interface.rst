@@ -110,13 +110,14 @@ Address     Name                Access  Fields
 0x200 + 4i  ``DISC[i]``         RW      i = 0 to 47: [4:0] ``w`` for row offset ``i - 24``
 ==========  ==================  ======  ==============================================================
 
-All other bits read 0. Every register resets to 0 except ``ID``. A geometry offset written outside -24 to +24 is
-stored as the nearer of -24 and +24, and a half-width above 24 as 24, so a read returns the value that the lanes use.
+An address whose two low bits are not 0 is not in the map. All other bits read 0. Every register resets to 0 except
+``ID``. A geometry offset written outside -24 to +24 is stored as the nearer of -24 and +24, and a half-width above 24
+as 24, so a read returns the value that the lanes use.
 
 ``busy`` is 1 from the first word of an evaluated frame until its last site has finished. ``framing_error`` is set by
-any framing error of the specification. ``mbist_active`` follows ``mbist_en`` after its synchronizer. ``CTRL``, the
-limits and the tables are in the ``reg_clk`` domain, and ``busy``, ``framing_error`` and ``SITE_CYCLES`` in the ``clk``
-domain.
+any framing error of the specification. ``rst_n`` clears it, and ``reg_rst_n`` and BIST leave it. ``mbist_active``
+follows ``mbist_en`` after its synchronizer. ``CTRL``, the limits and the tables are in the ``reg_clk`` domain, and
+``busy``, ``framing_error`` and ``SITE_CYCLES`` in the ``clk`` domain.
 
 The metal-only ECO turns bit 2 into ``res_overflow``, sticky and write-one-to-clear, in the ``clk`` domain. Each
 result that the result buffer drops sets it, since a frame ended while no bank was free. A write of 1 to bit 2 clears
@@ -147,8 +148,12 @@ A write and a read in the same cycle                        Independent: the rea
                                                             unless the write's response came first.
 A map write and a lane read to one bank in one cycle        Never happens: reads use slots 1 to 7, writes slot 0.
 ``m_res_tready`` low for longer than a frame                The next frame is dropped when no bank is free.
-``CTRL.run`` set during a frame                             Evaluation starts with the next frame.
-``CTRL.run`` cleared during a frame                         That frame finishes. The next is not evaluated.
+``CTRL.run`` written after a frame's first beat is          The frame may or may not be evaluated, since it is evaluated
+accepted and before the 13th beat after it is accepted      when ``run`` is 1 as its first word is written into the band,
+                                                            which happens in that window. Write ``run`` before you offer
+                                                            the first beat.
+``CTRL.run`` set later in a frame                           Evaluation starts with the next frame.
+``CTRL.run`` cleared later in a frame                       That frame finishes. The next is not evaluated.
 ==========================================================  ===============================================================
 
 TAP
@@ -167,10 +172,11 @@ MBIST_STATUS 1001        20      [0] done, [1] running, [19:2] fail flags
 BYPASS             1111  1       others also select BYPASS
 =================  ====  ======  =======================================================================
 
-The fail flags are bits 2 to 17 for the lane banks (lane ``k``, bank ``b``: bit ``2 + 4k + b``) and bits 18 and 19
-for result banks 0 and 1. ``done`` rises once March C- has finished after ``mbist_en`` was set, and ``running`` is high
-while it runs. Both are captured through synchronizers, and the fail flags are captured only while ``done`` is high,
-since they are stable then. Clearing ``mbist_en`` returns the design to functional mode and clears ``done``.
+The fail flags are bits 2 to 17 for the lane banks (lane ``k``, bank ``b``: bit ``2 + 4k + b``) and bits 18 and 19 for
+result banks 0 and 1. ``done`` rises once March C- has finished after ``mbist_en`` was set, and ``running`` is high
+while it runs. Writing 1 while ``mbist_en`` is 1 changes nothing. ``done`` and ``running`` are captured through
+synchronizers, and the fail flags are captured only while ``done`` is high, since they are stable then. While ``done``
+is 0 they read 0. Clearing ``mbist_en`` returns the design to functional mode and clears ``done``.
 
 Lane partition ports
 --------------------

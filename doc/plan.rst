@@ -40,9 +40,10 @@ The receiver counts beats from the last ``s_map_tuser`` beat. Beat ``n`` of a fr
 
 * A beat arrives before the first ``s_map_tuser`` beat after reset or BIST. It is accepted and discarded.
 * A beat with ``s_map_tuser`` low arrives after the 4,096th beat of a frame. It is accepted and discarded.
-* ``s_map_tuser`` arrives before beat 4,096 of the current frame (a short frame). The beat starts a new frame. The rows
-  that the short frame never received count as written, and sites whose window includes one of them are evaluated on
-  whatever the band holds. Their results are not specified.
+* ``s_map_tuser`` arrives before beat 4,096 of the current frame (a short frame). The beat starts a new frame. A row
+  that the short frame received only in part counts as never received. The rows that it never received count as
+  written, and sites whose window includes one of them are evaluated on whatever the band holds. Their results are not
+  specified, except that a check error is reported as under Score. Edge sites still report their fixed result.
 * ``s_map_tlast`` is high on a beat that is not the last of a row, or low on one that is. The beat is stored by its
   count as usual.
 
@@ -228,12 +229,23 @@ register to the cycle in which the top's result register holds the last beat of 
 interior sites only. The top keeps the largest value since ``rst_n`` in the read-only register ``SITE_CYCLES``.
 
 Per site, a lane has 448 read slots in 512 cycles. At two headings per pass it needs 64 for the pads and ``4T`` for the
-disc passes, and about 32 cycles of pipeline fill and drain, so the largest disc for which a site takes at most 512
-cycles is 88 tiles, a radius of about 19 samples. At the map rate of 28.75 Msample/s a frame takes 65,536 core
-cycles. The 200 interior sites take 50 sites a lane, at most 25,600 cycles at 512 a site. Between the last interior
-site row of one frame and the first of the next, 40 map rows must be written, at least 10,240 cycles at the full
-write rate, and the edge site rows and the table forward add a little more. A frame offered faster than the map rate
-therefore takes about 51,000 cycles, so the lanes keep pace with the map.
+disc passes, and about 18 cycles of pipeline fill and drain. The testbench's workload run (test=workload) reads these
+values of ``SITE_CYCLES`` with its own 88-tile disc and with the disc widened to 90, 92 and 94 tiles:
+
+=====  ===============
+Tiles  ``SITE_CYCLES``
+=====  ===============
+88     493
+90     502
+92     511
+94     520
+=====  ===============
+
+The largest disc for which a site takes at most 512 cycles is 92 tiles, a radius of about 21 samples. At the map rate of
+28.75 Msample/s a frame takes 65,536 core cycles. The 200 interior sites take 50 sites a lane, at most 25,600 cycles at
+512 a site. Between the last interior site row of one frame and the first of the next, 40 map rows must be written, at
+least 10,240 cycles at the full write rate, and the edge site rows and the table forward add a little more. A frame
+offered faster than the map rate therefore takes about 51,000 cycles, so the lanes keep pace with the map.
 
 Within a site the plane fit takes a fixed number of cycles for each heading, whatever the data. A disc pass starts
 only when the planes of all its headings are complete, so a small disc never meets an old or partial plane. All
@@ -272,7 +284,7 @@ Reset          Clock    Effect of this reset alone                              
 ``rst_n``      clk      Map input stage, relay, receiver and FIFO, scheduler, lanes, result   8 clk cycles
                         buffer, MBIST and ``SITE_CYCLES`` cleared. ``CTRL.run`` cleared.
                         ``s_map_tready``, ``m_res_tvalid`` and the AXI4-Lite readies low.
-                        Tables in the register block are kept.
+                        Tables and limits in the register block are kept.
 ``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits, tables and the AXI4-    4 reg_clk cycles
                         Lite state. AXI4-Lite readies low. The lanes keep their tables until
                         the next evaluated frame, which sends the cleared ones.
