@@ -211,15 +211,15 @@ domain, so you need no synchronizer outside it. Hold each one for at least its m
 Reset          Clock    Minimum length                      Clears
 =============  =======  ==================================  ==========================================
 ``rst_n``      clk      8 ``clk`` cycles (69.6 ns)          map receiver, scheduler, lanes, result
-                                                            buffer, BIST, ``SITE_CYCLES``, ``CTRL.run``
-``reg_rst_n``  reg_clk  4 ``reg_clk`` cycles (69.6 ns)      register block, tables and ``CTRL.run``
+                                                            buffer, BIST controller, ``SITE_CYCLES``,
+                                                            ``CTRL.run``
+``reg_rst_n``  reg_clk  4 ``reg_clk`` cycles (69.6 ns)      ``CTRL.run``, limits and tables
 ``trst_n``     tck      2 ``tck`` cycles (100 ns)           TAP and ``mbist_en``
 =============  =======  ==================================  ==========================================
 
 A reset takes effect at the third rising edge of its own clock after the port falls, and ends at the third edge after
-the port rises. The AXI4-Lite readies stay low while either ``rst_n`` or ``reg_rst_n`` is asserted. While
-``test_mode`` is 1, every synchronizer passes its reset port straight through. The specification (Resets) gives what
-each reset alone does.
+the port rises. While ``test_mode`` is 1, every synchronizer passes its reset port straight through. The specification
+(Resets) gives what each reset alone does.
 
 Scan chains and TAP
 -------------------

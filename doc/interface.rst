@@ -55,12 +55,11 @@ AXI4-Stream map input
 ~~~~~~~~~~~~~~~~~~~~~
 
 A beat is accepted in a cycle in which ``s_map_tvalid`` and ``s_map_tready`` are both high. ``s_map_tready`` comes
-straight from a register of the input stage at the pins. It is low while the receiver is in reset, that is while
-``rst_n`` is asserted or ``mbist_en`` is high, and it rises at the first ``clk`` edge after the receiver leaves reset.
-From then on it is high exactly when the input stage is empty, so it is low in the cycle after each accepted beat and
-the block takes at most one beat every second cycle, twice the write slot's rate of one word in eight cycles. The
-relay and the input FIFO fill when the scheduler holds the write slot to protect the band, so you can offer the map
-as fast as you like.
+straight from a register of the input stage at the pins. It is low while ``rst_n`` is asserted or ``mbist_en`` is high.
+With ``mbist_en`` low it rises at the fifth ``clk`` edge after ``rst_n`` rises (bench, test=resets). From then on it is
+high exactly when the input stage is empty, so it is low in the cycle after each accepted beat and the block takes at
+most one beat every second cycle, twice the write slot's rate of one word in eight cycles. The relay and the input FIFO
+fill when the scheduler holds the write slot to protect the band, so you can offer the map as fast as you like.
 
 An accepted beat reaches the receiver five ``clk`` edges after the edge that accepted it, if the relay ahead of it is
 empty and the FIFO has room: the input stage holds it from the accepting edge and each of the four relay stages for
@@ -81,10 +80,13 @@ and while ``mbist_en`` is high.
 AXI4-Lite register interface
 ----------------------------
 
-The slave takes one write and one read at a time. Write address and write data may arrive in either order or
-together. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while ``rst_n`` or ``reg_rst_n`` is
-asserted, so no transfer is accepted while any logic behind the interface is in reset. Every write writes the whole
-register. Writes to read-only bits are ignored.
+The slave takes one write and one read at a time. Write address and write data may arrive in either order or together.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall at the third ``reg_clk`` edge after ``reg_rst_n``
+falls, and at most five ``clk`` cycles after ``rst_n`` falls. They rise up to three cycles of their own clock after the
+reset ends. A transfer accepted before they fall completes, and its response waits for ``s_axil_bready`` or
+``s_axil_rready``. A write that takes effect during the register reset changes nothing, and one during the core reset
+leaves ``CTRL.run`` at 0. When both resets are in effect at once, as at power-up, a transfer not yet answered is lost.
+Every write writes the whole register. Writes to read-only bits are ignored.
 
 A write takes effect at the ``reg_clk`` edge at which ``s_axil_bvalid`` rises. A write of 1 to a write-one-to-clear
 bit of ``STATUS`` clears it in exactly one core cycle, the first of the register cycle that begins at that edge, and
@@ -134,6 +136,11 @@ A table or limits write while ``CTRL.run`` is 1             SLVERR, nothing writ
 A table write while ``run`` is 0 and ``busy`` is 1          Accepted. The lanes get the tables as they stand when a frame's
                                                             forward begins, between its sites and those of the frame
                                                             before. Wait for ``busy`` to fall to know which frame is first.
+A table or limits write during a frame's forward            Waits until the forward has ended and then completes as usual.
+                                                            Writes behind it wait too, since the slave takes one write at
+                                                            a time.
+``reg_rst_n`` during a frame's forward                      The forward stops and starts again from its first entry when
+                                                            the reset ends, so the frame gets the whole cleared set.
 A ``framing_error`` set in the register cycle of a write    The bit stays set. A set in the first core cycle wins over the
 of 1 to it                                                  clear there, and a set in the second core cycle finds no
                                                             clear. A set before that register cycle is cleared.
@@ -176,7 +183,9 @@ The fail flags are bits 2 to 17 for the lane banks (lane ``k``, bank ``b``: bit 
 result banks 0 and 1. ``done`` rises once March C- has finished after ``mbist_en`` was set, and ``running`` is high
 while it runs. Writing 1 while ``mbist_en`` is 1 changes nothing. ``done`` and ``running`` are captured through
 synchronizers, and the fail flags are captured only while ``done`` is high, since they are stable then. While ``done``
-is 0 they read 0. Clearing ``mbist_en`` returns the design to functional mode and clears ``done``.
+is 0 they read 0. The flags keep a run's result until the next run starts, through ``rst_n`` too, so a capture that
+shows ``done`` at 1 shows the flags of the run that set it. Clearing ``mbist_en`` returns the design to functional mode
+and clears ``done``.
 
 Lane partition ports
 --------------------

@@ -203,7 +203,8 @@ while ``CTRL.run`` is 0 is stored but not evaluated. Clearing ``CTRL.run`` lets 
 
 Before the first site of an evaluated frame, and after the last site of the previous frame has finished, the scheduler
 sends every table entry to the lanes: the 32 geometry entries, the 48 disc entries and the limits. Software can write
-the tables only while ``CTRL.run`` is 0, so every site of a frame sees one set of tables.
+the tables only while ``CTRL.run`` is 0, and a table or limits write that arrives during a forward takes effect only
+after it, so every site of a frame sees the whole set that stood when its forward began.
 
 Site row ``q`` of frame ``f`` starts once absolute row ``128f + min(4q+27, 127)`` has been written. Its four site groups
 ``j = 0`` to 3 start in order. One site start goes to all four lanes, and lane ``k`` takes site ``p = k + 4j``. The next
@@ -282,25 +283,23 @@ In ``test_mode`` each synchronizer passes its raw port reset.
 Reset          Clock    Effect of this reset alone                                            Minimum length
 =============  =======  ====================================================================  ================
 ``rst_n``      clk      Map input stage, relay, receiver and FIFO, scheduler, lanes, result   8 clk cycles
-                        buffer, MBIST and ``SITE_CYCLES`` cleared. ``CTRL.run`` cleared.
-                        ``s_map_tready``, ``m_res_tvalid`` and the AXI4-Lite readies low.
-                        Tables and limits in the register block are kept.
-``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits, tables and the AXI4-    4 reg_clk cycles
-                        Lite state. AXI4-Lite readies low. The lanes keep their tables until
-                        the next evaluated frame, which sends the cleared ones.
+                        buffer, BIST controller and ``SITE_CYCLES`` cleared. ``CTRL.run``
+                        cleared. ``s_map_tready``, ``m_res_tvalid`` and the AXI4-Lite
+                        readies low. Tables and limits in the register block are kept. BIST
+                        stops and, while ``mbist_en`` stays 1, starts again (Memory BIST).
+``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits and tables. AXI4-Lite    4 reg_clk cycles
+                        readies low. The lanes keep their tables until the next evaluated
+                        frame's forward, which sends the cleared ones. A forward that the
+                        reset meets starts again from its first entry when the reset ends.
 ``trst_n``     tck      TAP to Test-Logic-Reset, instruction IDCODE, ``mbist_en`` low.        2 tck cycles
 =============  =======  ====================================================================  ================
 
 A reset takes effect at the third rising edge of its own clock after the port falls, and ends at the third edge
-after the port rises. The map and result streams stop at that edge. The AXI4-Lite readies are ``reg_clk`` registers,
-so they fall at most five ``clk`` cycles after ``rst_n`` falls and three ``reg_clk`` cycles after ``reg_rst_n``
-falls. A transfer accepted before then completes normally. After a reset ends, the readies take up to three more
-cycles of their own clock to rise.
+after the port rises. The map and result streams stop at that edge. When the AXI4-Lite readies fall, and what becomes
+of a transfer accepted before they do, is given in the interface description (AXI4-Lite register interface).
 
 The minimum lengths cover the two synchronizer stages, the reset flop and, for ``rst_n``, the two ``reg_clk`` edges
 that the register block needs to see the core reset. A frame that is in progress when ``rst_n`` is asserted is lost.
-No port accepts a transfer while the logic behind it is in reset, and the AXI4-Lite readies stay low while either
-``rst_n`` or ``reg_rst_n`` is asserted, because the register block's status lives partly in the core domain.
 
 Modes
 ~~~~~
@@ -325,8 +324,13 @@ The controller then runs March C- over all 18 SRAMs at once through their BIST p
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 that is 5,120 operations at one a cycle. The lanes compare their own read data and keep a sticky fail flag for each
-bank. ``MBIST_STATUS`` in the TAP shows done and the 18 fail flags. After BIST the band holds test patterns and the
-result banks hold no frame, so sites start again only from the next frame that begins with ``CTRL.run`` at 1.
+bank. ``MBIST_STATUS`` in the TAP shows done and the 18 fail flags. A run clears the fail flags as it starts, and
+they keep its result until the next run starts. After BIST the band holds test patterns and the result banks hold no
+frame, so sites start again only from the next frame that begins with ``CTRL.run`` at 1.
+
+``rst_n`` stops BIST. If ``mbist_en`` is still 1, the hold stays on and ``s_map_tready`` stays low, and March C-
+starts again from the beginning once ``rst_n`` has ended and the TAP has seen ``done`` fall (two ``tck`` edges and two
+``clk`` cycles), so ``tck`` must run.
 
 Scan
 ~~~~
