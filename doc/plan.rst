@@ -40,9 +40,10 @@ The receiver counts beats from the last ``s_map_tuser`` beat. Beat ``n`` of a fr
 
 * A beat arrives before the first ``s_map_tuser`` beat after reset or BIST. It is accepted and discarded.
 * A beat with ``s_map_tuser`` low arrives after the 4,096th beat of a frame. It is accepted and discarded.
-* ``s_map_tuser`` arrives before beat 4,096 of the current frame (a short frame). The beat starts a new frame. The rows
-  that the short frame never received count as written, and sites whose window includes one of them are evaluated on
-  whatever the band holds. Their results are not specified.
+* ``s_map_tuser`` arrives before beat 4,096 of the current frame (a short frame). The beat starts a new frame. A row
+  that the short frame received only in part counts as never received. The rows that it never received count as
+  written, and sites whose window includes one of them are evaluated on whatever the band holds. Their results are not
+  specified, except that a check error is reported as under Score. Edge sites still report their fixed result.
 * ``s_map_tlast`` is high on a beat that is not the last of a row, or low on one that is. The beat is stored by its
   count as usual.
 
@@ -202,7 +203,8 @@ while ``CTRL.run`` is 0 is stored but not evaluated. Clearing ``CTRL.run`` lets 
 
 Before the first site of an evaluated frame, and after the last site of the previous frame has finished, the scheduler
 sends every table entry to the lanes: the 32 geometry entries, the 48 disc entries and the limits. Software can write
-the tables only while ``CTRL.run`` is 0, so every site of a frame sees one set of tables.
+the tables only while ``CTRL.run`` is 0, and a table or limits write that arrives during a forward takes effect only
+after it, so every site of a frame sees the whole set that stood when its forward began.
 
 Site row ``q`` of frame ``f`` starts once absolute row ``128f + min(4q+27, 127)`` has been written. Its four site groups
 ``j = 0`` to 3 start in order. One site start goes to all four lanes, and lane ``k`` takes site ``p = k + 4j``. The next
@@ -228,12 +230,23 @@ register to the cycle in which the top's result register holds the last beat of 
 interior sites only. The top keeps the largest value since ``rst_n`` in the read-only register ``SITE_CYCLES``.
 
 Per site, a lane has 448 read slots in 512 cycles. At two headings per pass it needs 64 for the pads and ``4T`` for the
-disc passes, and about 32 cycles of pipeline fill and drain, so the largest disc for which a site takes at most 512
-cycles is 88 tiles, a radius of about 19 samples. At the map rate of 28.75 Msample/s a frame takes 65,536 core
-cycles. The 200 interior sites take 50 sites a lane, at most 25,600 cycles at 512 a site. Between the last interior
-site row of one frame and the first of the next, 40 map rows must be written, at least 10,240 cycles at the full
-write rate, and the edge site rows and the table forward add a little more. A frame offered faster than the map rate
-therefore takes about 51,000 cycles, so the lanes keep pace with the map.
+disc passes, and about 18 cycles of pipeline fill and drain. The testbench's workload run (test=workload) reads these
+values of ``SITE_CYCLES`` with its own 88-tile disc and with the disc widened to 90, 92 and 94 tiles:
+
+=====  ===============
+Tiles  ``SITE_CYCLES``
+=====  ===============
+88     493
+90     502
+92     511
+94     520
+=====  ===============
+
+The largest disc for which a site takes at most 512 cycles is 92 tiles, a radius of about 21 samples. At the map rate of
+28.75 Msample/s a frame takes 65,536 core cycles. The 200 interior sites take 50 sites a lane, at most 25,600 cycles at
+512 a site. Between the last interior site row of one frame and the first of the next, 40 map rows must be written, at
+least 10,240 cycles at the full write rate, and the edge site rows and the table forward add a little more. A frame
+offered faster than the map rate therefore takes about 51,000 cycles, so the lanes keep pace with the map.
 
 Within a site the plane fit takes a fixed number of cycles for each heading, whatever the data. A disc pass starts
 only when the planes of all its headings are complete, so a small disc never meets an old or partial plane. All
@@ -270,25 +283,23 @@ In ``test_mode`` each synchronizer passes its raw port reset.
 Reset          Clock    Effect of this reset alone                                            Minimum length
 =============  =======  ====================================================================  ================
 ``rst_n``      clk      Map input stage, relay, receiver and FIFO, scheduler, lanes, result   8 clk cycles
-                        buffer, MBIST and ``SITE_CYCLES`` cleared. ``CTRL.run`` cleared.
-                        ``s_map_tready``, ``m_res_tvalid`` and the AXI4-Lite readies low.
-                        Tables in the register block are kept.
-``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits, tables and the AXI4-    4 reg_clk cycles
-                        Lite state. AXI4-Lite readies low. The lanes keep their tables until
-                        the next evaluated frame, which sends the cleared ones.
+                        buffer, BIST controller and ``SITE_CYCLES`` cleared. ``CTRL.run``
+                        cleared. ``s_map_tready``, ``m_res_tvalid`` and the AXI4-Lite
+                        readies low. Tables and limits in the register block are kept. BIST
+                        stops and, while ``mbist_en`` stays 1, starts again (Memory BIST).
+``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits and tables. AXI4-Lite    4 reg_clk cycles
+                        readies low. The lanes keep their tables until the next evaluated
+                        frame's forward, which sends the cleared ones. A forward that the
+                        reset meets starts again from its first entry when the reset ends.
 ``trst_n``     tck      TAP to Test-Logic-Reset, instruction IDCODE, ``mbist_en`` low.        2 tck cycles
 =============  =======  ====================================================================  ================
 
 A reset takes effect at the third rising edge of its own clock after the port falls, and ends at the third edge
-after the port rises. The map and result streams stop at that edge. The AXI4-Lite readies are ``reg_clk`` registers,
-so they fall at most five ``clk`` cycles after ``rst_n`` falls and three ``reg_clk`` cycles after ``reg_rst_n``
-falls. A transfer accepted before then completes normally. After a reset ends, the readies take up to three more
-cycles of their own clock to rise.
+after the port rises. The map and result streams stop at that edge. When the AXI4-Lite readies fall, and what becomes
+of a transfer accepted before they do, is given in the interface description (AXI4-Lite register interface).
 
 The minimum lengths cover the two synchronizer stages, the reset flop and, for ``rst_n``, the two ``reg_clk`` edges
 that the register block needs to see the core reset. A frame that is in progress when ``rst_n`` is asserted is lost.
-No port accepts a transfer while the logic behind it is in reset, and the AXI4-Lite readies stay low while either
-``rst_n`` or ``reg_rst_n`` is asserted, because the register block's status lives partly in the core domain.
 
 Modes
 ~~~~~
@@ -313,8 +324,13 @@ The controller then runs March C- over all 18 SRAMs at once through their BIST p
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 that is 5,120 operations at one a cycle. The lanes compare their own read data and keep a sticky fail flag for each
-bank. ``MBIST_STATUS`` in the TAP shows done and the 18 fail flags. After BIST the band holds test patterns and the
-result banks hold no frame, so sites start again only from the next frame that begins with ``CTRL.run`` at 1.
+bank. ``MBIST_STATUS`` in the TAP shows done and the 18 fail flags. A run clears the fail flags as it starts, and
+they keep its result until the next run starts. After BIST the band holds test patterns and the result banks hold no
+frame, so sites start again only from the next frame that begins with ``CTRL.run`` at 1.
+
+``rst_n`` stops BIST. If ``mbist_en`` is still 1, the hold stays on and ``s_map_tready`` stays low, and March C-
+starts again from the beginning once ``rst_n`` has ended and the TAP has seen ``done`` fall (two ``tck`` edges and two
+``clk`` cycles), so ``tck`` must run.
 
 Scan
 ~~~~
