@@ -39,13 +39,13 @@ runs are named by their plusargs.
    * - R5
      - AXI4-Lite accepts a table write while only the core domain is in reset, so read-back and the lanes disagree.
      - serious
-     - The readies stay low while either reset is asserted. Either reset clears ``run``. The tables reach the lanes at every evaluated frame.
-     - ``test=resets``: each reset alone in mid-traffic, then a write and a read in the first cycle after it.
+     - The readies fall when either reset acts and stay low until it ends, and a transfer accepted before they fall is answered. Either reset clears ``run``. The tables reach the lanes at every evaluated frame, as one whole set: a table write waits for the end of a forward, and a register reset restarts it.
+     - ``test=resets``: each reset alone in mid-traffic, then a write and a read in the first cycle after it. ``test=register_reset_transfer``: a transfer at each offset of a reset's fall, answered. ``test=table_forward``: writes and a register reset during a forward, one whole set per frame.
    * - R6
      - BIST entered while lanes run switches ``A_BIST_EN`` next to an active ``A_MEN`` and leaves valid all-zero words in the band.
      - serious
-     - ``mbist_en`` holds the receiver, scheduler and result buffer in reset and the enables low two cycles around each ``A_BIST_EN`` edge. Sites restart at the next frame.
-     - ``test=bist_midframe``: BIST mid-frame, ``trst_n`` alone mid-BIST, then a frame against the model.
+     - ``mbist_en`` holds the receiver, scheduler and result buffer in reset, through ``rst_n`` too, and the enables low two cycles around each ``A_BIST_EN`` edge, also when ``rst_n`` stops a run. Sites restart at the next frame.
+     - ``test=bist_midframe``: BIST mid-frame, ``trst_n`` alone mid-BIST, then a frame against the model. ``test=bist_reset_hold``: ``rst_n`` in mid-March and before a run, with a frame offered. ``test=bist_status_reset``: captures of ``MBIST_STATUS`` around ``rst_n`` after a failing run.
    * - R7
      - Scan shift through the reset synchronizer or a registered ``scan_en`` resets the design or turns a lane to capture mid-shift.
      - serious

@@ -328,7 +328,8 @@ bank. ``MBIST_STATUS`` in the TAP shows done and the 18 fail flags. A run clears
 they keep its result until the next run starts. After BIST the band holds test patterns and the result banks hold no
 frame, so sites start again only from the next frame that begins with ``CTRL.run`` at 1.
 
-``rst_n`` stops BIST. If ``mbist_en`` is still 1, the hold stays on and ``s_map_tready`` stays low, and March C-
+``rst_n`` stops BIST. It drops the SRAMs' BIST enables at once and their ``A_BIST_EN`` three cycles later. If
+``mbist_en`` is still 1, the hold stays on and ``s_map_tready`` stays low, and March C-
 starts again from the beginning once ``rst_n`` has ended and the TAP has seen ``done`` fall (two ``tck`` edges and two
 ``clk`` cycles), so ``tck`` must run.
 
