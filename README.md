@@ -24,8 +24,9 @@ have landed on main: the map pins on the west edge with an input stage and four 
 the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group in shift. Its candidate build of
 `faf712b` (`runs/release11_candidate.rst`, release 1.0's lane, the top from its repair stage on the routes of
 `9b0a67b`'s candidate) gave SIGNOFF PASS for `hde_lane` (28 checks), `hde_top` (30) and `hde_top_eco` (31), and the
-strict antenna deck passed on its top; its figures are recorded in `runs/signoff.csv` for the release run, which has
-not run yet. The figures below are release 1.0's.
+strict antenna deck passed on its top; its figures are recorded in `runs/signoff.csv`. Since then the top's RTL has
+been mended for four faults and the BIST enables for a fifth (lanes included), so that candidate no longer stands for
+main, and release 1.1 is to be laid out again from the mended RTL. The figures below are release 1.0's.
 
 ## Targets
 
@@ -85,7 +86,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the design files, the bench, coverage and the mutants, the ECO's patched copy and its bench,
+It runs `signoff` on the design files, the bench, coverage and the mutants of both levels (the lane's beside the
+top's, on cores of their own), the ECO's patched copy and its bench,
 both levels through placement, the early constraint checks, the floorplan and scan chain check, the keep-out check
 on the top's global placement and its bad case, the top grid's feed check, the ECO hook check on the synthesized and
 the placed top, the pin grid check's two cases and the base-layer XOR's cases. Its time is under Status.
@@ -140,7 +142,7 @@ Release 1.1, landed on main:
   four `hde_map_relay` stages with registered readies, and `hde_map_rx` (FIFO, counters, framing checks) beside the
   scheduler; the stages reset with the receiver and the BIST hold, ahead of the `test_mode` bypass. `STATUS`'s
   write-one-to-clear bits clear in the first core cycle of the write's register cycle only, from `status_clear_pulse`,
-  which the ECO's `res_overflow` takes as well. The lanes' RTL is unchanged.
+  which the ECO's `res_overflow` takes as well.
 - Bench: the relay's flow control against the model (13 beats into an empty block before a held write slot stops
   it, every taken beat written once into every lane), each reset and BIST with beats in the relay, and the sticky
   bit's race classed by the core cycle of each set. A patch that restores the two-cycle clear fails the bench (a
@@ -171,13 +173,37 @@ its input pins beside its views, and the top's repair and fix stages give it to 
 antenna checks count the gates inside the lanes (`6b25c99`); and their diodes for a lane pin go at the pin
 (`faf712b`).
 
+Mended on main after that candidate, RTL, bench and documents (no layout of them is signed off yet):
+
+- Table forward (`6fed8d3`): a table or limits write during a frame's forward waits for its end, and a register reset
+  during a forward restarts it from its first entry, so each frame is scored on one whole table set. Before, the
+  forward read the live registers for about 110 core cycles.
+- Register reset (`6fed8d3`): the AXI4-Lite channel registers leave the register reset, so a transfer accepted before
+  the readies fall is always answered; only both resets together, as at power-up, clear them.
+- BIST hold (`6fed8d3`): the `mbist_en` synchronizer leaves the core reset, so `s_map_tready` stays low through `rst_n`
+  while `mbist_en` is 1.
+- BIST status (`6fed8d3`): the fail flags leave `rst_n`, and a run that follows a finished one clears them only once
+  the TAP's synchronized done, brought back into `clk`, has fallen.
+- BIST enables (`6e9e43f`, top and lanes): a core reset in mid-March dropped every SRAM's `A_BIST_EN` beside its active
+  BIST enables, against the two-cycle enable rule; `A_BIST_EN` now falls three cycles after the enables. This is the
+  lanes' only RTL change in release 1.1. The bench's test of the BIST hold found it, with its stimulus of `rst_n` in
+  mid-March.
+- Bench: `table_forward`, `register_reset_transfer`, `bist_reset_hold` and `bist_status_reset`, each failing on the RTL
+  before the mends and passing after them; they run after four of the earlier tests, since the design check allows 12
+  bench runs. The bench passes, 17 of 17 items (12 runs, 16 tests).
+- The ECO's RTL patch makes the same change on the mended register block; the new synchronizer's crossing and the
+  fail flags' reason stand in the sign-off configurations.
+- Documents: the specification, interface and integration notes give the mends, when the readies fall and what
+  becomes of a transfer accepted before, the largest disc at two headings per pass (92 tiles), and the other
+  corrections of the specification and interface.
+
 Open:
 
-- Release 1.1 is not signed off: its release run (one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a
-  clean clone from an empty build folder), its views and its run record have not run. `runs/signoff.csv` holds the
-  figures of `faf712b`'s candidate (`runs/release11_candidate.rst`), against which that run's `record` check compares;
-  the candidate's inputs before the repair stage were built in earlier folders (release 1.0's lane, `936e7bc`'s
-  placement, `82ac798`'s clock tree and routes), which the release run builds again from nothing.
+- Release 1.1 is not signed off. The mended RTL has not been laid out to a sign-off run; its release run (one
+  uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a clean clone from an empty build folder), views and
+  run record are open. `runs/signoff.csv` still holds the figures of `faf712b`'s candidate, from the RTL before the
+  mends, so a sign-off run with `SIGNOFF_RECORD=1` on the mended layout must record its own figures before the release
+  run's `record` check can pass.
 - On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
   runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
   when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
