@@ -230,8 +230,9 @@ register to the cycle in which the top's result register holds the last beat of 
 interior sites only. The top keeps the largest value since ``rst_n`` in the read-only register ``SITE_CYCLES``.
 
 Per site, a lane has 448 read slots in 512 cycles. At two headings per pass it needs 64 for the pads and ``4T`` for the
-disc passes, and about 18 cycles of pipeline fill and drain. The testbench's workload run (test=workload) reads these
-values of ``SITE_CYCLES`` with its own 88-tile disc and with the disc widened to 90, 92 and 94 tiles:
+disc passes, and about 18 cycles of pipeline fill and drain. The testbench's workload run (test=workload) reads
+these values of ``SITE_CYCLES`` with its own 88-tile disc, and with the disc widened to 90, 92 and 94 tiles
+(``+disc_tiles=N``):
 
 =====  ===============
 Tiles  ``SITE_CYCLES``

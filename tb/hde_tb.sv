@@ -976,15 +976,28 @@ module hde_tb;
     int site_cycles;
     longint period;
     longint stalled_before;
+    int disc_tiles;
     watchdog_us = 2500.0;
 
     tables = new();
     tables.footprint(144, 1'b1);
     tables.disc_with_tiles(88);
+    disc_tiles = 88;
+
+    // widen the disc with +disc_tiles=N, to read SITE_CYCLES against the disc's size
+    if ($value$plusargs("disc_tiles=%d", disc_tiles)) begin
+      tables.disc_with_tiles(disc_tiles);
+      for (int t = 5; t >= 0 && tables.tiles() < disc_tiles; t--) begin
+        if (tables.half_width[4 * t + 3] < 24) begin
+          tables.set_half_width(4 * t + 3, 24);
+        end
+      end
+      note($sformatf("workload disc widened to %0d tiles", tables.tiles()));
+    end
     tables.tilt_limit = 48;
     tables.clearance_limit = 24;
-    if (tables.tiles() != 88) begin
-      fail($sformatf("workload disc has %0d tiles, not 88", tables.tiles()));
+    if (tables.tiles() != disc_tiles) begin
+      fail($sformatf("workload disc has %0d tiles, not %0d", tables.tiles(), disc_tiles));
     end
     for (int e = 0; e < GEOMETRY_ENTRIES; e++) begin
       if ((tables.dc[e] % 4) == 0) begin
