@@ -88,6 +88,8 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 sign-off, hde_lane     ``936e7bc``   sign-off          +0.067   n/a       +0.054  n/a       n/a     576,698
 1.1 sign-off, ECO          ``936e7bc``   sign-off          +0.068   n/a       +0.033  n/a       n/a     see record
 1.1 clock estimate         ``82ac798``   detailed routing  -0.430   n/a       -0.374  0         82      see record
+1.1 mends, hde_lane        ``f255964``   fix stage         +0.059   n/a       +0.053  0         0       see record
+1.1 mends, hde_top         ``6e9e43f``   detailed routing  -0.263   n/a       -0.320  0         0       see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
@@ -134,3 +136,5 @@ Records
   reset buffer that left the lane pins without their diodes, the top's stalled antenna rounds, the candidate of
   ``9b0a67b`` (SIGNOFF PASS on the lane, the top and the ECO; the strict deck failing on two lane 2 inputs), the lane
   pins' gate areas for the top's antenna checks, and the candidate of ``faf712b``
+* Release 1.1 mended RTL (``release11_mended.rst``): the first layout of the top with the table forward, register
+  reset, BIST hold, status and enable mends, on a lane of the RTL before the enable mend

@@ -203,7 +203,11 @@ Open:
   uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a clean clone from an empty build folder), views and
   run record are open. `runs/signoff.csv` still holds the figures of `faf712b`'s candidate, from the RTL before the
   mends, so a sign-off run with `SIGNOFF_RECORD=1` on the mended layout must record its own figures before the release
-  run's `record` check can pass.
+  run's `record` check can pass. The first layout of the mended top (`runs/release11_mended.rst`, `6e9e43f`'s top on
+  a lane of the RTL before `6e9e43f`) routed with no overflow and no detailed-routing violation; its repair stage had
+  not ended when this landed, and nothing of it has been signed off.
+- Not run on the mended design: the scan shift and four-state simulations, `crossings`, `equiv` and the rest of the
+  sign-off, which read a final database or netlist.
 - On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
   runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
   when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
@@ -226,6 +230,6 @@ Open:
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700 (release 1.0).
 
-CI (`.ci/run`) passed on a clean clone of `faf712b`, 24 of 24 steps, in about 20 minutes with an empty HOME, beside a
-build on the other cores; the commits after it change documents, the run record, `runs/signoff.csv` and this file
-only.
+CI (`.ci/run`) passed on a clean clone of `227048c`, 24 of 24 steps, in 3,025 s with an empty HOME, on 7 cores
+beside an 8-thread layout run; the lane's function runs (bench, coverage and mutants) took the longest, beside the
+top's. The commits after it change documents, the run record and this file only.
