@@ -37,12 +37,35 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 ::hde_lane_pin_antennas [expr {[info exists ::env(LANE_ANTENNA)] ? $::env(LANE_ANTENNA) : ""}]
 
-# Parasitics of the routed wires, as the final stage extracts them
+# Parasitics of the routed wires, as the final stage extracts them. ECO_SLOW_CAP and ECO_FAST_CAP (default 1) scale
+# the capacitance that the slow and the fast corner read, as the fix stage (flow/lib/eco_fix.tcl) and sign-off read
+# it (1.12 and 0.88): the lane's repair, timed on the unscaled wires, met its 0.3 ns margin on the residue check
+# (+0.302 ns), and the fix stage read the same path at -0.351 ns after the level was routed again.
+set ::hde_slow_cap [expr {[info exists ::env(ECO_SLOW_CAP)] ? $::env(ECO_SLOW_CAP) : 1}]
+set ::hde_fast_cap [expr {[info exists ::env(ECO_FAST_CAP)] ? $::env(ECO_FAST_CAP) : 1}]
 proc ::hde_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
-  read_spef $::env(RESULTS_DIR)/eco.spef
+  set spef $::env(RESULTS_DIR)/eco.spef
+  write_spef $spef
+  if {$::hde_slow_cap == 1 && $::hde_fast_cap == 1} {
+    read_spef $spef
+    return
+  }
+  set fh [open $spef]
+  set text [read $fh]
+  close $fh
+  foreach {corner factor} [list slow $::hde_slow_cap fast $::hde_fast_cap] {
+    set scaled $text
+    if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $factor PF" scaled] != 1} {
+      error "ECO: no '*C_UNIT 1 PF' line in $spef"
+    }
+    set fh [open $::env(RESULTS_DIR)/eco_$corner.spef w]
+    puts -nonewline $fh $scaled
+    close $fh
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+    file delete $::env(RESULTS_DIR)/eco_$corner.spef
+  }
 }
 
 # Pins and places of every signal net, to find the nets that a repair changed
