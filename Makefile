@@ -57,7 +57,8 @@ report-relay-top:
 # whenever the lane's views are newer than its netlist. The lane's repair stage reads the slow and fast corners'
 # capacitance as sign-off does (times 1.12 and 0.88) and strengthens every driver over 0.4 ns of slew on its worst
 # setup paths: on 6e9e43f's lane it had met its margin on unscaled wires, and the fix stage then read the residue
-# check at -0.351 ns, behind a capture register of one drive at 1.42 ns of slew on 225 fF. The top's hold margin is
+# check at -0.351 ns, behind a capture register of one drive at 1.42 ns of slew on 225 fF. The lane's fix stage holds
+# setup at 0: with both, the repair stage came out at -0.057 ns on the same path, after routing the level again. The top's hold margin is
 # 0.15 ns: the fifth pass's first build met 0.08 ns in flow mode, and the routing after it left -0.018 ns. The top repairs antennas on its global routes
 # with a 30% margin, as the lane does. The top's fix stage times the func mode and holds setup at 0 there: its flow
 # mode's worst path is a scan_en path that no sign-off mode times, and the sixth pass's first top kept two func paths
@@ -73,7 +74,7 @@ lane: synth-lane
 	$(LANE) route
 	$(LANE) eco ECO_PASSES=2 SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.08 ECO_ANTENNA_MARGIN=30 \
 	  ECO_SLOW_CAP=1.12 ECO_FAST_CAP=0.88 ECO_PATH_SLEW=0.4
-	$(LANE) eco-fix
+	$(LANE) eco-fix ECO_FIX_SETUP_FLOOR=0
 	$(LANE) finish
 	$(LANE) check-floorplan
 	$(LANE) abstract ABSTRACT_STAGE=6_final
