@@ -90,6 +90,9 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 clock estimate         ``82ac798``   detailed routing  -0.430   n/a       -0.374  0         82      see record
 1.1 mends, hde_lane        ``f255964``   fix stage         +0.059   n/a       +0.053  0         0       see record
 1.1 mends, hde_top         ``6e9e43f``   detailed routing  -0.263   n/a       -0.320  0         0       see record
+1.1 mends fix, hde_top     ``6e9e43f``   fix stage         -0.896   n/a       -0.012  0         n/a     see record
+1.1 rebuild A, hde_lane    ``eee915c``   sign-off          -0.254   n/a       +0.038  0         n/a     see record
+1.1 rebuild B, hde_lane    ``9ab7f9d``   sign-off          +0.091   n/a       +0.038  0         n/a     see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
@@ -138,3 +141,6 @@ Records
   pins' gate areas for the top's antenna checks, and the candidate of ``faf712b``
 * Release 1.1 mended RTL (``release11_mended.rst``): the first layout of the top with the table forward, register
   reset, BIST hold, status and enable mends, on a lane of the RTL before the enable mend
+* Release 1.1 rebuild (``release11_rebuild.rst``): the clean rebuild's lane short of setup at sign-off, its repair
+  stage timed on sign-off's capacitance and its fix stage's setup floor, and the mended top's repair stage, whose
+  routing of every net left detours that its fix stage could not mend

@@ -199,15 +199,26 @@ Mended on main after that candidate, RTL, bench and documents (no layout of them
 
 Open:
 
-- Release 1.1 is not signed off. The mended RTL has not been laid out to a sign-off run; its release run (one
-  uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a clean clone from an empty build folder), views and
-  run record are open. `runs/signoff.csv` still holds the figures of `faf712b`'s candidate, from the RTL before the
-  mends, so a sign-off run with `SIGNOFF_RECORD=1` on the mended layout must record its own figures before the release
-  run's `record` check can pass. The first layout of the mended top (`runs/release11_mended.rst`, `6e9e43f`'s top on
-  a lane of the RTL before `6e9e43f`) routed with no overflow and no detailed-routing violation; its repair stage had
-  not ended when this landed, and nothing of it has been signed off.
-- Not run on the mended design: the scan shift and four-state simulations, `crossings`, `equiv` and the rest of the
-  sign-off, which read a final database or netlist.
+- Release 1.1 is not signed off. Its release run (one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a
+  clean clone from an empty build folder), views and run record are open. `runs/signoff.csv` still holds the figures
+  of `faf712b`'s candidate, from the RTL before the mends, so a sign-off run with `SIGNOFF_RECORD=1` on the mended
+  layout must record its own figures before the release run's `record` check can pass.
+- The clean rebuild of `eee915c` (`runs/release11_rebuild.rst`) found the lane 0.254 ns short of setup at sign-off,
+  on the residue check, and 0.183 ns short of recovery on its reset input: the repair stage had met its margin on
+  wires without sign-off's capacitance scaling. The lane's repair stage now reads the corners as sign-off does and
+  strengthens the slow drivers on its worst paths (`3a1efc2`), and its fix stage holds setup at 0 (`9ab7f9d`).
+  Built again from the same detailed routes, the lane's fix stage ended clean at +0.091 ns setup and +0.038 ns hold.
+  Every sign-off check that does not read the lane's filled GDS passed on it (22, and the five function checks on
+  its sources; +0.0907 ns setup, +0.0378 ns hold); `drc`, `lvs` and the release checks wait for the top's GDS.
+- The mended top's repair stage, on the exploratory top of `runs/release11_mended.rst`, routes every net again, and
+  that routing left 13 nets on longer routes (0.3 to 1.3 pF, one 5,405 um long over pins 1,363 um apart); the stage
+  ended with 36 pins over the slew limit and -1.699 ns of hold in flow mode, whose cause is not traced. The fix stage
+  then diverged (-0.896 ns of setup and 65
+  pins over a slew or load limit in its second round) and was stopped. The top's repair stage must keep its
+  routes, or find and mend such detours, before a release run.
+- Not run on the mended top: `crossings`, `equiv` and the rest of the sign-off, which read its final database. The
+  four-state and scan shift simulations passed on the exploratory top's routed netlist with the lane netlist of the
+  RTL before `6e9e43f`, which is not a final netlist.
 - On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
   runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
   when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
@@ -232,4 +243,5 @@ Open:
 
 CI (`.ci/run`) passed on a clean clone of `227048c`, 24 of 24 steps, in 3,025 s with an empty HOME, on 7 cores
 beside an 8-thread layout run; the lane's function runs (bench, coverage and mutants) took the longest, beside the
-top's. The commits after it change documents, the run record and this file only.
+top's. The commits after it change the lane's repair and fix stages (the Makefile's `lane` recipe and
+`flow/lib/eco.tcl`), which CI does not run, the run records and this file.
