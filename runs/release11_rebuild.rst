@@ -124,7 +124,7 @@ routed lengths of ``report_wire_length``::
     net (driver)                          before the stage          after the stage
     net8298 (place8304, site_cycles[3])   1,396 um, 0.255 pF        5,405 um, 1.252 pF   (pins 1,363 um apart)
     net8158 (place8164, bc_data[4])       2,213 um, 0.433 pF        4,829 um, 0.978 pF
-    net9084                               0.403 pF                  1.335 pF
+    net9084 (relay clock, to 5 leaves)    1,951 um, 0.403 pF        6,694 um, 1.335 pF
     net8152                               0.274 pF                  1.029 pF
     nets over 0.8 pF                      3                         13
 
@@ -145,9 +145,19 @@ Round 2's worst slews, 5.0 to 6.5 ns, are at the repair stage's lane-pin buffers
 routing or something else, is not traced. The fix stage's drivers did not cure the nets that the repair stage had
 left long, and its own routing made the load misses more.
 
+The stage's hold of -1.699 ns comes from the same detours. ``net9084`` is the relay clock's net into the leaf
+buffers ``clkbuf_leaf_13`` to ``clkbuf_leaf_17`` of ``clk_relay_root_net``, whose inputs stand at 3.76 ns of slew
+after the stage. With the stage's output and its extraction (``make run-tcl``, flow SDC, both corners), the worst
+hold is the map relay's hop from relay 2 into relay 3, relay 3's clock arriving 2.4 ns late at the fast corner::
+
+    u_map_relay2.out_word[19]$_DFFE_PP_/CLK   1.512   clock network delay (propagated)
+    u_map_relay3.out_word[19]$_DFFE_PP_/D     2.037   data arrival time
+    u_map_relay3.out_word[19]$_DFFE_PP_/CLK   3.887   clock network delay (propagated)
+                                             -1.699   slack (VIOLATED)
+
 What comes next for the top: the repair stage must keep the routes it was judged on, or check its own routing for
-detours (routed length against the pins' spread) and repair the nets it finds before the fix stage; its hold of
--1.699 ns in flow mode is to be traced the same way. That work is open.
+detours (routed length against the pins' spread, clock nets first) and mend the nets it finds before the fix stage.
+That work is open.
 
 Checks on the mended top's routed netlist
 -----------------------------------------

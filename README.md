@@ -212,8 +212,8 @@ Open:
   its sources; +0.0907 ns setup, +0.0378 ns hold); `drc`, `lvs` and the release checks wait for the top's GDS.
 - The mended top's repair stage, on the exploratory top of `runs/release11_mended.rst`, routes every net again, and
   that routing left 13 nets on longer routes (0.3 to 1.3 pF, one 5,405 um long over pins 1,363 um apart); the stage
-  ended with 36 pins over the slew limit and -1.699 ns of hold in flow mode, whose cause is not traced. The fix stage
-  then diverged (-0.896 ns of setup and 65
+  ended with 36 pins over the slew limit and -1.699 ns of hold in flow mode, the latter on the map relay's hop into
+  relay 3, whose clock net (`net9084`) went from 1,951 to 6,694 um. The fix stage then diverged (-0.896 ns of setup and 65
   pins over a slew or load limit in its second round) and was stopped. The top's repair stage must keep its
   routes, or find and mend such detours, before a release run.
 - Not run on the mended top: `crossings`, `equiv` and the rest of the sign-off, which read its final database. The
