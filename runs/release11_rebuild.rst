@@ -132,8 +132,9 @@ The global routing in the stage, as the flow's own, cleared its first overflow i
 none. ``net7124`` was already 4,906 um long, over pins 1,502 um apart, on the flow's detailed routes. A global
 routing of the stage's output from no wires, with the level's arguments (``make run-tcl``, 6 threads), routes
 ``net9084`` over 2,074 um and ``net8298`` over 1,606 um, but ``net8158`` over 4,925 um, ``net8152`` over 5,076 um
-and ``net7124`` over 5,011 um: the clock net's and ``net8298``'s detours came in detailed routing, the others'
-already in global routing.
+and ``net7124`` over 5,011 um. So the clock net's and ``net8298``'s detours need not come from global routing (the
+stage's own global routing was not written out, and its antenna repair routed some nets again), while the others'
+are there already.
 
 The fix stage (``func``, both floors at 0) then diverged, and was stopped in its third round::
 
