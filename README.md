@@ -208,13 +208,14 @@ Open:
   wires without sign-off's capacitance scaling. The lane's repair stage now reads the corners as sign-off does and
   strengthens the slow drivers on its worst paths (`3a1efc2`), and its fix stage holds setup at 0 (`9ab7f9d`).
   Built again from the same detailed routes, the lane's fix stage ended clean at +0.091 ns setup and +0.038 ns hold.
-  Every sign-off check that does not read the lane's filled GDS passed on it (22, and the five function checks on
-  its sources; +0.0907 ns setup, +0.0378 ns hold); `drc`, `lvs` and the release checks wait for the top's GDS.
+  On that lane 22 sign-off checks passed, and the five function checks on its sources (+0.0907 ns setup, +0.0378 ns
+  hold); `drc` and `lvs`, which read the filled GDS that waits for the top's, and `rebuilt`, `levels`, `faults` and
+  `record` were not run. It is not a release build: its stages up to routing came from the `eee915c` build.
 - The mended top's repair stage, on the exploratory top of `runs/release11_mended.rst`, routes every net again, and
   that routing left 13 nets on longer routes (0.3 to 1.3 pF, one 5,405 um long over pins 1,363 um apart); the stage
   ended with 36 pins over the slew limit and -1.699 ns of hold in flow mode, the latter on the map relay's hop into
-  relay 3, whose clock net (`net9084`) went from 1,951 to 6,694 um. The fix stage then diverged (-0.896 ns of setup and 65
-  pins over a slew or load limit in its second round) and was stopped. The top's repair stage must keep its
+  relay 3, whose clock net (`net9084`) went from 1,951 to 6,694 um. The fix stage then diverged (-0.896 ns of setup
+  and 65 pins over a slew or load limit in its second round) and was stopped. The top's repair stage must keep its
   routes, or find and mend such detours, before a release run.
 - Not run on the mended top: `crossings`, `equiv` and the rest of the sign-off, which read its final database. The
   four-state and scan shift simulations passed on the exploratory top's routed netlist with the lane netlist of the
