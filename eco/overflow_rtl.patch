@@ -71,8 +71,8 @@ diff -ruN src_orig/rtl/top/hde_regs.sv src/rtl/top/hde_regs.sv
 -    .tie(status_reserved_tie)
 -  );
 -
-   always_ff @(posedge reg_clk) begin
-     if (channel_clear) begin
+   always_ff @(posedge reg_clk or negedge rst_n) begin
+     if (!rst_n) begin
        status_reserved_rdata_q <= 1'b0;
      end else if (ar_full_q) begin
 -      status_reserved_rdata_q <= status_reserved_tie;

@@ -114,14 +114,10 @@ module hde_regs
   // A table or limits write waits for the end of a table forward, so that a frame gets one whole table set.
   assign write_held = table_forward && (write_is_limits || write_is_geometry || write_is_disc);
 
-  // The register reset leaves the channels, so that a transfer accepted before the readies fall is answered. Only
-  // both resets together, as at power-up, clear them.
-  logic channel_clear;
-
-  assign channel_clear = !rst_n && !core_rst_n;
-
-  always_ff @(posedge reg_clk) begin
-    if (channel_clear) begin
+  // The register reset is the AXI4-Lite interface's reset: it clears the channels, and a transfer not answered when
+  // it acts is lost. The core reset leaves them, so that a transfer accepted before the readies fall completes.
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
       aw_full_q <= 1'b0;
       aw_address_q <= 12'd0;
       w_full_q <= 1'b0;
@@ -359,8 +355,8 @@ module hde_regs
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (channel_clear) begin
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ar_full_q <= 1'b0;
       ar_address_q <= 12'd0;
       rvalid_q <= 1'b0;
@@ -401,8 +397,8 @@ module hde_regs
     .tie(status_reserved_tie)
   );
 
-  always_ff @(posedge reg_clk) begin
-    if (channel_clear) begin
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_reserved_rdata_q <= 1'b0;
     end else if (ar_full_q) begin
       status_reserved_rdata_q <= status_reserved_tie;
