@@ -64,9 +64,10 @@ report-relay-top:
 # mode's worst path is a scan_en path that no sign-off mode times, and the sixth pass's first top kept two func paths
 # short (-0.552 ns). Its hold floor is 0 too: by default the stage takes its input's worst hold as the floor, and a
 # release 1.1 top whose clock net had been routed round both channels came to it at -1.290 ns. The top's detailed
-# routing repairs no antennas itself (SKIP_ANTENNA_REPAIR_POST_DRT): the repair stage takes every wire off and routes
-# the level again with its own antenna repair, so those rounds' wires were thrown away, and on 82ac798's top the
-# first of them ran over 50 minutes on one router thread, 82 violations left, without ending. The lane's flow
+# routing repairs no antennas itself (SKIP_ANTENNA_REPAIR_POST_DRT): on 82ac798's top the first of those rounds ran
+# over 50 minutes on one router thread, 82 violations left, without ending. The top's repair stage routes only the
+# nets that it changes (ECO_ROUTE=changed), and then gives each gate pin over an antenna ratio a diode, in up to two
+# rounds: routing every net again had sent nets that the repair never touched round both channels. The lane's flow
 # writes the gate area behind each of its input pins beside its views (pin-antenna), and the top's repair and fix
 # stages give it to the lane's master, so that their antenna checks see the gates inside the lanes.
 .PHONY: lane top signoff
@@ -88,7 +89,7 @@ top: lane
 	$(MAKE) grt-top
 	$(TOP) route SKIP_ANTENNA_REPAIR_POST_DRT=1
 	$(TOP) eco ECO_PASSES=1 SETUP_SLACK_MARGIN=0.6 HOLD_SLACK_MARGIN=0.15 ECO_ANTENNA_MARGIN=30 \
-	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4
+	  ECO_FREE_PORTS="test_mode 0" ECO_PATH_SLEW=0.4 ECO_ROUTE=changed ECO_ANTENNA_ROUNDS=2
 	$(TOP) eco-fix ECO_FIX_SDC="constraints/hde_top/func.sdc constraints/hde_top/clocks.sdc constraints/hde_top/ports.sdc \
 	  constraints/hde_top/fix_margins.sdc" \
 	  ECO_FIX_SETUP_FLOOR=0 ECO_FIX_HOLD_FLOOR=0

@@ -15,7 +15,14 @@
 # 5% on Metal4 and none on TopMetal1 the same clock-tree database routed with no overflow, the longest of those nets
 # 1.7 mm; TopMetal1 alone cleared the overflow but left that clock net 2.8 mm long, and Metal4 alone left 12 overflows
 # and the scan outputs' detours. Metal4 and TopMetal1 carry no cell pins.
+#
+# The gap between lane 3 and the result banks carries every net between the strip and the east column, and its foot
+# overflowed on Metal2 under the kit-wide reserve of 55%, which the top's sparse rows do not need. On f989d79's
+# clock-tree database global routing then took 42 nets round both channels, 4 mm and more for each (the worst path
+# -7.748 ns, through a driver of 0.98 pF); with 30% of Metal2 reserved the same database routed with no overflow, no
+# such detour and -0.322 ns, and 123 mm less wire.
 source [file join [file dirname [file normalize [info script]]] .. lib fastroute.tcl]
+set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.02

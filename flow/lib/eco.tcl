@@ -700,6 +700,60 @@ proc ::hde_route_all {block} {
   }
   detailed_route {*}$route_args
 }
+
+# The changed nets routed again around the wires of the others (ECO_ROUTE=changed): global_route -start_incremental
+# must come before the first change. Routing every net again left the top's global router free to send nets that the
+# repair never touched round both channels: on one top, the map relay's clock net went from 1,951 to 6,694 um and a
+# relay hop missed hold by 1.7 ns at the fast corner. On a net that the detailed router names in an error (DRT-1010,
+# a non-orthogonal wire), the net's wires are taken off and the routing runs again.
+proc ::hde_route_changed {block before} {
+  set changed 0
+  dict for {name pins} [::hde_net_signatures $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "ECO: $changed nets routed again, the others keep their wires"
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    puts "ECO: detailed routing stopped: $message"
+    set freed 0
+    foreach word [regexp -all -inline {[^\s'"()]+} $message] {
+      set net [$block findNet $word]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO: wires of [$net getName] taken off"
+        incr freed
+      }
+    }
+    if {$freed == 0} {
+      error "ECO: detailed routing failed: $message"
+    }
+  }
+  error "ECO: detailed routing failed three times"
+}
+
+# Start of a change that ::hde_route_changed routes (ECO_ROUTE=changed)
+proc ::hde_start_change {block} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  return [::hde_net_signatures $block]
+}
+set ::hde_route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+if {$::hde_route_mode ni {all changed}} {
+  error "ECO: ECO_ROUTE is $::hde_route_mode, not all or changed"
+}
 set ::hde_eco_buffers 0
 set ::hde_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.15}]
 set ::hde_macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.476}]
@@ -742,6 +796,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set existing [dict create]
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
+  }
+  if {$::hde_route_mode eq "changed"} {
+    set before [::hde_start_change $block]
   }
   ::hde_buffer_ports $block
   ::hde_split_clock_fanout $block 8
@@ -806,8 +863,13 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       incr changed
     }
   }
-  puts "ECO pass $pass: $changed nets changed; every net is routed again"
-  ::hde_route_all $block
+  if {$::hde_route_mode eq "changed"} {
+    puts "ECO pass $pass: $changed nets changed"
+    ::hde_route_changed $block $before
+  } else {
+    puts "ECO pass $pass: $changed nets changed; every net is routed again"
+    ::hde_route_all $block
+  }
   set report $::env(REPORTS_DIR)/eco_antennas.log
   check_antennas -report_file $report
   # On the last round, gate pins still over an antenna ratio get a diode, and the level is routed once more
@@ -826,6 +888,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
           lappend locked $inst
         }
       }
+      if {$::hde_route_mode eq "changed"} {
+        set before [::hde_start_change $block]
+      }
       ::hde_add_diodes $block $pins
       # The diodes add cell area after the decap top-up: the fourth pass's top left one square at 2.72%
       ::hde_top_up_decap $block $::hde_decap_pct
@@ -834,7 +899,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         $inst setPlacementStatus PLACED
       }
       check_placement -verbose
-      ::hde_route_all $block
+      if {$::hde_route_mode eq "changed"} {
+        ::hde_route_changed $block $before
+      } else {
+        ::hde_route_all $block
+      }
       check_antennas -report_file $report
     }
   }
