@@ -37,17 +37,49 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 ::hde_lane_pin_antennas [expr {[info exists ::env(LANE_ANTENNA)] ? $::env(LANE_ANTENNA) : ""}]
 
+# ECO_ROUTE: all (default) routes every net again after a repair, changed only the nets it changed (::hde_route_changed)
+set ::hde_route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+if {$::hde_route_mode ni {all changed}} {
+  error "ECO: ECO_ROUTE is $::hde_route_mode, not all or changed"
+}
+
 # Parasitics of the routed wires, as the final stage extracts them. ECO_SLOW_CAP and ECO_FAST_CAP (default 1) scale
 # the capacitance that the slow and the fast corner read, as the fix stage (flow/lib/eco_fix.tcl) and sign-off read
 # it (1.12 and 0.88): the lane's repair, timed on the unscaled wires, met its 0.3 ns margin on the residue check
 # (+0.302 ns), and the fix stage read the same path at -0.351 ns after the level was routed again.
 set ::hde_slow_cap [expr {[info exists ::env(ECO_SLOW_CAP)] ? $::env(ECO_SLOW_CAP) : 1}]
 set ::hde_fast_cap [expr {[info exists ::env(ECO_FAST_CAP)] ? $::env(ECO_FAST_CAP) : 1}]
-proc ::hde_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+#
+# Extraction rewrites the database's wires and drops the router's patches, and the detailed router then stopped on
+# kept nets' rewritten wires (DRT-1010, a non-orthogonal wire), as in the fix stage. So when the stage keeps wires
+# (ECO_ROUTE=changed), a copy of the database is extracted in a session of its own, and only the last extraction,
+# after the database is written, runs in place.
+proc ::hde_extract {{in_place 0}} {
   set spef $::env(RESULTS_DIR)/eco.spef
-  write_spef $spef
+  if {$::hde_route_mode eq "changed" && !$in_place} {
+    set copy $::env(RESULTS_DIR)/eco_extract.odb
+    write_db $copy
+    set script $::env(OBJECTS_DIR)/eco_extract.tcl
+    set fh [open $script w]
+    puts $fh "read_db $copy"
+    puts $fh "define_process_corner -ext_model_index 0 X"
+    puts $fh "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $fh "write_spef $spef"
+    close $fh
+    file delete -force $spef
+    set log $::env(LOG_DIR)/5_4_eco_extract.log
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >& $log} message]} {
+      error "ECO: extraction failed ($message), see $log"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} {
+      error "ECO: extraction wrote no SPEF, see $log"
+    }
+    file delete $copy
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   if {$::hde_slow_cap == 1 && $::hde_fast_cap == 1} {
     read_spef $spef
     return
@@ -701,11 +733,13 @@ proc ::hde_route_all {block} {
   detailed_route {*}$route_args
 }
 
-# The changed nets routed again around the wires of the others (ECO_ROUTE=changed): global_route -start_incremental
-# must come before the first change. Routing every net again left the top's global router free to send nets that the
-# repair never touched round both channels: on one top, the map relay's clock net went from 1,951 to 6,694 um and a
-# relay hop missed hold by 1.7 ns at the fast corner. On a net that the detailed router names in an error (DRT-1010,
-# a non-orthogonal wire), the net's wires are taken off and the routing runs again.
+# The changed nets routed again around the wires of the others (ECO_ROUTE=changed). Routing every net again left the
+# top's global router free to send nets that the repair never touched round both channels: on one top, the map
+# relay's clock net went from 1,951 to 6,694 um and a relay hop missed hold by 1.7 ns at the fast corner. Global
+# routing runs over every net, since on that top the incremental mode ran over 25 minutes on 1,326 changed nets
+# without ending, but only the nets without wires take its routes into detailed routing. On a net that the detailed
+# router names in an error (DRT-1010, a non-orthogonal wire left from an earlier routing), the net's wires are taken off
+# and the routing runs again, up to ten times.
 proc ::hde_route_changed {block before} {
   set changed 0
   dict for {name pins} [::hde_net_signatures $block] {
@@ -718,19 +752,26 @@ proc ::hde_route_changed {block before} {
     }
   }
   puts "ECO: $changed nets routed again, the others keep their wires"
-  global_route -end_incremental
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set attempts 10
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
       return
     }
     puts "ECO: detailed routing stopped: $message"
+    flush stdout
+    # The error returns its code only, and the router names the nets in the log
+    set fh [open $::env(LOG_DIR)/5_4_eco.log]
+    set names [regexp -all -inline -line {^\[ERROR DRT-1010\] .* on net (\S+)$} [read $fh]]
+    close $fh
     set freed 0
-    foreach word [regexp -all -inline {[^\s'"()]+} $message] {
-      set net [$block findNet $word]
+    foreach {line name} $names {
+      set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
         odb::dbWire_destroy [$net getWire]
         puts "ECO: wires of [$net getName] taken off"
@@ -741,19 +782,9 @@ proc ::hde_route_changed {block before} {
       error "ECO: detailed routing failed: $message"
     }
   }
-  error "ECO: detailed routing failed three times"
+  error "ECO: detailed routing failed $attempts times"
 }
 
-# Start of a change that ::hde_route_changed routes (ECO_ROUTE=changed)
-proc ::hde_start_change {block} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  return [::hde_net_signatures $block]
-}
-set ::hde_route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
-if {$::hde_route_mode ni {all changed}} {
-  error "ECO: ECO_ROUTE is $::hde_route_mode, not all or changed"
-}
 set ::hde_eco_buffers 0
 set ::hde_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.15}]
 set ::hde_macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.476}]
@@ -798,7 +829,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     dict set existing [$inst getName] 1
   }
   if {$::hde_route_mode eq "changed"} {
-    set before [::hde_start_change $block]
+    set before [::hde_net_signatures $block]
   }
   ::hde_buffer_ports $block
   ::hde_split_clock_fanout $block 8
@@ -889,7 +920,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         }
       }
       if {$::hde_route_mode eq "changed"} {
-        set before [::hde_start_change $block]
+        set before [::hde_net_signatures $block]
       }
       ::hde_add_diodes $block $pins
       # The diodes add cell area after the decap top-up: the fourth pass's top left one square at 2.72%
@@ -914,7 +945,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
 # Written before the last extraction, which drops the router's patches (the Metal4 minimum-area ones among them)
 orfs_write_db $results/5_route.odb
-::hde_extract
+::hde_extract 1
 puts "ECO, after repair:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
