@@ -66,7 +66,7 @@
       "+test=small_disc",
       "+test=mbist,bist_status_reset",
       "+test=registers,table_forward",
-      "+test=resets,register_reset_transfer",
+      "+test=reset_alone_handshake,resets,register_reset_transfer +verilator+rand+reset+2",
       "+test=reset_lengths",
       "+test=bist_midframe,bist_reset_hold"
     ]

@@ -211,12 +211,14 @@ module hde_tb;
     end
   end
 
-  // TAP clock, 50 ns, unrelated to the others
+  // TAP clock, 50 ns, unrelated to the others, held low while tck_stopped is set
+  bit tck_stopped = 1'b0;
+
   initial begin
     #(7.3ns);
     forever begin
       #(25ns);
-      tck = ~tck;
+      tck = !tck && !tck_stopped;
     end
   end
 
@@ -279,6 +281,7 @@ module hde_tb;
         "bist_midframe": test_bist_midframe();
         "table_forward": test_table_forward();
         "register_reset_transfer": test_register_reset_transfer();
+        "reset_alone_handshake": test_reset_alone_handshake();
         "bist_reset_hold": test_bist_reset_hold();
         "bist_status_reset": test_bist_status_reset();
         default: begin
@@ -2850,19 +2853,134 @@ module hde_tb;
     judge_frame(frame_c_id, frame_c, candidates, candidate_names, others, other_names, "frame C");
   endtask
 
+  // AXI4-Lite responses against their requests
+
+  // Handshakes are counted at reg_clk edges. A write response is owed once both the address and the data of a
+  // write have been taken, and a read response once a read address has been taken. The register reset acts at the
+  // third reg_clk edge after reg_rst_n falls. Whatever is unanswered then is lost, so the counts start again and
+  // both response valids must stay low until a new request is taken.
+  bit handshake_check_on = 1'b0;
+  bit register_reset_acted = 1'b0;
+  int write_addresses_taken = 0;
+  int write_data_taken = 0;
+  int write_responses_taken = 0;
+  int read_addresses_taken = 0;
+  int read_responses_taken = 0;
+
+  clocking handshake_cb @(posedge reg_clk);
+    default input #1step;
+    input reg_rst_n, s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready, s_axil_bvalid, s_axil_bready;
+    input s_axil_bresp, s_axil_arvalid, s_axil_arready, s_axil_rvalid, s_axil_rready, s_axil_rresp;
+  endclocking
+
+  function automatic int writes_owed();
+    int complete;
+    complete = (write_addresses_taken < write_data_taken) ? write_addresses_taken : write_data_taken;
+    return complete - write_responses_taken;
+  endfunction
+
+  function automatic int reads_owed();
+    return read_addresses_taken - read_responses_taken;
+  endfunction
+
+  function automatic void clear_handshakes();
+    write_addresses_taken = 0;
+    write_data_taken = 0;
+    write_responses_taken = 0;
+    read_addresses_taken = 0;
+    read_responses_taken = 0;
+  endfunction
+
+  initial begin
+    int reset_edges;
+    bit write_reported;
+    bit read_reported;
+    bit unknown_reported;
+    reset_edges = 0;
+    write_reported = 1'b0;
+    read_reported = 1'b0;
+    unknown_reported = 1'b0;
+    forever begin
+      @(handshake_cb);
+      reset_edges = (handshake_cb.reg_rst_n === 1'b1) ? 0 : reset_edges + 1;
+      if (!handshake_check_on) begin
+        continue;
+      end
+
+      // lost with the register reset
+      if (reset_edges >= 3) begin
+        register_reset_acted = 1'b1;
+        clear_handshakes();
+      end
+      if (!register_reset_acted || reset_edges == 3) begin
+        continue;
+      end
+
+      // control outputs known
+      if ($isunknown({handshake_cb.s_axil_awready, handshake_cb.s_axil_wready, handshake_cb.s_axil_bvalid,
+                      handshake_cb.s_axil_arready, handshake_cb.s_axil_rvalid})
+          || (handshake_cb.s_axil_bvalid === 1'b1 && $isunknown(handshake_cb.s_axil_bresp))
+          || (handshake_cb.s_axil_rvalid === 1'b1 && $isunknown(handshake_cb.s_axil_rresp))) begin
+        if (!unknown_reported) begin
+          fail($sformatf("AXI4-Lite control output unknown: awready %b wready %b bvalid %b arready %b rvalid %b",
+                         handshake_cb.s_axil_awready, handshake_cb.s_axil_wready, handshake_cb.s_axil_bvalid,
+                         handshake_cb.s_axil_arready, handshake_cb.s_axil_rvalid));
+        end
+        unknown_reported = 1'b1;
+      end else begin
+        unknown_reported = 1'b0;
+      end
+
+      // a response only for a request taken
+      if (handshake_cb.s_axil_bvalid === 1'b1 && writes_owed() <= 0) begin
+        if (!write_reported) begin
+          fail($sformatf("s_axil_bvalid high with no write owed a response: %0d addresses and %0d data taken, %0d responses, since the register reset",
+                         write_addresses_taken, write_data_taken, write_responses_taken));
+        end
+        write_reported = 1'b1;
+      end else begin
+        write_reported = 1'b0;
+      end
+      if (handshake_cb.s_axil_rvalid === 1'b1 && reads_owed() <= 0) begin
+        if (!read_reported) begin
+          fail($sformatf("s_axil_rvalid high with no read owed a response: %0d addresses taken, %0d responses, since the register reset",
+                         read_addresses_taken, read_responses_taken));
+        end
+        read_reported = 1'b1;
+      end else begin
+        read_reported = 1'b0;
+      end
+
+      // Count this edge's handshakes. A response that nothing was owed is reported above and not counted, so that
+      // it does not pay for the next request.
+      if (reset_edges < 3) begin
+        write_responses_taken += int'(handshake_cb.s_axil_bvalid === 1'b1 && handshake_cb.s_axil_bready === 1'b1
+                                      && writes_owed() > 0);
+        read_responses_taken += int'(handshake_cb.s_axil_rvalid === 1'b1 && handshake_cb.s_axil_rready === 1'b1
+                                     && reads_owed() > 0);
+        write_addresses_taken += int'(handshake_cb.s_axil_awvalid === 1'b1 && handshake_cb.s_axil_awready === 1'b1);
+        write_data_taken += int'(handshake_cb.s_axil_wvalid === 1'b1 && handshake_cb.s_axil_wready === 1'b1);
+        read_addresses_taken += int'(handshake_cb.s_axil_arvalid === 1'b1 && handshake_cb.s_axil_arready === 1'b1);
+      end
+    end
+  end
+
   // transfers around a reset of the register interface
 
   // A master that the block's resets do not reach raises valid at a reg_clk edge and keeps it up until the
   // handshake. The reset port falls between clk edges, from 8 clk cycles before that edge to 8 after it, so that the
-  // request meets every edge of the reset's way through its synchronizer. Every transfer that is accepted must be
-  // answered, whenever the reset acts. A write taken before the register reset ends leaves the limits cleared, and
-  // one taken after it leaves them written. A read returns the register as it stood just before the edge at which
-  // rvalid rose, and the register reset clears the limits at its third reg_clk edge. rst_n keeps the limits.
+  // request meets every edge of the reset's way through its synchronizer. Every transfer accepted across rst_n must
+  // be answered. The register reset acts at its third reg_clk edge and loses a transfer that is unanswered then, so
+  // across reg_rst_n such a transfer may get no response at all. The response valids must then stay low, which the
+  // handshake check watches, and the next transfer gets its own data. A transfer taken after the register reset
+  // acted is answered. A write taken before the register reset ends leaves the limits cleared, and one taken after
+  // it leaves them written. A read returns the register as it stood just before the edge at which rvalid rose, and
+  // the register reset clears the limits at its third reg_clk edge. rst_n keeps the limits.
   localparam int TRANSFER_KINDS = 3;
   localparam int FALL_RANGE = 8;
 
   task automatic transfer_across_reset(input bit core, input int kind, input int ready_lag, input int offset,
-                                       inout int accepted_at [4], inout int accepted_after);
+                                       inout int accepted_at [4], inout int accepted_after, inout int lost);
     string names [TRANSFER_KINDS] = '{"read of ID", "write of LIMITS", "read of LIMITS"};
     string reset_name;
     string ready_text;
@@ -2950,8 +3068,21 @@ module hde_tb;
       accepted_at[edge_after_fall]++;
     end
     if (response == RESP_ABORTED) begin
-      fail($sformatf("%s: accepted at reg_clk edge %0d after the fall, no response in %0d reg_clk cycles", what,
-                     edge_after_fall, u_axil.timeout_cycles));
+      if (core || accept_time > release_time || edge_after_fall > 3) begin
+        fail($sformatf("%s: accepted at reg_clk edge %0d after the fall, no response in %0d reg_clk cycles", what,
+                       edge_after_fall, u_axil.timeout_cycles));
+        return;
+      end
+
+      // lost with the register reset; the slave answers the next transfer with its own data
+      lost++;
+      note($sformatf("  %s: accepted at reg_clk edge %0d after the fall, lost with the reset", what,
+                     edge_after_fall));
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+        fail($sformatf("%s: response valid high after the transfer was lost", what));
+      end
+      check_register(ADDR_ID, ID_VALUE, $sformatf("%s: ID after the lost transfer", what));
+      check_register(ADDR_LIMITS, 32'd0, $sformatf("%s: LIMITS after the lost transfer", what));
       return;
     end
     if (accept_time < release_time && edge_after_fall >= 1) begin
@@ -2986,8 +3117,14 @@ module hde_tb;
   task automatic test_register_reset_transfer();
     int accepted_at [4];
     int accepted_after;
+    int lost;
     watchdog_us = 1000.0;
+    clear_handshakes();
+    handshake_check_on = 1'b1;
     power_on_reset();
+
+    // A lost transfer is known by its missing response, and every other response comes within a few cycles.
+    u_axil.timeout_cycles = 40;
     for (int core = 0; core < 2; core++) begin
       string reset_name;
       string kinds [TRANSFER_KINDS] = '{"ID read", "LIMITS write", "LIMITS read"};
@@ -2997,22 +3134,255 @@ module hde_tb;
       end
       accepted_at = '{0, 0, 0, 0};
       accepted_after = 0;
+      lost = 0;
       for (int kind = 0; kind < TRANSFER_KINDS; kind++) begin
         for (int ready_lag = 0; ready_lag < 2; ready_lag++) begin
           for (int offset = -FALL_RANGE; offset <= FALL_RANGE; offset++) begin
-            transfer_across_reset(core == 1, kind, ready_lag, offset, accepted_at, accepted_after);
+            transfer_across_reset(core == 1, kind, ready_lag, offset, accepted_at, accepted_after, lost);
           end
         end
         note($sformatf("%s: %0d transfers of the %s sweep done", reset_name, 2 * (2 * FALL_RANGE + 1),
                        kinds[kind]));
       end
-      note($sformatf("%s: accepted at reg_clk edges 1, 2 and 3 after the fall: %0d, %0d and %0d; after the reset: %0d",
-                     reset_name, accepted_at[1], accepted_at[2], accepted_at[3], accepted_after));
+      note($sformatf("%s: accepted at reg_clk edges 1, 2 and 3 after the fall: %0d, %0d and %0d; after the reset: %0d; lost: %0d",
+                     reset_name, accepted_at[1], accepted_at[2], accepted_at[3], accepted_after, lost));
       if (accepted_after == 0 || accepted_at[1] == 0 || accepted_at[2] == 0 || (!core && accepted_at[3] == 0)) begin
         fail($sformatf("%s: the sweep did not reach every edge between the fall and the reset", reset_name));
       end
     end
     check_register(ADDR_ID, ID_VALUE, "ID after the sweep");
+    u_axil.timeout_cycles = 400;
+    handshake_check_on = 1'b0;
+  endtask
+
+  // each reset alone from any state of the register interface
+
+  // The register reset is the interface's reset, so the master is reset with it and a transfer that is unanswered
+  // when it acts is lost. After it, whatever the slave held before, both response valids are low and the next
+  // transfer is answered with its own address and data. The core reset alone leaves the channels, and a transfer
+  // accepted before the readies fall is answered. Each reset is applied alone at its minimum length, in both orders,
+  // from the power-up state and then from each state that a master can leave the channels in.
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int REGISTER_RESET_CYCLES = 4;
+  localparam int RESET_GAP_CYCLES = 10;
+  localparam int TAP_RESET_CYCLES = 13;
+  localparam int IDLE_READY_PERIOD = 20;
+  localparam int CHANNEL_STATES = 7;
+
+  // Leave the channels in the chosen state: 0 idle, 1 a write address taken, 2 write data taken, 3 a write
+  // response waiting, 4 a read response waiting, 5 as 1 with a read response waiting, 6 as 3 with a read response
+  // waiting.
+  function automatic string channel_state_name(input int state);
+    string names [CHANNEL_STATES] = '{"idle", "write address taken", "write data taken", "write response waiting",
+                                      "read response waiting", "write address taken and read response waiting",
+                                      "write and read responses waiting"};
+    return names[state];
+  endfunction
+
+  task automatic leave_channels(input int state);
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    logic [11:0] read_address;
+    bit address_channel;
+    bit data_channel;
+    bit read_channel;
+    write_address = 12'(ADDR_GEOMETRY + 4 * random_range(1, GEOMETRY_ENTRIES - 1));
+    if (random_chance(50)) begin
+      write_address = 12'(ADDR_DISC + 4 * random_range(1, DISC_ENTRIES - 1));
+    end
+    write_data = {16'd0, 16'(random_range(1, 16'hFFFF))};
+    read_address = 12'(random_chance(50) ? ADDR_ID : ADDR_LIMITS);
+    address_channel = (state == 1) || (state == 3) || (state == 5) || (state == 6);
+    data_channel = (state == 2) || (state == 3) || (state == 6);
+    read_channel = (state == 4) || (state == 5) || (state == 6);
+    if (address_channel || data_channel || read_channel) begin
+      u_axil.request_only(address_channel, data_channel, read_channel, write_address, write_data, read_address);
+    end
+    wait_cycles(4);
+  endtask
+
+  // rst_n for 8 clk cycles and reg_rst_n for 4 reg_clk cycles, 10 clk cycles apart, while the master keeps its
+  // valids low and takes responses in one cycle of every ready_period (0: never)
+  task automatic resets_alone(input bit register_first, input int ready_period, input string what);
+    realtime core_end;
+    realtime register_end;
+    u_axil.idle_ready_stop = 1'b0;
+    fork
+      u_axil.idle_ready(ready_period);
+      begin
+        align_phase(random_range(0, 1));
+        for (int step = 0; step < 2; step++) begin
+          if (register_first == (step == 0)) begin
+            reg_rst_n = 1'b0;
+            #(2.0 * REGISTER_RESET_CYCLES * clk_period_ns * 1ns);
+            reg_rst_n = 1'b1;
+          end else begin
+            rst_n = 1'b0;
+            #(CORE_RESET_CYCLES * clk_period_ns * 1ns);
+            rst_n = 1'b1;
+          end
+          if (step == 0) begin
+            #(RESET_GAP_CYCLES * clk_period_ns * 1ns);
+
+            // A response owed before the core reset is still waiting, unless a ready pulse took it.
+            if (!register_first && writes_owed() > 0 && s_axil_bvalid !== 1'b1) begin
+              fail($sformatf("%s: a write accepted before rst_n is unanswered and s_axil_bvalid is low after it",
+                             what));
+            end
+            if (!register_first && reads_owed() > 0 && s_axil_rvalid !== 1'b1) begin
+              fail($sformatf("%s: a read accepted before rst_n is unanswered and s_axil_rvalid is low after it",
+                             what));
+            end
+          end
+        end
+        fork
+          wait_reset_end(1'b0, core_end);
+          wait_reset_end(1'b1, register_end);
+        join
+        wait_cycles(2);
+        u_axil.idle_ready_stop = 1'b1;
+      end
+    join
+    if ($isunknown({s_map_tready, m_res_tvalid, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                    s_axil_rvalid, tdo})) begin
+      fail($sformatf("%s: a control output is unknown after the resets", what));
+    end
+  endtask
+
+  // Every register at its reset value, then writes of the tables and the limits read back. A slave that fails
+  // here would fail every access after it, so the check stops after the first part that fails.
+  task automatic check_after_resets(input string what);
+    hde_tables tables;
+    int geometry_entries [2];
+    int disc_entries [2];
+    int errors_before;
+    errors_before = error_count;
+    check_register(ADDR_CTRL, 32'd0, $sformatf("CTRL %s", what));
+    check_register(ADDR_STATUS, 32'd0, $sformatf("STATUS %s", what));
+    check_register(ADDR_SITE_CYCLES, 32'd0, $sformatf("SITE_CYCLES %s", what));
+    check_register(ADDR_LIMITS, 32'd0, $sformatf("LIMITS %s", what));
+    check_register(ADDR_ID, ID_VALUE, $sformatf("ID %s", what));
+    for (int e = 0; e < GEOMETRY_ENTRIES && error_count == errors_before; e++) begin
+      check_register(ADDR_GEOMETRY + 4 * e, 32'd0, $sformatf("GEOMETRY[%0d] %s", e, what));
+    end
+    for (int i = 0; i < DISC_ENTRIES && error_count == errors_before; i++) begin
+      check_register(ADDR_DISC + 4 * i, 32'd0, $sformatf("DISC[%0d] %s", i, what));
+    end
+    if (error_count > errors_before) begin
+      return;
+    end
+
+    // first entries, one more of each table, and the limits, each write in a random channel order
+    tables = new();
+    geometry_entries = '{0, random_range(1, GEOMETRY_ENTRIES - 1)};
+    disc_entries = '{0, random_range(1, DISC_ENTRIES - 1)};
+    tables.tilt_limit = random_range(1, 255);
+    tables.clearance_limit = random_range(1, 255);
+    foreach (geometry_entries[k]) begin
+      tables.set_geometry_raw(geometry_entries[k], {18'd0, 6'(random_range(1, 63)), 2'd0, 6'(random_range(1, 63))});
+      write_register(ADDR_GEOMETRY + 4 * geometry_entries[k], tables.geometry_register[geometry_entries[k]],
+                     RESP_OKAY, random_range(0, 2));
+    end
+    write_register(ADDR_LIMITS, tables.limits_register(), RESP_OKAY, random_range(0, 2));
+    foreach (disc_entries[k]) begin
+      tables.set_half_width_raw(disc_entries[k], 32'(random_range(1, 31)));
+      write_register(ADDR_DISC + 4 * disc_entries[k], tables.disc_register[disc_entries[k]], RESP_OKAY,
+                     random_range(0, 2));
+    end
+    if (error_count > errors_before) begin
+      return;
+    end
+    foreach (geometry_entries[k]) begin
+      check_register(ADDR_GEOMETRY + 4 * geometry_entries[k], tables.geometry_readback(geometry_entries[k]),
+                     $sformatf("GEOMETRY[%0d] written %s", geometry_entries[k], what));
+    end
+    check_register(ADDR_LIMITS, tables.limits_register(), $sformatf("LIMITS written %s", what));
+    foreach (disc_entries[k]) begin
+      check_register(ADDR_DISC + 4 * disc_entries[k], 32'(tables.half_width[disc_entries[k]]),
+                     $sformatf("DISC[%0d] written %s", disc_entries[k], what));
+    end
+    check_register(ADDR_ID, ID_VALUE, $sformatf("ID after the writes %s", what));
+  endtask
+
+  task automatic test_reset_alone_handshake();
+    logic [63:0] captured;
+    int rounds;
+    int errors_before;
+    watchdog_us = 2000.0;
+    clear_handshakes();
+    register_reset_acted = 1'b0;
+    handshake_check_on = 1'b1;
+
+    // Power up with every reset port high, so that the channels keep whatever the flops started with (random in a
+    // run with +verilator+rand+reset+2, and in the gate-level runs).
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    wait_cycles(8);
+    start_checks();
+
+    // TAP reset with tck held low
+    tck_stopped = 1'b1;
+    wait (tck === 1'b0);
+    #(1ns);
+    trst_n = 1'b0;
+    #(TAP_RESET_CYCLES * clk_period_ns * 1ns);
+    trst_n = 1'b1;
+    #(1ns);
+    tck_stopped = 1'b0;
+
+    // rst_n and then reg_rst_n from the power-up state
+    errors_before = error_count;
+    resets_alone(1'b0, IDLE_READY_PERIOD, "from power-up");
+    check_after_resets("after rst_n and then reg_rst_n from power-up");
+    if (error_count > errors_before) begin
+      note("the slave did not leave the resets alone idle from power-up; no further rounds");
+      handshake_check_on = 1'b0;
+      return;
+    end
+    note("from power-up, rst_n and then reg_rst_n alone: passed");
+    u_jtag.idle(1);
+    u_jtag.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after trst_n with tck held reads %h", captured[31:0]));
+    end
+
+    // each state a master can leave, each order, and response readies pulsed or held low
+    rounds = 0;
+    for (int state = 0; state < CHANNEL_STATES; state++) begin
+      for (int order = 0; order < 2; order++) begin
+        for (int held = 0; held < 2; held++) begin
+          string what;
+          string order_text;
+          string ready_text;
+          errors_before = error_count;
+          leave_channels(state);
+          order_text = "rst_n and then reg_rst_n";
+          if (order == 1) begin
+            order_text = "reg_rst_n and then rst_n";
+          end
+          ready_text = "high one cycle in 20";
+          if (held == 1) begin
+            ready_text = "held low";
+          end
+          what = $sformatf("after %s with the channels left %s, readies %s", order_text, channel_state_name(state),
+                           ready_text);
+          resets_alone(order == 1, held ? 0 : IDLE_READY_PERIOD, what);
+          check_after_resets(what);
+          rounds++;
+
+          // a slave left holding stale state fails every later round
+          if (error_count > errors_before) begin
+            note($sformatf("%s: the slave did not leave the resets idle; no further rounds", what));
+            handshake_check_on = 1'b0;
+            return;
+          end
+        end
+      end
+      note($sformatf("resets alone with the channels left %s: done", channel_state_name(state)));
+    end
+    note($sformatf("%0d rounds of resets alone after power-up", rounds));
+    handshake_check_on = 1'b0;
   endtask
 
   // BIST hold across rst_n

@@ -247,6 +247,62 @@ module hde_tb_axil_master (
     cb.s_axil_rready <= 1'b0;
   endtask
 
+  // Requests on the chosen channels without taking their responses: each valid stays up until its handshake, and
+  // bready and rready stay low, so that the slave is left holding a half write, a write response or a read response.
+  task automatic request_only(input bit address_channel, input bit data_channel, input bit read_channel,
+                              input logic [11:0] write_address, input logic [31:0] write_data,
+                              input logic [11:0] read_address);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    int waited;
+    address_done = !address_channel;
+    data_done = !data_channel;
+    read_done = !read_channel;
+    waited = 0;
+    @(cb);
+    cb.s_axil_bready <= 1'b0;
+    cb.s_axil_rready <= 1'b0;
+    while (!(address_done && data_done && read_done)) begin
+      cb.s_axil_awvalid <= !address_done;
+      cb.s_axil_awaddr <= address_done ? 12'(random32()) : write_address;
+      cb.s_axil_wvalid <= !data_done;
+      cb.s_axil_wdata <= data_done ? random32() : write_data;
+      cb.s_axil_wstrb <= 4'hF;
+      cb.s_axil_arvalid <= !read_done;
+      cb.s_axil_araddr <= read_done ? 12'(random32()) : read_address;
+      @(cb);
+      address_done = address_done || cb.s_axil_awready;
+      data_done = data_done || cb.s_axil_wready;
+      read_done = read_done || cb.s_axil_arready;
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail("a request without its response was never accepted");
+        break;
+      end
+    end
+    cb.s_axil_awvalid <= 1'b0;
+    cb.s_axil_wvalid <= 1'b0;
+    cb.s_axil_arvalid <= 1'b0;
+  endtask
+
+  // Between transfers, bready and rready high in one reg_clk cycle of every period (0 holds them low) until
+  // idle_ready_stop is set. The valids stay low.
+  bit idle_ready_stop = 1'b0;
+
+  task automatic idle_ready(input int period);
+    int cycle;
+    cycle = 0;
+    while (!idle_ready_stop) begin
+      cycle++;
+      cb.s_axil_bready <= (period > 0) && (cycle % period == 0);
+      cb.s_axil_rready <= (period > 0) && (cycle % period == 0);
+      @(cb);
+    end
+    cb.s_axil_bready <= 1'b0;
+    cb.s_axil_rready <= 1'b0;
+  endtask
+
   // One transfer from a master that is not reset with the block: valid rises at the next reg_clk edge and stays up
   // until the handshake, through any reset, and the response ready rises with it or one cycle later. A write shows
   // address and data together. The task returns once the response is taken, or after timeout_cycles without one
