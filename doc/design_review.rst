@@ -39,8 +39,8 @@ runs are named by their plusargs.
    * - R5
      - AXI4-Lite accepts a table write while only the core domain is in reset, so read-back and the lanes disagree.
      - serious
-     - The readies fall when either reset acts and stay low until it ends, and a transfer accepted before they fall is answered. Either reset clears ``run``. The tables reach the lanes at every evaluated frame, as one whole set: a table write waits for the end of a forward, and a register reset restarts it.
-     - ``test=resets``: each reset alone in mid-traffic, then a write and a read in the first cycle after it. ``test=register_reset_transfer``: a transfer at each offset of a reset's fall, answered. ``test=table_forward``: writes and a register reset during a forward, one whole set per frame.
+     - The readies fall when either reset acts and stay low until it ends. The register reset is the AXI4-Lite interface's reset and clears the channels, so a transfer not yet answered is lost. Under the core reset alone a transfer accepted before the readies fall is answered. Either reset clears ``run``. The tables reach the lanes at every evaluated frame, as one whole set: a table write waits for the end of a forward, and a register reset restarts it.
+     - ``test=resets``: each reset alone in mid-traffic, then a write and a read in the first cycle after it. ``test=register_reset_transfer``: a transfer at each offset of a reset's fall, answered under the core reset, and under the register reset answered or lost with the slave idle after it. ``test=reset_alone_handshake``: from random power-up states, each reset alone in either order, then no response without its own transfer and every register read back as written. ``test=table_forward``: writes and a register reset during a forward, one whole set per frame.
    * - R6
      - BIST entered while lanes run switches ``A_BIST_EN`` next to an active ``A_MEN`` and leaves valid all-zero words in the band.
      - serious

@@ -213,7 +213,8 @@ Reset          Clock    Minimum length                      Clears
 ``rst_n``      clk      8 ``clk`` cycles (69.6 ns)          map receiver, scheduler, lanes, result
                                                             buffer, BIST controller, ``SITE_CYCLES``,
                                                             ``CTRL.run``
-``reg_rst_n``  reg_clk  4 ``reg_clk`` cycles (69.6 ns)      ``CTRL.run``, limits and tables
+``reg_rst_n``  reg_clk  4 ``reg_clk`` cycles (69.6 ns)      ``CTRL.run``, limits, tables and the
+                                                            AXI4-Lite channels
 ``trst_n``     tck      2 ``tck`` cycles (100 ns)           TAP and ``mbist_en``
 =============  =======  ==================================  ==========================================
 

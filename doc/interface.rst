@@ -81,12 +81,14 @@ AXI4-Lite register interface
 ----------------------------
 
 The slave takes one write and one read at a time. Write address and write data may arrive in either order or together.
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall at the third ``reg_clk`` edge after ``reg_rst_n``
-falls, and at most five ``clk`` cycles after ``rst_n`` falls. They rise up to three cycles of their own clock after the
-reset ends. A transfer accepted before they fall completes, and its response waits for ``s_axil_bready`` or
-``s_axil_rready``. A write that takes effect during the register reset changes nothing, and one during the core reset
-leaves ``CTRL.run`` at 0. When both resets are in effect at once, as at power-up, a transfer not yet answered is lost.
-Every write writes the whole register. Writes to read-only bits are ignored.
+``reg_rst_n`` is the AXI4-Lite interface's reset, and the master must be reset with it. When the register reset takes
+effect, it clears the slave's channels, so a transfer that has not been answered is lost, and ``s_axil_bvalid`` and
+``s_axil_rvalid`` stay low until the next transfer. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall
+at the third ``reg_clk`` edge after ``reg_rst_n`` falls, and at most five ``clk`` cycles after ``rst_n`` falls. They
+rise up to three cycles of their own clock after the reset ends. The core reset alone leaves the channels, so a
+transfer accepted before the readies fall completes, and its response waits for ``s_axil_bready`` or
+``s_axil_rready``. A write that takes effect during the core reset leaves ``CTRL.run`` at 0. Every write writes the
+whole register. Writes to read-only bits are ignored.
 
 A write takes effect at the ``reg_clk`` edge at which ``s_axil_bvalid`` rises. A write of 1 to a write-one-to-clear
 bit of ``STATUS`` clears it in exactly one core cycle, the first of the register cycle that begins at that edge, and

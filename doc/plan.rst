@@ -286,12 +286,15 @@ Reset          Clock    Effect of this reset alone                              
 ``rst_n``      clk      Map input stage, relay, receiver and FIFO, scheduler, lanes, result   8 clk cycles
                         buffer, BIST controller and ``SITE_CYCLES`` cleared. ``CTRL.run``
                         cleared. ``s_map_tready``, ``m_res_tvalid`` and the AXI4-Lite
-                        readies low. Tables and limits in the register block are kept. BIST
-                        stops and, while ``mbist_en`` stays 1, starts again (Memory BIST).
-``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits and tables. AXI4-Lite    4 reg_clk cycles
-                        readies low. The lanes keep their tables until the next evaluated
-                        frame's forward, which sends the cleared ones. A forward that the
-                        reset meets starts again from its first entry when the reset ends.
+                        readies low. Tables, limits and the AXI4-Lite channels are kept.
+                        BIST stops and, while ``mbist_en`` stays 1, starts again (Memory
+                        BIST).
+``reg_rst_n``  reg_clk  Register block cleared: ``CTRL.run``, limits, tables and the          4 reg_clk cycles
+                        AXI4-Lite channels, so a transfer not yet answered is lost.
+                        AXI4-Lite readies low. The lanes keep their tables until the next
+                        evaluated frame's forward, which sends the cleared ones. A forward
+                        that the reset meets starts again from its first entry when the
+                        reset ends.
 ``trst_n``     tck      TAP to Test-Logic-Reset, instruction IDCODE, ``mbist_en`` low.        2 tck cycles
 =============  =======  ====================================================================  ================
 
@@ -377,7 +380,8 @@ edge. Scan shift timed ``tck`` at 50 ns, not at the tester's 25 MHz. A set of a 
 core cycle of a clearing write's register cycle was cleared again in the second. The top's map path is now an input
 stage at the west pins, a relay of four register stages and the receiver beside the scheduler
 (``hde_map_input``, ``hde_map_relay``, ``hde_map_rx``), and the register block clears those bits for one core
-cycle. The lanes' RTL is unchanged.
+cycle. In the lanes, ``hde_bank_read`` and ``hde_lane_bist`` hold each SRAM's ``A_BIST_EN`` for three cycles after
+its BIST enables fall when ``rst_n`` stops a run, which is the lanes' only RTL change in release 1.1.
 
 Parameters
 ----------

@@ -172,3 +172,10 @@ output_ns = [0.0, 10.0]
 name = "status_clear_two_cycles"
 patch = "tests/cases/status_clear_two_cycles.patch"
 fails = "bench"
+
+# The register reset alone clears the AXI4-Lite channels: a copy of the RTL whose channels clear only while both
+# synchronized resets are low must fail the resets run (reset_alone_handshake and register_reset_transfer)
+[[fault]]
+name = "register_channels_both_resets"
+patch = "tests/cases/register_channels_both_resets.patch"
+fails = "bench"
