@@ -49,7 +49,7 @@ if {$::hde_route_mode ni {all changed}} {
 # (+0.302 ns), and the fix stage read the same path at -0.351 ns after the level was routed again.
 set ::hde_slow_cap [expr {[info exists ::env(ECO_SLOW_CAP)] ? $::env(ECO_SLOW_CAP) : 1}]
 set ::hde_fast_cap [expr {[info exists ::env(ECO_FAST_CAP)] ? $::env(ECO_FAST_CAP) : 1}]
-#
+
 # Extraction rewrites the database's wires and drops the router's patches, and the detailed router then stopped on
 # kept nets' rewritten wires (DRT-1010, a non-orthogonal wire), as in the fix stage. So when the stage keeps wires
 # (ECO_ROUTE=changed), a copy of the database is extracted in a session of its own, and only the last extraction,
@@ -738,8 +738,8 @@ proc ::hde_route_all {block} {
 # relay's clock net went from 1,951 to 6,694 um and a relay hop missed hold by 1.7 ns at the fast corner. Global
 # routing runs over every net, since on that top the incremental mode ran over 25 minutes on 1,326 changed nets
 # without ending, but only the nets without wires take its routes into detailed routing. On a net that the detailed
-# router names in an error (DRT-1010, a non-orthogonal wire left from an earlier routing), the net's wires are taken off
-# and the routing runs again, up to ten times.
+# router names in an error (DRT-1010, a non-orthogonal wire), the net's wires are taken off and the routing runs
+# again, up to ten times.
 proc ::hde_route_changed {block before} {
   set changed 0
   dict for {name pins} [::hde_net_signatures $block] {
