@@ -93,6 +93,12 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 mends fix, hde_top     ``6e9e43f``   fix stage         -0.896   n/a       -0.012  0         n/a     see record
 1.1 rebuild A, hde_lane    ``eee915c``   sign-off          -0.254   n/a       +0.038  0         n/a     see record
 1.1 rebuild B, hde_lane    ``9ab7f9d``   sign-off          +0.091   n/a       +0.038  0         n/a     see record
+1.1 clean lane, hde_lane   ``a66f1e8``   fix stage         +0.091   n/a       +0.038  0         0       see record
+1.1 Metal2 55%, hde_top    ``f989d79``   global routing    -7.748   n/a       -0.308  3         n/a     see record
+1.1 Metal2 30%, trial      ``1ab2229``-  global routing    -0.322   n/a       -0.479  0         n/a     see record
+1.1 Metal2 30%, hde_top    ``1ab2229``   global routing    -0.903   n/a       -0.806  0         n/a     see record
+1.1 changed nets, top      ``396b922``   repair stage      -0.177   n/a       -0.131  0         0       see record
+1.1 changed fix, hde_top   ``396b922``   fix stage         -0.721   n/a       +0.024  0         n/a     see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
@@ -144,3 +150,6 @@ Records
 * Release 1.1 rebuild (``release11_rebuild.rst``): the clean rebuild's lane short of setup at sign-off, its repair
   stage timed on sign-off's capacitance and its fix stage's setup floor, and the mended top's repair stage, whose
   routing of every net left detours that its fix stage could not mend
+* Release 1.1 reserve (``release11_reserve.rst``): the lane rebuilt exactly from an empty folder, the top's Metal2
+  reserve that ended its detours round both channels, the repair stage that routes only the nets it changes, and the
+  fix stage short of setup on the map input stage's hop into relay 0

@@ -167,59 +167,63 @@ own checks that read whole GDS files after the sign-off runs (`a2b50cf`).
 Landed since (`runs/release11_candidate.rst`): the repair and fix stages give a lane input pin, or a gate that a lane
 output drives, its diode again when a repair has split its net (`9b0a67b`; the strict antenna deck's 440.3 on lane
 1's reset input came from a fanout buffer that left the diodes on the driver's side); the top's detailed routing
-leaves antennas to the repair stage, which routes every net again, since its own rounds' wires were discarded and
-on `82ac798`'s top the first of them did not end (`9b0a67b`); the lane's flow writes the gate area behind each of
+leaves antennas to the repair stage, since on `82ac798`'s top the first of its own antenna rounds did not end
+(`9b0a67b`); the lane's flow writes the gate area behind each of
 its input pins beside its views, and the top's repair and fix stages give it to the lane's master, so that their
 antenna checks count the gates inside the lanes (`6b25c99`); and their diodes for a lane pin go at the pin
 (`faf712b`).
 
-Mended on main after that candidate, RTL, bench and documents (no layout of them is signed off yet):
+The top's flow since that candidate: global routing reserves 30% of Metal2 at the top instead of the kit's 55%, so
+that the foot of the gap between lane 3 and the result banks no longer overflows and no net goes round both channels
+(`1ab2229`; on one clock-tree database 42 nets over 1.5 times their spread became 3, and -7.748 ns became -0.322 ns),
+and the top's repair stage routes only the nets it changes, keeping the others' wires (`ECO_ROUTE=changed`,
+`1ab2229`, `396b922`; routing every net again had sent untouched nets onto routes up to 4.9 times as long).
+
+Mended on main after that candidate, in RTL, bench and documents (no layout of them is signed off yet):
 
 - Table forward (`6fed8d3`): a table or limits write during a frame's forward waits for its end, and a register reset
-  during a forward restarts it from its first entry, so each frame is scored on one whole table set. Before, the
-  forward read the live registers for about 110 core cycles.
-- Register reset (`6fed8d3`): the AXI4-Lite channel registers leave the register reset, so a transfer accepted before
-  the readies fall is always answered; only both resets together, as at power-up, clear them.
-- BIST hold (`6fed8d3`): the `mbist_en` synchronizer leaves the core reset, so `s_map_tready` stays low through `rst_n`
-  while `mbist_en` is 1.
-- BIST status (`6fed8d3`): the fail flags leave `rst_n`, and a run that follows a finished one clears them only once
-  the TAP's synchronized done, brought back into `clk`, has fallen.
-- BIST enables (`6e9e43f`, top and lanes): a core reset in mid-March dropped every SRAM's `A_BIST_EN` beside its active
-  BIST enables, against the two-cycle enable rule; `A_BIST_EN` now falls three cycles after the enables. This is the
-  lanes' only RTL change in release 1.1. The bench's test of the BIST hold found it, with its stimulus of `rst_n` in
-  mid-March.
-- Bench: `table_forward`, `register_reset_transfer`, `bist_reset_hold` and `bist_status_reset`, each failing on the RTL
-  before the mends and passing after them; they run after four of the earlier tests, since the design check allows 12
-  bench runs. The bench passes, 17 of 17 items (12 runs, 16 tests).
-- The ECO's RTL patch makes the same change on the mended register block; the new synchronizer's crossing and the
+  during a forward restarts it from its first entry, so each frame is scored on one whole table set.
+- Register reset (`f989d79`): the register reset is the AXI4-Lite interface's reset and clears the channels, so a
+  transfer that has not been answered when it acts is lost. The core reset alone leaves the channels, and a transfer
+  accepted before the readies fall completes.
+- BIST hold (`6fed8d3`): the core reset does not clear the `mbist_en` synchronizer, so `s_map_tready` stays low through
+  `rst_n` while `mbist_en` is 1.
+- BIST status (`6fed8d3`): `rst_n` does not clear the fail flags, and a run that follows a finished one clears them
+  only once the TAP's synchronized done, brought back into `clk`, has fallen.
+- BIST enables (`6e9e43f`, top and lanes): when a core reset stops a run in mid-March, each SRAM's `A_BIST_EN` falls
+  three cycles after its BIST enables, as the two-cycle enable rule requires. This is the lanes' only RTL change in
+  release 1.1.
+- Bench: `table_forward`, `register_reset_transfer`, `reset_alone_handshake`, `bist_reset_hold` and
+  `bist_status_reset`, each failing on the RTL before its mend and passing after it. They share runs with earlier
+  tests, since the design check allows 12 bench runs.
+- The ECO's RTL patch makes the same change on the mended register block. The new synchronizer's crossing and the
   fail flags' reason stand in the sign-off configurations.
 - Documents: the specification, interface and integration notes give the mends, when the readies fall and what
-  becomes of a transfer accepted before, the largest disc at two headings per pass (92 tiles), and the other
+  becomes of a transfer over each reset, the largest disc at two headings per pass (92 tiles), and the other
   corrections of the specification and interface.
 
 Open:
 
 - Release 1.1 is not signed off. Its release run (one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a
-  clean clone from an empty build folder), views and run record are open. `runs/signoff.csv` still holds the figures
-  of `faf712b`'s candidate, from the RTL before the mends, so a sign-off run with `SIGNOFF_RECORD=1` on the mended
-  layout must record its own figures before the release run's `record` check can pass.
-- The clean rebuild of `eee915c` (`runs/release11_rebuild.rst`) found the lane 0.254 ns short of setup at sign-off,
-  on the residue check, and 0.183 ns short of recovery on its reset input: the repair stage had met its margin on
-  wires without sign-off's capacitance scaling. The lane's repair stage now reads the corners as sign-off does and
-  strengthens the slow drivers on its worst paths (`3a1efc2`), and its fix stage holds setup at 0 (`9ab7f9d`).
-  Built again from the same detailed routes, the lane's fix stage ended clean at +0.091 ns setup and +0.038 ns hold.
-  On that lane 22 sign-off checks passed, and the five function checks on its sources (+0.0907 ns setup, +0.0378 ns
-  hold); `drc` and `lvs`, which read the filled GDS that waits for the top's, and `rebuilt`, `levels`, `faults` and
-  `record` were not run. It is not a release build: its stages up to routing came from the `eee915c` build.
-- The mended top's repair stage, on the exploratory top of `runs/release11_mended.rst`, routes every net again, and
-  that routing left 13 nets on longer routes (0.3 to 1.3 pF, one 5,405 um long over pins 1,363 um apart); the stage
-  ended with 36 pins over the slew limit and -1.699 ns of hold in flow mode, the latter on the map relay's hop into
-  relay 3, whose clock net (`net9084`) went from 1,951 to 6,694 um. The fix stage then diverged (-0.896 ns of setup
-  and 65 pins over a slew or load limit in its second round) and was stopped. The top's repair stage must keep its
-  routes, or find and mend such detours, before a release run.
-- Not run on the mended top: `crossings`, `equiv` and the rest of the sign-off, which read its final database. The
-  four-state and scan shift simulations passed on the exploratory top's routed netlist with the lane netlist of the
-  RTL before `6e9e43f`, which is not a final netlist.
+  clean clone from an empty build folder), views and run record are open. `runs/signoff.csv` still holds the figures of
+  `faf712b`'s candidate, from the RTL before the mends, so a sign-off run with `SIGNOFF_RECORD=1` on the mended layout
+  must record its own figures before the release run's `record` check can pass. In the builds of
+  `runs/release11_reserve.rst`, each beside other runs on the same cores, the lane took 2 h 29 min from an empty folder
+  and the top 1 h 34 min to the end of detailed routing and 50 min more for its repair stage, so a whole `make signoff`
+  with the sign-off runs and views takes about 6 to 7 hours.
+- The lane (`3a1efc2`, `9ab7f9d`) rebuilds exactly: a clean build of `a66f1e8`'s lane gave the same databases,
+  netlist, DEF and abstract as the lane of `runs/release11_rebuild.rst`, and a GDS with the same shapes
+  (`runs/release11_reserve.rst`). On that lane the function checks and the 22 sign-off checks that need no filled
+  GDS passed (+0.0907 ns setup, +0.0378 ns hold); `drc`, `lvs`, `rebuilt`, `levels`, `faults` and `record` were not
+  run on it.
+- The top's fix stage does not close setup on the map input stage's hop into relay 0, through the residue encoders
+  (`runs/release11_reserve.rst`). On the first top of the mended RTL with the new reserve and repair stage, the
+  repair stage ended at -0.177 ns in flow mode on unscaled wires, and the fix stage, which reads the capacitance as
+  sign-off does, read -0.617 ns and did not converge in three rounds. The repair stage had timed its new buffers on
+  that path without wires and could size only cells of the same boundary. A repair with two passes, sign-off's
+  capacitance scaling and free sizing is the next trial (see the run record for how far it got).
+- Not run on the mended top: its final stages, the ECO, the sign-off runs and the own checks. The four-state and scan
+  shift simulations passed on an earlier exploratory top's routed netlist, which is not a final netlist.
 - On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
   runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
   when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
@@ -239,10 +243,13 @@ Open:
   `spare_17_flop0`; the drop net's antenna gate area from the spare XOR's two inputs.
 - Mutant survivors, each listed with its reason in `runs/sixth_pass.rst`; the bench's latest run leaves six, all
   outside the map path.
+- CI misses the 20-minute aim (2,624 s for `a66f1e8`): the lane's bench, coverage and mutants run in CI beside the
+  top's, and the function checks are the longest step.
 - The design holds about 142,300 cells without fill, decap and spares, against the plan's 80,000 instances: four
   lanes of about 32,100 logic cells and the top's 13,700 (release 1.0).
 
-CI (`.ci/run`) passed on a clean clone of `227048c`, 24 of 24 steps, in 3,025 s with an empty HOME, on 7 cores
-beside an 8-thread layout run; the lane's function runs (bench, coverage and mutants) took the longest, beside the
-top's. The commits after it change the lane's repair and fix stages (the Makefile's `lane` recipe and
-`flow/lib/eco.tcl`), which CI does not run, the run records and this file.
+CI does not meet the requirements' aim of 20 minutes. On the cores that CI is given, the landing of `a66f1e8` took
+2,624 s. The function checks take longest: the lane's bench, coverage and mutants, which run in CI beside the
+top's, and the top's, which took 2,371 s of the run below. CI (`.ci/run`) passed on a clean clone of `0d3bdc1`, 24 of
+24 steps, in 3,772 s with an empty HOME, on 7 cores beside two 8-thread layout runs. The commits after it change the
+top's repair stage's comments (`flow/lib/eco.tcl`, which CI does not run), the run records and this file.
