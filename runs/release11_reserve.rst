@@ -46,6 +46,12 @@ banks, x 3,729 to 3,866 um and y 158 to 194 um, where every net between the stri
 (capacity 9 to 24 tracks, demand one or two over). The top reserves 10% of Metal3, 5% of Metal4, 2% of Metal5 and
 none of TopMetal1, but it kept the kit-wide 55% of Metal2, one of the gap's three vertical layers.
 
+.. image:: release11_reserve_gap.png
+
+The picture shows the south-east of that clock-tree database (x 3,000 to 4,283 um, y 0 to 900 um): lane 3 to the
+west, the east column's logic above the result banks, the strip along the south edge, and between lane 3 and the
+banks the gap, with relay 3's cells in its west half.
+
 The same clock-tree database, routed again with other reserves (``pin_access`` and ``global_route`` with the
 flow's arguments; setup and hold in flow mode at the slow corner, in ns):
 
@@ -90,6 +96,10 @@ routed every net had ended at -0.160 ns and -1.699 ns, with 36 pins over a slew 
 and after the stage, extracted alike, 3 nets over 0.3 pF grew by 1.8 times or more (to at most 0.427 pF), and none
 is over 0.8 pF after it; routing every net again had left 13 such nets on the exploratory top, 9 of them over 0.8 pF.
 
+.. image:: release11_reserve_hde_top.png
+
+The picture shows the second top after its repair stage.
+
 The fix stage
 -------------
 
@@ -109,6 +119,24 @@ The repair stage had read the path at +0.550 ns against its 0.6 ns margin, on un
 the path (``eco_drive_160`` and ``eco_drive_161``) were timed without wires (``[WARNING EST-0027] no estimated
 parasitics. Using wire load models.``), and it could size only cells of the same boundary (the kit's
 ``MATCH_CELL_FOOTPRINT``), 64 of them.
+
+Four-state reset check with the resets apart
+--------------------------------------------
+
+``scripts/four_state.py`` now runs the top's four-state bench three times: every reset low from 0 ns, and, from a
+power-up with ``rst_n`` and ``reg_rst_n`` high for 8 ``clk`` cycles, ``rst_n`` alone for 8 ``clk`` cycles and
+``reg_rst_n`` alone for 4 ``reg_clk`` cycles, 10 ``clk`` cycles apart, in each order. On routed netlists:
+
+===========================================  ==========  ============================  ============================
+Netlist                                      Together    ``rst_n`` first               ``reg_rst_n`` first
+===========================================  ==========  ============================  ============================
+exploratory top of ``6e9e43f``               pass        fail, 10,005 unknown values   fail, 10,005 unknown values
+second top of this record, after repair      pass        pass                          pass
+===========================================  ==========  ============================  ============================
+
+The exploratory top's channels clear only while both resets are in effect. Its unknown outputs are
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and
+``s_axil_rvalid`` unknown from the check's start (682.6 ns) on. Neither netlist is a final netlist.
 
 Not run
 -------

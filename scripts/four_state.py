@@ -28,19 +28,28 @@ def run_level(level, netlist, lane_netlist, work):
     for path in netlists:
         if not os.path.isfile(path):
             gate.fail(f"missing input {path}")
-    try:
-        models = gate.write_models(os.path.join(work, "models"))
-        defines = ["HDE_TOP"] if level == "top" else []
-        lines = gate.compile_and_run(models + netlists + [BENCH], "hde_four_state_tb", work, "four_state", defines)
-    except gate.NetlistError as error:
-        gate.fail(str(error))
-    failures = sum(1 for line in lines if line.startswith("FAIL:"))
-    passed = "FOUR STATE PASS" in [line.strip() for line in lines]
+    # The top has two resets that may act apart: each order from power-up, beside both together
+    sequences = ["together", "core_first", "register_first"] if level == "top" else ["together"]
+    failed = []
+    for sequence in sequences:
+        print(f"resets {sequence}", flush=True)
+        try:
+            models = gate.write_models(os.path.join(work, "models"))
+            defines = ["HDE_TOP"] if level == "top" else []
+            lines = gate.compile_and_run(models + netlists + [BENCH], "hde_four_state_tb", work,
+                                         f"four_state_{sequence}", defines, [f"+resets={sequence}"])
+        except gate.NetlistError as error:
+            gate.fail(str(error))
+        failures = sum(1 for line in lines if line.startswith("FAIL:"))
+        passed = "FOUR STATE PASS" in [line.strip() for line in lines]
+        if failures or not passed:
+            failed.append(sequence)
     elapsed = time.time() - started
-    if failures or not passed:
-        print(f"FAIL: four-state reset simulation of {level} ({elapsed:.0f} s)", flush=True)
+    if failed:
+        print(f"FAIL: four-state reset simulation of {level}, resets {' and '.join(failed)} ({elapsed:.0f} s)",
+              flush=True)
         return 1
-    print(f"PASS: four-state reset simulation of {level} ({elapsed:.0f} s)", flush=True)
+    print(f"PASS: four-state reset simulation of {level}, resets {', '.join(sequences)} ({elapsed:.0f} s)", flush=True)
     return 0
 
 

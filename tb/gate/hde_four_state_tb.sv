@@ -12,9 +12,10 @@ module hde_four_state_tb;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n;
+  logic reg_rst_n;
   logic trst_n = 1'b0;
+  string resets = "together";
 
   // clk and reg_clk rise together, reg_clk at half the rate
   initial begin
@@ -170,22 +171,62 @@ module hde_four_state_tb;
     end
   end
 
+  // core and register resets, each alone at its minimum length
+  task automatic core_reset();
+    @(posedge clk);
+    #(CLK_PERIOD / 4.0);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(CLK_PERIOD / 4.0);
+    rst_n = 1'b1;
+    $display("rst_n low for 8 clk cycles, released at %0.3f ns", $realtime);
+  endtask
+
+  task automatic register_reset();
+    @(posedge reg_clk);
+    #(CLK_PERIOD / 2.0);
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #(CLK_PERIOD / 2.0);
+    reg_rst_n = 1'b1;
+    $display("reg_rst_n low for 4 reg_clk cycles, released at %0.3f ns", $realtime);
+  endtask
+
   initial begin
+    // +resets=together (default): every port low from 0 ns. +resets=core_first or +resets=register_first: rst_n and
+    // reg_rst_n high from power-up for 8 clk cycles, then each alone, 10 clk cycles apart, so that state which only
+    // the two together clear stays unknown.
+    void'($value$plusargs("resets=%s", resets));
+    if (resets == "together") begin
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+    end else if (resets == "core_first" || resets == "register_first") begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+    end else begin
+      $display("FAIL: +resets=%s is not together, core_first or register_first", resets);
+      $finish;
+    end
+
     // Resets at their minimum lengths: each port is released a quarter period after the last rising edge of its
     // own clock that it must cover.
-    $display("resets low from 0 ns: rst_n 8 clk, reg_rst_n 4 reg_clk, trst_n 2 tck cycles");
+    $display("resets %s: rst_n 8 clk, reg_rst_n 4 reg_clk, trst_n 2 tck cycles from 0 ns", resets);
     fork
       begin
-        repeat (8) @(posedge clk);
-        #(CLK_PERIOD / 4.0);
-        rst_n = 1'b1;
-        $display("rst_n released at %0.3f ns", $realtime);
+        if (resets == "together") begin
+          repeat (8) @(posedge clk);
+          #(CLK_PERIOD / 4.0);
+          rst_n = 1'b1;
+          $display("rst_n released at %0.3f ns", $realtime);
+        end
       end
       begin
-        repeat (4) @(posedge reg_clk);
-        #(CLK_PERIOD / 2.0);
-        reg_rst_n = 1'b1;
-        $display("reg_rst_n released at %0.3f ns", $realtime);
+        if (resets == "together") begin
+          repeat (4) @(posedge reg_clk);
+          #(CLK_PERIOD / 2.0);
+          reg_rst_n = 1'b1;
+          $display("reg_rst_n released at %0.3f ns", $realtime);
+        end
       end
       begin
         repeat (2) @(posedge tck);
@@ -194,6 +235,18 @@ module hde_four_state_tb;
         $display("trst_n released at %0.3f ns", $realtime);
       end
     join
+    if (resets != "together") begin
+      repeat (8) @(posedge clk);
+      if (resets == "core_first") begin
+        core_reset();
+        repeat (10) @(posedge clk);
+        register_reset();
+      end else begin
+        register_reset();
+        repeat (10) @(posedge clk);
+        core_reset();
+      end
+    end
 
     // A reset ends at the third edge after its release and the readies rise up to three cycles later, so the
     // check starts well after that and runs at every falling clk edge and on every change.

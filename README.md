@@ -196,6 +196,9 @@ Mended on main after that candidate, in RTL, bench and documents (no layout of t
 - Bench: `table_forward`, `register_reset_transfer`, `reset_alone_handshake`, `bist_reset_hold` and
   `bist_status_reset`, each failing on the RTL before its mend and passing after it. They share runs with earlier
   tests, since the design check allows 12 bench runs.
+- Four-state reset check: at the top it runs the resets together and, from power-up, `rst_n` and `reg_rst_n` each
+  alone in both orders. On the routed netlist of the RTL before `f989d79` both orders left the AXI4-Lite readies and
+  valids unknown; on the mended top's repaired netlist all three passed (`runs/release11_reserve.rst`).
 - The ECO's RTL patch makes the same change on the mended register block. The new synchronizer's crossing and the
   fail flags' reason stand in the sign-off configurations.
 - Documents: the specification, interface and integration notes give the mends, when the readies fall and what
