@@ -800,6 +800,11 @@ set ::hde_decap_pct [expr {[info exists ::env(ECO_DECAP_PCT)] ? $::env(ECO_DECAP
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+# A second pass that keeps wires started its detailed routing from 2,726 mm of wire where the first had left 1,846 mm,
+# and stood at 194 shorts after 17 iterations, so the two do not go together
+if {$::hde_route_mode eq "changed" && $passes > 1} {
+  error "ECO: ECO_ROUTE=changed takes one pass, not $passes"
+}
 for {set pass 1} {$pass <= $passes} {incr pass} {
   ::hde_extract
   puts "ECO pass $pass, before repair:"
