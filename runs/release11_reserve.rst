@@ -11,7 +11,7 @@ The builds
 ----------
 
 * Lane: a clean clone of ``a66f1e8`` beside an empty build folder, ``make lane NUM_CORES=8`` on 8 pinned cores
-  (23:58 to 02:27, beside the runs below). Its lane inputs are those of every later commit here.
+  (23:58 to 02:27, beside the runs below). No later commit here changes the lane's inputs.
 * Top: a clone of ``f989d79`` with that lane's results, ``make -o lane top NUM_CORES=8``. The first top, with the
   kit's Metal2 reserve, was stopped in detailed routing once its global routing had been read. The second ran at
   ``1ab2229`` from synthesis through detailed routing, and its repair stage ran the script of ``396b922``.
@@ -25,7 +25,7 @@ The clean lane build gave the same files as the lane of ``release11_rebuild.rst`
 from ``eee915c``'s build and whose repair and fix stages ran at ``3a1efc2`` and ``9ab7f9d``: ``1_synth.odb``,
 ``3_place.odb``, ``5_route_pre_eco.odb``, the repair stage's output, ``6_final.odb``, ``6_final.def``, ``6_final.v``,
 the abstract (LEF, Liberty at three corners, pin antenna file) are byte for byte equal. The two ``6_final.gds`` files
-differ only in their time stamps: every cell holds the same shapes on every layer and the same instances.
+are not byte for byte equal, but every cell holds the same shapes on every layer and the same instances.
 
 Global routing of the top
 -------------------------
@@ -67,8 +67,8 @@ The three nets left over the bound are ``test_mode`` (181 pins) and ``bc_data[12
 1.6 mm over their spread, none round a lane). The Metal4 change added nothing but total negative slack (-11.0
 against -0.76 ns), so ``1ab2229`` reserves 30% of Metal2 at the top only. The placer reads the reserve too, so the
 second top was placed again. Its global routing: no overflow, 2,154 mm of wire, seven nets over the bound, none
-round a lane, and -0.903 ns setup and -0.806 ns hold in flow mode, on the known paths into ``bc_data`` and on relay
-2's hops, which the repair stage takes. Detailed routing converged to no violation in 77 minutes (1,818 mm of wire,
+round a lane, and -0.903 ns setup and -0.806 ns hold in flow mode, on the known paths into ``bc_data`` and into relay 0
+(setup) and on relay 2's hops (hold), which the repair stage takes. Detailed routing converged to no violation in 77 minutes (1,818 mm of wire,
 131,681 vias), beside the lane's build and the runs below.
 
 The repair stage keeps its routes
@@ -120,6 +120,43 @@ the path (``eco_drive_160`` and ``eco_drive_161``) were timed without wires (``[
 parasitics. Using wire load models.``), and it could size only cells of the same boundary (the kit's
 ``MATCH_CELL_FOOTPRINT``), 64 of them.
 
+The repair's reading, run again up to the point before its routing, shows where the time went. Through
+``_15323_``, the same cells have longer delays after routing, while the extracted capacitance of their output nets
+changed by a few fF at most (``_02948_`` 12.8 fF before the stage and 15.9 fF after it)::
+
+    cell        repair's reading   after routing (unscaled)
+    _15277_     0.242 ns           0.325 ns
+    _15278_     0.399 ns           0.466 ns
+    _15323_     0.302 ns           0.501 ns
+    _15324_     0.376 ns           0.512 ns
+    relay 0 D   10.796 ns          11.540 ns   (arrival)
+
+The repair resized 64 cells and swapped the inputs of 43 on these paths, and timed them on the parasitics extracted
+before those changes. The worst branch also moved: the repair's own worst path ran from ``samples_q[2]`` through
+``_15293_``, and after routing the worst one ran from ``samples_q[0]`` through ``_15279_`` and ``_15320_``.
+
+The second top's routed database was then repaired again with two passes, sign-off's capacitance scaling and sizing
+free of the cells' boundary (``ECO_PASSES=2 ECO_SLOW_CAP=1.12 ECO_FAST_CAP=0.88 MATCH_CELL_FOOTPRINT=0`` beside the
+Makefile's arguments). The residue path, as each pass's setup repair read it in flow mode::
+
+    pass 1 repair_timing, before routing:         +0.590 ns  (u_map_relay0.out_word[13], 113 cells resized)
+    pass 2, before repair, on pass 1's routes:    -0.483 ns  (worst of the level)
+    pass 2 repair_timing, before routing:         +0.323 ns  (u_map_relay0.out_word[45], 51 cells resized)
+
+So the routing after each repair lost 0.7 to 1.1 ns against the repair's own reading (the first repair: +0.550 ns
+before routing and -0.177 ns after it, both unscaled).
+
+Pass 2's detailed routing of its 676 changed nets started from 2,726 mm of wire, where pass 1's routing had left
+1,846 mm, and stood at 194 shorts (53 of them on TopMetal1) after 17 iterations when this record landed, so its fix
+stage did not run. The repair stage now refuses a second pass when it keeps wires (``175ecfe``,
+``flow/lib/eco.tcl``).
+
+On the repaired database, extracted without scaling, relay 0's outputs reach relay 1 with 4.82 ns of setup slack and
+0.23 ns of hold slack. So a later clock at relay 0's registers, by about half a nanosecond, would give the residue
+path that time from a hop that can spare it, at the cost of hold on the sample bits that pass from the pin
+registers into relay 0 without logic, which the hold repair takes. The map input stage and the four relays share one
+clock tree, balanced as one group (``flow/hde_top/balance_clocks.tcl``).
+
 Four-state reset check with the resets apart
 --------------------------------------------
 
@@ -141,6 +178,7 @@ The exploratory top's channels clear only while both resets are in effect. Its u
 Not run
 -------
 
-The top's final stages, the ECO, the sign-off runs and the own checks did not run on this layout. The lane's
+The top's final stages, the ECO, the sign-off runs and the own checks (but for the four-state check above) did not
+run on this layout. The lane's
 sign-off was not run again, since its files equal those of ``release11_rebuild.rst``, where its function checks and
 its checks that need no filled GDS passed.

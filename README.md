@@ -215,18 +215,23 @@ Open:
   and the top 1 h 34 min to the end of detailed routing and 50 min more for its repair stage, so a whole `make signoff`
   with the sign-off runs and views takes about 6 to 7 hours.
 - The lane (`3a1efc2`, `9ab7f9d`) rebuilds exactly: a clean build of `a66f1e8`'s lane gave the same databases,
-  netlist, DEF and abstract as the lane of `runs/release11_rebuild.rst`, and a GDS with the same shapes
+  netlist, DEF and abstract as the lane of `runs/release11_rebuild.rst`, and a GDS with the same shapes and instances
   (`runs/release11_reserve.rst`). On that lane the function checks and the 22 sign-off checks that need no filled
   GDS passed (+0.0907 ns setup, +0.0378 ns hold); `drc`, `lvs`, `rebuilt`, `levels`, `faults` and `record` were not
   run on it.
 - The top's fix stage does not close setup on the map input stage's hop into relay 0, through the residue encoders
   (`runs/release11_reserve.rst`). On the first top of the mended RTL with the new reserve and repair stage, the
-  repair stage ended at -0.177 ns in flow mode on unscaled wires, and the fix stage, which reads the capacitance as
-  sign-off does, read -0.617 ns and did not converge in three rounds. The repair stage had timed its new buffers on
-  that path without wires and could size only cells of the same boundary. A repair with two passes, sign-off's
-  capacitance scaling and free sizing is the next trial (see the run record for how far it got).
-- Not run on the mended top: its final stages, the ECO, the sign-off runs and the own checks. The four-state and scan
-  shift simulations passed on an earlier exploratory top's routed netlist, which is not a final netlist.
+  repair stage read the path at +0.550 ns before its routing and it came out at -0.177 ns after it, unscaled; the
+  fix stage, which reads the capacitance as sign-off does, read -0.617 ns and did not converge in three rounds. The
+  repair had timed the cells that it resized and whose inputs it swapped on the parasitics extracted before those
+  changes. A second repair of the same routes with two passes, sign-off's scaling and free sizing lost about as
+  much in its first routing (+0.590 ns before, -0.483 ns after). Relay 0's outputs have 4.82 ns of setup slack into
+  relay 1, so a later clock at relay 0 is the next trial, beside a repair that times its changes on fresh wires.
+- With `ECO_ROUTE=changed` the repair stage takes one pass (`175ecfe`): a second pass that kept wires started its
+  detailed routing from 2,726 mm of wire where the first had left 1,846 mm and did not converge.
+- Not run on the mended top: its final stages, the ECO, the sign-off runs and the other own checks. The four-state
+  check passed, the resets apart included, on this record's repaired top netlist, and scan shift on an earlier
+  exploratory top's routed netlist; neither is a final netlist.
 - On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
   runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
   when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
@@ -255,4 +260,5 @@ CI does not meet the requirements' aim of 20 minutes. On the cores that CI is gi
 2,624 s. The function checks take longest: the lane's bench, coverage and mutants, which run in CI beside the
 top's, and the top's, which took 2,371 s of the run below. CI (`.ci/run`) passed on a clean clone of `0d3bdc1`, 24 of
 24 steps, in 3,772 s with an empty HOME, on 7 cores beside two 8-thread layout runs. The commits after it change the
-top's repair stage's comments (`flow/lib/eco.tcl`, which CI does not run), the run records and this file.
+top's repair stage (`flow/lib/eco.tcl`: comments, and the one-pass rule of `ECO_ROUTE=changed`) and the four-state
+check (`scripts/four_state.py` and its bench), which CI does not run, the run records and this file.
