@@ -63,13 +63,13 @@ Metal2 30%                     0         2,133      3                           
 Metal2 30%, Metal4 0%          0         2,128      3                           -0.338   -0.237
 =============================  ========  =========  ==========================  =======  =======
 
-The three nets left over the bound are ``test_mode`` (181 pins) and ``bc_data[12]`` and ``bc_data[13]`` (about
-1.6 mm over their spread, none round a lane). The Metal4 change added nothing but total negative slack (-11.0
-against -0.76 ns), so ``1ab2229`` reserves 30% of Metal2 at the top only. The placer reads the reserve too, so the
-second top was placed again. Its global routing: no overflow, 2,154 mm of wire, seven nets over the bound, none
-round a lane, and -0.903 ns setup and -0.806 ns hold in flow mode, on the known paths into ``bc_data`` and into relay 0
-(setup) and on relay 2's hops (hold), which the repair stage takes. Detailed routing converged to no violation in 77 minutes (1,818 mm of wire,
-131,681 vias), beside the lane's build and the runs below.
+The three nets left over the bound are ``test_mode`` (181 pins) and ``bc_data[12]`` and ``bc_data[13]`` (about 1.6 mm
+over their spread, none round a lane). The Metal4 change added nothing but total negative slack (-11.0 against -0.76
+ns), so ``1ab2229`` reserves 30% of Metal2 at the top only. The placer reads the reserve too, so the second top was
+placed again. Its global routing: no overflow, 2,154 mm of wire, seven nets over the bound, none round a lane, and
+-0.903 ns setup and -0.806 ns hold in flow mode, on the known paths into ``bc_data`` and into relay 0 (setup) and on
+relay 2's hops (hold), which the repair stage takes. Detailed routing converged to no violation in 77 minutes (1,818
+mm of wire, 131,681 vias), beside the lane's build and the runs below.
 
 The repair stage keeps its routes
 ---------------------------------
@@ -153,9 +153,9 @@ stage did not run. The repair stage now refuses a second pass when it keeps wire
 
 On the repaired database, extracted without scaling, relay 0's outputs reach relay 1 with 4.82 ns of setup slack and
 0.23 ns of hold slack. So a later clock at relay 0's registers, by about half a nanosecond, would give the residue
-path that time from a hop that can spare it, at the cost of hold on the sample bits that pass from the pin
-registers into relay 0 without logic, which the hold repair takes. The map input stage and the four relays share one
-clock tree, balanced as one group (``flow/hde_top/balance_clocks.tcl``).
+path that time from a hop that can spare it, at the cost of hold on the sample bits that pass from the pin registers
+into relay 0 without logic (0.25 ns of hold slack now, at ``out_word[55]``), which the hold repair takes. The map
+input stage and the four relays share one clock tree, balanced as one group (``flow/hde_top/balance_clocks.tcl``).
 
 Four-state reset check with the resets apart
 --------------------------------------------
