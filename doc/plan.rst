@@ -461,7 +461,12 @@ between register stages, since a 1,250 um hop of buffered wire takes well under 
 corner, the path needs four relay stages. Their registers stand at (256, 77), (1,503, 77), (2,753, 80) and (3,785,
 285) um, and their regions' centres are 159, 1,248, 1,247, 1,224 and 436 um apart from the input stage's to a point
 beside the keep-out's south end. Relay stage 0 stands right beside the input stage,
-because the residue encoders take most of a core period and leave little for wire. Relay stage 3 stands in the west
+because the residue encoders take most of a core period and leave little for wire. For the same reason its 16
+check-bit registers (bits ``16*i+15`` to ``16*i+12`` of its word) are clocked 0.6 ns after the mean arrival at the
+input stage's sample registers, at the slow corner, by delay cells on the leaf nets of the relay's tree
+(``flow/hde_top/balance_clocks.tcl``); the stage's other registers keep the relay tree's arrival. Those check bits
+have about 5 ns of setup slack into relay stage 1, of which the later clock takes about 0.7 ns, and the repair after the tree
+mends the hold paths that it shortens. Relay stage 3 stands in the west
 half of the gap between the south-east lane and the result banks, against the lane and north of the strip, so that
 the result buffer's logic at the column's foot keeps its place and the gap's east half stays free at the mouth of the
 banks' channel. Each stage has a placement region of its own, computed from the lanes, the strip, the

@@ -344,6 +344,59 @@ if {$now < $target} {
     [expr {$now * 1e9}]]
 }
 
+# Useful skew at relay stage 0's check bits
+# The map input stage's residue encoders take most of a core period (about 8.2 ns of logic on 1ab2229's routed top)
+# between the input stage's sample registers and relay stage 0's check-bit registers, and the relay's tree clocked
+# relay stage 0 about 0.33 ns before the input stage there. Relay stage 0's outputs had 4.82 ns of setup slack into
+# relay stage 1 on the same top. The check-bit registers (bits 16*i+12 to 16*i+15 of the stage's word) therefore
+# get delay cells in front of their clock pins, on each leaf net of the relay's tree that serves them, up to
+# 0.6 ns after the mean arrival at the input stage's sample registers. The data bits and the rest of the
+# stage keep their clock. Register names carry their brackets escaped in the database. The repair that follows mends any hold path that the later clock shortens.
+set ::hde_relay0_check_skew 0.6e-9
+set launch_pins {}
+set check_by_net [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  # Registers only: each register's reset-pin tie cell carries its name too
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[regexp {^u_map_input\.samples_q\\?\[} $name]} {
+    lappend launch_pins "$name/CLK"
+  } elseif {[regexp {^u_map_relay0\.out_word\\?\[([0-9]+)\\?\]} $name -> bit] && $bit % 16 >= 12} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      error "relay stage 0's check-bit register $name has no clock net"
+    }
+    dict lappend check_by_net $clock_net $name
+  }
+}
+set check_count [llength [concat {*}[dict values $check_by_net]]]
+if {[llength $launch_pins] != 48 || $check_count != 16} {
+  error "useful skew at relay stage 0: [llength $launch_pins] sample registers and $check_count check-bit registers\
+    found, where 48 and 16 are expected"
+}
+set launch [::hde_pins_mean $launch_pins]
+set check_target [expr {$launch + $::hde_relay0_check_skew}]
+puts [format "Clock balance: input stage's sample registers at %.3f ns, relay stage 0's check bits to %.3f ns" \
+  [expr {$launch * 1e9}] [expr {$check_target * 1e9}]]
+dict for {net checks} $check_by_net {
+  set net_name [$net getName]
+  set keep {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {$name ni $checks} {
+      lappend keep $name
+    }
+  }
+  set pins [lmap name $checks {expr {"$name/CLK"}}]
+  set before [::hde_pins_mean $pins]
+  lassign [::hde_chain $block "[string map {. _ [ _ ] _ / _} $net_name]_relay0_skew" $net $keep \
+    [list ::hde_pins_mean $pins] $check_target] cells now
+  puts [format "Clock balance: %d check-bit registers of relay stage 0 on %s from %.3f to %.3f ns with %d cells" \
+    [llength $checks] $net_name [expr {$before * 1e9}] [expr {$now * 1e9}] $cells]
+}
+
 # reg_clk to the same target
 set reg_port_net [[$block findBTerm reg_clk] getNet]
 set now [::hde_mean_latency reg_clk]

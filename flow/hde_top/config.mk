@@ -97,7 +97,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Clock trees: the map relay's regions are released (relay_release.tcl), and the lanes' clock pins, the top's
 # registers and the spare flops get roots of their own before the tree (clock_roots.tcl, which also names the nets
 # to build); after it the lanes are balanced among themselves, and the registers' root and reg_clk are brought to the
-# lanes' registers by delay chains (balance_clocks.tcl)
+# lanes' registers by delay chains; relay stage 0's check-bit registers are then clocked 0.6 ns after the input
+# stage's sample registers, for the residue encoders between them (balance_clocks.tcl)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hde_top/pre_cts.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/hde_top/balance_clocks.tcl
 
