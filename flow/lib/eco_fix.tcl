@@ -252,6 +252,31 @@ proc ::fix_diode {block iterm} {
   return $diode
 }
 
+# Two more diodes for a gate pin that one at its cell did not mend: at the pin's x, `rows` rows above the cell and
+# as many below it. On 1ab2229's top with the relay's useful skew, the scan inputs of six of the scheduler's
+# broadcast registers sat on 290 um Metal2 runs up the east column (a cumulative ratio of 280 to 300 against 200),
+# and the router joined each diode at the cell to the net on Metal3, beside the driver, off the gate's Metal2: six
+# rounds of diodes there left the six pins as they were. A diode in the row above or below the pin, under the pin's
+# Metal2, is joined to that Metal2; a trial put four of five such pins under the limit, and a pin that still fails
+# gets its next pair a row further out.
+proc ::fix_diode_pair {block iterm rows} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inst [$iterm getInst]
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  set height [$master getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set diodes {}
+  foreach y [list [expr {[$box yMax] + ($rows - 1) * $height}] [expr {[$box yMin] - $rows * $height}]] {
+    set diode [odb::dbInst_create $block $master "eco_fix_diode_[incr ::fix_count]"]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  return $diodes
+}
+
 # A stronger driver for a pin over its load: the next size of the same cell, or else a buffer after it
 proc ::fix_drive {block iterm {sizes {2 4 8 16}}} {
   set db [ord::get_db]
@@ -366,6 +391,8 @@ proc ::fix_worst {kind} {
 }
 
 set history {}
+# Diodes given so far to each gate pin that an antenna check named
+set ::fix_diode_tries [dict create]
 set clean 0
 for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   set start [clock seconds]
@@ -423,16 +450,25 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
-  # Add a diode at each failing gate pin
+  # Add a diode at each failing gate pin, and a pair along the pin's wire where an earlier round's diode did not
+  # mend it (::fix_diode_pair)
   set diodes 0
   foreach name $antenna_pins {
     set iterm [::fix_iterm $block $name]
     if {[$iterm getNet] eq "NULL"} {
       error "ECO fix: antenna pin $name has no net"
     }
-    set diode [::fix_diode $block $iterm]
-    puts "ECO fix: [$diode getName] at $name on [[$iterm getNet] getName]"
-    incr diodes
+    set tries [expr {[dict exists $::fix_diode_tries $name] ? [dict get $::fix_diode_tries $name] : 0}]
+    if {$tries > 0 && ![[[$iterm getInst] getMaster] isBlock]} {
+      set added [::fix_diode_pair $block $iterm $tries]
+    } else {
+      set added [list [::fix_diode $block $iterm]]
+    }
+    dict set ::fix_diode_tries $name [expr {$tries + 1}]
+    foreach diode $added {
+      puts "ECO fix: [$diode getName] at $name on [[$iterm getNet] getName]"
+      incr diodes
+    }
   }
 
   # A clock buffer beside each latch enable over the clock slew bound
