@@ -153,3 +153,6 @@ Records
 * Release 1.1 reserve (``release11_reserve.rst``): the lane rebuilt exactly from an empty folder, the top's Metal2
   reserve that ended its detours round both channels, the repair stage that routes only the nets it changes, and the
   fix stage short of setup on the map input stage's hop into relay 0
+* Release 1.1 skew (``release11_skew.rst``): relay stage 0's check bits clocked 0.6 ns later, which closed the
+  residue path, the fix stage's diode pairs, the lane SIGNOFF PASS, and the top and ECO failing on the input stage's
+  port budget and skew and on one unlisted crossing

@@ -208,9 +208,7 @@ Mended on main after that candidate, in RTL, bench and documents (no layout of t
 Open:
 
 - Release 1.1 is not signed off. Its release run (one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` on a
-  clean clone from an empty build folder), views and run record are open. `runs/signoff.csv` still holds the figures of
-  `faf712b`'s candidate, from the RTL before the mends, so a sign-off run with `SIGNOFF_RECORD=1` on the mended layout
-  must record its own figures before the release run's `record` check can pass. In the builds of
+  clean clone from an empty build folder), views and run record are open. In the builds of
   `runs/release11_reserve.rst`, each beside other runs on the same cores, the lane took 2 h 29 min from an empty folder
   and the top 1 h 34 min to the end of detailed routing and 50 min more for its repair stage, so a whole `make signoff`
   with the sign-off runs and views takes about 6 to 7 hours.
@@ -219,19 +217,19 @@ Open:
   (`runs/release11_reserve.rst`). On that lane the function checks and the 22 sign-off checks that need no filled
   GDS passed (+0.0907 ns setup, +0.0378 ns hold); `drc`, `lvs`, `rebuilt`, `levels`, `faults` and `record` were not
   run on it.
-- The top's fix stage does not close setup on the map input stage's hop into relay 0, through the residue encoders
-  (`runs/release11_reserve.rst`). On the first top of the mended RTL with the new reserve and repair stage, the
-  repair stage read the path at +0.550 ns before its routing and it came out at -0.177 ns after it, unscaled; the
-  fix stage, which reads the capacitance as sign-off does, read -0.617 ns and did not converge in three rounds. The
-  repair had timed the cells that it resized and whose inputs it swapped on the parasitics extracted before those
-  changes. A second repair of the same routes with two passes, sign-off's scaling and free sizing lost about as
-  much in its first routing (+0.590 ns before, -0.483 ns after). Relay 0's outputs have 4.82 ns of setup slack into
-  relay 1, so a later clock at relay 0 is the next trial, beside a repair that times its changes on fresh wires.
+- The top with relay stage 0's check bits clocked 0.6 ns later (`b781e9d`) and the fix stage's diode pairs for
+  antenna pins that a diode at the cell did not mend (`bf069a3`) was laid out to filled GDS with its ECO and signed
+  off (`runs/release11_skew.rst`): the residue path closes (+0.081 ns at the fix stage with sign-off's scaling), and
+  `hde_lane` is SIGNOFF PASS (29 checks). `hde_top` and `hde_top_eco` are SIGNOFF FAIL on three checks: setup
+  -0.0627 ns from `s_map_tvalid` into the input stage's registers, the input stage's port skew of 0.539 ns (at most
+  0.5; its registers clocked 0.54 ns before the mean), and a crossing from the TAP's done synchronizer into the BIST's
+  that the sign-off configuration does not list under the register name that the BIST status mend gave it. All
+  three are open. `runs/signoff.csv` holds that run's figures, the failing top's and ECO's included, so they must
+  be recorded again once the top passes.
 - With `ECO_ROUTE=changed` the repair stage takes one pass (`175ecfe`): a second pass that kept wires started its
   detailed routing from 2,726 mm of wire where the first had left 1,846 mm and did not converge.
-- Not run on the mended top: its final stages, the ECO, the sign-off runs and the other own checks. The four-state
-  check passed, the resets apart included, on this record's repaired top netlist, and scan shift on an earlier
-  exploratory top's routed netlist; neither is a final netlist.
+- On the mended top of `runs/release11_skew.rst` the layout, scan shift, four-state and scan_in checks passed with
+  their bad inputs; the strict antenna deck, pin grid, base-layer XOR, flat timing and views did not run.
 - On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
   runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
   when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
