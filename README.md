@@ -258,4 +258,5 @@ CI does not meet the requirements' aim of 20 minutes. On the cores that CI is gi
 2,624 s. The function checks take longest: the lane's bench, coverage and mutants, which run in CI beside the
 top's, and the top's, which took 2,066 s of the run below. CI (`.ci/run`) passed on a clean clone of `a011fa5`, 24 of 24 steps, in 3,540 s with an empty HOME, on 15 otherwise
 idle cores; its function checks run one compile at a time, so more cores did not shorten it. The commits after it
-change only the run record and this file.
+change the run records, this file, the specification, the top's clock balance (`b781e9d`, after the tree, which CI
+does not reach) and the fix stage (`bf069a3`, outside CI); CI has not run on them here.
