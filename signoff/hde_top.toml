@@ -67,7 +67,7 @@ reason = "the register reset is asserted and released by a two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_mbist.running", "u_tap.mbist_enable", "u_tap.status_done"]
+from = ["u_mbist.done", "u_mbist.running", "u_tap.mbist_enable", "u_tap.u_done_sync.data_out"]
 reason = "BIST enable and the TAP's synchronized done from tck into clk, and BIST done and running from clk into tck, each through a two-flop synchronizer"
 
 [[crossing]]
