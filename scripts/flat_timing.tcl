@@ -195,6 +195,33 @@ foreach file $sdc_files {
     stop "SDC $file: $message"
   }
 }
+# The top's func and mbist modes false-path scan_in into the lanes' scan_in pins (-to), which are endpoints only while
+# the lanes are blocks. Flat, the same paths go on through those pins to the lanes' scan flops, and the exception
+# matches nothing (Warning 1551): the flat session then timed them at the core period, and the hold delay cells that
+# the flow puts on scan_in for the shift mode took them to -0.859 ns on b781e9d's top. The same exception is set here
+# through the pins, under the top's reason and proof (scripts/check_scan_in.tcl: every load of a lane's scan_in is a
+# scan flop's SCD, deselected by scan_en at 0). A mode whose files do not hold that exception gets none.
+set scan_in_exception {set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_lane*/scan_in[*]}]}
+set scan_in_through 0
+foreach file $sdc_files {
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq $scan_in_exception} {
+      set scan_in_through 1
+    }
+  }
+}
+if {$scan_in_through} {
+  set through [get_pins -quiet {u_lane*/scan_in[*]}]
+  if {[llength $through] == 0} {
+    stop "the mode's SDC false-paths scan_in to the lanes' scan_in pins, and the flat netlist has no such pin"
+  }
+  set_false_path -from [get_ports {scan_in[*]}] -through $through
+  puts "The mode's false path from scan_in to the lanes' scan_in pins is set through [llength $through] pins"
+}
+
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
