@@ -102,6 +102,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hde_top/pre_cts.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_ROOT)/flow/hde_top/balance_clocks.tcl
 
+# The repair stage on the routed top (flow/lib/eco.tcl) reads the flow's constraints afresh, so that the port budgets
+# count from the routed mean clock arrival, and first brings the map input stage's registers within 0.2 ns of that
+# mean by delay cells in front of the relay tree's root (eco_relay_clock.tcl)
+export ECO_SDC = constraints/hde_top/flow.sdc
+export ECO_CLOCK_TCL = $(PROJECT_ROOT)/flow/hde_top/eco_relay_clock.tcl
+
 # Global routing resources, with less reserve in the horizontal channel
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/hde_top/fastroute.tcl
 

@@ -31,7 +31,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/lib/edge_diodes.tcl
 set results $::env(RESULTS_DIR)
-load_design 5_route_pre_eco.odb 5_route.sdc
+# ECO_SDC: constraint files (from the project's root) that time the stage, read afresh on the routed database, in
+# place of 5_route.sdc. The port budgets in 5_route.sdc count from the register that was nearest the mean clock
+# arrival when the clock tree's repair read the constraints, before balance_clocks.tcl put its chains in: on
+# b781e9d's top that register (u_map_relay1.out_first) sat about 0.5 ns before the routed mean, so this stage timed
+# the map inputs about 0.5 ns easier than sign-off did, and sign-off found s_map_tvalid short of setup.
+set sdc 5_route.sdc
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  set sdc eco_mode.sdc
+  set fh [open $results/$sdc w]
+  puts $fh "set ::clock_tree_built 1"
+  foreach file $::env(ECO_SDC) {
+    set path [file join $::env(PROJECT_ROOT) $file]
+    if {![file exists $path]} {
+      close $fh
+      error "ECO: no constraint file $path"
+    }
+    puts $fh "source $path"
+  }
+  close $fh
+}
+load_design 5_route_pre_eco.odb $sdc
+puts "ECO: timed with $sdc"
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -835,6 +856,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   if {$::hde_route_mode eq "changed"} {
     set before [::hde_net_signatures $block]
+  }
+  # ECO_CLOCK_TCL: the level's own change to its clock trees on the extracted routes, on the first pass before the
+  # repairs; the nets that it changes are routed with the repair's (the top: flow/hde_top/eco_relay_clock.tcl)
+  if {$pass == 1 && [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+    source $::env(ECO_CLOCK_TCL)
+    puts "ECO pass $pass, after the clock change:"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
   }
   ::hde_buffer_ports $block
   ::hde_split_clock_fanout $block 8
