@@ -69,13 +69,16 @@ report-relay-top:
 # nets that it changes (ECO_ROUTE=changed), and then gives each gate pin over an antenna ratio a diode, in up to two
 # rounds: routing every net again had sent nets that the repair never touched round both channels. The lane's flow
 # writes the gate area behind each of its input pins beside its views (pin-antenna), and the top's repair and fix
-# stages give it to the lane's master, so that their antenna checks see the gates inside the lanes.
+# stages give it to the lane's master, so that their antenna checks see the gates inside the lanes. The lane's fix
+# stage gives each SRAM input pin whose net climbs above Metal3 without a diode a diode of its own
+# (ECO_FIX_MACRO_LAYER): the SRAMs' LEF leaves out the Metal3 behind their address and control inputs, which the strict
+# antenna deck counts until the driver joins.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route
 	$(LANE) eco ECO_PASSES=2 SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.08 ECO_ANTENNA_MARGIN=30 \
 	  ECO_SLOW_CAP=1.12 ECO_FAST_CAP=0.88 ECO_PATH_SLEW=0.4
-	$(LANE) eco-fix ECO_FIX_SETUP_FLOOR=0
+	$(LANE) eco-fix ECO_FIX_SETUP_FLOOR=0 ECO_FIX_MACRO_LAYER=Metal3
 	$(LANE) finish
 	$(LANE) check-floorplan
 	$(LANE) abstract ABSTRACT_STAGE=6_final

@@ -149,6 +149,61 @@ proc ::fix_antenna_pins {report} {
   return $pins
 }
 
+# Macro input pins whose nets climb above a layer with no diode on them (ECO_FIX_MACRO_LAYER, a routing layer's name;
+# unset, none)
+# The SRAMs' LEF gives each input pin its gate area and the partial metal area of its Metal2 inside the macro, but not
+# the Metal3 of the address and control inputs inside the macro. The strict antenna deck (scripts/strict_antenna.sh) on
+# the top of bf069a3, with the lane of a66f1e8's clean build, found that metal: a gate of an address latch inside
+# lane bank 2's SRAM at a cumulative ratio of 246.7 at Metal4 (64 on Metal2 and 173 on Metal3, the net's metal inside
+# the SRAM at 48 of the 50 um2; limit 200, and the check fails above 220), on a net that reaches its driver only
+# through Metal4 and Metal5, and four gates of bank 3's SRAM at 200.7 to 211.7. Up to the layer where the driver joins,
+# the macro's own metal stands unprotected, while OpenROAD's check counts the driver's diffusion on the net and passed
+# them. Such a pin gets a diode beside it, which joins the net below the long wires, one pin a net.
+proc ::fix_macro_pins {block layer_name} {
+  set tech [[ord::get_db] getTech]
+  set bound [$tech findLayer $layer_name]
+  if {$bound eq "NULL"} {
+    error "ECO fix: no routing layer $layer_name (ECO_FIX_MACRO_LAYER)"
+  }
+  set bound_level [$bound getRoutingLevel]
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set macro_pin ""
+    set has_diode 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_antenna* [$master getName]]} {
+        set has_diode 1
+      } elseif {$macro_pin eq "" && [$master isBlock] && [$iterm isInputSignal]} {
+        set macro_pin $iterm
+      }
+    }
+    if {$macro_pin eq "" || $has_diode} {
+      continue
+    }
+    # The highest routing layer of the net's wire
+    set top 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+          $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+          set top [$layer getRoutingLevel]
+        }
+      }
+    }
+    if {$top > $bound_level} {
+      lappend pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
 # Driver pins over a slew or capacitance limit at any corner
 proc ::fix_load_pins {} {
   sta::redirect_string_begin
@@ -402,6 +457,15 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   set antenna_report $reports/eco_fix_antennas_$round.rpt
   set antenna_nets [check_antennas -report_file $antenna_report]
   set antenna_pins [::fix_antenna_pins $antenna_report]
+  set macro_pins {}
+  if {[info exists ::env(ECO_FIX_MACRO_LAYER)] && $::env(ECO_FIX_MACRO_LAYER) ne ""} {
+    foreach name [::fix_macro_pins $block $::env(ECO_FIX_MACRO_LAYER)] {
+      if {[lsearch -exact $antenna_pins $name] < 0} {
+        lappend macro_pins $name
+      }
+    }
+    puts "ECO fix round $round: [llength $macro_pins] macro input pins on nets above $::env(ECO_FIX_MACRO_LAYER) without a diode"
+  }
   set load_pins [::fix_load_pins]
   set clock_pins [::fix_clock_pins $block $clock_slew]
   set setup [::fix_worst max]
@@ -419,7 +483,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   }
   set setup_short [expr {$setup < $setup_floor}]
   set hold_short [expr {$hold < $hold_floor}]
-  if {$antenna_nets == 0 && $load_pins eq "" && $clock_pins eq "" && !$setup_short && !$hold_short} {
+  if {$antenna_nets == 0 && $macro_pins eq "" && $load_pins eq "" && $clock_pins eq "" && !$setup_short && !$hold_short} {
     set clean 1
     break
   }
@@ -453,7 +517,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   # Add a diode at each failing gate pin, and a pair along the pin's wire where an earlier round's diode did not
   # mend it (::fix_diode_pair)
   set diodes 0
-  foreach name $antenna_pins {
+  foreach name [concat $antenna_pins $macro_pins] {
     set iterm [::fix_iterm $block $name]
     if {[$iterm getNet] eq "NULL"} {
       error "ECO fix: antenna pin $name has no net"
