@@ -62,8 +62,18 @@ proc ::hde_relay_clock {block} {
       error "ECO relay clock: no delay cell is fine enough to bring the input stage within [expr {$::hde_input_skew * 1e9}] ns"
     }
     set master [lindex $chain_masters 0]
-    # The new cell goes between the root's input net and the root, at the root's place; legalization follows
+    # The new cell goes between the root's input net and the root, beside the root but east of the vertical channel
+    # (between lanes 0 and 1), whose foot the root stands in: the channel holds no logic but repeaters, and on
+    # dd286d7's first runs the cells placed at the root, and then at the chain that drives it, were legalized into it
     set net [$root_pin getNet]
+    set root_box [$relay_root getBBox]
+    set east_lane [$block findInst u_lane1]
+    if {$east_lane eq "NULL"} {
+      error "ECO relay clock: no u_lane1 to find the vertical channel by"
+    }
+    set channel_east [[$east_lane getBBox] xMin]
+    set x [expr {max([$root_box xMin], $channel_east + 10 * [$block getDbUnitsPerMicron])}]
+    set y [$root_box yMin]
     set name "clk_relay_root_eco_$cells"
     set delay [odb::dbInst_create $block $master $name]
     set chain_net [odb::dbNet_create $block "${name}_net"]
@@ -72,8 +82,7 @@ proc ::hde_relay_clock {block} {
     $root_pin connect $chain_net
     [$delay findITerm A] connect $net
     [$delay findITerm X] connect $chain_net
-    set box [$relay_root getBBox]
-    $delay setLocation [$box xMin] [$box yMin]
+    $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     ::hde_extract
     set was [expr {$mean - $earliest}]
