@@ -71,8 +71,8 @@ report-relay-top:
 # writes the gate area behind each of its input pins beside its views (pin-antenna), and the top's repair and fix
 # stages give it to the lane's master, so that their antenna checks see the gates inside the lanes. The lane's fix
 # stage gives each SRAM input pin whose net climbs above Metal3 without a diode a diode of its own
-# (ECO_FIX_MACRO_LAYER): the SRAMs' LEF leaves out the Metal3 behind their address and control inputs, which the strict
-# antenna deck counts until the driver joins.
+# (ECO_FIX_MACRO_LAYER): the strict antenna deck counts the driver's diffusion only from the layer that joins it, and
+# found an SRAM address latch at 246.7 behind 174 um of Metal3 whose net reached its driver through Metal5 only.
 .PHONY: lane top signoff
 lane: synth-lane
 	$(LANE) route

@@ -151,14 +151,14 @@ proc ::fix_antenna_pins {report} {
 
 # Macro input pins whose nets climb above a layer with no diode on them (ECO_FIX_MACRO_LAYER, a routing layer's name;
 # unset, none)
-# The SRAMs' LEF gives each input pin its gate area and the partial metal area of its Metal2 inside the macro, but not
-# the Metal3 of the address and control inputs inside the macro. The strict antenna deck (scripts/strict_antenna.sh) on
-# the top of bf069a3, with the lane of a66f1e8's clean build, found that metal: a gate of an address latch inside
-# lane bank 2's SRAM at a cumulative ratio of 246.7 at Metal4 (64 on Metal2 and 173 on Metal3, the net's metal inside
-# the SRAM at 48 of the 50 um2; limit 200, and the check fails above 220), on a net that reaches its driver only
-# through Metal4 and Metal5, and four gates of bank 3's SRAM at 200.7 to 211.7. Up to the layer where the driver joins,
-# the macro's own metal stands unprotected, while OpenROAD's check counts the driver's diffusion on the net and passed
-# them. Such a pin gets a diode beside it, which joins the net below the long wires, one pin a net.
+# The strict antenna deck (scripts/strict_antenna.sh) counts a diffusion only from the layer that joins it. On the top
+# of bf069a3, with the lane of a66f1e8's clean build, it failed on the address latch behind lane bank 2's A_ADDR[4]:
+# the lane's route of that net (net11118) runs 174 um on Metal3 from the SRAM pin and reaches its driver only through
+# Metal4 and Metal5, so up to Metal4 the latch's 0.2 um2 gate carried the SRAM's own Metal2 (13.9 um2 by its LEF) and
+# that Metal3, a cumulative ratio of 246.7 at Metal4 (limit 200; the check fails above 220); gates behind four pins of
+# bank 3 stood at 200.7 to 211.7. OpenROAD's check read the same net at 176.1 at Metal3 and 184.7 at Metal4 and
+# passed it: it left out the SRAM's own Metal2, which the LEF gives only as a partial area and the deck counts (64 of
+# the 246.7). Such a pin gets a diode beside it, which joins the net below the long wires, one pin a net.
 proc ::fix_macro_pins {block layer_name} {
   set tech [[ord::get_db] getTech]
   set bound [$tech findLayer $layer_name]
