@@ -466,7 +466,10 @@ check-bit registers (bits ``16*i+15`` to ``16*i+12`` of its word) are clocked 0.
 input stage's sample registers, at the slow corner, by delay cells on the leaf nets of the relay's tree
 (``flow/hde_top/balance_clocks.tcl``); the stage's other registers keep the relay tree's arrival. Those check bits
 have about 5 ns of setup slack into relay stage 1, of which the later clock takes about 0.7 ns, and the repair after the tree
-mends the hold paths that it shortens. Relay stage 3 stands in the west
+mends the hold paths that it shortens. The input stage's registers are on port paths, so they must sit within 0.5 ns
+of the mean clock arrival at clk's registers: the relay's tree is balanced on placement estimates, and the repair
+stage on the routed top puts delay cells in front of the tree's root until the earliest of them is within 0.2 ns of
+that mean (``flow/hde_top/eco_relay_clock.tcl``), which delays the whole relay tree and keeps its own skews. Relay stage 3 stands in the west
 half of the gap between the south-east lane and the result banks, against the lane and north of the strip, so that
 the result buffer's logic at the column's foot keeps its place and the gap's east half stays free at the mouth of the
 banks' channel. Each stage has a placement region of its own, computed from the lanes, the strip, the
