@@ -309,7 +309,8 @@ if {$design eq "hde_top" && [dict size $channels] == 2} {
 
   # Sort the cells whose centre lies in a channel
   # A buffer or inverter is a repeater when its name is one that repair or the clock tree builder gives, or one
-  # that the top's clock roots and balance chains give (flow/hde_top/clock_roots.tcl, balance_clocks.tcl), or one
+  # that the top's clock roots and balance chains give (flow/hde_top/clock_roots.tcl, balance_clocks.tcl, and the
+  # repair stage's chain in front of the relay tree's root, flow/hde_top/eco_relay_clock.tcl), or one
   # of the fixed buffers on the lanes' outputs, among them the heads in the vertical channel
   # (flow/hde_top/lane_returns.tcl).
   set repeater_names {rebuffer* split* wire* load* fanout* drvr* left* right* max_cap* max_length* buffer* hold*

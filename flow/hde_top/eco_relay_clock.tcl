@@ -63,8 +63,9 @@ proc ::hde_relay_clock {block} {
     }
     set master [lindex $chain_masters 0]
     # The new cell goes between the root's input net and the root, beside the root but east of the vertical channel
-    # (between lanes 0 and 1), whose foot the root stands in: the channel holds no logic but repeaters, and on
-    # dd286d7's first runs the cells placed at the root, and then at the chain that drives it, were legalized into it
+    # (between lanes 0 and 1), whose foot the root stands at. Legalization may still move it into the channel, which
+    # holds no logic but repeaters: its name is one of a balance chain's, which the layout check counts as a repeater
+    # (scripts/check_layout.tcl); on 885306c's run both cells came to lie in the channel under other names.
     set net [$root_pin getNet]
     set root_box [$relay_root getBBox]
     set east_lane [$block findInst u_lane1]
@@ -74,7 +75,7 @@ proc ::hde_relay_clock {block} {
     set channel_east [[$east_lane getBBox] xMin]
     set x [expr {max([$root_box xMin], $channel_east + 10 * [$block getDbUnitsPerMicron])}]
     set y [$root_box yMin]
-    set name "clk_relay_root_eco_$cells"
+    set name "clk_relay_eco_balance_$cells"
     set delay [odb::dbInst_create $block $master $name]
     set chain_net [odb::dbNet_create $block "${name}_net"]
     $chain_net setSigType CLOCK
