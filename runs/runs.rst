@@ -99,6 +99,8 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 Metal2 30%, hde_top    ``1ab2229``   global routing    -0.903   n/a       -0.806  0         n/a     see record
 1.1 changed nets, top      ``396b922``   repair stage      -0.177   n/a       -0.131  0         0       see record
 1.1 changed fix, hde_top   ``396b922``   fix stage         -0.721   n/a       +0.024  0         n/a     see record
+1.1 SRAM diodes, hde_lane  ``4adcdf2``   sign-off          +0.074   n/a       +0.034  0         n/a     see record
+1.1 input stage, hde_top   ``885306c``   sign-off          +0.077   n/a       +0.062  0         n/a     see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
@@ -156,3 +158,7 @@ Records
 * Release 1.1 skew (``release11_skew.rst``): relay stage 0's check bits clocked 0.6 ns later, which closed the
   residue path, the fix stage's diode pairs, the lane SIGNOFF PASS, and the top and ECO failing on the input stage's
   port budget and skew and on one unlisted crossing
+* Release 1.1 input stage (``release11_inputs.rst``): the crossing entry of the TAP's done, the flat check's
+  exception through the lanes' pins, the repair stage's fresh constraints and its delay cells in front of the relay
+  tree's root that bring the input stage to the mean clock arrival, and the lane's diodes at SRAM inputs that the
+  strict antenna deck had failed on; the lane SIGNOFF PASS and the candidate top

@@ -26,7 +26,9 @@ the scheduler, one-core-cycle clears, and all three clocks at 40 ns as one group
 `9b0a67b`'s candidate) gave SIGNOFF PASS for `hde_lane` (28 checks), `hde_top` (30) and `hde_top_eco` (31), and the
 strict antenna deck passed on its top; its figures are recorded in `runs/signoff.csv`. Since then the top's RTL has
 been mended for four faults and the BIST enables for a fifth (lanes included), so that candidate no longer stands for
-main, and release 1.1 is to be laid out again from the mended RTL. The figures below are release 1.0's.
+main, and release 1.1 is to be laid out again from the mended RTL. A candidate of the mended RTL
+(`runs/release11_inputs.rst`, flow at `885306c` and `4adcdf2`) gave SIGNOFF PASS for `hde_lane`, `hde_top` and
+`hde_top_eco`; it is not a release run, and its release run is open. The figures below are release 1.0's.
 
 ## Targets
 
@@ -219,17 +221,26 @@ Open:
   run on it.
 - The top with relay stage 0's check bits clocked 0.6 ns later (`b781e9d`) and the fix stage's diode pairs for
   antenna pins that a diode at the cell did not mend (`bf069a3`) was laid out to filled GDS with its ECO and signed
-  off (`runs/release11_skew.rst`): the residue path closes (+0.081 ns at the fix stage with sign-off's scaling), and
-  `hde_lane` is SIGNOFF PASS (29 checks). `hde_top` and `hde_top_eco` are SIGNOFF FAIL on three checks: setup
-  -0.0627 ns from `s_map_tvalid` into the input stage's registers, the input stage's port skew of 0.539 ns (at most
-  0.5; its registers clocked 0.54 ns before the mean), and a crossing from the TAP's done synchronizer into the BIST's
-  that the sign-off configuration does not list under the register name that the BIST status mend gave it. All
-  three are open. `runs/signoff.csv` holds that run's figures, the failing top's and ECO's included, so they must
-  be recorded again once the top passes.
+  off (`runs/release11_skew.rst`): the residue path closed, `hde_lane` was SIGNOFF PASS, and `hde_top` and
+  `hde_top_eco` failed on the input stage's port budget and skew and on one crossing entry. Its own checks then
+  failed the strict antenna deck (a gate inside lane bank 2's SRAM at 246.7, above 220) and flat timing (-0.859 ns
+  on `scan_in` paths that the top's exception covers but that flat timing did not see as excepted).
+  `runs/release11_inputs.rst` gives the mends and the candidate built on them: the crossing entry (`13cc6fa`), the
+  flat check's exception set through the lanes' pins (`185bd58`), the repair stage's constraints read afresh and the
+  input stage brought to the mean clock arrival by delay cells in front of the relay tree's root (`dd286d7`,
+  `885306c`, `cb1d7b1`), and the lane's diodes at SRAM inputs whose nets climb above Metal3 (`4adcdf2`). On that
+  candidate: `hde_lane` SIGNOFF PASS (29 checks, +0.0745 ns setup, +0.0339 ns hold), the strict antenna deck passing
+  with no item over 200; `hde_top` SIGNOFF PASS (31 checks, +0.0768 ns setup, +0.0624 ns hold, the input stage's
+  port skew 0.180 ns) and `hde_top_eco` SIGNOFF PASS (32 checks); flat timing, the base-layer XOR and every other own
+  check passing except the layout check at the top (below). `runs/signoff.csv` holds that candidate's figures. It
+  is not a release run.
+- The candidate's top is built from the skew record's detailed routes, which were placed and routed on the previous
+  lane's views; a clean build places and routes the top on the new lane's views, whose Liberty differs by up to
+  0.02 ns. Its two relay delay cells lie in the vertical channel under names that the layout check does not count
+  as repeaters (the check failed on them); `cb1d7b1` names them as a balance chain, and the candidate's database with
+  them renamed passes the check. The release run is the first build of these changes from an empty folder.
 - With `ECO_ROUTE=changed` the repair stage takes one pass (`175ecfe`): a second pass that kept wires started its
   detailed routing from 2,726 mm of wire where the first had left 1,846 mm and did not converge.
-- On the mended top of `runs/release11_skew.rst` the layout, scan shift, four-state and scan_in checks passed with
-  their bad inputs; the strict antenna deck, pin grid, base-layer XOR, flat timing and views did not run.
 - On `faf712b`'s candidate the own checks ran in `scripts/signoff.sh`'s order: the strict antenna deck (in both
   runs), the pin grid, the base-layer XOR and the earlier checks passed. Flat timing and `make views` had not ended
   when this landed; `9b0a67b`'s candidate passed both (flat timing +0.070 ns setup, +0.068 ns hold).
@@ -258,5 +269,7 @@ CI does not meet the requirements' aim of 20 minutes. On the cores that CI is gi
 2,624 s. The function checks take longest: the lane's bench, coverage and mutants, which run in CI beside the
 top's, and the top's, which took 2,066 s of the run below. CI (`.ci/run`) passed on a clean clone of `a011fa5`, 24 of 24 steps, in 3,540 s with an empty HOME, on 15 otherwise
 idle cores; its function checks run one compile at a time, so more cores did not shorten it. The commits after it
-change the run records, this file, the specification, the top's clock balance (`b781e9d`, after the tree, which CI
-does not reach) and the fix stage (`bf069a3`, outside CI); CI has not run on them here.
+change the run records, this file, the specification, the sign-off configurations' crossing entry, the top's clock
+balance (`b781e9d`) and repair stage (`dd286d7` to `cb1d7b1`), the fix stage (`bf069a3`, `4adcdf2`), the flat
+timing check and a comment of the layout check; CI runs none of the flow's stages after placement, and CI has not
+run on these commits here.
