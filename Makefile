@@ -189,12 +189,19 @@ fill-eco:
 	  -rd report=build/hde_top/fill_eco/fill.json > build/hde_top/fill_eco/fill.log 2>&1 || { tail -20 build/hde_top/fill_eco/fill.log; exit 1; }
 	tail -3 build/hde_top/fill_eco/fill.log
 
+# Refuse the release bars with the record before the build starts, as scripts/signoff.sh does
+.PHONY: signoff-options
+signoff-options:
+	@if [ "$(SIGNOFF_RELEASE)" = 1 ] && [ "$(SIGNOFF_RECORD)" = 1 ]; then \
+	  echo "FAIL: SIGNOFF_RELEASE=1 and SIGNOFF_RECORD=1 together; record the figures in a run without the release bars"; \
+	  exit 1; fi
+
 # Sign-off of both levels and of the ECO, and the project's own checks of what the command does not measure, then
 # the hand-off views. The own checks on databases and netlists run beside the sign-off runs, and those on whole GDS
 # files and flat timing after them. With SIGNOFF_RELEASE=1 the sign-off command runs with --release
 # (scripts/signoff.sh), so that one run gives both the sign-off and the release verdict; SIGNOFF_RECORD=1 records the
-# runs' figures in runs/signoff.csv.
-signoff: top
+# runs' figures in runs/signoff.csv, in a run without SIGNOFF_RELEASE.
+signoff: signoff-options top
 	status=0; $(MAKE) eco || status=1; bash scripts/signoff.sh || status=1; $(MAKE) views || status=1; exit $$status
 
 # Hand-off views of both levels and of the metal-only ECO (scripts/views.sh)

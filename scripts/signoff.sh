@@ -7,6 +7,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
+
+# Refuse SIGNOFF_RELEASE=1 with SIGNOFF_RECORD=1 before any run, since the command compares a release with the record
+# and writes the record only in a run of its own
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ] && [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  echo "FAIL: SIGNOFF_RELEASE=1 and SIGNOFF_RECORD=1 together; record the figures in a run without the release bars"
+  exit 1
+fi
+
 OUT=build/own_checks
 rm -rf "$OUT"
 mkdir -p "$OUT"
