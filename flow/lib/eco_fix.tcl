@@ -219,31 +219,38 @@ proc ::fix_load_pins {} {
 }
 
 # Pins and places of every signal net
-# Latch enables on a clock net over the clock slew bound (ECO_FIX_CLOCK_SLEW, default 0.15 ns, at the slow corner).
-# The repair stage gives registers a clock buffer of their own (flow/lib/eco.tcl, its CLK pins only); the release
-# run's top hung the lockup latch scan_lockup_9_0 on a trunk net of the tree, 457 um from its driver, and sign-off read
-# 204 ps at its GATE_N at the typical corner against 150 ps.
+# Register clock pins and latch enables on a clock net over the clock slew bound (ECO_FIX_CLOCK_SLEW, default 0.15 ns,
+# at the slow corner). The repair stage buffers register clock pins before its own repairs and routing, which can
+# still lengthen a clock net or load it with diodes.
 proc ::fix_clock_pins {block bound} {
   set pins {}
   foreach inst [$block getInsts] {
-    set iterm [$inst findITerm GATE_N]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins -quiet [$inst getName]/GATE_N]
-    if {$pin eq ""} {
-      error "ECO fix: no timing pin for [$inst getName]/GATE_N"
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $bound} {
-      puts "ECO fix: [$inst getName]/GATE_N at [format %.3f $slew] ns on [[$iterm getNet] getName]"
-      lappend pins $iterm
+    foreach pin_name {CLK GATE_N} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/$pin_name]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/$pin_name]
+      }
+      if {$pin eq ""} {
+        error "ECO fix: no timing pin for [$inst getName]/$pin_name"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $bound} {
+        puts "ECO fix: [$inst getName]/$pin_name at [format %.3f $slew] ns on [[$iterm getNet] getName]"
+        lappend pins $iterm
+      }
     }
   }
   return $pins
 }
 
-# A clock buffer of its own beside a latch enable, as the repair stage gives registers
+# A clock buffer of its own beside a register clock pin or a latch enable, as the repair stage gives registers
 proc ::fix_clock_buffer {block iterm} {
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set inst [$iterm getInst]
@@ -259,7 +266,7 @@ proc ::fix_clock_buffer {block iterm} {
   set box [$inst getBBox]
   $buffer setLocation [$box xMax] [$box yMin]
   $buffer setPlacementStatus PLACED
-  puts "ECO fix: $name drives [$inst getName]/GATE_N from [$net getName]"
+  puts "ECO fix: $name drives [$inst getName]/[[$iterm getMTerm] getName] from [$net getName]"
 }
 set ::fix_clock_buffers 0
 
@@ -474,7 +481,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set setup_floor [expr {[info exists ::env(ECO_FIX_SETUP_FLOOR)] ? $::env(ECO_FIX_SETUP_FLOOR) : min(0.0, $setup)}]
     set hold_floor [expr {[info exists ::env(ECO_FIX_HOLD_FLOOR)] ? $::env(ECO_FIX_HOLD_FLOOR) : min(0.0, $hold)}]
   }
-  puts "ECO fix round $round, check: $antenna_nets antenna nets ([llength $antenna_pins] pins), [llength $load_pins] pins over slew or load, [llength $clock_pins] latch enables over the clock slew bound, setup $setup ns (floor $setup_floor), hold $hold ns (floor $hold_floor)"
+  puts "ECO fix round $round, check: $antenna_nets antenna nets ([llength $antenna_pins] pins), [llength $load_pins] pins over slew or load, [llength $clock_pins] clock pins over the clock slew bound, setup $setup ns (floor $setup_floor), hold $hold ns (floor $hold_floor)"
   report_check_types -max_slew -max_capacitance -violators
   report_checks -path_delay max -fields {slew cap net} -digits 3
   if {$round > 1} {
@@ -535,7 +542,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     }
   }
 
-  # A clock buffer beside each latch enable over the clock slew bound
+  # A clock buffer beside each clock pin over the clock slew bound
   foreach iterm $clock_pins {
     ::fix_clock_buffer $block $iterm
   }
