@@ -6,15 +6,10 @@ Integration notes
 need to place it on a chip, connect it, power it and time it. The ports, registers and the TAP are described in
 Interface, and the behaviour behind them in the specification.
 
-The figures here come from the seventh pass, which the run record Seventh pass describes: both levels rebuilt from an
-empty build folder and signed off, and the metal-only ECO built on that top. The eighth pass (run record Eighth pass)
-ran the same scripts once more as one uninterrupted ``make signoff`` from an empty build folder and gave the same
-databases (equal netlists and DEF files) and the same sign-off figures, and the ninth pass (run record Ninth pass)
-did so again after global placement at the top was made to end with no cell in the keep-out, which left the legal
-placement unchanged. What is still open is listed under Open items
-at the end of this page. Every figure names the run that made it: "seventh pass" means the seventh pass databases and
-their sign-off runs, which the eighth pass measured again, and "fifth pass" an earlier one, where a figure has not
-been measured again.
+The figures here come from release 1.1's release run, which the run record Release 1.1: the release run describes,
+unless another run is named beside them: both levels and the metal-only ECO built from an empty build folder, signed
+off with the release bars, and their views written. What is still open is listed under Open items at the end of this
+page.
 
 Views
 -----
@@ -140,13 +135,13 @@ the taps comes on top of both.
 ====================  ===========  ========================================  ===================================
 Level                 Share        Measured                                  Run
 ====================  ===========  ========================================  ===================================
-Lane, VDD             0.6%         0.113% (1.35 mV)                          seventh pass sign-off of the lane
-Lane, VSS             0.6%         0.103% (1.24 mV)                          seventh pass sign-off of the lane
-Top, VDD              1.0%         0.795% (9.54 mV)                          seventh pass sign-off of the top
-Top, VSS              1.0%         0.549% (6.59 mV)                          seventh pass sign-off of the top
+Lane, VDD             0.6%         0.097% (1.16 mV)                          release run, sign-off of the lane
+Lane, VSS             0.6%         0.098% (1.17 mV)                          release run, sign-off of the lane
+Top, VDD              1.0%         0.746% (8.95 mV)                          release run, sign-off of the top
+Top, VSS              1.0%         0.559% (6.70 mV)                          release run, sign-off of the top
 ====================  ===========  ========================================  ===================================
 
-The workload power is 238.47 mW, each lane 53.00 mW of it (seventh pass sign-off of the top), so each rail carries
+The workload power is 243.30 mW, each lane 54.08 mW of it (release run, sign-off of the top), so each rail carries
 about 0.2 A, and 0.25 A at the 1.25 times that the limit assumes.
 
 Clocks
@@ -198,8 +193,8 @@ Ports                                Clock    Input delay (max)  Output delay (m
 Minimum delays are 0 ns. ``scan_out`` is sampled only while ``scan_en`` is 1, so its setup is timed in the shift
 mode alone, and its hold in every mode. Sign-off drives every input with ``sg13g2_buf_2`` and loads every output with
 10 fF. The
-seventh pass sign-off of the top meets every budget. Its worst setup path is inside the block (+0.0080 ns, from the
-map receiver's read pointer into the scheduler); deliver every input no later than its budget.
+release run's sign-off of the top meets every budget. Its worst setup path is inside the block (+0.102 ns, from the
+map input stage into relay 0), so deliver every input no later than its budget.
 
 Resets
 ------
@@ -226,16 +221,16 @@ Scan chains and TAP
 -------------------
 
 The block has ten scan chains of mux-D flops, stitched by location. Chains 0 to 7 run inside the lanes, two to a lane,
-and chains 8 and 9 at the top. The lengths below come from the fifth pass databases.
+and chains 8 and 9 at the top. The lengths below come from the release run's databases.
 
 =======  ===================  ========================  ==========================================
 Chain    Ports                Flops                     Clocks, in chain order
 =======  ===================  ========================  ==========================================
 0 to 7   ``scan_in[k]``,      1,960 each                ``clk``
          ``scan_out[k]``      (lane ``k div 2``)
-8        ``scan_in[8]``,      1,106                     ``clk``
+8        ``scan_in[8]``,      1,245                     ``clk``
          ``scan_out[8]``
-9        ``scan_in[9]``,      1,105 and 2 lockup        ``clk`` (336), ``reg_clk`` (713),
+9        ``scan_in[9]``,      1,244 and 2 lockup        ``clk`` (474), ``reg_clk`` (714),
          ``scan_out[9]``      latches                   ``tck`` (58)
 =======  ===================  ========================  ==========================================
 
@@ -275,8 +270,7 @@ Open items
 
 The README (Status) holds every open item. Those that touch integration are these:
 
-* The top's setup margin is thin (+0.0080 ns); the lane's is +0.067 ns and the top's hold +0.088 ns. After the ECO,
-  the clock slew at ``spare_17_flop0`` is 148.28 ps against 150 ps.
+* The setup margins are small: +0.102 ns at the top and +0.074 ns in the lane, with hold at +0.091 and +0.034 ns.
 * The abstract obstructs the keep-out, so the monitor cannot be placed there without editing it.
 * The views of a level are only as good as its sign-off run: ``make views`` checks that each view is whole, not
   that it is signed off.

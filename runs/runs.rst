@@ -101,6 +101,9 @@ ECO bench race, hde_top    ``2a06d08``   sign-off          +0.012   n/a       +0
 1.1 changed fix, hde_top   ``396b922``   fix stage         -0.721   n/a       +0.024  0         n/a     see record
 1.1 SRAM diodes, hde_lane  ``4adcdf2``   sign-off          +0.074   n/a       +0.034  0         n/a     see record
 1.1 input stage, hde_top   ``885306c``   sign-off          +0.077   n/a       +0.062  0         n/a     see record
+1.1 release, hde_lane      ``dcb8e78``   sign-off          +0.074   n/a       +0.034  0         0       574,212
+1.1 release 1, hde_top     ``dcb8e78``   sign-off          +0.130   n/a       +0.079  0         0       see record
+1.1 release 2, hde_top     ``e7d0978``   sign-off          +0.102   n/a       +0.091  0         0       see record
 =========================  ============  ================  =======  ========  ======  ========  ======  ==========
 
 Records
@@ -162,3 +165,6 @@ Records
   exception through the lanes' pins, the repair stage's fresh constraints and its delay cells in front of the relay
   tree's root that bring the input stage to the mean clock arrival, and the lane's diodes at SRAM inputs that the
   strict antenna deck had failed on; the lane SIGNOFF PASS and the candidate top
+* Release 1.1 release run (``release11_release.rst``): both levels and the ECO built from an empty build folder, the
+  sign-off command's refusal of the record in a release run, the fix stage's clock buffers for register clock pins
+  that closed the top's clock slew at four spare flops, the renewed record, and the release sign-off

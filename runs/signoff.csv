@@ -16,7 +16,7 @@ hde_top,bench_site_cycles,493
 hde_top,cell_area_um2,346347
 hde_top,core_area_um2,1.12957e+07
 hde_top,die_area_um2,1.14463e+07
-hde_top,excepted_endpoints,2744
+hde_top,excepted_endpoints,2754
 hde_top,exceptions,24
 hde_top,hold_slack_ns,0.062379
 hde_top,max_delays_ns,66.088
@@ -30,7 +30,7 @@ hde_top_eco,bench_site_cycles,493
 hde_top_eco,cell_area_um2,346347
 hde_top_eco,core_area_um2,1.12957e+07
 hde_top_eco,die_area_um2,1.14463e+07
-hde_top_eco,excepted_endpoints,2746
+hde_top_eco,excepted_endpoints,2756
 hde_top_eco,exceptions,24
 hde_top_eco,hold_slack_ns,0.062379
 hde_top_eco,max_delays_ns,66.088
